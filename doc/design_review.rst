@@ -1,0 +1,161 @@
+===========================
+Queenfish-HRE design review
+===========================
+
+Before design work the Queenfish-HRE plan was reviewed against the requirements
+alone, by working concrete cases through it and recomputing its budgets. Findings
+R1 to R11 come from that review and S1 to S4 from a second review of the revised
+plan. Each case below held against the plan, and the plan was changed as the
+table states, with no requirement eased.
+
+The bench runs are named by their ``+test=`` argument. No run has been made yet,
+so all entries in the last column are planned.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ready input that is registered is seen a cycle after the output
+       register has already reloaded, so a word is sent twice while ready stays
+       high or lost when it falls. The result stream and the AHB slave fail
+       the same way.
+     - high
+     - The ready inputs drive the load enables of the output registers, and
+       the AHB address phase is decoded into the response registers.
+     - test=ready (random ready on the result stream and the link ports),
+       test=ahb (IDLE, back-to-back reads, write while running), planned
+   * - R2
+     - A synchronous reset does not reach flops behind a closed clock gate.
+       Gated lane state stays X after power-up, and a link reset on an empty
+       FIFO with its read gate closed leaves a stale read pointer.
+     - high
+     - Each gate's enable is forced on during its domain's reset, and the
+       synchronizers and wake-up compares run on ungated clocks.
+     - The four-state reset simulation (Icarus) with all enables low through
+       reset, test=reset_link (one boundary site after a link reset on an
+       empty gated FIFO gives three words), planned
+   * - R3
+     - A link reset after word 0 of a site bound for two ports leaves all
+       later sites on those ports two words out of step. The same reset loses a
+       partial that the combine has marked as sent, and that ID hangs at all
+       nodes above.
+     - high
+     - The FIFOs publish their write pointer a whole site at a time, the link
+       reset clears the gather's word count, and the combine aborts and flags
+       each ID in progress.
+     - test=reset_link, planned
+   * - R4
+     - A boundary site needs three cycles of the gather's writer against two
+       cycles a site. An 8^4 pass takes about 11,000 cycles at depth 1 and
+       12,300 at depth 3 instead of 8,192, and the throughput run had the
+       gather off.
+     - high
+     - A queue of two sites ahead of the writer, the gather-on rate stated with
+       its write-port and link limits, and a gather-on phase in the workload.
+     - test=workload (depth-3 phase, ``FIGURE gather_cycles``), test=gather
+       (depths 1 to 3 with link back-pressure), planned
+   * - R5
+     - The holding register sends a port's reduction words 4 to 6 clk_link
+       cycles apart. A root with eight children and several IDs ending
+       together overfills its receive registers, drops a partial, and that ID
+       never completes.
+     - high
+     - Each port keeps 8 clk_link cycles between the reduction words it sends
+       and holds two received words, and the spacing is stated for both
+       directions.
+     - test=tree (child mask 0xFF, eight child models at the block's spacing,
+       two, four and eight IDs ending together), planned
+   * - R6
+     - A receive word in the first clk_link cycle after a link reset, or before
+       the link side leaves a core reset, is lost without a flag. An AHB write
+       in the first clk_fab cycle after a fabric reset can be dropped.
+     - medium
+     - A quiet time and a first-cycle outcome on each interface after each
+       reset, ``ahb_readyout`` high through reset, and a sticky
+       ``rx_in_reset`` flag that the core and link resets leave alone.
+     - test=reset_core, test=reset_link, test=reset_fab, planned
+   * - R7
+     - An extents write answered OKAY with the engine idle can finish after
+       the first site is taken, so the core uses the old extents and the
+       reduction ends at the wrong count.
+     - medium
+     - Sites are taken only while run is set, the configuration is copied when
+       run rises, and configuration writes while run is set get ERROR.
+     - test=ahb (a configuration write overlapping the first site by one
+       cycle), planned
+   * - R8
+     - An even-odd preconditioned solve streams 2,048 even sites of an 8^4
+       lattice, the count never reaches 4,096, and no drain starts.
+     - medium
+     - A parity setting per ID sets the target count, and a site of the other
+       parity sets ``parity_error``.
+     - test=parity (two interleaved IDs over the even sites), planned
+   * - R9
+     - With one global face depth, two interleaved IDs put both vectors'
+       boundary words into the same FIFOs with nothing to tell them apart.
+     - medium
+     - A gather enable per ID, at most one ID gathered, and the ID in each
+       halo word's class.
+     - test=gather (two interleaved IDs at depth 1, one gathered, checked
+       against the reference model), planned
+   * - R10
+     - 7,000 + 3,370 um2 over the plan's 112 x 168 um core is 55.1%, and taps
+       add about 0.8%, so the plan's core does not give 54%.
+     - low
+     - The core is derived from the netlist's area with scan flops and
+       taps, and the specification writes out the arithmetic (114 x 171 um at
+       trial).
+     - Utilization in scripts/check_floorplan.py in CI, planned
+   * - R11
+     - SDFHx1 at SS needs 73 to 100 ps of clock-to-QN and 15 to 33 ps of setup
+       in LVT, more in RVT, against the 80 ps that the stage budget allowed.
+     - low
+     - 120 ps a stage for the flop, flops in LVT, about 1,000 ps of logic a
+       stage.
+     - The trial placement's worst paths on a multiplier stage, recorded in
+       runs/, planned
+   * - S1
+     - A link reset aborts ID 3 at a non-root node after it has sent its
+       partial. The parent saw no reset and later sends the old broadcast,
+       which the next ID 3 reduction takes as its own, so all later ID 3
+       results are one reduction old. A core reset does the same.
+     - high
+     - An aborted ID stays closed, with its sites and link words discarded and
+       flagged, until run next rises, and IDs stay closed after a core reset.
+       You stop the tree and let the links drain before setting run again.
+     - test=reset_link, test=reset_core (a late broadcast after the abort or
+       the core reset), planned
+   * - S2
+     - A child's ID 5 partial is already stored when a link reset clears the
+       child buffer. ID 5 has no word in flight, so it is not aborted, and the
+       combine later waits for the lost word while the child waits for the
+       broadcast.
+     - high
+     - A link reset aborts each ID in progress, including those with sites
+       counted or child words stored, and flags each in ABORTED.
+     - test=reset_link, planned
+   * - S3
+     - Run is cleared after 3,000 of 4,096 sites of ID 2 and then set again.
+       The old count and partials remain, so the new reduction ends early with
+       the old sites in its sum, or never ends on a smaller lattice.
+     - high
+     - Clearing run is a stop that discards unfinished reductions in the
+       intake, lanes and combine. Busy bits show it, and run = 1 gets ERROR
+       until the engine is idle.
+     - test=stop, planned
+   * - S4
+     - A write that sets run is followed at once by an extents write, whose
+       response is formed while run still reads 0. It gets OKAY, the core
+       copies the old extents, and the new value is written or lost silently.
+       A read straight after a write returns the old value.
+     - medium
+     - A transfer directly after a write gets one wait state, and its response
+       and read data are formed after the write has taken effect.
+     - test=ahb (run then configuration, clear run then configuration, write
+       then read of one register), planned

@@ -1,0 +1,1074 @@
+=======================
+Queenfish-HRE interface
+=======================
+
+Queenfish-HRE takes lattice sites from the vector unit on its west edge, returns
+FP64 inner products on the result stream beside them, and exchanges halo words
+and reduction words with the link controller on its east edge. You configure and
+start it through an AHB-Lite slave on the north edge. This document gives
+everything that can be seen at the ports and registers, so that you can verify
+the engine from it. How the engine is built is described in the Queenfish-HRE
+specification.
+
+Ports
+=====
+
+Each output comes straight from a flop, ``scan_out`` aside. Link port k carries
+direction k in the order +x, -x, +y, -y, +z, -z, +t, -t.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock, 800 MHz.
+   * - ``clk_fab``
+     - in
+     - 1
+     - Fabric clock, 400 MHz, from the same PLL as clk_core, rising with each
+       second rising edge of clk_core.
+   * - ``clk_link``
+     - in
+     - 1
+     - Link clock, 500 MHz, asynchronous to the other two.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Asynchronous, active low. Resets the core logic.
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - Asynchronous, active low. Resets the registers and the slave.
+   * - ``rst_link_n``
+     - in
+     - 1
+     - Asynchronous, active low. Resets the link logic.
+
+Site stream (west, clk_core)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``site_valid``
+     - in
+     - 1
+     - A site is offered.
+   * - ``site_ready``
+     - out
+     - 1
+     - The engine can take a site.
+   * - ``site_a``
+     - in
+     - 192
+     - Vector a, three complex FP32 numbers. Colour c occupies bits
+       [64c+63:64c], with the real part in [64c+31:64c] and the imaginary
+       part in [64c+63:64c+32].
+   * - ``site_b``
+     - in
+     - 192
+     - Vector b, laid out as site_a.
+   * - ``site_coord``
+     - in
+     - 32
+     - Coordinates, x [7:0], y [15:8], z [23:16], t [31:24], unsigned.
+   * - ``site_rid``
+     - in
+     - 4
+     - Reduction ID.
+
+Result stream (west, clk_core)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``result_valid``
+     - out
+     - 1
+     - A result is offered.
+   * - ``result_ready``
+     - in
+     - 1
+     - The vector unit takes the result.
+   * - ``result_data``
+     - out
+     - 64
+     - The FP64 result.
+   * - ``result_rid``
+     - out
+     - 4
+     - Its reduction ID.
+
+Link transmit (east, clk_link)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``link_tx_valid``
+     - out
+     - 8
+     - Bit k is high when port k offers a word.
+   * - ``link_tx_ready``
+     - in
+     - 8
+     - Bit k is high when the link controller can take port k's word.
+   * - ``link_tx_data``
+     - out
+     - 512
+     - Port k's word in bits [64k+63:64k].
+   * - ``link_tx_class``
+     - out
+     - 48
+     - Port k's class in bits [6k+5:6k], with the kind in [6k+5:6k+4] and
+       the rid in [6k+3:6k].
+
+Link receive (east, clk_link)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``link_rx_valid``
+     - in
+     - 8
+     - Bit k is high when a reduction word arrives on port k.
+   * - ``link_rx_data``
+     - in
+     - 512
+     - Port k's word in bits [64k+63:64k].
+   * - ``link_rx_tag``
+     - in
+     - 40
+     - Port k's tag in bits [5k+4:5k], with the broadcast flag in [5k+4] and
+       the rid in [5k+3:5k].
+
+AHB-Lite slave (north, clk_fab)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ahb_sel``
+     - in
+     - 1
+     - Slave select (HSEL).
+   * - ``ahb_addr``
+     - in
+     - 12
+     - Byte address (HADDR).
+   * - ``ahb_trans``
+     - in
+     - 2
+     - Transfer type (HTRANS).
+   * - ``ahb_write``
+     - in
+     - 1
+     - Write (HWRITE).
+   * - ``ahb_size``
+     - in
+     - 3
+     - Transfer size (HSIZE). Only 2 (32 bits) is accepted.
+   * - ``ahb_burst``
+     - in
+     - 3
+     - Burst type (HBURST). Ignored.
+   * - ``ahb_prot``
+     - in
+     - 4
+     - Protection (HPROT). Ignored.
+   * - ``ahb_mastlock``
+     - in
+     - 1
+     - Locked transfer (HMASTLOCK). Ignored.
+   * - ``ahb_wdata``
+     - in
+     - 32
+     - Write data (HWDATA).
+   * - ``ahb_ready``
+     - in
+     - 1
+     - Bus ready (HREADY). An address phase is sampled only when it is high.
+   * - ``ahb_readyout``
+     - out
+     - 1
+     - Slave ready (HREADYOUT).
+   * - ``ahb_rdata``
+     - out
+     - 32
+     - Read data (HRDATA).
+   * - ``ahb_resp``
+     - out
+     - 1
+     - Response (HRESP), 0 OKAY, 1 ERROR.
+
+Scan (north)
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable. Held at 0 in functional mode. It also holds the clock
+       gates open.
+   * - ``scan_in``
+     - in
+     - 32
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 32
+     - Chain outputs, stitched by the flow. The RTL ties them to 0.
+
+In shift mode the 100 MHz test clock arrives on all three clock pins.
+
+Starting a run
+==============
+
+You configure the engine while ``CTRL.run`` is 0 and then set run. When the core
+sees run rise, it copies the configuration (EXTENT, GATHER, TREE and all
+IDCFG registers), computes the lattice volume V = X x Y x Z x T and the target
+counts in a few cycles, and opens all 16 IDs (OPEN reads 0xFFFF). The core then takes sites.
+Configuration writes are refused while run is 1, so the copy matches the
+registers for the whole run. IDs stay open from one reduction to the next until
+run is cleared or an ID is aborted.
+
+The target count of an ID depends on its parity setting: V for the whole
+lattice, (V + 1) >> 1 for the even sites and V >> 1 for the odd sites. A site's
+parity is (x + y + z + t) mod 2, even when 0. An odd-parity ID on a lattice of one
+site has a target of 0 and never completes, so you must not use it.
+
+Site stream
+===========
+
+A site is transferred at a rising clk_core edge where ``site_valid`` and
+``site_ready`` are both high. ``site_ready`` comes from a flop behind a two-entry
+skid buffer. It is low while the core is in reset, while run as seen by the core
+is 0, while the engine is stopping or copying the configuration, and while the
+intake is stalled by a drain or by the gather. A site offered while
+``site_ready`` is low waits and is never lost.
+
+The intake counts the sites of each ID in the order they are accepted, and the
+site whose count reaches the target is the last of that reduction. The count then
+returns to zero and the next site of that ID starts a new reduction. A site whose
+parity differs from its ID's parity setting (even or odd) is still counted and
+accumulated, and sets ``FLAGS.parity_error``. Coordinates are not checked
+against the extents. A site of a closed ID is accepted and discarded, is not
+counted or gathered, and sets ``FLAGS.site_closed``.
+
+Products and slots
+------------------
+
+A site gives six real products p = 0 to 5. Product p takes colour c = p >> 1 and
+part p & 1 (0 real, 1 imaginary), that is bits [64c+32(p&1)+31 : 64c+32(p&1)] of
+site_a and of site_b. For kind 0 (Re<a,b>) the product is a x b of that word, and
+for kind 1 (abs(a)^2) it is a x a.
+
+The intake issues a site over C = 6/L cycles. In issue cycle k (0 to C-1) lane j
+takes product k x L + j, and all lanes use slot (C x n + k) mod 6, where n counts
+the sites of that ID from 0 within the current reduction. With L = 3 and C = 2 the
+products are laid out as below.
+
+.. list-table:: Products and slots at L = 3
+   :header-rows: 1
+   :widths: 10 14 14 30 32
+
+   * - Lane
+     - Cycle 0
+     - Cycle 1
+     - Even slot s holds
+     - Odd slot s holds
+   * - 0
+     - p0 (c0 re)
+     - p3 (c1 im)
+     - p0 of the sites with n mod 3 = s/2
+     - p3 of the sites with n mod 3 = (s-1)/2
+   * - 1
+     - p1 (c0 im)
+     - p4 (c2 re)
+     - p1 of the sites with n mod 3 = s/2
+     - p4 of the sites with n mod 3 = (s-1)/2
+   * - 2
+     - p2 (c1 re)
+     - p5 (c2 im)
+     - p2 of the sites with n mod 3 = s/2
+     - p5 of the sites with n mod 3 = (s-1)/2
+
+A slot depends only on the site's place within its reduction, not on the
+cycle, so stalls cannot move a product to another partial, and a result is
+bit-reproducible for a given site order.
+
+Arithmetic
+==========
+
+Products
+--------
+
+A product of two FP32 numbers is formed exactly as an FP64 number. It does not
+round, overflow or become subnormal. Subnormal FP32 inputs are normalised
+exactly. The sign is the XOR of the input signs.
+
+.. list-table:: Special products
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Inputs
+     - Product
+   * - either input NaN, or infinity x zero
+     - canonical NaN 0x7FF8_0000_0000_0000
+   * - infinity x nonzero finite, or infinity x infinity
+     - infinity with the XOR sign
+   * - zero x finite
+     - zero with the XOR sign
+
+Additions
+---------
+
+Each addition is IEEE 754 binary64 addition, rounded to nearest even, with
+subnormal inputs and results handled exactly (no flush to zero), and overflow to
+a signed infinity. x + (-x) gives +0, (-0) + (-0) gives -0 and (+0) + (-0) gives
++0. Any NaN input, or infinity plus the opposite infinity, gives the canonical
+NaN 0x7FF8_0000_0000_0000. NaN sign and payload are not propagated.
+
+A fresh slot reads +0.0, and the first product of a slot is added to it. Because
+every sum starts from +0.0, a result is never -0.0.
+
+Fold order
+----------
+
+Sums are formed in this order, with each + an addition as above.
+
+1. Slot accumulation. The products of one {rid, lane, slot} are added in issue
+   order to the slot's value, the first to +0.0. Lane j's slot s gives partial
+   P[6j + s]. A slot that received no product gives +0.0.
+2. Lane fold. The m = 6L partials are folded pairwise. While m > 1, Q[k] =
+   P[2k] + P[2k+1] for k < m/2 (integer division), and if m is odd
+   Q[m/2] = P[m-1]. Then P = Q and m becomes the number of Q values. The lane
+   sum S is the last P[0].
+3. Child adds. For each link j from 0 to 7 that is in the child mask,
+   S = S + C[j], where C[j] is the partial received from child j.
+
+At L = 3 the lane fold has five levels and 17 additions::
+
+   S = ((((P0+P1) + (P2+P3)) + ((P4+P5) + (P6+P7))) +
+        (((P8+P9) + (P10+P11)) + ((P12+P13) + (P14+P15)))) + (P16+P17)
+
+Tree roles
+==========
+
+TREE sets the node's role in the global reduction tree.
+
+.. list-table:: Tree roles
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Role
+     - Link words sent
+     - Result returned
+   * - root
+     - S as a broadcast (kind 2) on every child port, if there are children
+     - S
+   * - non-root
+     - S as a partial (kind 1) on the parent port, then the broadcast B received
+       from the parent, as kind 2 on every child port
+     - B
+
+A non-root node waits for B in the child buffer's entry for its parent link. The
+order in which the result stream and the link ports deliver one reduction's
+outcome is free.
+
+Result stream
+=============
+
+A result is transferred at a rising clk_core edge where ``result_valid`` and
+``result_ready`` are both high. ``result_data`` and ``result_rid`` hold while
+``result_valid`` is high and ``result_ready`` is low. Each completed reduction
+gives one result, and an aborted or discarded reduction gives none. Results of
+different IDs can leave in any order.
+
+Link transmit
+=============
+
+A word is transferred on port k at a rising clk_link edge where
+``link_tx_valid[k]`` and ``link_tx_ready[k]`` are both high. Data and class hold
+while the word waits.
+
+.. list-table:: Word kinds
+   :header-rows: 1
+   :widths: 8 22 35 35
+
+   * - Kind
+     - Word
+     - Data
+     - rid
+   * - 0
+     - halo word
+     - word w of a gathered site
+     - the gathered ID
+   * - 1
+     - partial, up to the parent
+     - the node's sum S
+     - the reduction's ID
+   * - 2
+     - broadcast, down to a child
+     - the reduction's result
+     - the reduction's ID
+   * - 3
+     - halo word voided by a reset
+     - 0
+     - 0
+
+Halo framing
+------------
+
+A gathered site is sent as three halo words, w = 0, 1, 2, where word w is bits
+[64w+63:64w] of site_a (colour w, real part in [31:0], imaginary part in
+[63:32]). Each port sends the sites that match its face in the order they were
+accepted. Words of kinds 0 and 3 count toward a site's three words.
+
+If a core reset clears a send FIFO while a site is partly sent, the port completes
+the site with kind-3 words, so that the receiving end stays in step. A link reset
+restarts framing at both ends, and no kind-3 words are sent for it.
+
+Reduction words
+---------------
+
+A reduction word goes ahead of halo words waiting on the same port. It can go out
+at a site boundary or between two halo words of one site. Two reduction words on
+one port are transferred at least 8 clk_link cycles apart, counted from one
+transfer cycle to the next. Halo words have no spacing and can leave one a cycle.
+
+Link receive
+============
+
+The receive ports have no ready. A word arrives on port k at a rising clk_link
+edge where ``link_rx_valid[k]`` is high, and only reduction words arrive. The
+sender must keep the words on one port at least 8 clk_link cycles apart. Each
+port has an input register and two words of storage, and one arbiter writes one
+word a clk_link cycle, round robin over the ports, into the child buffer's entry
+{rid, k}.
+
+.. list-table:: Receive outcomes
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - the port's storage is full
+     - dropped, ``PORTFLAGS.rx_overrun[k]`` and ``FLAGS.rx_overrun`` set
+   * - entry {rid, k} still holds an earlier word
+     - dropped, ``PORTFLAGS.rx_occupied[k]`` and ``FLAGS.rx_occupied`` set
+   * - the link logic, or the core logic behind the child buffer, is in reset
+     - dropped, ``FLAGS.rx_in_reset`` set
+   * - a partial (flag 0) on a link in the child mask, for an open ID
+     - kept until that ID's child add takes it
+   * - a broadcast (flag 1) on the parent link of a non-root, for an open ID
+     - kept until that ID's reduction takes it
+   * - any other word (closed ID, another link, or the flag not matching the
+       link's role)
+     - released within 128 clk_core cycles, ``FLAGS.rx_unexpected`` set
+
+With the 8-cycle spacing, two words of storage and the one-a-cycle arbiter keep
+all eight ports going at once without a drop.
+
+Face gather
+===========
+
+At most one ID has its gather enable set in IDCFG, and only its sites are
+gathered, using the depth d from GATHER and the extents from the copy. A site
+matches the +x face when x >= X - d and the -x face when x < d, and likewise for
+y, z and t. A site can match several faces, and both faces of a short extent. It
+is written into the send FIFO of every face it matches, and a site that matches
+none is dropped.
+
+Halo words are not dropped while the links accept them, except by the resets
+described below. When a link holds back, its FIFO fills, the writer waits for
+room, and the intake stalls.
+
+Gather-on rate
+--------------
+
+With the gather on, a stretch of N sites of which Nb match a face and Nf match
+the busiest face takes at least max(2N, 3Nb, 4.8Nf) clk_core cycles at L = 3.
+The first term is the intake, the second the FIFO write port (three cycles a
+site) and the third the link (three words at one a clk_link cycle). The figures
+for an 8^4 lattice at depth 3 are derived in the Queenfish-HRE specification,
+section Gather-on rate.
+
+Registers
+=========
+
+AHB-Lite transfers
+------------------
+
+A transfer is an address phase sampled at a rising clk_fab edge with
+``ahb_ready``, ``ahb_sel`` and ``ahb_trans`` NONSEQ or SEQ. SEQ is treated as
+NONSEQ, so each beat of a burst is decoded on its own. IDLE and BUSY get OKAY
+with no wait state. A write takes effect at the clk_fab edge that ends its data
+phase.
+
+A transfer's data phase has no wait state, except that a transfer whose address
+phase is sampled in the data phase of a write gets one wait state. Its data phase
+begins with one cycle of ``ahb_readyout`` low and ``ahb_resp`` low, and then its
+response follows, formed after the write has taken effect. A transfer after a
+read or after an IDLE cycle has no wait state. A read straight after a write
+therefore returns the new value, and a configuration write straight after the
+write that sets run gets ERROR.
+
+.. list-table:: Write then read
+   :header-rows: 1
+   :widths: 10 30 30 15 15
+
+   * - Cycle
+     - Address phase
+     - Data phase
+     - readyout
+     - resp
+   * - 1
+     - write CTRL
+     -
+     - 1
+     - 0
+   * - 2
+     - read STATUS
+     - write CTRL (takes effect at the end)
+     - 1
+     - 0
+   * - 3
+     - next, held
+     - read STATUS, wait state
+     - 0
+     - 0
+   * - 4
+     - next, sampled
+     - read STATUS, data valid
+     - 1
+     - 0
+
+ERROR is the two-cycle AHB-Lite response: one cycle with ``ahb_readyout`` low and
+``ahb_resp`` high, then one with both high. A transfer that gets ERROR has no
+effect. The cases are these.
+
+* ``ahb_size`` other than 2, or ``ahb_addr[1:0]`` not zero.
+* An address not in the register map.
+* A write to a read-only register (STATUS, OPEN, INFO).
+* A write to EXTENT, GATHER, TREE or an IDCFG while ``CTRL.run`` is 1.
+* A write with an illegal field value: a zero EXTENT field, a GATHER depth of 0,
+  a TREE value with root 0 and the parent link in the child mask, or an IDCFG
+  parity of 3.
+* An IDCFG write that would leave two IDs with gather enable set.
+* A write of run = 1 while run is 0 and ``STATUS[4:1]`` is not zero.
+
+Writing CTRL with run unchanged is OKAY and has no effect. ``ahb_rdata`` is
+defined in the cycle that completes an OKAY read, and is 0 for a transfer ignored
+after a reset. Reserved bits read as 0 and ignore writes.
+
+Register map
+------------
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 9 10 9 18 10 12 32
+
+   * - Offset
+     - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - CTRL
+     - [0]
+     - run
+     - RW
+     - 0
+     - Set to start a run, clear to stop it.
+   * - 0x004
+     - STATUS
+     - [0]
+     - run_seen
+     - RO
+     - 0
+     - Run as seen by the core.
+   * -
+     -
+     - [1]
+     - intake_busy
+     - RO
+     - 0
+     - A site in the skid buffer or the gather, a site counted for any ID, or
+       a drain pending.
+   * -
+     -
+     - [2]
+     - lanes_busy
+     - RO
+     - 0
+     - An op in the multipliers or lanes.
+   * -
+     -
+     - [3]
+     - combine_busy
+     - RO
+     - 0
+     - An ID not idle in the combine, a reduction word not yet sent on every
+       target port, or a result in the result output register.
+   * -
+     -
+     - [4]
+     - stopping
+     - RO
+     - 0
+     - A stop is in progress.
+   * - 0x008
+     - EXTENT
+     - [7:0]
+     - X
+     - RW
+     - 8
+     - Extent in x, 1 to 255.
+   * -
+     -
+     - [15:8]
+     - Y
+     - RW
+     - 8
+     - Extent in y, 1 to 255.
+   * -
+     -
+     - [23:16]
+     - Z
+     - RW
+     - 8
+     - Extent in z, 1 to 255.
+   * -
+     -
+     - [31:24]
+     - T
+     - RW
+     - 8
+     - Extent in t, 1 to 255.
+   * - 0x00C
+     - GATHER
+     - [1:0]
+     - depth
+     - RW
+     - 1
+     - Face depth, 1 to 3.
+   * - 0x010
+     - TREE
+     - [0]
+     - root
+     - RW
+     - 1
+     - This node is the root.
+   * -
+     -
+     - [6:4]
+     - parent
+     - RW
+     - 0
+     - Parent link (ignored at the root).
+   * -
+     -
+     - [15:8]
+     - children
+     - RW
+     - 0
+     - Child mask, bit j for link j.
+   * - 0x040 + 4r
+     - IDCFG r (r = 0 to 15)
+     - [0]
+     - kind
+     - RW
+     - 0
+     - 0 Re<a,b>, 1 abs(a)^2.
+   * -
+     -
+     - [2:1]
+     - parity
+     - RW
+     - 0
+     - 0 whole lattice, 1 even sites, 2 odd sites.
+   * -
+     -
+     - [3]
+     - gather
+     - RW
+     - 0
+     - Gather this ID's sites.
+   * - 0x080
+     - FLAGS
+     - [0]
+     - rx_overrun
+     - RW1C
+     - 0
+     - A receive word met full storage (link side).
+   * -
+     -
+     - [1]
+     - rx_occupied
+     - RW1C
+     - 0
+     - A receive word met an occupied entry (link side).
+   * -
+     -
+     - [2]
+     - rx_unexpected
+     - RW1C
+     - 0
+     - A stored word was unexpected (core side).
+   * -
+     -
+     - [3]
+     - site_closed
+     - RW1C
+     - 0
+     - A site of a closed ID was discarded (core side).
+   * -
+     -
+     - [4]
+     - parity_error
+     - RW1C
+     - 0
+     - A site's parity differed from its ID's setting (core side).
+   * -
+     -
+     - [5]
+     - rx_in_reset
+     - RW1C
+     - 0
+     - A receive word was dropped in reset (link side, cleared only by
+       rst_fab_n or a write).
+   * -
+     -
+     - [6]
+     - gather_dropped
+     - RW1C
+     - 0
+     - A gathered site was dropped during a link reset (core side).
+   * - 0x084
+     - ABORTED
+     - [15:0]
+     - aborted
+     - RW1C
+     - 0
+     - ID r was aborted by a link reset (core side).
+   * - 0x088
+     - PORTFLAGS
+     - [7:0]
+     - rx_overrun
+     - RW1C
+     - 0
+     - Per port, as FLAGS.rx_overrun (link side).
+   * -
+     -
+     - [15:8]
+     - rx_occupied
+     - RW1C
+     - 0
+     - Per port, as FLAGS.rx_occupied (link side).
+   * - 0x08C
+     - OPEN
+     - [15:0]
+     - open
+     - RO
+     - 0
+     - ID r is open in the core.
+   * - 0x0FC
+     - INFO
+     - [3:0]
+     - lanes
+     - RO
+     - 3
+     - Lane count L.
+   * -
+     -
+     - [15:8]
+     - version
+     - RO
+     - 0x01
+     - Register map version.
+
+The reset values of whole registers are EXTENT 0x0808_0808, GATHER 0x0000_0001,
+TREE 0x0000_0001 and INFO 0x0000_0103, and 0 for the other registers.
+
+Flags
+-----
+
+A flag is set by its event and cleared by writing 1 to it. FLAGS bits 0 and 1 are
+set together with the matching PORTFLAGS bit and are cleared separately. A
+core-side flag can be read in the clk_fab cycle after its event. A link-side flag
+reaches the register within 4 clk_fab cycles of its event, and after a clearing
+write it can still read as set for up to 8 clk_fab cycles. You must leave at
+least 8 clk_fab cycles between two writes that clear link-side bits. When a flag's
+event meets the write that clears it, the event wins and the flag stays set.
+
+Stopping a run
+==============
+
+Clearing run starts a stop, shown by ``STATUS.stopping``. The intake takes no
+more sites, and sites already accepted but not issued are discarded. Each ID
+with sites counted is drained with its partials discarded, the combine drops
+all unfinished reductions, and all IDs close. A result already in the result
+output register is still delivered, and a reduction word already in the holding
+register is still sent. Sites already in the gather are still written to the
+FIFOs. No other result or reduction word comes from the stopped run. The busy bits stay set until all of this is done.
+
+``STATUS.stopping`` is set within one clk_fab cycle of the write that clears run
+and stays set for at least one clk_fab cycle. A write of run = 1 straight after
+the write that clears it therefore gets ERROR. You can set run again once
+``STATUS[4:1]`` reads 0, and the next run starts with all slots fresh and all
+counts at zero.
+
+Aborts and closed IDs
+=====================
+
+A link reset aborts each ID that is in progress while it is asserted in the
+core. An ID is in progress when it has sites counted in the intake, a drain
+pending or in flight, a combine state other than idle, or a word present in the
+child buffer. An aborted ID is closed at once, its bit in ABORTED is set, its
+counted sites are discarded by a drain, and its combine state is dropped. This
+covers words in flight over the links and child words already stored, which the
+reset loses.
+
+A closed ID stays closed until run next rises. Its sites are discarded with
+``FLAGS.site_closed`` and its link words are discarded with
+``FLAGS.rx_unexpected``. A core reset leaves all IDs closed as well.
+
+Keeping aborted IDs closed protects the next reduction from stale words. A
+parent that saw no reset can still send the broadcast of an aborted reduction,
+and the child buffer cannot tell it from the next one, because the tag carries
+only the ID and the broadcast flag. To recover, you must stop all nodes of the
+tree, wait until each reports ``STATUS[4:1]`` as 0 and the links have delivered
+their last words, and then set run again on each node. A parent never
+broadcasts an ID before it has the partial of each child, so a broadcast that
+arrives before this node has sent its partial can only be stale.
+
+A word dropped with ``FLAGS.rx_in_reset`` for an ID that had nothing in progress
+does not abort that ID, and that reduction will wait for it. When you see
+``rx_in_reset``, stop and restart the tree as above.
+
+Resets
+======
+
+Each reset can be asserted alone. A reset reaches its domain two cycles
+after the pin falls and leaves it two cycles after the pin rises.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - What is reset
+     - What traffic and software see
+   * - ``rst_core_n``
+     - Intake, lanes, gather, combine, the core sides of the send FIFOs, of
+       the child buffer and of the holding register. Their link sides are
+       reset through the core reset carried into clk_link. Core-side flags,
+       ABORTED and OPEN.
+     - ``site_ready`` and ``result_valid`` are low, and a result in the
+       output register is lost. Queued halo words and stored child words are
+       lost, and a partly sent halo site is completed with kind-3 words.
+       Receive words are dropped with ``rx_in_reset``. All IDs stay closed
+       until run is cleared and set again, so with run still 1 the sites
+       offered after the reset are accepted and discarded with
+       ``site_closed``. A rise of run while the core is in reset is not seen.
+   * - ``rst_link_n``
+     - Link ports, the link sides of the send FIFOs, the child buffer and the
+       holding register, and through the link reset carried into clk_core
+       their core sides and the gather's word count. Link-side flags except
+       ``rx_in_reset``.
+     - ``link_tx_valid`` is low. Queued halo words, stored child words and a
+       pending reduction word are lost, and framing restarts. Receive words
+       are dropped with ``rx_in_reset``. The gather abandons the site it is
+       writing and drops gathered sites with ``gather_dropped``. Each ID in
+       progress is aborted. Sites of open IDs are still taken.
+   * - ``rst_fab_n``
+     - All registers and the slave. All flags, ``rx_in_reset`` and ABORTED
+       included.
+     - ``ahb_readyout`` is high and ``ahb_resp`` low. Run falls, so the core
+       stops as described in Stopping a run. The core keeps its copy of the
+       configuration until the stop closes the IDs.
+
+Quiet time after a reset
+------------------------
+
+Times are counted from the rise of the pin. The testbench must drive the pin so
+that it does not rise within setup or hold of a clock edge.
+
+.. list-table:: Quiet times
+   :header-rows: 1
+   :widths: 14 20 30 36
+
+   * - Reset
+     - Interface
+     - Quiet time
+     - A transfer in the quiet time
+   * - ``rst_fab_n``
+     - AHB-Lite
+     - the first 2 rising clk_fab edges
+     - Ignored: OKAY, no wait state, no effect, read data 0. The first
+       transfer to take effect has its address phase sampled at the third
+       edge.
+   * - ``rst_link_n``
+     - link receive
+     - the first 3 rising clk_link edges
+     - Dropped with ``rx_in_reset``. A word sampled at the fourth edge or
+       later is stored.
+   * - ``rst_link_n``
+     - link transmit
+     - until the link logic leaves reset
+     - ``link_tx_valid`` stays low.
+   * - ``rst_core_n``
+     - link receive
+     - up to 3 clk_core cycles plus 3 clk_link cycles
+     - Dropped with ``rx_in_reset``. A word after that time is stored.
+   * - ``rst_core_n``
+     - site stream
+     - until ``site_ready`` rises, at the third rising clk_core edge at the
+       earliest
+     - The site waits and is never lost.
+   * - ``rst_core_n``
+     - result stream
+     - while the core is in reset
+     - ``result_valid`` stays low.
+
+A reset of one domain leaves the other interfaces working. An AHB transfer in the
+first cycle after ``rst_core_n`` or ``rst_link_n`` rises is answered as at any
+other time, and a receive word in the first cycle after ``rst_fab_n`` rises is
+stored as at any other time.
+
+Where requests meet
+===================
+
+The table lists each place where two requests can meet on one address or
+resource, with the outcome or the statement that the order is free.
+
+.. list-table:: Where requests meet
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - Two IDs end together.
+     - Their drains run one after the other, in the order their last sites
+       were accepted. The intake stalls during each drain.
+   * - A drain waits for a busy combine.
+     - The intake stalls until the combine can take a set of lane partials
+       and the ID's combine state is idle. ``site_ready`` falls once the skid
+       buffer is full, and no site is lost. Sites of the next reduction of
+       the same ID accumulate meanwhile.
+   * - Fold and child adds want the combine's adder in one cycle.
+     - The fold goes first, then child adds of IDs whose next child word is
+       present, round robin over IDs. The order is free, because each ID's
+       adds keep the fold order.
+   * - Two reduction words want the holding register.
+     - One at a time. The order is free.
+   * - Two results are ready.
+     - One at a time through the output register. The order is free.
+   * - A reduction word and a halo word on one port.
+     - The reduction word goes first, at a site boundary or between halo
+       words, subject to the 8-cycle send spacing.
+   * - Several link ports write the child buffer in one cycle.
+     - Round robin, one word a clk_link cycle. The order is free, because
+       each port writes only the entries of its link.
+   * - A word arrives for an entry still present.
+     - Dropped, ``rx_occupied`` set for the port.
+   * - A receive word meets full storage.
+     - Dropped, ``rx_overrun`` set for the port.
+   * - A configuration write while run is 1.
+     - ERROR, no effect.
+   * - An IDCFG write would enable the gather of a second ID.
+     - ERROR, no effect.
+   * - A write of run = 1 while the engine is busy.
+     - ERROR, no effect.
+   * - An AHB transfer straight after a write.
+     - One wait state, then a response formed after the write took effect.
+   * - A bank read and write of one address in one cycle.
+     - Cannot happen, as shown below.
+   * - A send FIFO or child buffer read and write of one entry.
+     - Cannot happen, as shown below.
+   * - A late broadcast for a closed ID.
+     - Discarded, ``rx_unexpected`` set.
+   * - A site for a closed ID.
+     - Accepted and discarded, ``site_closed`` set.
+   * - A clearing write meets a new event of the same flag.
+     - The event wins and the flag stays set.
+   * - A stop meets a result in the output register or a word in the holding
+       register.
+     - The result is delivered and the word is sent.
+   * - A link reset meets a site being written into the FIFOs.
+     - The site is abandoned. The FIFOs publish only whole sites, so the link
+       does not send part of it.
+   * - A core reset meets a site partly sent.
+     - The port completes the site with kind-3 words.
+   * - Run rises while the core is in reset.
+     - Not seen, and all IDs stay closed.
+
+Bank accesses
+-------------
+
+An op reads its {rid, slot} at E0 and writes it at E5. A read of the same address
+at E5 would need an op of the same ID and slot issued five cycles after the
+first. Consecutive issue cycles of one ID use consecutive slots, so one
+{rid, slot} is used at most once in six issue cycles, and stalls only widen the
+gap. The drain of an ID reads its slots in the order (s_last + 1) mod 6 to
+s_last, one a cycle right after the last site's ops, so each drain read comes six
+cycles after the last update of its slot. A drain read marks the slot fresh
+without a write, and the next reduction's first write to that slot comes at least
+five cycles after that op's read, which is after the drain read.
+
+FIFO and child buffer accesses
+------------------------------
+
+A send FIFO's read side reads only words below the write pointer that has crossed
+into clk_link, and that pointer moves only after a whole site has been written.
+The write side writes only into words that the crossed read pointer shows as
+free, which is after they were read. The child buffer's core side reads an entry
+only after its write toggle has crossed into clk_core, and the link side writes
+an entry only after the release toggle has crossed back. Neither memory reads an
+entry while it is being written.

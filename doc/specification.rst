@@ -1,0 +1,808 @@
+===========================
+Queenfish-HRE specification
+===========================
+
+The design
+==========
+
+Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip.
+Each node chip holds one site of a 4D torus and runs staggered-fermion
+conjugate-gradient solves. The global inner products that the engine returns
+gate every solver iteration, so its latency matters as much as its rate.
+
+The engine takes a stream of lattice sites from the vector unit and forms FP64
+inner products over them in three multiplier lanes. It copies the boundary
+sites of one vector into eight send FIFOs toward the torus links, and it
+combines its sums with those of its children in the global reduction tree.
+It is one flat level, ``queenfish_hre``, in ASAP7, with about 50,000 placed
+instances and 12 SRAM macros, and is to be signed off with clk_core at 800 MHz
+at the slow corner (SS, 0.63 V, 100 C).
+
+What you see at the ports and registers is specified in the Queenfish-HRE
+interface. This document describes how the engine is built and the
+budgets that it is built to.
+
+Units and data flow
+===================
+
+A site enters at the west edge with vectors a and b (three complex FP32 numbers
+each), its coordinates and a 4-bit reduction ID. The intake holds it in a skid
+buffer, counts it against the lattice volume and issues its six real products
+to the lanes, L products a cycle. Each lane multiplies exactly into FP64 and adds
+the product into one of six interleaved slots of its bank. When the last site of
+a reduction has been issued, the lanes drain their slots for that ID into the
+tree combine, which folds them in a fixed order, adds the children's partials
+from the child buffer, and sends the sum to the parent or broadcasts it. Results
+leave on the result stream at the west edge.
+
+Sites of the one gathered ID also go to the face gather, which tests them
+against the eight lattice boundaries and writes a's three words into the send
+FIFO of each matching direction. The link ports on the east edge drain the
+FIFOs and carry reduction words in both directions.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Job
+   * - intake
+     - ``hre_intake``
+     - Skid buffer on the site stream, site counts per ID, issue of L operand
+       pairs a cycle with their ID and slot, drain ops, hand-off to the gather,
+       the run bit, open IDs and the configuration copy.
+   * - multiplier (x L)
+     - ``hre_mul``
+     - Exact FP32 x FP32 product widened to FP64, in three stages.
+   * - lane accumulator (x L)
+     - ``hre_lane_acc``
+     - FP64 read-modify-write against its bank over six slots, drain of a
+       finished reduction.
+   * - FP64 adder
+     - ``hre_fp64_add``
+     - Round-to-nearest-even adder with four registers, one in each lane and
+       one in the combine.
+   * - face gather
+     - ``hre_gather``
+     - Face test at depth 1 to 3, a queue of two sites, the word writer and
+       the copy registers toward the FIFOs.
+   * - send FIFO (x 8)
+     - ``hre_send_fifo``
+     - Two-clock FIFO of 128 words, written on clk_core, read on clk_link,
+       with Gray pointers and a write pointer published a whole site at a
+       time.
+   * - link port (x 8)
+     - ``hre_link_port``
+     - Transmit register with class encoding and send spacing, halo site
+       framing, receive registers and two words of receive storage.
+   * - child buffer
+     - ``hre_child_buf``
+     - Two-clock buffer addressed by {rid, link}, receive arbiter on clk_link,
+       presence crossing to clk_core, read and release port for the combine.
+   * - tree combine
+     - ``hre_combine``
+     - Per-ID state table, the fold, child adds, parent send and broadcast
+       through one holding register, the result output register.
+   * - registers
+     - ``hre_regs``
+     - AHB-Lite slave on clk_fab with the control, configuration, status and
+       flag registers.
+   * - wrappers
+     - ``hre_sram_128x64``, ``hre_clock_gate``, ``hre_sync``,
+       ``hre_reset_sync``
+     - The memory macro, the ICG cell, two-flop synchronizers and reset
+       synchronizers.
+
+Lane count and throughput
+=========================
+
+A site gives six real products. The intake issues one site every C = 6/L
+cycles, and in issue cycle k (0 to C-1) lane j takes product k*L + j. All
+lanes in a cycle uses the same slot, so the issue logic needs L to divide 6, and
+L is 2 or 3. The lane count is the package parameter ``LANES`` and is set to 3.
+At L = 3 a site is taken every 2 cycles, which is 2.4 G products/s at 800 MHz.
+
+The sustained rate is measured as site_rate_pct = 600 x sites / (L x cycles)
+over the workload's gather-off phase and must reach 97. A drain pauses the
+intake for six issue cycles, so a reduction over thousands of sites costs well
+under 1% of the rate.
+
+Memories
+========
+
+All 8 + 1 + L memories are the kit's ``fakeregfile_128x64``, a 1R1W register
+file of 128 x 64 bits, 8.36 x 33.6 um, with separate read and write clocks and
+every pin on its west edge on M4. The read is synchronous and its data is valid
+about 218 ps after the read clock. The kit ships only a typical view, so all
+timing figures that rest on the macro is an estimate. The project's simulation
+model gives an all-X read when a read and a write of one address meet in one
+cycle.
+
+Each macro sits behind ``hre_sram_128x64`` with the write mask tied to all ones.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 16 8 14 14 14 34
+
+   * - Memory
+     - Count
+     - Instance
+     - Write clock
+     - Read clock
+     - Address
+   * - lane bank
+     - 3
+     - ``u_bank``
+     - clk_core
+     - clk_core
+     - {rid[3:0], slot[2:0]}, slots 0 to 5 used (96 of 128 words)
+   * - send FIFO
+     - 8
+     - ``u_ram``
+     - clk_core
+     - clk_link
+     - word pointer mod 128 (42 whole sites)
+   * - child buffer
+     - 1
+     - ``u_ram``
+     - clk_link
+     - clk_core
+     - {rid[3:0], link[2:0]}
+
+The 12 macros take 12 x 8.36 x 33.6 = 3,370.8 um2.
+
+Pipeline and timing budget
+==========================
+
+Stage budget
+------------
+
+At the slow corner a clk_core stage has 1,250 ps. The rest of the budget is
+taken as follows.
+
+.. list-table:: Stage budget at SS
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - clk_core period
+     - 1,250
+   * - setup uncertainty
+     - -35
+   * - clock OCV after CRPR
+     - about -20
+   * - scan flop clock-to-Q and setup (SDFHx1, LVT)
+     - about -120
+   * - remaining before derate
+     - 1,075
+   * - after 5% late derate on the data (1,075 / 1.05)
+     - 1,024
+
+This leaves about 1,000 ps of logic a stage, which is about 30 gates. The flop
+allowance is 120 ps because SDFHx1 at SS has 73 to 100 ps of clock-to-QN and 15
+to 33 ps of setup in LVT, and more in RVT. Flops and clock buffers are therefore
+LVT.
+
+Each long path that the trial placement shows is cut in the RTL until the placed
+slow-corner slack is within about 5% of the period.
+
+Lane loop
+---------
+
+The lane loop is the design's recurrence. An op's bank read happens at edge E0,
+its sum is written back at E5, and the next op of the same slot reads at E6 at
+the earliest. Six slots therefore keep one update a cycle going in each lane.
+
+.. list-table:: Lane loop
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge or cycle
+     - What happens
+   * - E0
+     - The bank samples the registered read address and enable. The product
+       is registered at the same edge.
+   * - cycle 0
+     - Read data arrives after 240 ps (218 ps plus 10% derate). The fresh
+       select gives +0.0 for a fresh slot. The adder's first stage (compare
+       and swap) uses the remaining 760 ps.
+   * - cycles 1 to 3
+     - Align shift, add with leading-zero count, normalise and round.
+   * - E4
+     - The adder's result register loads. It drives the bank's write data.
+   * - E5
+     - The bank writes the sum.
+   * - E6
+     - The earliest read of the same slot, which sees the new sum.
+
+Because all lanes use the same slot in a cycle and consecutive issue cycles
+of one ID use consecutive slots, two updates of one {rid, slot} are at least six
+issue cycles apart. Stalls only lengthen the gap. The Queenfish-HRE interface,
+section Where requests meet, shows why the loop does not read and write one
+address in one cycle.
+
+Multiplier stages
+-----------------
+
+The multiplier has three stages.
+
+1. Booth encoding of the 24-bit significands and the first compressor rows,
+   with the leading-zero count of a subnormal input.
+2. The rest of the compressor tree, down to two rows.
+3. The final 48-bit add, the normalising shift for a subnormal input, the
+   FP64 exponent and the special values.
+
+The 48-bit product fits in FP64's 53-bit significand, so the product does not
+round, overflow or become subnormal.
+
+Ports
+-----
+
+Each output comes from a flop. The ready inputs drive only the load enables of
+the output registers that they hold, and the AHB address phase is decoded into
+the response registers, so that each stream can move a word a cycle.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left in the block
+   * - site inputs
+     - clk_core
+     - input 500 ps
+     - 750 ps
+   * - site_ready
+     - clk_core
+     - output 500 ps
+     - 750 ps
+   * - result_ready
+     - clk_core
+     - input 500 ps
+     - 750 ps
+   * - result outputs
+     - clk_core
+     - output 560 ps
+     - 690 ps
+   * - link inputs
+     - clk_link
+     - input 1.0 ns
+     - 1.0 ns
+   * - link outputs
+     - clk_link
+     - output 0.9 ns
+     - 1.1 ns
+   * - AHB inputs
+     - clk_fab
+     - input 1.1 ns
+     - 1.4 ns
+   * - AHB outputs
+     - clk_fab
+     - output 1.2 ns
+     - 1.3 ns
+
+The scan ports are timed at 30% of their clock's period in both modes, and
+the other ports at 30% of the clk_scan period in shift mode.
+
+Gather path
+-----------
+
+The 192 bits of vector a fan out to the lanes and to eight FIFOs spread along the east
+edge, so the gather path has three registers. The gather's word register feeds
+one copy register for each pair of FIFOs (2i and 2i+1, the two directions of one
+axis), and each copy register feeds its two FIFOs' write pins.
+
+The writer takes a site when every matching FIFO has room for it (six free
+words, which covers one site still in the write pipeline) and then writes word
+w (w = 0, 1, 2) of the site into every matching FIFO in cycle w. A queue of two
+matching sites sits ahead of the writer. On a 16^4 lattice at depth 3 the x
+faces of two adjacent rows give a run of six boundary sites, which arrive in 12
+cycles and take 18 cycles to write. Two sites then wait in the queue and one in
+the writer, so the queue of two holds the run without stalling the intake.
+
+Gather-on rate
+--------------
+
+With the gather on, three limits apply over any stretch of sites.
+
+* The intake takes one site every 2 cycles.
+* A boundary site occupies the writer, and so one FIFO write port, for 3
+  cycles. A site that matches no face costs the writer nothing.
+* A link port sends one word a clk_link cycle, so a FIFO drains one site every
+  6 ns, which is 4.8 clk_core cycles. Sites on one face are bound by this.
+
+A stretch of N sites, of which Nb are boundary sites and Nf lie on the busiest
+face, takes at least max(2 N, 3 Nb, 4.8 Nf) cycles, less what the FIFO's 42
+sites and the queue can absorb at the ends of the stretch.
+
+On an 8^4 lattice at depth 3 a coordinate lies on a face when it is 0, 1, 2, 5,
+6 or 7. A site is interior only when all four coordinates are 3 or 4, which is
+(2/8)^4 = 1/256 of the sites. Of the 4,096 sites, 4,080 (99.6%) are boundary
+sites, and the writer limit is 4,080 x 3 = 12,240 cycles, or 2.99 cycles a site
+(the intake alone needs 8,192).
+
+Each face takes 3/8 of the sites (1,536). Spread evenly, they would need
+1,536 x 4.8 = 7,373 cycles, below the writer limit. In x-fastest site order
+(x, then y, z, t) the t faces are not spread. The first 1,536 sites (t = 0 to 2)
+all lie on the -t face and the last 1,536 (t = 5 to 7) all on the +t face. Those
+3,072 sites run at the link's 4.8 cycles a site (14,746 cycles). The middle
+1,024 sites (t = 3, 4) are boundary sites in 63 of 64 cases and take
+1,008 x 3 = 3,024 cycles. The pass takes about 17,800 cycles, 4.3 cycles a site
+or 46% of the gather-off rate. The FIFO's 42 sites change this by under 1%.
+The workload's depth-3 phase reports the measured figure as
+``FIGURE gather_cycles``, to be read against this bound for its site order.
+
+Fold latency
+------------
+
+The combine folds the 18 lane partials in five levels of a pairwise tree (17
+adds on one adder with a latency of four cycles) and then adds each child's
+partial in link order. The estimate from the last site to the parent send is
+about 70 clk_core cycles for a node with four children. Each further child adds
+about five cycles. The bench measures it.
+
+.. list-table:: Fold latency estimate
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Step
+     - clk_core cycles
+   * - last site's issue and six drain ops
+     - 8
+   * - multiplier, bank read and partial register of the last drain op
+     - 5
+   * - fold of 18 partials, five levels, 17 adds
+     - 30
+   * - four child adds, each a buffer read and one adder latency
+     - 20
+   * - holding register crossing and link output register
+     - 6
+   * - total
+     - about 70
+
+Clock crossings
+---------------
+
+clk_core and clk_fab are one synchronous 2:1 pair, and a path between them gets
+one clk_core period (1,250 ps) in either direction. The core reads the registers
+directly and the slave reads core-side status and flags directly.
+
+Each crossing to or from clk_link is one of the schemes below. Each is timed
+with ``set_max_delay -ignore_clock_latency`` at the shorter of the two periods
+(1.25 ns against clk_core, 2.0 ns against clk_fab) and ``set_false_path -hold``.
+The reset pins are asynchronous inputs and are bounded to their synchronizers'
+first stages in the same way at their domain's period.
+
+.. list-table:: Crossings to and from clk_link
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - send FIFO pointers
+     - both
+     - Gray pointers through ``hre_sync``. The write pointer that crosses
+       covers whole sites only.
+   * - child buffer presence
+     - both
+     - A write toggle and a read toggle per entry, each through ``hre_sync``.
+   * - holding register
+     - core to link
+     - Toggle request and toggle acknowledge through ``hre_sync``, with the
+       data held stable while the request is open.
+   * - link-side flags
+     - link to fab
+     - Sticky flops read through ``hre_sync``. A W1C clear goes back as a
+       toggle through ``hre_sync``.
+   * - resets
+     - each way
+     - A further ``hre_reset_sync`` in the receiving domain, fed by the
+       sending domain's synchronized reset level.
+
+Each first stage of a synchronizer feeds only its second stage.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - Clock
+     - Port
+     - Period
+     - Definition
+   * - clk_core
+     - ``clk_core``
+     - 1.25 ns
+     - Master clock from the chip PLL.
+   * - clk_fab
+     - ``clk_fab``
+     - 2.5 ns
+     - Generated clock of clk_core on its own port, ``-edges {1 3 5}``.
+   * - clk_link
+     - ``clk_link``
+     - 2.0 ns
+     - From the link controller PLL, asynchronous to both.
+   * - clk_scan
+     - ``clk_core``, ``clk_fab``, ``clk_link``
+     - 10 ns
+     - Shift mode only, 100 MHz on all three clock pins.
+
+clk_fab comes from the chip's divider on the same PLL as clk_core. Following
+"Generated Clock & master clock: Let's make it simple" (the divide-by-2 example
+defined by edges) and "How do you constrain a clock divider generated by a
+flip-flop?" (section Technical Explanation), it is described by the edges of its
+master rather than by a division ratio. Number the edges of clk_core from its
+first rising edge: edge 1 rises at 0 ns, edge 2 falls at 0.625 ns, edge 3 rises
+at 1.25 ns and edge 5 rises at 2.5 ns. clk_fab rises at edge 1, falls at edge 3
+and rises again at edge 5, so it has a 2.5 ns period, is high for 1.25 ns, and
+rises with each second rising edge of clk_core. The SDC states it as follows.
+
+.. code-block:: tcl
+
+   create_generated_clock -name clk_fab -source [get_ports clk_core] \
+       -edges {1 3 5} [get_ports clk_fab]
+
+The second reference notes that a generated clock normally needs a traced path
+from its source. Inside this block clk_fab has no path from clk_core, because the
+divider is at the chip level. OpenSTA accepts the statement on the port (checked
+on a two-flop netlist, which reported clk_fab as generated with a 2.50 ns period
+and a 0 to 1.25 ns waveform, and timed a clk_core to clk_fab path over one
+clk_core period). The source latency is zero at this level, and the two trees
+are built to one insertion target so that the pair stays aligned at the block's
+sinks. The chip level supplies the divider's own latency.
+
+clk_link is asynchronous. Its crossings are timed as stated in the section on
+clock crossings, and the SDC does not use clock groups for them, so that each
+crossing path keeps a bounded delay.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind ``hre_clock_gate``) sit on each lane's
+pipeline, on each bank's read and write clocks, on both sides of each send FIFO
+and on both sides of the child buffer. Their test enable is ``scan_en``. Each
+gate's enable is forced on while its domain's reset is asserted, so that the
+synchronous reset reaches the flops behind it. The pointer and presence
+synchronizers and the wake-up compares run on ungated clocks.
+
+Insertion delay and skew
+------------------------
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Target
+   * - insertion delay of clk_core and clk_fab at every sink
+     - at most 350 ps
+   * - port flops of clk_core and clk_fab (the neighbours' balance point)
+     - 300 to 350 ps
+   * - nominal arrival of both trees
+     - 320 ps
+   * - unscheduled skew within a domain
+     - 80 ps
+   * - scheduled offset of a group
+     - within 120 ps of nominal and inside the cap
+   * - routed arrival of a scheduled group
+     - within 20 ps of its intended arrival
+   * - port flops of clk_link
+     - near the tree's mean arrival, within the 80 ps skew
+
+The clock pins enter at the middle of the north edge. The trunk runs on M5 to
+M7 under a double-width, double-spacing rule, and the tree uses LVT or SLVT
+buffers.
+
+Skew schedule
+-------------
+
+The memories' clock pins are taken off the macro tree and hung on the register
+tree with a scheduled arrival. A lane bank is clocked early relative to its
+address and write-data registers. This helps hold on those inputs at the fast
+corner and gives the read data more of the first adder stage, at a cost in setup
+on the bank's inputs. The write data has the near-empty cycle from E4 to E5, and
+the read address comes straight from a register, so that setup cost is
+affordable. The send FIFOs and the child buffer are treated the same way for the
+same reasons.
+
+The arrivals are set at clock-tree synthesis. The table gives the groups and
+their reasons, and the routed arrivals must lie within 20 ps of the values set.
+
+.. list-table:: Skew schedule
+   :header-rows: 1
+   :widths: 22 12 46 20
+
+   * - Group
+     - Direction
+     - Reason
+     - Intended arrival
+   * - lane bank clocks (``rclk``, ``wclk`` of each ``u_bank``)
+     - early
+     - Hold at FF on address, enable and write data from registers clocked
+       later; read data sooner into the adder's first stage. Costs setup on
+       the bank inputs.
+     - to be set at clock-tree synthesis
+   * - lane address, enable and write-data registers
+     - nominal
+     - Reference for the bank's offset. The write data has a near-empty
+       cycle.
+     - to be set at clock-tree synthesis
+   * - lane loop registers (product, adder stages, result)
+     - nominal
+     - Full stages of adder logic in each cycle of the loop.
+     - to be set at clock-tree synthesis
+   * - send FIFO write clocks (``wclk`` of each FIFO ``u_ram``)
+     - early
+     - Hold at FF on write data from the copy registers beside the FIFOs,
+       whose path to the pins is short.
+     - to be set at clock-tree synthesis
+   * - send FIFO read clocks (clk_link)
+     - early
+     - Read data sooner into the output buffer after the macro.
+     - to be set at clock-tree synthesis
+   * - child buffer write clock (clk_link)
+     - early
+     - Hold at FF on write data and address from the receive arbiter.
+     - to be set at clock-tree synthesis
+   * - child buffer read clock (clk_core)
+     - early
+     - Read data sooner into the combine's adder input.
+     - to be set at clock-tree synthesis
+
+Resets
+======
+
+``rst_core_n``, ``rst_fab_n`` and ``rst_link_n`` are asynchronous active-low
+pins. Each passes through ``hre_reset_sync``, two flops that sample the pin level,
+so both assertion and release reach the logic two cycles late. Each internal
+reset is synchronous, because the ASAP7 scan flops have no asynchronous reset.
+
+A reset of one domain is carried into each other domain that shares a two-clock
+structure with it, through a further ``hre_reset_sync`` fed by the first
+domain's synchronized level.
+
+.. list-table:: Internal resets
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Reset
+     - Clock
+     - Source
+   * - ``core_reset``
+     - clk_core
+     - ``rst_core_n``
+   * - ``fab_reset``
+     - clk_fab
+     - ``rst_fab_n``
+   * - ``link_reset``
+     - clk_link
+     - ``rst_link_n``
+   * - ``link_reset_in_core``
+     - clk_core
+     - ``link_reset`` carried into clk_core
+   * - ``core_reset_in_link``
+     - clk_link
+     - ``core_reset`` carried into clk_link
+   * - ``fab_reset_in_link``
+     - clk_link
+     - ``fab_reset`` carried into clk_link
+
+What each reset alone does to traffic is specified in the Queenfish-HRE
+interface, section Resets.
+
+Scan
+====
+
+All flops are scan flops (full scan). Chains stay within one clock domain, so
+they need no lockup latch, and there are 32 chains on ``scan_in[31:0]`` and
+``scan_out[31:0]``. They are shared out between the domains in proportion to the
+domains' flop counts, with at least one chain a domain, and each holds at most
+about 700 flops, with lengths balanced within a domain.
+
+No chain ends on a synchronizer's first stage. The stitching order puts each
+first stage directly before its second stage, so that the first stage's
+output still feeds only the second stage in shift mode.
+
+The flow's own scan replacement crashes on ASAP7, so an odb script swaps the
+flops for scan flops and stitches the chains by location. In the RTL
+``scan_out`` is tied to zero through a flop-free constant until stitching.
+
+Floorplan
+=========
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Edge
+     - Ports
+     - Pins
+   * - east
+     - ``link_tx_valid`` 8, ``link_tx_ready`` 8, ``link_tx_data`` 512,
+       ``link_tx_class`` 48, ``link_rx_valid`` 8, ``link_rx_data`` 512,
+       ``link_rx_tag`` 40
+     - 1,136
+   * - west
+     - site stream 422, result stream 70
+     - 492
+   * - north
+     - AHB-Lite 94, clocks 3, resets 3, scan 65
+     - 165
+
+The outline is about 1.5 times as tall as wide because the east edge carries
+1,136 link pins. Split over M4 and M6 they take 568 pins a layer along 171 um,
+one pin every 0.30 um, which leaves six M4 tracks (48 nm pitch) or four M6 tracks
+(64 nm pitch) a pin. Each link port's 142 pins sit in a band of about
+21 um, port k in band k from north to south. Pins go on M4 and M6 on the east
+and west edges and on M5 and M7 on the north edge.
+
+Outline
+-------
+
+Utilization is counted as standard cells, taps and macros over the core area,
+and the core is sized for 54%. The trial core comes from the plan's estimate.
+
+.. list-table:: Trial core
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - um2
+   * - standard cells (estimate)
+     - 7,000
+   * - taps (estimate)
+     - 150
+   * - macros, 12 x 8.36 x 33.6
+     - 3,370.8
+   * - total
+     - 10,520.8
+   * - core at 54%, 10,520.8 / 0.54
+     - 19,483
+
+With the height 1.5 times the width, the width is the square root of
+19,483 / 1.5 = 12,989, which is 114.0 um, and the height is 171.0 um. A core of
+114 x 171 um is 19,494 um2 and gives 53.97%.
+
+The outline is fixed at RTL freeze from the frozen netlist's area, with scan
+flops and taps counted. Until then the trial flow computes the core from the
+synthesized netlist by the same arithmetic, rounded up to the placement grid.
+The floorplan check accepts 53% to 55%.
+
+Placement
+---------
+
+* West: the site pins along the middle of the edge and the result pins to the
+  south. The intake sits behind them, and the three lanes stack north to south
+  beside it (lane 0 to the north). Each lane's bank stands to its east with its
+  pins facing the lane.
+* East: the link port logic in a strip along the edge, port k in band k. The
+  eight send FIFOs stand west of the strip in two columns of four, each pair
+  (2i and 2i+1) at the height of bands 2i and 2i+1. The even FIFO is in the east
+  column and the odd one in the west column, with their pins facing a channel
+  between the columns that holds the pair's copy register. The child buffer
+  stands at mid-height between the FIFO columns and the combine, with its pins
+  facing the combine.
+* Centre: the gather and its word register between the intake and the FIFOs,
+  and the combine south of the centre, between the child buffer and the result
+  pins.
+* North: the AHB-Lite pins and the registers, the clock and reset pins and the
+  scan pins.
+
+The macros are placed by a script that finds them by query. Their orientation is
+R0 or MY only, so that their pins stay on a vertical edge: the banks, the east
+FIFO column and the child buffer are R0 (pins west), and the west FIFO column is
+MY (pins east). Each macro is flush with a core edge or at least 5 um from it,
+so that the rows between get taps. A 2 um halo surrounds each macro, and the
+channel at a macro's pin edge is at least 5 um wide to leave room for hold
+buffers.
+
+Power grid
+==========
+
+The block's grid ends on M7 with its supply pins there, because M8 and M9 carry
+the chip's grid. It has M1 and M2 rails under the rows, straps on M5 and M6, and
+M7 straps that carry the supply pins where the chip's M8 straps cross. The
+macros' M4 supply rails connect to the M5 straps above them.
+
+Static IR drop must stay within 2% per rail, with each memory taken at 2.5 mW
+when active (30 mW for the 12). The drop in the chip's M8 and M9 grid, from the
+bumps to this block's M7 pins, adds to the drop inside the block, and the 2% is
+the limit for their sum at each cell. The chip's grid also carries the
+neighbours' current, so the block keeps 1% of the supply for the drop inside it and
+leaves the other 1% to the chip level. Sign-off judges the block against the
+whole 2%. A figure between 1% and 2% is reported to the top-level owner as a
+miss of the block's share.
+
+Routing
+=======
+
+Routing uses M1 to M7. M1 carries cell pins and rails only, and signals route on
+M2 to M7. M8 and M9 are left to the chip.
+
+Modes
+=====
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Definition
+   * - ``func``
+     - clk_core, clk_fab and clk_link as above, ``scan_en`` held at 0.
+   * - ``shift``
+     - clk_scan at 100 MHz on all three clock pins, ``scan_en`` held at 1.
+
+Targets
+=======
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Target
+     - Value
+   * - clk_core frequency at SS (0.63 V, 100 C)
+     - 800 MHz
+   * - setup
+     - at SS with 5% OCV
+   * - hold
+     - at SS and FF
+   * - setup uncertainty
+     - clk_core 35 ps, clk_fab 75 ps, clk_link 60 ps, clk_scan 300 ps
+   * - hold uncertainty
+     - 10 ps on all clocks
+   * - insertion delay, clk_core and clk_fab
+     - at most 350 ps at every sink
+   * - port flops, clk_core and clk_fab
+     - 300 to 350 ps
+   * - unscheduled skew within each domain
+     - 80 ps
+   * - scheduled offsets
+     - within 120 ps of nominal, inside the cap, each with a written reason
+   * - routed arrivals of scheduled groups
+     - within 20 ps of the schedule
+   * - hold buffers
+     - under 8% of standard-cell area
+   * - SLVT cells
+     - at most 28% of instances (LVT unrestricted)
+   * - static IR drop
+     - 2% per rail with each SRAM at 2.5 mW, of which the block keeps 1%
+   * - throughput (gather off)
+     - site_rate_pct at least 97 (one site per 6/L cycles)
+   * - fold latency, last site to parent send
+     - about 70 clk_core cycles (estimate, measured by the bench)
+   * - placed slow-corner slack on the trial placement
+     - within about 5% of the period
+   * - size
+     - about 50,000 placed instances and 12 SRAM macros (estimate)
+   * - utilization and outline
+     - 54%, about 1.5 times as tall as wide
+   * - routing
+     - M1 to M7, supply pins on M7
+   * - scan
+     - full scan, 32 chains, at most about 700 flops a chain, chains within
+       one domain
+   * - port budgets
+     - as in the table of port budgets
+
+Verification
+============
+
+The specification and a reference model in Python come before the RTL. The
+self-checking top-level testbench (SystemVerilog, Verilator) is written from the
+Queenfish-HRE interface by someone other than the RTL's author, and computes the
+expected sums in the fold order. Its runs are listed with the findings they
+cover in the Queenfish-HRE design review. The reduction tree's message protocol
+and the combine's pipeline with the presence crossing are model-checked in
+Murphi before the combine's RTL is written.
+
+None of the figures in this document has been measured yet. The timing figures
+rest on the macro's typical-only view and the trial estimate of cell area.
