@@ -3,7 +3,7 @@
 package hre_pkg;
 
   // Lane count: the issue logic needs it to divide six
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int SLOTS = 6;
   localparam int CYCLES_PER_SITE = SLOTS / LANES;
   localparam int IDS = 16;

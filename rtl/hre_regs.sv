@@ -1,0 +1,378 @@
+// AHB-Lite register block
+
+module hre_regs
+  import hre_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset,
+
+  // AHB-Lite slave
+  input  logic        sel,
+  input  logic [11:0] addr,
+  input  logic [1:0]  trans,
+  input  logic        write,
+  input  logic [2:0]  size,
+  input  logic [2:0]  burst,
+  input  logic [3:0]  prot,
+  input  logic        mastlock,
+  input  logic [31:0] wdata,
+  input  logic        ready,
+  output logic        readyout,
+  output logic [31:0] rdata,
+  output logic        resp,
+
+  // Registers toward the core
+  output logic        run,
+  output logic [31:0] extent,
+  output logic [1:0]  depth,
+  output logic        tree_root,
+  output logic [2:0]  tree_parent,
+  output logic [7:0]  tree_children,
+  output logic [3:0]  id_config [16],
+
+  // Core-side status and flags
+  input  logic        core_clock,
+  input  logic        core_reset,
+  input  logic        run_seen,
+  input  logic        intake_busy,
+  input  logic        lanes_busy,
+  input  logic        combine_busy,
+  input  logic        stopping,
+  input  logic [15:0] id_open,
+  input  logic        site_closed,
+  input  logic        parity_error,
+  input  logic        rx_unexpected,
+  input  logic        gather_dropped,
+  input  logic [15:0] aborted,
+
+  // Link-side flags
+  input  logic        link_clock,
+  input  logic        link_reset,
+  input  logic        fab_reset_in_link,
+  input  logic [7:0]  rx_overrun,
+  input  logic [7:0]  rx_occupied,
+  input  logic [7:0]  rx_lost_in_reset
+);
+
+  localparam logic [7:0] VERSION = 8'h01;
+
+  // Register offsets, word index
+  localparam logic [9:0] WORD_CTRL = 10'h000;
+  localparam logic [9:0] WORD_STATUS = 10'h001;
+  localparam logic [9:0] WORD_EXTENT = 10'h002;
+  localparam logic [9:0] WORD_GATHER = 10'h003;
+  localparam logic [9:0] WORD_TREE = 10'h004;
+  localparam logic [9:0] WORD_FLAGS = 10'h020;
+  localparam logic [9:0] WORD_ABORTED = 10'h021;
+  localparam logic [9:0] WORD_PORTFLAGS = 10'h022;
+  localparam logic [9:0] WORD_OPEN = 10'h023;
+  localparam logic [9:0] WORD_INFO = 10'h03F;
+
+  logic unused_inputs;
+  assign unused_inputs = ^{burst, prot, mastlock, trans[0]};
+
+  // Core-side status samples
+  logic [4:0]  status;
+  logic [15:0] open_ids;
+
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      status <= '0;
+      open_ids <= '0;
+    end else begin
+      status <= {stopping, combine_busy, lanes_busy, intake_busy, run_seen};
+      open_ids <= id_open;
+    end
+  end
+
+  // Core-side sticky flags
+  logic [3:0]  core_flags;
+  logic [15:0] aborted_flags;
+  logic [3:0]  core_flags_clear;
+  logic [15:0] aborted_clear;
+
+  always_ff @(posedge core_clock) begin
+    if (core_reset || reset) begin
+      core_flags <= '0;
+      aborted_flags <= '0;
+    end else begin
+      core_flags <= (core_flags & ~core_flags_clear) | {gather_dropped, parity_error, site_closed, rx_unexpected};
+      aborted_flags <= (aborted_flags & ~aborted_clear) | aborted;
+    end
+  end
+
+  // Link-side sticky flags
+  logic [15:0] port_flags;
+  logic [1:0]  link_flags;
+  logic        in_reset_flag;
+  logic [18:0] link_clear_toggle;
+  logic [18:0] link_clear_synced;
+  logic [18:0] link_clear_seen;
+  logic [18:0] link_clear;
+
+  hre_sync #(.WIDTH(19)) u_link_clear_sync (
+    .clock (link_clock),
+    .in    (link_clear_toggle),
+    .out   (link_clear_synced)
+  );
+
+  assign link_clear = link_clear_synced ^ link_clear_seen;
+
+  // Keep the clear edge detector out of the link reset, so that a link reset never clears rx_in_reset
+  always_ff @(posedge link_clock) begin
+    if (fab_reset_in_link) begin
+      link_clear_seen <= '0;
+    end else begin
+      link_clear_seen <= link_clear_synced;
+    end
+  end
+
+  always_ff @(posedge link_clock) begin
+    if (link_reset || fab_reset_in_link) begin
+      port_flags <= '0;
+      link_flags <= '0;
+    end else begin
+      port_flags <= (port_flags & ~link_clear[18:3]) | {rx_occupied, rx_overrun};
+      link_flags[0] <= (link_flags[0] & ~link_clear[0]) | (|rx_overrun);
+      link_flags[1] <= (link_flags[1] & ~link_clear[1]) | (|rx_occupied);
+    end
+  end
+
+  always_ff @(posedge link_clock) begin
+    if (fab_reset_in_link) begin
+      in_reset_flag <= 1'b0;
+    end else begin
+      in_reset_flag <= (in_reset_flag & ~link_clear[2]) | (|rx_lost_in_reset);
+    end
+  end
+
+  // Bring link flags to the fab clock
+  logic [18:0] link_flags_fab;
+
+  hre_sync #(.WIDTH(19)) u_link_flag_sync (
+    .clock (clock),
+    .in    ({port_flags, in_reset_flag, link_flags}),
+    .out   (link_flags_fab)
+  );
+
+  // Decode the address phase
+  logic       transfer;
+  logic [9:0] word;
+  logic       word_aligned;
+  logic       word_mapped;
+  logic       word_readonly;
+  logic       word_config;
+  logic       word_idcfg;
+  logic [3:0] word_id;
+
+  assign transfer = ready && sel && trans[1];
+  assign word = addr[11:2];
+  assign word_aligned = (size == 3'd2) && (addr[1:0] == 2'd0);
+  assign word_idcfg = (word[9:4] == 6'h01);
+  assign word_id = word[3:0];
+  assign word_readonly = (word == WORD_STATUS) || (word == WORD_OPEN) || (word == WORD_INFO);
+  assign word_config = (word == WORD_EXTENT) || (word == WORD_GATHER) || (word == WORD_TREE) || word_idcfg;
+
+  always_comb begin
+    case (word)
+      WORD_CTRL, WORD_STATUS, WORD_EXTENT, WORD_GATHER, WORD_TREE: word_mapped = 1'b1;
+      WORD_FLAGS, WORD_ABORTED, WORD_PORTFLAGS, WORD_OPEN, WORD_INFO: word_mapped = 1'b1;
+      default: word_mapped = word_idcfg;
+    endcase
+  end
+
+  // Select read data
+  logic [31:0] read_value;
+  logic [31:0] flags_value;
+
+  assign flags_value = {25'd0, core_flags[3], link_flags_fab[2], core_flags[2:0], link_flags_fab[1:0]};
+
+  always_comb begin
+    read_value = '0;
+    case (word)
+      WORD_CTRL: read_value = {31'd0, run};
+      WORD_STATUS: read_value = {27'd0, status};
+      WORD_EXTENT: read_value = extent;
+      WORD_GATHER: read_value = {30'd0, depth};
+      WORD_TREE: read_value = {16'd0, tree_children, 1'b0, tree_parent, 3'd0, tree_root};
+      WORD_FLAGS: read_value = flags_value;
+      WORD_ABORTED: read_value = {16'd0, aborted_flags};
+      WORD_PORTFLAGS: read_value = {16'd0, link_flags_fab[18:3]};
+      WORD_OPEN: read_value = {16'd0, open_ids};
+      WORD_INFO: read_value = {16'd0, VERSION, 4'd0, 4'(LANES)};
+      default: read_value = word_idcfg ? {28'd0, id_config[word_id]} : 32'd0;
+    endcase
+  end
+
+  // Gather enables of the other IDs
+  logic [15:0] gather_enables;
+  logic        gather_elsewhere;
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      gather_enables[r] = id_config[r][3];
+    end
+  end
+
+  assign gather_elsewhere = |(gather_enables & ~(16'd1 << word_id));
+
+  // Write held over its data phase
+  logic       write_wait;
+  logic       error_first;
+  logic       write_address_error;
+  logic       write_config;
+  logic       write_ctrl;
+  logic       write_extent;
+  logic       write_gather;
+  logic       write_tree;
+  logic       write_idcfg;
+  logic       write_flags;
+  logic       write_aborted;
+  logic       write_portflags;
+  logic [3:0] write_id;
+  logic       write_gather_elsewhere;
+
+  always_ff @(posedge clock) begin
+    if (transfer && write && !write_wait && !error_first) begin
+      write_address_error <= !word_aligned || !word_mapped || word_readonly;
+      write_config <= word_config;
+      write_ctrl <= (word == WORD_CTRL);
+      write_extent <= (word == WORD_EXTENT);
+      write_gather <= (word == WORD_GATHER);
+      write_tree <= (word == WORD_TREE);
+      write_idcfg <= word_idcfg;
+      write_flags <= (word == WORD_FLAGS);
+      write_aborted <= (word == WORD_ABORTED);
+      write_portflags <= (word == WORD_PORTFLAGS);
+      write_id <= word_id;
+      write_gather_elsewhere <= gather_elsewhere;
+    end
+  end
+
+  // Check the write data
+  logic engine_busy;
+  logic extent_zero;
+  logic depth_zero;
+  logic parent_in_children;
+  logic idcfg_bad;
+  logic run_refused;
+  logic write_error;
+  logic write_commit;
+
+  assign engine_busy = |status[4:1];
+  assign extent_zero = (wdata[7:0] == 8'd0) || (wdata[15:8] == 8'd0) || (wdata[23:16] == 8'd0) || (wdata[31:24] == 8'd0);
+  assign depth_zero = (wdata[1:0] == 2'd0);
+  assign parent_in_children = !wdata[0] && wdata[8 + wdata[6:4]];
+  assign idcfg_bad = (wdata[2:1] == 2'd3) || (wdata[3] && write_gather_elsewhere);
+  assign run_refused = wdata[0] && !run && engine_busy;
+
+  always_comb begin
+    write_error = write_address_error || (write_config && run);
+    if (write_ctrl && run_refused) begin
+      write_error = 1'b1;
+    end
+    if (write_extent && extent_zero) begin
+      write_error = 1'b1;
+    end
+    if (write_gather && depth_zero) begin
+      write_error = 1'b1;
+    end
+    if (write_tree && parent_in_children) begin
+      write_error = 1'b1;
+    end
+    if (write_idcfg && idcfg_bad) begin
+      write_error = 1'b1;
+    end
+  end
+
+  assign write_commit = write_wait && !write_error;
+
+  // Sequence the response
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      readyout <= 1'b1;
+      resp <= 1'b0;
+      rdata <= '0;
+      write_wait <= 1'b0;
+      error_first <= 1'b0;
+    end else if (write_wait) begin
+      readyout <= write_error ? 1'b0 : 1'b1;
+      resp <= write_error;
+      error_first <= write_error;
+      write_wait <= 1'b0;
+    end else if (error_first) begin
+      readyout <= 1'b1;
+      resp <= 1'b1;
+      error_first <= 1'b0;
+    end else if (transfer && write) begin
+      readyout <= 1'b0;
+      resp <= 1'b0;
+      rdata <= '0;
+      write_wait <= 1'b1;
+    end else if (transfer && (!word_aligned || !word_mapped)) begin
+      readyout <= 1'b0;
+      resp <= 1'b1;
+      rdata <= '0;
+      error_first <= 1'b1;
+    end else if (transfer) begin
+      readyout <= 1'b1;
+      resp <= 1'b0;
+      rdata <= read_value;
+    end else begin
+      readyout <= 1'b1;
+      resp <= 1'b0;
+    end
+  end
+
+  // Update the registers
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      run <= 1'b0;
+      extent <= 32'h0808_0808;
+      depth <= 2'd1;
+      tree_root <= 1'b1;
+      tree_parent <= '0;
+      tree_children <= '0;
+      for (int r = 0; r < 16; r++) begin
+        id_config[r] <= '0;
+      end
+    end else if (write_commit) begin
+      if (write_ctrl) begin
+        run <= wdata[0];
+      end
+      if (write_extent) begin
+        extent <= wdata;
+      end
+      if (write_gather) begin
+        depth <= wdata[1:0];
+      end
+      if (write_tree) begin
+        tree_root <= wdata[0];
+        tree_parent <= wdata[6:4];
+        tree_children <= wdata[15:8];
+      end
+      if (write_idcfg) begin
+        id_config[write_id] <= wdata[3:0];
+      end
+    end
+  end
+
+  // Clear flags on a one write
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      core_flags_clear <= '0;
+      aborted_clear <= '0;
+      link_clear_toggle <= '0;
+    end else begin
+      core_flags_clear <= (write_commit && write_flags) ? {wdata[6], wdata[4:2]} : 4'd0;
+      aborted_clear <= (write_commit && write_aborted) ? wdata[15:0] : 16'd0;
+      if (write_commit && write_flags) begin
+        link_clear_toggle[2:0] <= link_clear_toggle[2:0] ^ {wdata[5], wdata[1:0]};
+      end
+      if (write_commit && write_portflags) begin
+        link_clear_toggle[18:3] <= link_clear_toggle[18:3] ^ wdata[15:0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,475 @@
+// Queenfish-HRE halo and reduction engine
+
+module queenfish_hre
+  import hre_pkg::*;
+(
+  // Clocks and resets
+  input  logic         clk_core,
+  input  logic         clk_fab,
+  input  logic         clk_link,
+  input  logic         rst_core_n,
+  input  logic         rst_fab_n,
+  input  logic         rst_link_n,
+
+  // Site stream
+  input  logic         site_valid,
+  output logic         site_ready,
+  input  logic [191:0] site_a,
+  input  logic [191:0] site_b,
+  input  logic [31:0]  site_coord,
+  input  logic [3:0]   site_rid,
+
+  // Result stream
+  output logic         result_valid,
+  input  logic         result_ready,
+  output logic [63:0]  result_data,
+  output logic [3:0]   result_rid,
+
+  // Link ports
+  output logic [7:0]   link_tx_valid,
+  input  logic [7:0]   link_tx_ready,
+  output logic [511:0] link_tx_data,
+  output logic [47:0]  link_tx_class,
+  input  logic [7:0]   link_rx_valid,
+  input  logic [511:0] link_rx_data,
+  input  logic [39:0]  link_rx_tag,
+
+  // AHB-Lite slave
+  input  logic         ahb_sel,
+  input  logic [11:0]  ahb_addr,
+  input  logic [1:0]   ahb_trans,
+  input  logic         ahb_write,
+  input  logic [2:0]   ahb_size,
+  input  logic [2:0]   ahb_burst,
+  input  logic [3:0]   ahb_prot,
+  input  logic         ahb_mastlock,
+  input  logic [31:0]  ahb_wdata,
+  input  logic         ahb_ready,
+  output logic         ahb_readyout,
+  output logic [31:0]  ahb_rdata,
+  output logic         ahb_resp,
+
+  // Scan
+  input  logic         scan_en,
+  input  logic [31:0]  scan_in,
+  output logic [31:0]  scan_out
+);
+
+  // Reset synchronizers on the pins
+  logic core_reset;
+  logic core_reset_n_synced;
+  logic fab_reset;
+  logic fab_reset_n_synced;
+  logic link_reset;
+  logic link_reset_n_synced;
+
+  hre_reset_sync u_reset_core (
+    .clock          (clk_core),
+    .reset_n        (rst_core_n),
+    .reset          (core_reset),
+    .reset_n_synced (core_reset_n_synced)
+  );
+
+  hre_reset_sync u_reset_fab (
+    .clock          (clk_fab),
+    .reset_n        (rst_fab_n),
+    .reset          (fab_reset),
+    .reset_n_synced (fab_reset_n_synced)
+  );
+
+  hre_reset_sync u_reset_link (
+    .clock          (clk_link),
+    .reset_n        (rst_link_n),
+    .reset          (link_reset),
+    .reset_n_synced (link_reset_n_synced)
+  );
+
+  // Carry resets into the other domains
+  logic core_reset_in_link;
+  logic link_reset_in_core;
+  logic fab_reset_in_link;
+  logic core_reset_n_in_link;
+  logic link_reset_n_in_core;
+  logic fab_reset_n_in_link;
+  logic unused_carried;
+
+  hre_reset_sync u_core_reset_in_link (
+    .clock          (clk_link),
+    .reset_n        (core_reset_n_synced),
+    .reset          (core_reset_in_link),
+    .reset_n_synced (core_reset_n_in_link)
+  );
+
+  hre_reset_sync u_link_reset_in_core (
+    .clock          (clk_core),
+    .reset_n        (link_reset_n_synced),
+    .reset          (link_reset_in_core),
+    .reset_n_synced (link_reset_n_in_core)
+  );
+
+  hre_reset_sync u_fab_reset_in_link (
+    .clock          (clk_link),
+    .reset_n        (fab_reset_n_synced),
+    .reset          (fab_reset_in_link),
+    .reset_n_synced (fab_reset_n_in_link)
+  );
+
+  // Combined resets of two-clock structures
+  logic core_side_reset;
+  logic link_side_reset;
+
+  assign core_side_reset = core_reset | link_reset_in_core;
+  assign link_side_reset = link_reset | core_reset_in_link;
+
+  // Registers
+  logic        run;
+  logic [31:0] extent;
+  logic [1:0]  depth;
+  logic        tree_root;
+  logic [2:0]  tree_parent;
+  logic [7:0]  tree_children;
+  logic [3:0]  id_config [16];
+
+  // Intake outputs
+  logic         op_valid;
+  logic         op_drain;
+  logic         op_discard;
+  logic [3:0]   op_rid;
+  logic [2:0]   op_slot;
+  logic [31:0]  op_a [LANES];
+  logic [31:0]  op_b [LANES];
+  logic         gather_valid;
+  logic         gather_ready;
+  logic [191:0] gather_a;
+  logic [31:0]  gather_coord;
+  logic [31:0]  copy_extent;
+  logic [1:0]   copy_depth;
+  logic         copy_root;
+  logic [2:0]   copy_parent;
+  logic [7:0]   copy_children;
+  logic [3:0]   copy_gather_rid;
+  logic         copy_gather_on;
+  logic         combine_can_drain;
+  logic [15:0]  combine_idle;
+  logic [15:0]  id_open;
+  logic         stop;
+  logic [15:0]  abort;
+  logic         run_seen;
+  logic         intake_busy;
+  logic         lanes_busy;
+  logic         stopping;
+  logic         site_closed;
+  logic         parity_error;
+
+  // Lane partials
+  logic [LANES-1:0] partial_valid;
+  logic [LANES-1:0] partial_discard;
+  logic [3:0]       partial_rid [LANES];
+  logic [2:0]       partial_slot [LANES];
+  logic [63:0]      partial_value [LANES];
+
+  // Gather and send FIFOs
+  logic [7:0]  fifo_room;
+  logic [7:0]  fifo_write;
+  logic [7:0]  fifo_last;
+  logic [63:0] fifo_data [4];
+  logic        gather_busy;
+  logic        gather_dropped;
+  logic [7:0]  halo_valid;
+  logic [63:0] halo_data [8];
+  logic [7:0]  halo_pop;
+
+  // Link ports and child buffer
+  logic [7:0]   stored_valid;
+  logic [63:0]  stored_data [8];
+  logic [4:0]   stored_tag [8];
+  logic [7:0]   stored_take;
+  logic [7:0]   rx_overrun;
+  logic [7:0]   rx_lost_in_reset;
+  logic [7:0]   rx_occupied;
+  logic [127:0] present;
+  logic [127:0] broadcast;
+  logic         read_enable;
+  logic [6:0]   read_address;
+  logic [63:0]  read_data;
+  logic         release_enable;
+  logic [6:0]   release_address;
+
+  // Intake status counts the gather's queue and writer
+  logic        engine_intake_busy;
+
+  assign engine_intake_busy = intake_busy | gather_busy;
+
+  // Combine
+  logic        combine_busy;
+  logic        rx_unexpected;
+  logic [7:0]  reduction_valid;
+  logic [63:0] reduction_data;
+  logic [3:0]  reduction_rid;
+  logic        reduction_broadcast;
+  logic [7:0]  reduction_taken;
+
+  // Outputs that no unit reads
+  assign unused_carried = ^{copy_gather_on, core_reset_n_in_link, link_reset_n_in_core, fab_reset_n_in_link};
+
+  hre_regs u_regs (
+    .clock             (clk_fab),
+    .reset             (fab_reset),
+    .sel               (ahb_sel),
+    .addr              (ahb_addr),
+    .trans             (ahb_trans),
+    .write             (ahb_write),
+    .size              (ahb_size),
+    .burst             (ahb_burst),
+    .prot              (ahb_prot),
+    .mastlock          (ahb_mastlock),
+    .wdata             (ahb_wdata),
+    .ready             (ahb_ready),
+    .readyout          (ahb_readyout),
+    .rdata             (ahb_rdata),
+    .resp              (ahb_resp),
+    .run               (run),
+    .extent            (extent),
+    .depth             (depth),
+    .tree_root         (tree_root),
+    .tree_parent       (tree_parent),
+    .tree_children     (tree_children),
+    .id_config         (id_config),
+    .core_clock        (clk_core),
+    .core_reset        (core_reset),
+    .run_seen          (run_seen),
+    .intake_busy       (engine_intake_busy),
+    .lanes_busy        (lanes_busy),
+    .combine_busy      (combine_busy),
+    .stopping          (stopping),
+    .id_open           (id_open),
+    .site_closed       (site_closed),
+    .parity_error      (parity_error),
+    .rx_unexpected     (rx_unexpected),
+    .gather_dropped    (gather_dropped),
+    .aborted           (abort),
+    .link_clock        (clk_link),
+    .link_reset        (link_reset),
+    .fab_reset_in_link (fab_reset_in_link),
+    .rx_overrun        (rx_overrun),
+    .rx_occupied       (rx_occupied),
+    .rx_lost_in_reset  (rx_lost_in_reset)
+  );
+
+  hre_intake u_intake (
+    .clock              (clk_core),
+    .reset              (core_reset),
+    .link_reset_in_core (link_reset_in_core),
+    .test_enable        (scan_en),
+    .run                (run),
+    .extent             (extent),
+    .depth              (depth),
+    .tree_root          (tree_root),
+    .tree_parent        (tree_parent),
+    .tree_children      (tree_children),
+    .id_config          (id_config),
+    .site_valid         (site_valid),
+    .site_ready         (site_ready),
+    .site_a             (site_a),
+    .site_b             (site_b),
+    .site_coord         (site_coord),
+    .site_rid           (site_rid),
+    .op_valid           (op_valid),
+    .op_drain           (op_drain),
+    .op_discard         (op_discard),
+    .op_rid             (op_rid),
+    .op_slot            (op_slot),
+    .op_a               (op_a),
+    .op_b               (op_b),
+    .gather_valid       (gather_valid),
+    .gather_ready       (gather_ready),
+    .gather_a           (gather_a),
+    .gather_coord       (gather_coord),
+    .copy_extent        (copy_extent),
+    .copy_depth         (copy_depth),
+    .copy_root          (copy_root),
+    .copy_parent        (copy_parent),
+    .copy_children      (copy_children),
+    .copy_gather_rid    (copy_gather_rid),
+    .copy_gather_on     (copy_gather_on),
+    .combine_can_drain  (combine_can_drain),
+    .combine_idle       (combine_idle),
+    .id_open            (id_open),
+    .stop               (stop),
+    .abort              (abort),
+    .run_seen           (run_seen),
+    .intake_busy        (intake_busy),
+    .lanes_busy         (lanes_busy),
+    .stopping           (stopping),
+    .site_closed        (site_closed),
+    .parity_error       (parity_error)
+  );
+
+  // Multiplier lanes and accumulators
+  for (genvar j = 0; j < LANES; j++) begin : lane
+    logic [63:0] product;
+    logic        mul_valid;
+    logic        mul_drain;
+    logic        mul_discard;
+    logic [3:0]  mul_rid;
+    logic [2:0]  mul_slot;
+
+    hre_mul #(.CONTROL_BITS(10)) u_mul (
+      .clock       (clk_core),
+      .reset       (core_reset),
+      .a           (op_a[j]),
+      .b           (op_b[j]),
+      .control_in  ({op_slot, op_rid, op_discard, op_drain, op_valid}),
+      .product     (product),
+      .control_out ({mul_slot, mul_rid, mul_discard, mul_drain, mul_valid})
+    );
+
+    hre_lane_acc u_lane (
+      .clock           (clk_core),
+      .reset           (core_reset),
+      .test_enable     (scan_en),
+      .op_valid        (mul_valid),
+      .op_drain        (mul_drain),
+      .op_discard      (mul_discard),
+      .op_rid          (mul_rid),
+      .op_slot         (mul_slot),
+      .product         (product),
+      .partial_valid   (partial_valid[j]),
+      .partial_discard (partial_discard[j]),
+      .partial_rid     (partial_rid[j]),
+      .partial_slot    (partial_slot[j]),
+      .partial_value   (partial_value[j])
+    );
+  end
+
+  hre_gather u_gather (
+    .clock              (clk_core),
+    .reset              (core_reset),
+    .link_reset_in_core (link_reset_in_core),
+    .site_valid         (gather_valid),
+    .site_ready         (gather_ready),
+    .site_a             (gather_a),
+    .site_coord         (gather_coord),
+    .extent             (copy_extent),
+    .depth              (copy_depth),
+    .fifo_room          (fifo_room),
+    .fifo_write         (fifo_write),
+    .fifo_last          (fifo_last),
+    .fifo_data          (fifo_data),
+    .busy               (gather_busy),
+    .dropped            (gather_dropped)
+  );
+
+  // Send FIFOs and link ports
+  for (genvar k = 0; k < LINKS; k++) begin : link
+    hre_send_fifo u_fifo (
+      .write_clock  (clk_core),
+      .write_reset  (core_side_reset),
+      .test_enable  (scan_en),
+      .write_enable (fifo_write[k]),
+      .write_last   (fifo_last[k]),
+      .write_data   (fifo_data[k / 2]),
+      .room         (fifo_room[k]),
+      .read_clock   (clk_link),
+      .read_reset   (link_side_reset),
+      .read_valid   (halo_valid[k]),
+      .read_data    (halo_data[k]),
+      .read_pop     (halo_pop[k])
+    );
+
+    hre_link_port u_port (
+      .clock               (clk_link),
+      .reset               (link_reset),
+      .core_reset_in_link  (core_reset_in_link),
+      .halo_valid          (halo_valid[k]),
+      .halo_data           (halo_data[k]),
+      .halo_pop            (halo_pop[k]),
+      .halo_rid            (copy_gather_rid),
+      .reduction_valid     (reduction_valid[k]),
+      .reduction_data      (reduction_data),
+      .reduction_rid       (reduction_rid),
+      .reduction_broadcast (reduction_broadcast),
+      .reduction_taken     (reduction_taken[k]),
+      .tx_valid            (link_tx_valid[k]),
+      .tx_ready            (link_tx_ready[k]),
+      .tx_data             (link_tx_data[64 * k +: 64]),
+      .tx_class            (link_tx_class[6 * k +: 6]),
+      .rx_valid            (link_rx_valid[k]),
+      .rx_data             (link_rx_data[64 * k +: 64]),
+      .rx_tag              (link_rx_tag[5 * k +: 5]),
+      .stored_valid        (stored_valid[k]),
+      .stored_data         (stored_data[k]),
+      .stored_tag          (stored_tag[k]),
+      .stored_take         (stored_take[k]),
+      .rx_overrun          (rx_overrun[k]),
+      .rx_lost_in_reset    (rx_lost_in_reset[k])
+    );
+  end
+
+  hre_child_buf u_child (
+    .link_clock      (clk_link),
+    .link_reset      (link_side_reset),
+    .test_enable     (scan_en),
+    .stored_valid    (stored_valid),
+    .stored_data     (stored_data),
+    .stored_tag      (stored_tag),
+    .stored_take     (stored_take),
+    .occupied        (rx_occupied),
+    .core_clock      (clk_core),
+    .core_reset      (core_side_reset),
+    .present         (present),
+    .broadcast       (broadcast),
+    .read_enable     (read_enable),
+    .read_address    (read_address),
+    .read_data       (read_data),
+    .release_enable  (release_enable),
+    .release_address (release_address)
+  );
+
+  hre_combine u_combine (
+    .clock               (clk_core),
+    .reset               (core_reset),
+    .link_reset_in_core  (link_reset_in_core),
+    .test_enable         (scan_en),
+    .partial_valid       (partial_valid),
+    .partial_discard     (partial_discard),
+    .partial_rid         (partial_rid),
+    .partial_slot        (partial_slot),
+    .partial_value       (partial_value),
+    .copy_root           (copy_root),
+    .copy_parent         (copy_parent),
+    .copy_children       (copy_children),
+    .id_open             (id_open),
+    .stop                (stop),
+    .abort               (abort),
+    .combine_can_drain   (combine_can_drain),
+    .combine_idle        (combine_idle),
+    .busy                (combine_busy),
+    .present             (present),
+    .broadcast           (broadcast),
+    .read_enable         (read_enable),
+    .read_address        (read_address),
+    .read_data           (read_data),
+    .release_enable      (release_enable),
+    .release_address     (release_address),
+    .result_valid        (result_valid),
+    .result_ready        (result_ready),
+    .result_data         (result_data),
+    .result_rid          (result_rid),
+    .rx_unexpected       (rx_unexpected),
+    .link_clock          (clk_link),
+    .link_reset          (link_side_reset),
+    .reduction_valid     (reduction_valid),
+    .reduction_data      (reduction_data),
+    .reduction_rid       (reduction_rid),
+    .reduction_broadcast (reduction_broadcast),
+    .reduction_taken     (reduction_taken)
+  );
+
+  // Tie off scan until the flow stitches the chains
+  logic unused_scan;
+
+  assign unused_scan = ^scan_in;
+  assign scan_out = '0;
+
+endmodule
