@@ -58,6 +58,8 @@ so all entries in the last column are planned.
      - high
      - A queue of two sites ahead of the writer, the gather-on rate stated with
        its write-port and link limits, and a gather-on phase in the workload.
+       With two lanes the writer keeps up with the intake, and the rate is
+       bound only by the link where a face is crowded.
      - test=workload (depth-3 phase, ``FIGURE gather_cycles``), test=gather
        (depths 1 to 3 with link back-pressure), planned
    * - R5
@@ -110,7 +112,7 @@ so all entries in the last column are planned.
      - low
      - The core is derived from the netlist's area with scan flops and
        taps, and the specification writes out the arithmetic (114 x 171 um at
-       trial).
+       trial with three lanes, 112.5 x 168.75 um with two).
      - Utilization in scripts/check_floorplan.py in CI, planned
    * - R11
      - SDFHx1 at SS needs 73 to 100 ps of clock-to-QN and 15 to 33 ps of setup
@@ -155,7 +157,11 @@ so all entries in the last column are planned.
        copies the old extents, and the new value is written or lost silently.
        A read straight after a write returns the old value.
      - medium
-     - A transfer directly after a write gets one wait state, and its response
-       and read data are formed after the write has taken effect.
+     - Every write has one wait state, in its own data phase. The write data
+       is checked at the end of that cycle and takes effect at that edge, and
+       then OKAY or the two-cycle ERROR follows. The next transfer's address
+       phase is sampled after the write has taken effect, so it sees the new
+       state and a read returns the new value. A write followed by IDLE takes
+       two cycles, and reads and IDLE transfers have no wait state.
      - test=ahb (run then configuration, clear run then configuration, write
        then read of one register), planned

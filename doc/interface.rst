@@ -285,10 +285,13 @@ Site stream
 
 A site is transferred at a rising clk_core edge where ``site_valid`` and
 ``site_ready`` are both high. ``site_ready`` comes from a flop behind a two-entry
-skid buffer. It is low while the core is in reset, while run as seen by the core
-is 0, while the engine is stopping or copying the configuration, and while the
-intake is stalled by a drain or by the gather. A site offered while
-``site_ready`` is low waits and is never lost.
+skid buffer, and is low while the core is in reset and while both entries are
+full. Sites leave the skid buffer only while run as seen by the core is 1, the
+engine is not stopping and the configuration copy is complete, and not while
+the intake is stalled by a drain or by the gather. A site offered while run is
+clear or during a stop therefore waits in the skid buffer, ``site_ready`` falls
+once two sites wait there, and the waiting sites are issued in the next run. A
+site offered while ``site_ready`` is low waits and is never lost.
 
 The intake counts the sites of each ID in the order they are accepted, and the
 site whose count reaches the target is the last of that reduction. The count then
@@ -308,33 +311,34 @@ for kind 1 (abs(a)^2) it is a x a.
 
 The intake issues a site over C = 6/L cycles. In issue cycle k (0 to C-1) lane j
 takes product k x L + j, and all lanes use slot (C x n + k) mod 6, where n counts
-the sites of that ID from 0 within the current reduction. With L = 3 and C = 2 the
-products are laid out as below.
+the sites of that ID from 0 within the current reduction. With L = 2 and C = 3 a
+site takes one issue cycle per colour, and the products are laid out as below.
 
-.. list-table:: Products and slots at L = 3
+.. list-table:: Products and slots at L = 2
    :header-rows: 1
-   :widths: 10 14 14 30 32
+   :widths: 10 14 14 14 24 24
 
    * - Lane
      - Cycle 0
      - Cycle 1
-     - Even slot s holds
-     - Odd slot s holds
+     - Cycle 2
+     - Slots 0, 1, 2 hold
+     - Slots 3, 4, 5 hold
    * - 0
      - p0 (c0 re)
-     - p3 (c1 im)
-     - p0 of the sites with n mod 3 = s/2
-     - p3 of the sites with n mod 3 = (s-1)/2
+     - p2 (c1 re)
+     - p4 (c2 re)
+     - p0, p2, p4 of the sites with even n
+     - p0, p2, p4 of the sites with odd n
    * - 1
      - p1 (c0 im)
-     - p4 (c2 re)
-     - p1 of the sites with n mod 3 = s/2
-     - p4 of the sites with n mod 3 = (s-1)/2
-   * - 2
-     - p2 (c1 re)
+     - p3 (c1 im)
      - p5 (c2 im)
-     - p2 of the sites with n mod 3 = s/2
-     - p5 of the sites with n mod 3 = (s-1)/2
+     - p1, p3, p5 of the sites with even n
+     - p1, p3, p5 of the sites with odd n
+
+Lane 0 thus accumulates the real parts and lane 1 the imaginary parts, and slot
+s of lane j holds product 2(s mod 3) + j.
 
 A slot depends only on the site's place within its reduction, not on the
 cycle, so stalls cannot move a product to another partial, and a result is
@@ -390,10 +394,12 @@ Sums are formed in this order, with each + an addition as above.
 3. Child adds. For each link j from 0 to 7 that is in the child mask,
    S = S + C[j], where C[j] is the partial received from child j.
 
-At L = 3 the lane fold has five levels and 17 additions::
+At L = 2 there are 12 lane partials, and the lane fold has four levels and 11
+additions::
 
-   S = ((((P0+P1) + (P2+P3)) + ((P4+P5) + (P6+P7))) +
-        (((P8+P9) + (P10+P11)) + ((P12+P13) + (P14+P15)))) + (P16+P17)
+   S = (((P0+P1) + (P2+P3)) + ((P4+P5) + (P6+P7))) + ((P8+P9) + (P10+P11))
+
+Each first-level add therefore sums two adjacent slots of one lane.
 
 Tree roles
 ==========
@@ -418,6 +424,11 @@ TREE sets the node's role in the global reduction tree.
 A non-root node waits for B in the child buffer's entry for its parent link. The
 order in which the result stream and the link ports deliver one reduction's
 outcome is free.
+
+You must start the tree's runs from the root down, setting run on a node only
+after its parent has set run. A node discards every stored word of a closed ID,
+so a child that starts and finishes a reduction before its parent has set run
+loses its partial at the parent, and that reduction never completes.
 
 Result stream
 =============
@@ -530,12 +541,14 @@ room, and the intake stalls.
 Gather-on rate
 --------------
 
-With the gather on, a stretch of N sites of which Nb match a face and Nf match
-the busiest face takes at least max(2N, 3Nb, 4.8Nf) clk_core cycles at L = 3.
-The first term is the intake, the second the FIFO write port (three cycles a
-site) and the third the link (three words at one a clk_link cycle). The figures
-for an 8^4 lattice at depth 3 are derived in the Queenfish-HRE specification,
-section Gather-on rate.
+With the gather on, a stretch of N sites of which Nf match the busiest face
+takes at least max(3N, 4.8Nf) clk_core cycles at L = 2. The first term is the
+intake, whose three cycles a site also cover the FIFO write port (three cycles a
+boundary site), and the second is the link (three words at one a clk_link
+cycle). The gather-on rate is therefore bound only by the link where a face is
+crowded. On an 8^4 lattice at depth 3 in x-fastest order a pass takes about
+18,000 cycles, which is 68% of the gather-off rate, as derived in the
+Queenfish-HRE specification, section Gather-on rate.
 
 Registers
 =========
@@ -545,17 +558,20 @@ AHB-Lite transfers
 
 A transfer is an address phase sampled at a rising clk_fab edge with
 ``ahb_ready``, ``ahb_sel`` and ``ahb_trans`` NONSEQ or SEQ. SEQ is treated as
-NONSEQ, so each beat of a burst is decoded on its own. IDLE and BUSY get OKAY
-with no wait state. A write takes effect at the clk_fab edge that ends its data
-phase.
+NONSEQ, so each beat of a burst is decoded on its own.
 
-A transfer's data phase has no wait state, except that a transfer whose address
-phase is sampled in the data phase of a write gets one wait state. Its data phase
-begins with one cycle of ``ahb_readyout`` low and ``ahb_resp`` low, and then its
-response follows, formed after the write has taken effect. A transfer after a
-read or after an IDLE cycle has no wait state. A read straight after a write
-therefore returns the new value, and a configuration write straight after the
-write that sets run gets ERROR.
+Every write has one wait state, in its own data phase. The first cycle of the
+data phase has ``ahb_readyout`` low and ``ahb_resp`` low. ``ahb_wdata`` is
+checked at the end of that cycle, and the write takes effect at that edge. The
+response follows: one cycle of OKAY, or the two-cycle ERROR. A write therefore
+takes two cycles of data phase when it is answered OKAY, also when IDLE follows
+it. Reads and IDLE or BUSY transfers have no wait state, and a read is answered
+in one cycle.
+
+Because the next transfer's address phase is held while the write waits, it is
+sampled after the write has taken effect. A read straight after a write
+returns the new value, and a configuration write straight after the write that
+sets run gets ERROR.
 
 .. list-table:: Write then read
    :header-rows: 1
@@ -567,19 +583,19 @@ write that sets run gets ERROR.
      - readyout
      - resp
    * - 1
-     - write CTRL
+     - write CTRL, sampled
      -
      - 1
      - 0
    * - 2
-     - read STATUS
-     - write CTRL (takes effect at the end)
-     - 1
+     - read STATUS, held
+     - write CTRL, wait state (takes effect at the end)
+     - 0
      - 0
    * - 3
-     - next, held
-     - read STATUS, wait state
-     - 0
+     - read STATUS, sampled
+     - write CTRL, OKAY
+     - 1
      - 0
    * - 4
      - next, sampled
@@ -588,8 +604,10 @@ write that sets run gets ERROR.
      - 0
 
 ERROR is the two-cycle AHB-Lite response: one cycle with ``ahb_readyout`` low and
-``ahb_resp`` high, then one with both high. A transfer that gets ERROR has no
-effect. The cases are these.
+``ahb_resp`` high, then one with both high. A read that gets ERROR has no wait
+state before it, and a write that gets ERROR has its wait state first, which
+makes three cycles of data phase. A transfer that gets ERROR has no effect. The
+cases are these.
 
 * ``ahb_size`` other than 2, or ``ahb_addr[1:0]`` not zero.
 * An address not in the register map.
@@ -639,15 +657,16 @@ Register map
      - intake_busy
      - RO
      - 0
-     - A site in the skid buffer or the gather, a site counted for any ID, or
-       a drain pending.
+     - A site being issued or in the gather, a site counted for any ID, a
+       drain pending, or the configuration copy. Sites waiting in the skid
+       buffer do not count.
    * -
      -
      - [2]
      - lanes_busy
      - RO
      - 0
-     - An op in the multipliers or lanes.
+     - An op in the lanes, and for 16 clk_core cycles after the last op.
    * -
      -
      - [3]
@@ -823,7 +842,7 @@ Register map
      - [3:0]
      - lanes
      - RO
-     - 3
+     - 2
      - Lane count L.
    * -
      -
@@ -834,34 +853,53 @@ Register map
      - Register map version.
 
 The reset values of whole registers are EXTENT 0x0808_0808, GATHER 0x0000_0001,
-TREE 0x0000_0001 and INFO 0x0000_0103, and 0 for the other registers.
+TREE 0x0000_0001 and INFO 0x0000_0102, and 0 for the other registers.
 
 Flags
 -----
 
 A flag is set by its event and cleared by writing 1 to it. FLAGS bits 0 and 1 are
-set together with the matching PORTFLAGS bit and are cleared separately. A
-core-side flag can be read in the clk_fab cycle after its event. A link-side flag
-reaches the register within 4 clk_fab cycles of its event, and after a clearing
-write it can still read as set for up to 8 clk_fab cycles. You must leave at
-least 8 clk_fab cycles between two writes that clear link-side bits. When a flag's
-event meets the write that clears it, the event wins and the flag stays set.
+set together with the matching PORTFLAGS bit and are cleared separately. When a
+flag's event meets the write that clears it, the event wins and the flag stays
+set.
+
+A core-side flag can be read in the clk_fab cycle after its event. A link-side
+flag (rx_overrun, rx_occupied, rx_in_reset and PORTFLAGS) is held in clk_link
+and reaches the register within 4 clk_fab cycles of its event. Its clear goes to
+clk_link through two flops, and the cleared value comes back through two more,
+so a read whose address phase is sampled up to 4 clk_fab cycles after the
+clearing write took effect can still return 1. You must leave at least 8 clk_fab
+cycles between two writes that clear link-side bits.
+
+``rst_fab_n`` clears every flag, the link-side flags included. ``rst_link_n``
+clears the link-side flags except rx_in_reset, which only ``rst_fab_n`` or a
+write of 1 clears, so that a word dropped in a core or link reset stays visible.
 
 Stopping a run
 ==============
 
-Clearing run starts a stop, shown by ``STATUS.stopping``. The intake takes no
-more sites, and sites already accepted but not issued are discarded. Each ID
-with sites counted is drained with its partials discarded, the combine drops
-all unfinished reductions, and all IDs close. A result already in the result
-output register is still delivered, and a reduction word already in the holding
-register is still sent. Sites already in the gather are still written to the
-FIFOs. No other result or reduction word comes from the stopped run. The busy bits stay set until all of this is done.
+Clearing run starts a stop, shown by ``STATUS.stopping``, if some ID is open.
+The intake issues no more sites. A site already being issued is completed and
+counted, and each ID with sites counted is drained with its partials discarded.
+The combine drops all unfinished reductions, and all IDs close. A result already
+in the result output register is still delivered, and a reduction word already
+in the holding register is still sent. Sites already in the gather are still
+written to the FIFOs. No other result or reduction word comes from the stopped
+run. The busy bits stay set until all of this is done.
+
+Sites in the skid buffer are not discarded by a stop. They wait there, with
+``site_ready`` low once both entries are full, and are issued as the first sites
+of the next run, so the vector unit must stop offering the old run's sites
+before you clear run.
+
+When no ID is open, for example after a core reset with run still set or after
+every ID has been aborted, clearing run starts no stop and
+``STATUS.stopping`` stays 0.
 
 ``STATUS.stopping`` is set within one clk_fab cycle of the write that clears run
 and stays set for at least one clk_fab cycle. A write of run = 1 straight after
-the write that clears it therefore gets ERROR. You can set run again once
-``STATUS[4:1]`` reads 0, and the next run starts with all slots fresh and all
+the write that clears it therefore gets ERROR when a stop has started. You can
+set run again once ``STATUS[4:1]`` reads 0, and the next run starts with all slots fresh and all
 counts at zero.
 
 Aborts and closed IDs
@@ -916,7 +954,8 @@ after the pin falls and leaves it two cycles after the pin rises.
        Receive words are dropped with ``rx_in_reset``. All IDs stay closed
        until run is cleared and set again, so with run still 1 the sites
        offered after the reset are accepted and discarded with
-       ``site_closed``. A rise of run while the core is in reset is not seen.
+       ``site_closed``. With run 0 they wait in the skid buffer. A rise of
+       run while the core is in reset is not seen.
    * - ``rst_link_n``
      - Link ports, the link sides of the send FIFOs, the child buffer and the
        holding register, and through the link reset carried into clk_core
@@ -995,8 +1034,10 @@ resource, with the outcome or the statement that the order is free.
    * - Meeting
      - Outcome
    * - Two IDs end together.
-     - Their drains run one after the other, in the order their last sites
-       were accepted. The intake stalls during each drain.
+     - Their drains run one after the other, and the order is free. The first
+       drain op of a set is issued at least 16 clk_core cycles after the
+       last drain op of the previous set. The intake stalls during each drain and while a
+       drain waits.
    * - A drain waits for a busy combine.
      - The intake stalls until the combine can take a set of lane partials
        and the ID's combine state is idle. ``site_ready`` falls once the skid
@@ -1027,7 +1068,9 @@ resource, with the outcome or the statement that the order is free.
    * - A write of run = 1 while the engine is busy.
      - ERROR, no effect.
    * - An AHB transfer straight after a write.
-     - One wait state, then a response formed after the write took effect.
+     - The write's own data phase has the wait state, and the write takes
+       effect at its end. The next transfer's address phase is sampled after
+       that, so it sees the write's effect and has no wait state of its own.
    * - A bank read and write of one address in one cycle.
      - Cannot happen, as shown below.
    * - A send FIFO or child buffer read and write of one entry.
@@ -1036,6 +1079,10 @@ resource, with the outcome or the statement that the order is free.
      - Discarded, ``rx_unexpected`` set.
    * - A site for a closed ID.
      - Accepted and discarded, ``site_closed`` set.
+   * - A site offered while run is clear or during a stop.
+     - Waits in the skid buffer and is issued in the next run.
+   * - Run is cleared while no ID is open.
+     - No stop starts.
    * - A clearing write meets a new event of the same flag.
      - The event wins and the flag stays set.
    * - A stop meets a result in the output register or a word in the holding

@@ -11,11 +11,11 @@ conjugate-gradient solves. The global inner products that the engine returns
 gate every solver iteration, so its latency matters as much as its rate.
 
 The engine takes a stream of lattice sites from the vector unit and forms FP64
-inner products over them in three multiplier lanes. It copies the boundary
+inner products over them in two multiplier lanes. It copies the boundary
 sites of one vector into eight send FIFOs toward the torus links, and it
 combines its sums with those of its children in the global reduction tree.
-It is one flat level, ``queenfish_hre``, in ASAP7, with about 50,000 placed
-instances and 12 SRAM macros, and is to be signed off with clk_core at 800 MHz
+It is one flat level, ``queenfish_hre``, in ASAP7, planned at about 50,000
+placed instances and 11 SRAM macros, and is to be signed off with clk_core at 800 MHz
 at the slow corner (SS, 0.63 V, 100 C).
 
 What you see at the ports and registers is specified in the Queenfish-HRE
@@ -99,23 +99,97 @@ Lane count and throughput
 
 A site gives six real products. The intake issues one site every C = 6/L
 cycles, and in issue cycle k (0 to C-1) lane j takes product k*L + j. All
-lanes in a cycle uses the same slot, so the issue logic needs L to divide 6, and
-L is 2 or 3. The lane count is the package parameter ``LANES`` and is set to 3.
-At L = 3 a site is taken every 2 cycles, which is 2.4 G products/s at 800 MHz.
+lanes use the same slot in a cycle, so the issue logic needs L to divide 6, and
+L is 2 or 3. The lane count is the package parameter ``LANES`` and is set to 2.
+At L = 2 a site is taken every 3 cycles, which is 1.6 G products/s at 800 MHz.
 
 The sustained rate is measured as site_rate_pct = 600 x sites / (L x cycles)
 over the workload's gather-off phase and must reach 97. A drain pauses the
 intake for six issue cycles, so a reduction over thousands of sites costs well
 under 1% of the rate.
 
+Choice of lane count
+--------------------
+
+The lane count was set by trial synthesis (ORFS, slow corner) of the whole
+block at both legal values.
+
+.. list-table:: Trial synthesis
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Standard cells
+     - Area, um2
+     - Macros
+   * - trial synthesis, three lanes
+     - 97,215
+     - 15,698
+     - 12
+   * - trial synthesis, two lanes
+     - 86,380
+     - 14,004
+     - 11
+
+The areas include the macros at the library's 275.2 um2 each, which leaves
+about 12,400 um2 and 10,980 um2 of standard cells. Both runs are far above the
+planned 50,000 placed instances. Two lanes come nearer, so ``LANES`` is 2.
+
+The lanes are not where the cells are. A generic synthesis of each unit
+(before mapping) gives the counts below, and the units that do not scale with
+the lane count hold most of them. The combine alone is larger than both lanes
+together.
+
+.. list-table:: Generic cells per unit
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Cells
+     - Instances
+   * - ``hre_combine``
+     - 22,532
+     - 1
+   * - ``hre_intake``
+     - 8,593
+     - 1
+   * - ``hre_mul``
+     - 4,702
+     - L
+   * - ``hre_lane_acc``
+     - 4,572
+     - L
+   * - ``hre_child_buf``
+     - 3,446
+     - 1
+   * - ``hre_fp64_add``
+     - 3,294
+     - inside each lane accumulator and the combine
+   * - ``hre_gather``
+     - 2,508
+     - 1
+   * - ``hre_regs``
+     - 1,098
+     - 1
+   * - ``hre_link_port``
+     - 604
+     - 8
+   * - ``hre_send_fifo``
+     - 487
+     - 8
+
+At L = 2 the lanes take 18,548 of these cells, and the combine, the intake and
+the eight links take 39,853. The size target is therefore met, if at all, by
+reducing the combine, the intake and the per-link logic.
+
 Memories
 ========
 
-All 8 + 1 + L memories are the kit's ``fakeregfile_128x64``, a 1R1W register
+All 11 memories (8 + 1 + L) are the kit's ``fakeregfile_128x64``, a 1R1W register
 file of 128 x 64 bits, 8.36 x 33.6 um, with separate read and write clocks and
 every pin on its west edge on M4. The read is synchronous and its data is valid
 about 218 ps after the read clock. The kit ships only a typical view, so all
-timing figures that rest on the macro is an estimate. The project's simulation
+timing figures that rest on the macro are estimates. The project's simulation
 model gives an all-X read when a read and a write of one address meet in one
 cycle.
 
@@ -132,7 +206,7 @@ Each macro sits behind ``hre_sram_128x64`` with the write mask tied to all ones.
      - Read clock
      - Address
    * - lane bank
-     - 3
+     - 2
      - ``u_bank``
      - clk_core
      - clk_core
@@ -150,7 +224,7 @@ Each macro sits behind ``hre_sram_128x64`` with the write mask tied to all ones.
      - clk_core
      - {rid[3:0], link[2:0]}
 
-The 12 macros take 12 x 8.36 x 33.6 = 3,370.8 um2.
+The 11 macros take 11 x 8.36 x 33.6 = 3,089.9 um2.
 
 Pipeline and timing budget
 ==========================
@@ -299,51 +373,58 @@ axis), and each copy register feeds its two FIFOs' write pins.
 The writer takes a site when every matching FIFO has room for it (six free
 words, which covers one site still in the write pipeline) and then writes word
 w (w = 0, 1, 2) of the site into every matching FIFO in cycle w. A queue of two
-matching sites sits ahead of the writer. On a 16^4 lattice at depth 3 the x
-faces of two adjacent rows give a run of six boundary sites, which arrive in 12
-cycles and take 18 cycles to write. Two sites then wait in the queue and one in
-the writer, so the queue of two holds the run without stalling the intake.
+matching sites sits ahead of the writer. At L = 2 sites arrive every three
+cycles, which is the writer's own rate for a boundary site, so even an unbroken
+run of boundary sites does not stall the intake. The queue holds the sites that
+arrive while the writer waits for room in a FIFO.
 
 Gather-on rate
 --------------
 
-With the gather on, three limits apply over any stretch of sites.
+With the gather on, two limits apply over any stretch of sites.
 
-* The intake takes one site every 2 cycles.
-* A boundary site occupies the writer, and so one FIFO write port, for 3
-  cycles. A site that matches no face costs the writer nothing.
+* The intake takes one site every 3 cycles. A boundary site occupies the
+  writer, and so one FIFO write port, for the same 3 cycles, so the writer
+  never adds to the intake's limit.
 * A link port sends one word a clk_link cycle, so a FIFO drains one site every
   6 ns, which is 4.8 clk_core cycles. Sites on one face are bound by this.
 
-A stretch of N sites, of which Nb are boundary sites and Nf lie on the busiest
-face, takes at least max(2 N, 3 Nb, 4.8 Nf) cycles, less what the FIFO's 42
-sites and the queue can absorb at the ends of the stretch.
+A stretch of N sites, of which Nf lie on the busiest face, takes at least
+max(3 N, 4.8 Nf) cycles. The gather-on rate is thus bound only by the link,
+where a face is crowded. A FIFO holds about 41 sites ahead of its link before
+the writer waits for room, which shortens each crowded run by about
+41 x 4.8 = 197 cycles.
 
 On an 8^4 lattice at depth 3 a coordinate lies on a face when it is 0, 1, 2, 5,
-6 or 7. A site is interior only when all four coordinates are 3 or 4, which is
-(2/8)^4 = 1/256 of the sites. Of the 4,096 sites, 4,080 (99.6%) are boundary
-sites, and the writer limit is 4,080 x 3 = 12,240 cycles, or 2.99 cycles a site
-(the intake alone needs 8,192).
+6 or 7, so each face takes 3/8 of the 4,096 sites (1,536). Spread evenly, a face
+would need 1,536 x 4.8 = 7,373 cycles, below the intake's 4,096 x 3 = 12,288.
+In x-fastest site order (x, then y, z, t) the faces are not spread.
 
-Each face takes 3/8 of the sites (1,536). Spread evenly, they would need
-1,536 x 4.8 = 7,373 cycles, below the writer limit. In x-fastest site order
-(x, then y, z, t) the t faces are not spread. The first 1,536 sites (t = 0 to 2)
-all lie on the -t face and the last 1,536 (t = 5 to 7) all on the +t face. Those
-3,072 sites run at the link's 4.8 cycles a site (14,746 cycles). The middle
-1,024 sites (t = 3, 4) are boundary sites in 63 of 64 cases and take
-1,008 x 3 = 3,024 cycles. The pass takes about 17,800 cycles, 4.3 cycles a site
-or 46% of the gather-off rate. The FIFO's 42 sites change this by under 1%.
-The workload's depth-3 phase reports the measured figure as
+* The first 1,536 sites (t = 0 to 2) all lie on the -t face and the last 1,536
+  (t = 5 to 7) all on the +t face. Each run takes 7,373 cycles.
+* In each of the 512-site blocks t = 3 and t = 4, the 192 sites with z = 0 to 2
+  lie on the -z face and the 192 with z = 5 to 7 on the +z face. Each of these
+  runs takes 192 x 4.8 = 922 cycles, and the 128 sites between them take
+  384 cycles at the intake's rate, which is 2,227 cycles a block.
+* The y and x runs (24 and 3 sites) fit in the FIFOs.
+
+The six crowded runs give 2 x 7,373 + 2 x 2,227 = 19,200 cycles, less
+6 x 197 for the FIFOs, which is about 18,000 cycles, 4.4 cycles a site or 68%
+of the gather-off rate. A cycle count of the intake, queue, writer and FIFOs
+over the same pass agrees (17,998 cycles from the first to the last accepted
+site). The workload's depth-3 phase reports the measured figure as
 ``FIGURE gather_cycles``, to be read against this bound for its site order.
 
 Fold latency
 ------------
 
-The combine folds the 18 lane partials in five levels of a pairwise tree (17
+The combine folds the 12 lane partials in four levels of a pairwise tree (11
 adds on one adder with a latency of four cycles) and then adds each child's
-partial in link order. The estimate from the last site to the parent send is
-about 70 clk_core cycles for a node with four children. Each further child adds
-about five cycles. The bench measures it.
+partial in link order. The six first-level adds issue one a cycle once the set
+has arrived, and each later level waits about six cycles for its operands (the
+operand register and the adder's four). The estimate from the last site to the
+parent send is about 67 clk_core cycles for a node with four children. Each
+further child adds about five cycles. The bench measures it.
 
 .. list-table:: Fold latency estimate
    :header-rows: 1
@@ -351,18 +432,18 @@ about five cycles. The bench measures it.
 
    * - Step
      - clk_core cycles
-   * - last site's issue and six drain ops
-     - 8
+   * - last site's issue (three cycles) and six drain ops
+     - 9
    * - multiplier, bank read and partial register of the last drain op
      - 5
-   * - fold of 18 partials, five levels, 17 adds
-     - 30
+   * - fold of 12 partials, four levels, 11 adds
+     - 27
    * - four child adds, each a buffer read and one adder latency
      - 20
    * - holding register crossing and link output register
      - 6
    * - total
-     - about 70
+     - about 67
 
 Clock crossings
 ---------------
@@ -647,7 +728,8 @@ Outline
 -------
 
 Utilization is counted as standard cells, taps and macros over the core area,
-and the core is sized for 54%. The trial core comes from the plan's estimate.
+and the core is sized for 54%. The trial core comes from the plan's estimate of
+the standard-cell area.
 
 .. list-table:: Trial core
    :header-rows: 1
@@ -659,16 +741,23 @@ and the core is sized for 54%. The trial core comes from the plan's estimate.
      - 7,000
    * - taps (estimate)
      - 150
-   * - macros, 12 x 8.36 x 33.6
-     - 3,370.8
+   * - macros, 11 x 8.36 x 33.6
+     - 3,089.9
    * - total
-     - 10,520.8
-   * - core at 54%, 10,520.8 / 0.54
-     - 19,483
+     - 10,239.9
+   * - core at 54%, 10,239.9 / 0.54
+     - 18,963
 
 With the height 1.5 times the width, the width is the square root of
-19,483 / 1.5 = 12,989, which is 114.0 um, and the height is 171.0 um. A core of
-114 x 171 um is 19,494 um2 and gives 53.97%.
+18,963 / 1.5 = 12,642, which is 112.4 um, and the height is 168.7 um. A core of
+112.5 x 168.75 um is 18,984 um2 and gives 53.94%.
+
+The synthesized netlists are much larger than the estimate. Trial synthesis,
+three lanes, gave 15,698 um2 with 12 macros, and trial synthesis, two lanes,
+gave 14,004 um2 with 11 macros (both before scan replacement and placement).
+By the same arithmetic the two-lane netlist, with its 10,980 um2 of standard
+cells, the taps and the 11 macros, needs a core of about 26,300 um2, or about
+132.5 x 198.7 um.
 
 The outline is fixed at RTL freeze from the frozen netlist's area, with scan
 flops and taps counted. Until then the trial flow computes the core from the
@@ -679,7 +768,7 @@ Placement
 ---------
 
 * West: the site pins along the middle of the edge and the result pins to the
-  south. The intake sits behind them, and the three lanes stack north to south
+  south. The intake sits behind them, and the two lanes stack north to south
   beside it (lane 0 to the north). Each lane's bank stands to its east with its
   pins facing the lane.
 * East: the link port logic in a strip along the edge, port k in band k. The
@@ -712,7 +801,7 @@ M7 straps that carry the supply pins where the chip's M8 straps cross. The
 macros' M4 supply rails connect to the M5 straps above them.
 
 Static IR drop must stay within 2% per rail, with each memory taken at 2.5 mW
-when active (30 mW for the 12). The drop in the chip's M8 and M9 grid, from the
+when active (27.5 mW for the 11). The drop in the chip's M8 and M9 grid, from the
 bumps to this block's M7 pins, adds to the drop inside the block, and the 2% is
 the limit for their sum at each cell. The chip's grid also carries the
 neighbours' current, so the block keeps 1% of the supply for the drop inside it and
@@ -776,13 +865,13 @@ Targets
    * - static IR drop
      - 2% per rail with each SRAM at 2.5 mW, of which the block keeps 1%
    * - throughput (gather off)
-     - site_rate_pct at least 97 (one site per 6/L cycles)
+     - site_rate_pct at least 97 (one site per 3 cycles at L = 2)
    * - fold latency, last site to parent send
      - about 70 clk_core cycles (estimate, measured by the bench)
    * - placed slow-corner slack on the trial placement
      - within about 5% of the period
    * - size
-     - about 50,000 placed instances and 12 SRAM macros (estimate)
+     - about 50,000 placed instances (plan) and 11 SRAM macros
    * - utilization and outline
      - 54%, about 1.5 times as tall as wide
    * - routing
@@ -804,5 +893,6 @@ cover in the Queenfish-HRE design review. The reduction tree's message protocol
 and the combine's pipeline with the presence crossing are model-checked in
 Murphi before the combine's RTL is written.
 
-None of the figures in this document has been measured yet. The timing figures
-rest on the macro's typical-only view and the trial estimate of cell area.
+Apart from the trial synthesis figures, none of the figures in this document
+has been measured yet. The timing figures rest on the macro's typical-only view,
+and the trial core rests on the plan's estimate of cell area.

@@ -5,6 +5,7 @@ import argparse
 import math
 import os
 import random
+import re
 import struct
 import sys
 from dataclasses import dataclass, field
@@ -13,6 +14,9 @@ from fractions import Fraction
 SLOTS = 6
 IDS = 16
 LINKS = 8
+
+PACKAGE_FILE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                            "rtl", "hre_pkg.sv")
 
 MASK32 = 0xFFFFFFFF
 MASK64 = 0xFFFFFFFFFFFFFFFF
@@ -26,6 +30,23 @@ KIND_NORM = 1
 PARITY_WHOLE = 0
 PARITY_EVEN = 1
 PARITY_ODD = 2
+
+
+# Lane count from the RTL package
+def package_lanes(path=PACKAGE_FILE):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise RuntimeError(f"cannot read LANES from {path}: {error}") from error
+    found = re.findall(r"^\s*localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError(f"cannot read LANES from {path}: "
+                           f"{len(found)} lines match 'localparam int LANES = N;'")
+    lanes = int(found[0])
+    if lanes not in (2, 3):
+        raise RuntimeError(f"LANES = {lanes} in {path} is not 2 or 3")
+    return lanes
 
 
 # FP32 and FP64 bit helpers
@@ -319,8 +340,8 @@ INF32 = 0x7F800000
 QUIET_NAN32 = 0x7FC00000
 
 
-def special_config():
-    return Config(lanes=3, extent=(2, 2, 2, 2), root=True, children=0,
+def special_config(lanes):
+    return Config(lanes=lanes, extent=(2, 2, 2, 2), root=True, children=0,
                   kind=[rid & 1 for rid in range(IDS)], parity=[PARITY_WHOLE] * IDS)
 
 
@@ -359,11 +380,12 @@ def is_tie(a, b):
 
 class CaseBuilder:
 
-    def __init__(self, rid, kind, rng):
+    def __init__(self, rid, kind, lanes, rng):
         self.rid = rid
         self.kind = kind
+        self.lanes = lanes
         self.rng = rng
-        self.schedule = slot_schedule(3, SPECIAL_SITES_PER_ID)
+        self.schedule = slot_schedule(lanes, SPECIAL_SITES_PER_ID)
         self.a = [[0] * SLOTS for _ in range(SPECIAL_SITES_PER_ID)]
         self.b = [[0] * SLOTS for _ in range(SPECIAL_SITES_PER_ID)]
 
@@ -458,13 +480,13 @@ def build_cancellation(case):
     # The odd slot takes the even slot's products with the sign of a flipped. Its partial is
     # then exactly the negative, because rounding to nearest even is sign-symmetric, and every
     # first-level add of the fold is x + (-x) with the negative value second.
-    for lane in range(3):
+    for lane in range(case.lanes):
         for even in (0, 2, 4):
             count = len(case.schedule[(lane, even)])
             pairs = list(patterns[even])
             while len(pairs) < count:
                 pairs.append((random_fp32(rng, 110, 140), random_fp32(rng, 110, 140)))
-            if lane == 2:
+            if lane == case.lanes - 1:
                 rng.shuffle(pairs)
             case.set_slot(lane, even, pairs)
             if fp64_to_float(case.slot_value(lane, even)) < 0:
@@ -504,7 +526,7 @@ def build_ties(case):
     case.fill(lambda: random_fp32(rng, 1, 254), lambda: rng.choice([POSITIVE_ZERO32, NEGATIVE_ZERO32]))
 
     # build slot chains in which every add after the first is a tie
-    for lane in range(3):
+    for lane in range(case.lanes):
         for slot in range(SLOTS):
             count = len(case.schedule[(lane, slot)])
             if lane == 1 and slot % 2:
@@ -535,7 +557,7 @@ def build_infinity(case):
 def build_inf_times_zero(case):
     rng = case.rng
     case.fill(lambda: random_fp32(rng, 100, 154), lambda: random_fp32(rng, 100, 154))
-    case.set_slot(2, 3, [(INF32, NEGATIVE_ZERO32)])
+    case.set_slot(case.lanes - 1, 3, [(INF32, NEGATIVE_ZERO32)])
 
 
 def build_nan(case):
@@ -557,11 +579,11 @@ SPECIAL_BUILDERS = [
 ]
 
 
-def special_sites():
-    config = special_config()
+def special_sites(lanes):
+    config = special_config(lanes)
     sites = []
     for rid, builder in enumerate(SPECIAL_BUILDERS):
-        case = CaseBuilder(rid, config.kind[rid], random.Random(SPECIAL_SEED + rid))
+        case = CaseBuilder(rid, config.kind[rid], lanes, random.Random(SPECIAL_SEED + rid))
         builder(case)
         sites.extend(case.sites())
     return sites
@@ -591,9 +613,9 @@ def describe_value(bits):
     return repr(fp64_to_float(bits))
 
 
-def generate_special(out_dir):
-    config = special_config()
-    sites = special_sites()
+def generate_special(out_dir, lanes):
+    config = special_config(lanes)
+    sites = special_sites(lanes)
     counter = TieCounter()
     reductions = run(config, sites, add=counter)
     if [r.rid for r in reductions] != list(range(SPECIAL_IDS)):
@@ -609,6 +631,7 @@ def generate_special(out_dir):
     with open(results_path, "w") as handle:
         for reduction in reductions:
             handle.write(f"{reduction.result:016x}\n")
+    print(f"LANES = {lanes}")
     print(f"wrote {len(sites)} sites to {sites_path}")
     print(f"wrote {len(reductions)} results to {results_path}")
 
@@ -683,8 +706,8 @@ def selftest():
 
 
 def evaluate(path, lanes):
-    config = special_config()
-    config.lanes = lanes
+    config = special_config(lanes)
+    print(f"LANES = {lanes}")
     for reduction in run(config, read_sites(path)):
         print(f"rid {reduction.rid} result {reduction.result:016x} "
               f"({describe_value(reduction.result)})")
@@ -695,19 +718,28 @@ def main(argv=None):
     commands = parser.add_subparsers(dest="command", required=True)
     generate = commands.add_parser("generate-special", help="write the special-values case files")
     generate.add_argument("--out", default="tests/cases")
+    generate.add_argument("--lanes", type=int, choices=(2, 3))
     commands.add_parser("selftest", help="run quick self-checks")
     evaluate_parser = commands.add_parser("evaluate",
                                           help="reduce a sites file with the special-case setup")
     evaluate_parser.add_argument("sites")
-    evaluate_parser.add_argument("--lanes", type=int, default=3)
+    evaluate_parser.add_argument("--lanes", type=int, choices=(2, 3))
     arguments = parser.parse_args(argv)
 
-    if arguments.command == "generate-special":
-        generate_special(arguments.out)
-        return 0
     if arguments.command == "selftest":
         return selftest()
-    evaluate(arguments.sites, arguments.lanes)
+
+    # take the lane count from the package unless given
+    lanes = arguments.lanes
+    if lanes is None:
+        try:
+            lanes = package_lanes()
+        except RuntimeError as error:
+            parser.error(str(error))
+    if arguments.command == "generate-special":
+        generate_special(arguments.out, lanes)
+        return 0
+    evaluate(arguments.sites, lanes)
     return 0
 
 

@@ -8,6 +8,7 @@ import os
 import random
 import subprocess
 import sys
+import tempfile
 import unittest
 from contextlib import redirect_stdout
 from fractions import Fraction
@@ -20,6 +21,7 @@ sys.path.insert(0, MODEL_DIR)
 
 import hre_model as model
 
+LANES = model.package_lanes()
 ONE = 0x3FF0000000000000
 NEGATIVE_ZERO = model.FP64_SIGN
 
@@ -280,7 +282,7 @@ class SpecialCaseTest(unittest.TestCase):
     def setUpClass(cls):
         cls.out_dir = os.path.join(BUILD_DIR, "special")
         with redirect_stdout(io.StringIO()):
-            cls.reductions = model.generate_special(cls.out_dir)
+            cls.reductions = model.generate_special(cls.out_dir, LANES)
         cls.sites = model.read_sites(os.path.join(cls.out_dir, model.SPECIAL_SITES_FILE))
 
     def test_committed_files_match_generator(self):
@@ -335,7 +337,7 @@ class SpecialCaseTest(unittest.TestCase):
 
     def test_ties_in_tie_reduction(self):
         counter = model.TieCounter()
-        model.run(model.special_config(), [s for s in self.sites if s.rid == 4], add=counter)
+        model.run(model.special_config(LANES), [s for s in self.sites if s.rid == 4], add=counter)
         self.assertGreaterEqual(counter.ties, 60)
 
     def test_fold_order_is_visible(self):
@@ -345,11 +347,18 @@ class SpecialCaseTest(unittest.TestCase):
         # slot-major ordering of the partials must show as well
         slot_major = [r.rid for r in self.reductions
                       if model.fold([r.partials[6 * lane + slot] for slot in range(6)
-                                     for lane in range(3)]) != r.lane_sum]
+                                     for lane in range(LANES)]) != r.lane_sum]
         self.assertTrue(slot_major)
 
+    def test_cancellation_pairs_in_fold(self):
+        partials = self.reductions[2].partials
+        self.assertEqual(len(partials), 6 * LANES)
+        for k in range(0, len(partials), 2):
+            self.assertEqual(partials[k + 1], partials[k] ^ model.FP64_SIGN, f"P{k + 1} is not -P{k}")
+            self.assertFalse(partials[k] >> 63, f"P{k} is negative")
+
     def test_case_sees_likely_faults(self):
-        config = model.special_config()
+        config = model.special_config(LANES)
 
         def sites_of(rid):
             return [s for s in self.sites if s.rid == rid]
@@ -373,9 +382,41 @@ class SpecialCaseTest(unittest.TestCase):
         self.assertNotEqual(model.fold(drained[0]), self.reductions[6].result)
 
         # b used for the norm kind
-        wrong_kind = model.special_config()
+        wrong_kind = model.special_config(LANES)
         wrong_kind.kind = [0] * model.IDS
         self.assertNotEqual(model.run(wrong_kind, sites_of(5))[0].result, self.reductions[5].result)
+
+
+class LaneCountTest(unittest.TestCase):
+
+    def write_package(self, text):
+        handle = tempfile.NamedTemporaryFile("w", suffix=".sv", delete=False)
+        handle.write(text)
+        handle.close()
+        self.addCleanup(os.unlink, handle.name)
+        return handle.name
+
+    def test_reads_package_line(self):
+        path = self.write_package("package p;\n  // LANES = 3 once\n  localparam int LANES = 2;\nendpackage\n")
+        self.assertEqual(model.package_lanes(path), 2)
+
+    def test_missing_or_bad_line_fails(self):
+        for text in ("package p;\n  localparam int SLOTS = 6;\nendpackage\n",
+                     "localparam int LANES = 2;\nlocalparam int LANES = 3;\n",
+                     "localparam int LANES = 4;\n"):
+            with self.assertRaises(RuntimeError):
+                model.package_lanes(self.write_package(text))
+        with self.assertRaises(RuntimeError):
+            model.package_lanes(os.path.join(BUILD_DIR, "no_such_package.sv"))
+
+    def test_other_lane_count_changes_case(self):
+        other = 5 - LANES
+        with redirect_stdout(io.StringIO()):
+            here = model.generate_special(os.path.join(BUILD_DIR, "lanes_here"), LANES)
+            there = model.generate_special(os.path.join(BUILD_DIR, "lanes_other"), other)
+        differs = [r.rid for r, s in zip(here, there) if r.result != s.result]
+        self.assertEqual(differs, [0, 3, 4])
+        self.assertEqual([r.result for r in there if r.rid == 2], [0])
 
 
 class CommandTest(unittest.TestCase):
@@ -385,6 +426,18 @@ class CommandTest(unittest.TestCase):
         completed = subprocess.run([sys.executable, script, "selftest"], capture_output=True, text=True)
         self.assertEqual(completed.returncode, 0, completed.stdout)
         self.assertEqual(completed.stdout.strip().splitlines()[-1], "PASS")
+
+    def test_evaluate_uses_package_lanes(self):
+        script = os.path.join(MODEL_DIR, "hre_model.py")
+        sites = os.path.join(CASES_DIR, model.SPECIAL_SITES_FILE)
+        completed = subprocess.run([sys.executable, script, "evaluate", sites],
+                                   capture_output=True, text=True)
+        self.assertEqual(completed.returncode, 0, completed.stderr)
+        lines = completed.stdout.strip().splitlines()
+        self.assertEqual(lines[0], f"LANES = {LANES}")
+        with open(os.path.join(CASES_DIR, model.SPECIAL_RESULTS_FILE)) as handle:
+            expected = handle.read().split()
+        self.assertEqual([line.split()[3] for line in lines[1:]], expected)
 
     def test_generate_command_is_deterministic(self):
         script = os.path.join(MODEL_DIR, "hre_model.py")

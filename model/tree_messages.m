@@ -1,0 +1,613 @@
+-- Reduction tree messages
+
+const
+  NODE_COUNT: 4;
+  ID_COUNT: 2;
+  LABEL_COUNT: 2;
+  CHANNEL_DEPTH: 1;
+  ABORT_EVERY_OPEN_ID: true;
+  BUSY_WHILE_ENTRY_PRESENT: true;
+  SPONTANEOUS_STOPS: 1;
+  LINK_RESETS: 1;
+  CORE_RESETS: 1;
+
+type
+  node_t: 0..NODE_COUNT-1;
+  rid_t: scalarset(ID_COUNT);
+  label_t: 0..LABEL_COUNT-1;
+  child_index_t: 0..1;
+  phase_t: enum {IDLE, ACCUM, CHILDREN, SEND, WAIT_BCAST, FORWARD};
+
+  word_t: record
+    broadcast: boolean;
+    label: label_t;
+  end;
+
+  message_t: record
+    rid: rid_t;
+    word: word_t;
+  end;
+
+  channel_t: record
+    count: 0..CHANNEL_DEPTH;
+    slot: array [0..CHANNEL_DEPTH-1] of message_t;
+  end;
+
+  entry_t: record
+    present: boolean;
+    word: word_t;
+  end;
+
+  reduction_t: record
+    phase: phase_t;
+    label: label_t;
+    child: child_index_t;
+    value: label_t;
+  end;
+
+  holding_t: record
+    busy: boolean;
+    rid: rid_t;
+    word: word_t;
+    target: array [node_t] of boolean;
+  end;
+
+  node_state_t: record
+    run: boolean;
+    open: array [rid_t] of boolean;
+    reduction: array [rid_t] of reduction_t;
+    next: array [rid_t] of 0..LABEL_COUNT;
+    entry: array [rid_t] of array [node_t] of entry_t;
+    holding: holding_t;
+    aborted: array [rid_t] of boolean;
+    rx_unexpected: boolean;
+    rx_occupied: boolean;
+    lost: array [rid_t] of boolean;
+  end;
+
+var
+  node: array [node_t] of node_state_t;
+  channel: array [node_t] of array [node_t] of channel_t;
+  spare_stops: 0..SPONTANEOUS_STOPS;
+  spare_link_resets: 0..LINK_RESETS;
+  spare_core_resets: 0..CORE_RESETS;
+  disturbed: boolean;
+
+-- Tree shape: node 0 is the root, 1 and 2 its children, 3 the child of 1
+
+function is_root(n: node_t): boolean;
+begin
+  return n = 0;
+end;
+
+function parent_of(n: node_t): node_t;
+begin
+  if n = 3 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function child_count(n: node_t): 0..2;
+begin
+  switch n
+  case 0: return 2;
+  case 1: return 1;
+  else return 0;
+  endswitch;
+end;
+
+function child_at(n: node_t; i: child_index_t): node_t;
+begin
+  if n = 0 then
+    if i = 0 then return 1; end;
+    return 2;
+  end;
+  return 3;
+end;
+
+function is_child(n: node_t; m: node_t): boolean;
+begin
+  return !is_root(m) & parent_of(m) = n;
+end;
+
+function is_parent(n: node_t; m: node_t): boolean;
+begin
+  return !is_root(n) & parent_of(n) = m;
+end;
+
+function linked(a: node_t; b: node_t): boolean;
+begin
+  return is_child(a, b) | is_child(b, a);
+end;
+
+-- Helpers
+
+procedure clear_reduction(var reduction: reduction_t);
+begin
+  reduction.phase := IDLE;
+  undefine reduction.label;
+  undefine reduction.child;
+  undefine reduction.value;
+end;
+
+procedure clear_entry(var entry: entry_t);
+begin
+  entry.present := false;
+  undefine entry.word;
+end;
+
+procedure clear_holding(var holding: holding_t);
+begin
+  holding.busy := false;
+  undefine holding.rid;
+  undefine holding.word;
+  for m: node_t do
+    holding.target[m] := false;
+  end;
+end;
+
+procedure clear_channel(var channel: channel_t);
+begin
+  channel.count := 0;
+  undefine channel.slot;
+end;
+
+procedure push(var channel: channel_t; rid: rid_t; word: word_t);
+begin
+  channel.slot[channel.count].rid := rid;
+  channel.slot[channel.count].word := word;
+  channel.count := channel.count + 1;
+end;
+
+function some_flag(n: node_t): boolean;
+begin
+  return node[n].rx_unexpected | node[n].rx_occupied
+       | exists r: rid_t do node[n].aborted[r] endexists;
+end;
+
+-- Software stops the whole tree once it sees a flag, a cleared run bit, or
+-- an ID closed while run is set (abort, core reset)
+function evidence(): boolean;
+begin
+  return exists n: node_t do
+           some_flag(n) | !node[n].run
+           | exists r: rid_t do !node[n].open[r] endexists
+         endexists;
+end;
+
+function engine_idle(n: node_t): boolean;
+begin
+  return !node[n].holding.busy
+       & (forall r: rid_t do node[n].reduction[r].phase = IDLE endforall)
+       & (!BUSY_WHILE_ENTRY_PRESENT
+          | forall r: rid_t do forall m: node_t do !node[n].entry[r][m].present endforall endforall);
+end;
+
+function links_empty(): boolean;
+begin
+  return forall a: node_t do forall b: node_t do channel[a][b].count = 0 endforall endforall;
+end;
+
+function settled(): boolean;
+begin
+  return links_empty()
+       & forall n: node_t do
+           !node[n].holding.busy
+           & forall r: rid_t do node[n].reduction[r].phase = IDLE endforall
+         endforall;
+end;
+
+-- A word the receiving state cannot use is a protocol error, unless the
+-- design discards and flags it (closed ID, wrong role)
+function expected(n: node_t; rid: rid_t; from: node_t; word: word_t): boolean;
+var
+  reduction: reduction_t;
+begin
+  reduction := node[n].reduction[rid];
+  if !node[n].open[rid] then
+    return true;
+  end;
+  if word.broadcast then
+    if !is_parent(n, from) then
+      return true;
+    end;
+    return reduction.phase = WAIT_BCAST;
+  end;
+  if !is_child(n, from) then
+    return true;
+  end;
+  switch reduction.phase
+  case IDLE, ACCUM:
+    return true;
+  case CHILDREN:
+    return from = child_at(n, reduction.child)
+         | (reduction.child = 0 & child_count(n) = 2 & from = child_at(n, 1));
+  else
+    return false;
+  endswitch;
+end;
+
+function role_mismatch(n: node_t; m: node_t; word: word_t): boolean;
+begin
+  if word.broadcast then
+    return !is_parent(n, m);
+  end;
+  return !is_child(n, m);
+end;
+
+-- Link reset at one end of a link
+
+procedure reset_link_side(x: node_t);
+begin
+  for r: rid_t do
+    for m: node_t do
+      if node[x].entry[r][m].present then
+        node[x].lost[r] := true;
+      end;
+      clear_entry(node[x].entry[r][m]);
+    end;
+  end;
+
+  clear_holding(node[x].holding);
+
+  for r: rid_t do
+    if node[x].reduction[r].phase != IDLE | (ABORT_EVERY_OPEN_ID & node[x].open[r]) then
+      node[x].aborted[r] := true;
+      node[x].open[r] := false;
+      clear_reduction(node[x].reduction[r]);
+    end;
+  end;
+
+  node[x].rx_occupied := false;
+end;
+
+-- The result register is not modelled: a result leaves as soon as it is known
+procedure return_result(n: node_t; r: rid_t);
+begin
+  if node[n].reduction[r].value != node[n].reduction[r].label then
+    error "result belongs to another reduction";
+  end;
+  if node[n].reduction[r].label + 1 != node[n].next[r] then
+    error "results out of order";
+  end;
+  clear_reduction(node[n].reduction[r]);
+end;
+
+procedure stop_node(n: node_t);
+begin
+  node[n].run := false;
+  for r: rid_t do
+    node[n].open[r] := false;
+    clear_reduction(node[n].reduction[r]);
+  end;
+  disturbed := true;
+end;
+
+-- Start state
+
+startstate
+begin
+  for n: node_t do
+    node[n].run := true;
+    for r: rid_t do
+      node[n].open[r] := true;
+      clear_reduction(node[n].reduction[r]);
+      node[n].next[r] := 0;
+      node[n].aborted[r] := false;
+      node[n].lost[r] := false;
+      for m: node_t do
+        clear_entry(node[n].entry[r][m]);
+      end;
+    end;
+    clear_holding(node[n].holding);
+    node[n].rx_unexpected := false;
+    node[n].rx_occupied := false;
+  end;
+
+  for a: node_t do
+    for b: node_t do
+      clear_channel(channel[a][b]);
+    end;
+  end;
+
+  spare_stops := SPONTANEOUS_STOPS;
+  spare_link_resets := LINK_RESETS;
+  spare_core_resets := CORE_RESETS;
+  disturbed := false;
+end;
+
+-- Reduction steps
+
+ruleset n: node_t; r: rid_t do
+
+  rule "take first site"
+    node[n].run & node[n].open[r]
+    & node[n].reduction[r].phase = IDLE & node[n].next[r] < LABEL_COUNT
+  ==>
+  begin
+    node[n].reduction[r].phase := ACCUM;
+    node[n].reduction[r].label := node[n].next[r];
+    node[n].next[r] := node[n].next[r] + 1;
+  end;
+
+  rule "drain lanes"
+    node[n].reduction[r].phase = ACCUM
+  ==>
+  begin
+    if child_count(n) > 0 then
+      node[n].reduction[r].phase := CHILDREN;
+      node[n].reduction[r].child := 0;
+    else
+      node[n].reduction[r].phase := SEND;
+    end;
+  end;
+
+  rule "add child partial"
+    node[n].reduction[r].phase = CHILDREN
+    & node[n].entry[r][child_at(n, node[n].reduction[r].child)].present
+    & !node[n].entry[r][child_at(n, node[n].reduction[r].child)].word.broadcast
+  ==>
+  var
+    child: node_t;
+  begin
+    child := child_at(n, node[n].reduction[r].child);
+    if node[n].entry[r][child].word.label != node[n].reduction[r].label then
+      error "sum mixes two reductions";
+    end;
+    clear_entry(node[n].entry[r][child]);
+
+    if node[n].reduction[r].child + 1 < child_count(n) then
+      node[n].reduction[r].child := node[n].reduction[r].child + 1;
+    else
+      undefine node[n].reduction[r].child;
+      if is_root(n) then
+        node[n].reduction[r].phase := FORWARD;
+        node[n].reduction[r].value := node[n].reduction[r].label;
+      else
+        node[n].reduction[r].phase := SEND;
+      end;
+    end;
+  end;
+
+  rule "load partial for parent"
+    node[n].reduction[r].phase = SEND & !node[n].holding.busy
+  ==>
+  begin
+    node[n].holding.busy := true;
+    node[n].holding.rid := r;
+    node[n].holding.word.broadcast := false;
+    node[n].holding.word.label := node[n].reduction[r].label;
+    node[n].holding.target[parent_of(n)] := true;
+    node[n].reduction[r].phase := WAIT_BCAST;
+  end;
+
+  rule "take broadcast"
+    node[n].reduction[r].phase = WAIT_BCAST
+    & node[n].entry[r][parent_of(n)].present
+    & node[n].entry[r][parent_of(n)].word.broadcast
+  ==>
+  begin
+    node[n].reduction[r].value := node[n].entry[r][parent_of(n)].word.label;
+    clear_entry(node[n].entry[r][parent_of(n)]);
+    if child_count(n) > 0 then
+      node[n].reduction[r].phase := FORWARD;
+    else
+      return_result(n, r);
+    end;
+  end;
+
+  rule "load broadcast for children"
+    node[n].reduction[r].phase = FORWARD & !node[n].holding.busy
+  ==>
+  begin
+    node[n].holding.busy := true;
+    node[n].holding.rid := r;
+    node[n].holding.word.broadcast := true;
+    node[n].holding.word.label := node[n].reduction[r].value;
+    for m: node_t do
+      if is_child(n, m) then
+        node[n].holding.target[m] := true;
+      end;
+    end;
+    return_result(n, r);
+  end;
+
+end;
+
+-- Links
+
+ruleset n: node_t; m: node_t do
+
+  rule "send word"
+    node[n].holding.busy & node[n].holding.target[m]
+    & channel[n][m].count < CHANNEL_DEPTH
+  ==>
+  begin
+    push(channel[n][m], node[n].holding.rid, node[n].holding.word);
+    node[n].holding.target[m] := false;
+    if forall k: node_t do !node[n].holding.target[k] endforall then
+      clear_holding(node[n].holding);
+    end;
+  end;
+
+  rule "receive word"
+    channel[n][m].count > 0
+  ==>
+  var
+    message: message_t;
+  begin
+    message := channel[n][m].slot[0];
+    for i := 0 to CHANNEL_DEPTH - 1 do
+      if i + 1 < CHANNEL_DEPTH then
+        channel[n][m].slot[i] := channel[n][m].slot[i + 1];
+      end;
+    end;
+    channel[n][m].count := channel[n][m].count - 1;
+    undefine channel[n][m].slot[channel[n][m].count];
+
+    if node[m].entry[message.rid][n].present then
+      node[m].rx_occupied := true;
+    else
+      if !expected(m, message.rid, n, message.word) then
+        error "word arrives in a state that cannot use it";
+      end;
+      node[m].entry[message.rid][n].present := true;
+      node[m].entry[message.rid][n].word := message.word;
+    end;
+  end;
+
+  ruleset r: rid_t do
+    rule "scrub entry"
+      node[n].entry[r][m].present
+      & (!node[n].open[r] | role_mismatch(n, m, node[n].entry[r][m].word))
+    ==>
+    begin
+      clear_entry(node[n].entry[r][m]);
+      node[n].rx_unexpected := true;
+    end;
+  end;
+
+end;
+
+-- Resets
+
+ruleset a: node_t do
+
+  rule "reset link to parent"
+    !is_root(a) & spare_link_resets > 0
+  ==>
+  var
+    b: node_t;
+  begin
+    b := parent_of(a);
+
+    -- Record words in flight on the link, and in either holding register
+    -- toward an end of it, as lost at their receiver
+    for i := 0 to CHANNEL_DEPTH - 1 do
+      if i < channel[a][b].count then
+        node[b].lost[channel[a][b].slot[i].rid] := true;
+      end;
+      if i < channel[b][a].count then
+        node[a].lost[channel[b][a].slot[i].rid] := true;
+      end;
+    end;
+    if node[a].holding.busy & node[a].holding.target[b] then
+      node[b].lost[node[a].holding.rid] := true;
+    end;
+    if node[b].holding.busy & node[b].holding.target[a] then
+      node[a].lost[node[b].holding.rid] := true;
+    end;
+
+    clear_channel(channel[a][b]);
+    clear_channel(channel[b][a]);
+    reset_link_side(a);
+    reset_link_side(b);
+    spare_link_resets := spare_link_resets - 1;
+    disturbed := true;
+  end;
+
+  rule "reset core"
+    spare_core_resets > 0
+  ==>
+  begin
+    for r: rid_t do
+      for m: node_t do
+        clear_entry(node[a].entry[r][m]);
+      end;
+      clear_reduction(node[a].reduction[r]);
+      node[a].open[r] := false;
+      node[a].aborted[r] := false;
+    end;
+    clear_holding(node[a].holding);
+    node[a].rx_unexpected := false;
+    spare_core_resets := spare_core_resets - 1;
+    disturbed := true;
+  end;
+
+end;
+
+-- Software clears run at one node on its own, once
+ruleset a: node_t do
+  rule "clear run at one node"
+    node[a].run & spare_stops > 0
+  ==>
+  begin
+    spare_stops := spare_stops - 1;
+    stop_node(a);
+  end;
+end;
+
+-- Software stops the whole tree once it sees the evidence
+rule "clear run everywhere"
+  evidence() & exists n: node_t do node[n].run endexists
+==>
+begin
+  for n: node_t do
+    if node[n].run then
+      stop_node(n);
+    end;
+  end;
+end;
+
+-- Software reopens every ID once the whole tree is idle and drained
+rule "set run everywhere"
+  (forall n: node_t do !node[n].run endforall)
+  & links_empty()
+  & forall n: node_t do engine_idle(n) endforall
+==>
+var
+  fresh: array [rid_t] of 0..LABEL_COUNT;
+begin
+  for r: rid_t do
+    fresh[r] := 0;
+    for n: node_t do
+      if node[n].next[r] > fresh[r] then
+        fresh[r] := node[n].next[r];
+      end;
+    end;
+  end;
+
+  for n: node_t do
+    node[n].run := true;
+    for r: rid_t do
+      node[n].open[r] := true;
+      node[n].aborted[r] := false;
+      node[n].lost[r] := false;
+      node[n].next[r] := fresh[r];
+    end;
+    node[n].rx_unexpected := false;
+    node[n].rx_occupied := false;
+  end;
+end;
+
+-- Keep the finished tree enabled, so that only a real hang is stuck
+rule "tree finished"
+  settled()
+  & forall n: node_t do forall r: rid_t do node[n].next[r] = LABEL_COUNT endforall endforall
+==>
+begin
+end;
+
+-- Properties
+
+invariant "entries only on tree links"
+  forall n: node_t do forall r: rid_t do forall m: node_t do
+    node[n].entry[r][m].present -> linked(n, m)
+  endforall endforall endforall;
+
+invariant "word lost to a reset belongs to a closed ID"
+  forall n: node_t do forall r: rid_t do
+    node[n].lost[r] -> !node[n].open[r]
+  endforall endforall;
+
+invariant "no flag without a reset or stop"
+  !disturbed -> forall n: node_t do !some_flag(n) endforall;
+
+invariant "words only on tree links"
+  forall a: node_t do forall b: node_t do
+    channel[a][b].count > 0 -> linked(a, b)
+  endforall endforall;
+
+liveness "tree settles"
+  settled();
