@@ -47,8 +47,8 @@ so all entries in the last column are planned.
        nodes above.
      - high
      - The FIFOs publish their write pointer a whole site at a time, the link
-       reset clears the gather's word count, and the combine aborts and flags
-       each ID in progress.
+       reset clears the gather's word count, and every open ID is aborted,
+       closed and flagged.
      - test=reset_link, planned
    * - R4
      - A boundary site needs three cycles of the gather's writer against two
@@ -139,8 +139,8 @@ so all entries in the last column are planned.
        combine later waits for the lost word while the child waits for the
        broadcast.
      - high
-     - A link reset aborts each ID in progress, including those with sites
-       counted or child words stored, and flags each in ABORTED.
+     - A link reset aborts and closes every open ID, including those with
+       sites counted or child words stored, and flags each in ABORTED.
      - test=reset_link, planned
    * - S3
      - Run is cleared after 3,000 of 4,096 sites of ID 2 and then set again.
@@ -165,3 +165,21 @@ so all entries in the last column are planned.
        two cycles, and reads and IDLE transfers have no wait state.
      - test=ahb (run then configuration, clear run then configuration, write
        then read of one register), planned
+   * - M1
+     - A child loads its partial into its holding register and its link to the
+       parent is then reset. The parent has counted no site of that ID and
+       holds no word for it, so it keeps the ID open and later waits for the
+       lost partial forever, while the child has aborted.
+     - high
+     - A link reset aborts and closes every open ID at both ends of the link,
+       whether or not it is in progress.
+     - Message model, run tree_link_reset; test=reset_link
+   * - M2
+     - A word of an abandoned reduction is still stored in the child buffer
+       when software, seeing every node idle, sets run again. The next
+       reduction of that ID adds the stale word.
+     - high
+     - Combine busy (``STATUS[3]``) stays set while any stored entry is one
+       that no open ID expects, so run = 1 gets ERROR until the scrubber has
+       released it.
+     - Message model, run tree_core_reset; combine model; test=stop

@@ -905,13 +905,14 @@ counts at zero.
 Aborts and closed IDs
 =====================
 
-A link reset aborts each ID that is in progress while it is asserted in the
-core. An ID is in progress when it has sites counted in the intake, a drain
-pending or in flight, a combine state other than idle, or a word present in the
-child buffer. An aborted ID is closed at once, its bit in ABORTED is set, its
-counted sites are discarded by a drain, and its combine state is dropped. This
-covers words in flight over the links and child words already stored, which the
-reset loses.
+A link reset aborts every ID that is open while the reset is asserted in the
+core, whether or not this node has started it. An aborted ID is closed at once,
+its bit in ABORTED is set, its counted sites are discarded by a drain, and its
+combine state is dropped. The reset can lose a word in flight toward this node
+(a child's partial still in the child's holding register, or a broadcast on its
+way down), and nothing at this node shows which IDs that word belonged to. An ID
+that was kept open would then wait for the lost word forever. Aborting every
+open ID turns each such hang into a flagged abort.
 
 A closed ID stays closed until run next rises. Its sites are discarded with
 ``FLAGS.site_closed`` and its link words are discarded with
@@ -926,9 +927,10 @@ their last words, and then set run again on each node. A parent never
 broadcasts an ID before it has the partial of each child, so a broadcast that
 arrives before this node has sent its partial can only be stale.
 
-A word dropped with ``FLAGS.rx_in_reset`` for an ID that had nothing in progress
-does not abort that ID, and that reduction will wait for it. When you see
-``rx_in_reset``, stop and restart the tree as above.
+A word dropped with ``FLAGS.rx_in_reset`` during a core reset is lost in the
+same way. The core reset leaves every ID closed, so that reduction is not
+completed either. When you see ``rx_in_reset``, stop and restart the tree as
+above.
 
 Resets
 ======
@@ -964,8 +966,9 @@ after the pin falls and leaves it two cycles after the pin rises.
      - ``link_tx_valid`` is low. Queued halo words, stored child words and a
        pending reduction word are lost, and framing restarts. Receive words
        are dropped with ``rx_in_reset``. The gather abandons the site it is
-       writing and drops gathered sites with ``gather_dropped``. Each ID in
-       progress is aborted. Sites of open IDs are still taken.
+       writing and drops gathered sites with ``gather_dropped``. Every open ID
+       is aborted and closed, so later sites are discarded with
+       ``site_closed`` until run is cleared and set again.
    * - ``rst_fab_n``
      - All registers and the slave. All flags, ``rx_in_reset`` and ABORTED
        included.

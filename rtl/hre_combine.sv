@@ -536,15 +536,21 @@ module hre_combine
 
   assign reduction_valid = link_pending;
 
-  // Result staging and output register
+  // Result staging, skid and output register
+  // A staged result that the output register cannot take moves to the skid register, so the
+  // staging register is free again and results leave one a cycle. result_go looks only at
+  // flops, which keeps result_ready off the per-ID states.
   logic [15:0] result_request;
   logic [3:0]  result_pointer;
   logic [4:0]  result_pick;
   logic        result_go;
-  logic        staging_sequence;
-  logic        output_sequence;
+  logic        staging_valid;
   logic [63:0] staging_data;
   logic [3:0]  staging_rid;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic [3:0]  skid_rid;
+  logic        skid_load;
   logic        result_load;
 
   always_comb begin
@@ -554,14 +560,12 @@ module hre_combine
   end
 
   assign result_pick = pick_id(result_request & ~drop, result_pointer);
-  assign result_go = (staging_sequence == output_sequence) && result_pick[4];
+  assign result_go = !(staging_valid && skid_valid) && result_pick[4];
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      staging_sequence <= 1'b0;
       result_pointer <= '0;
     end else if (result_go) begin
-      staging_sequence <= !staging_sequence;
       result_pointer <= result_pick[3:0] + 4'd1;
     end
   end
@@ -573,23 +577,35 @@ module hre_combine
     end
   end
 
-  // Load the output register when it is empty or being taken
+  // Load the output register when it is empty or being taken, the skid first
   assign result_load = result_ready || !result_valid;
+  assign skid_load = staging_valid && !skid_valid && !result_load;
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      staging_valid <= 1'b0;
+      skid_valid <= 1'b0;
       result_valid <= 1'b0;
-      output_sequence <= 1'b0;
-    end else if (result_load) begin
-      result_valid <= (staging_sequence != output_sequence);
-      output_sequence <= staging_sequence;
+    end else begin
+      staging_valid <= result_go || (staging_valid && skid_valid);
+      skid_valid <= skid_load || (skid_valid && !result_load);
+      if (result_load) begin
+        result_valid <= staging_valid || skid_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (skid_load) begin
+      skid_data <= staging_data;
+      skid_rid <= staging_rid;
     end
   end
 
   always_ff @(posedge clock) begin
     if (result_load) begin
-      result_data <= staging_data;
-      result_rid <= staging_rid;
+      result_data <= skid_valid ? skid_data : staging_data;
+      result_rid <= skid_valid ? skid_rid : staging_rid;
     end
   end
 
@@ -665,6 +681,20 @@ module hre_combine
     end
   end
 
+  // Find stored words that the scrubber still has to release
+  // Words of a stopping run count as stale from the start of the stop, so that the engine does
+  // not read idle in the cycles between the IDs closing and the scrubber seeing them.
+  logic [127:0] entry_kept;
+  logic         stale_present;
+
+  always_comb begin
+    for (int e = 0; e < 128; e++) begin
+      entry_kept[e] = id_open[e / 8] && !stop && ((copy_children[e % 8] && !broadcast[e]) || (!copy_root && (copy_parent == 3'(e % 8)) && broadcast[e]));
+    end
+  end
+
+  assign stale_present = |(present & ~entry_kept);
+
   // Report status
   logic [15:0] active;
   logic        pipeline_busy;
@@ -683,7 +713,7 @@ module hre_combine
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= |active || fold_active || (arrival_count != 3'd0) || pipeline_busy || read_enable || data_valid || child_pending || !holding_free;
+      busy <= |active || fold_active || (arrival_count != 3'd0) || pipeline_busy || read_enable || data_valid || child_pending || !holding_free || staging_valid || skid_valid || result_valid || stale_present;
     end
   end
 

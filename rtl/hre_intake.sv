@@ -117,7 +117,6 @@ module hre_intake
       copy_root <= 1'b1;
       copy_parent <= '0;
       copy_children <= '0;
-      copy_gather_rid <= '0;
       copy_gather_on <= 1'b0;
       for (int r = 0; r < IDS; r++) begin
         copy_config[r] <= '0;
@@ -129,11 +128,23 @@ module hre_intake
       copy_parent <= tree_parent;
       copy_children <= tree_children;
       copy_gather_on <= 1'b0;
-      copy_gather_rid <= '0;
       for (int r = IDS - 1; r >= 0; r--) begin
         copy_config[r] <= id_config[r];
         if (id_config[r][3]) begin
           copy_gather_on <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Keep the gathered ID through a core reset
+  // The link ports tag queued halo words with it until the reset reaches clk_link, so it
+  // changes only when run rises.
+  always_ff @(posedge clock) begin
+    if (run_rise) begin
+      copy_gather_rid <= '0;
+      for (int r = IDS - 1; r >= 0; r--) begin
+        if (id_config[r][3]) begin
           copy_gather_rid <= 4'(r);
         end
       end
@@ -315,8 +326,6 @@ module hre_intake
   logic        drain_discard;
   logic        drain_end;
   logic [4:0]  drain_holdoff;
-  logic [3:0]  recent_drain_rid;
-  logic [15:0] drain_in_flight;
 
   // Serve the lowest pending ID
   always_comb begin
@@ -359,34 +368,22 @@ module hre_intake
   always_ff @(posedge clock) begin
     if (reset) begin
       drain_holdoff <= '0;
-      recent_drain_rid <= '0;
     end else if (drain_end) begin
       drain_holdoff <= 5'(LANE_WINDOW);
-      recent_drain_rid <= drain_rid;
     end else if (drain_holdoff != '0) begin
       drain_holdoff <= drain_holdoff - 5'd1;
     end
   end
 
-  always_comb begin
-    drain_in_flight = '0;
-    if (drain_active) begin
-      drain_in_flight[drain_rid] = 1'b1;
-    end
-    if (drain_holdoff != '0) begin
-      drain_in_flight[recent_drain_rid] = 1'b1;
-    end
-  end
-
   // Stop and abort
 
-  logic [15:0] in_progress;
   logic [15:0] abort_now;
   logic [15:0] discard_now;
   logic        stop_done;
 
-  assign in_progress = counted | drain_request | drain_in_flight | ~combine_idle;
-  assign abort_now = link_reset_in_core ? (in_progress & id_open) : '0;
+  // Abort every open ID on a link reset
+  // A word in flight toward this node can be lost, and nothing here shows its ID.
+  assign abort_now = link_reset_in_core ? id_open : '0;
   assign discard_now = counted & ({IDS{stopping}} | ~id_open | abort_now);
   assign stop_done = stopping & ~drain_any & ~drain_active & ~site_busy & (drain_holdoff == '0) & ~lanes_busy & (&combine_idle);
 

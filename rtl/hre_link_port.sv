@@ -87,10 +87,11 @@ module hre_link_port
   assign reduction_allowed = reduction_valid & ~holding_reduction & ~reduction_left & (spacing_count == '0);
 
   // Pick the next word
+  // Take no halo word once the core reset is seen, because the send FIFO is being cleared
   assign choose_reduction = reduction_allowed;
   assign choose_void = ~reduction_allowed & void_pending;
-  assign choose_halo = ~reduction_allowed & ~void_pending & halo_valid;
-  assign next_valid = reduction_allowed | void_pending | halo_valid;
+  assign choose_halo = ~reduction_allowed & ~void_pending & halo_valid & ~core_reset_in_link;
+  assign next_valid = choose_reduction | choose_void | choose_halo;
 
   always_comb begin
     if (choose_reduction) begin
@@ -98,7 +99,7 @@ module hre_link_port
       next_class = {reduction_broadcast ? KIND_BROADCAST : KIND_PARTIAL, reduction_rid};
     end else if (choose_void) begin
       next_data = '0;
-      next_class = {KIND_VOID, halo_rid};
+      next_class = {KIND_VOID, 4'd0};
     end else begin
       next_data = halo_data;
       next_class = {KIND_HALO, halo_rid};

@@ -435,7 +435,7 @@ module stream_intake_tb;
       fail("rate with drains below 97%");
     end
 
-    // Abort the IDs in progress with a link reset
+    // Abort every open ID with a link reset
     $display("phase 5: abort");
     for (int i = 0; i < 9; i++) begin
       source.push_back(random_site(1 + i % 3));
@@ -454,23 +454,30 @@ module stream_intake_tb;
     link_reset_in_core = 1'b0;
     combine_idle[9] = 1'b1;
     wait_idle("abort");
-    if (abort_mask != 16'h020E || id_open != ~16'h020E) begin
+    if (abort_mask != 16'hFFFF || id_open != '0) begin
       fail($sformatf("aborted %h, open %h", abort_mask, id_open));
     end
-    for (int r = 1; r <= 3; r++) begin
+    for (int r = 0; r < IDS; r++) begin
       model_open[r] = 1'b0;
     end
-    model_open[9] = 1'b0;
     closed_seen = 0;
     closed_expected = 0;
     for (int i = 0; i < 20; i++) begin
       source.push_back(random_site(1 + i % 4));
     end
     wait_idle("after abort");
-    if (closed_seen != closed_expected || closed_seen != 15) begin
+    if (closed_seen != closed_expected || closed_seen != 20) begin
       fail($sformatf("%0d closed sites flagged, expected %0d", closed_seen, closed_expected));
     end
-    stop_run("stop after abort");
+
+    // Clear run with no ID open: no stop starts
+    set_run(1'b0);
+    model_run = 1'b0;
+    wait_cycles(3);
+    if (stopping) begin
+      fail("stop started with no ID open");
+    end
+    wait_idle("clear run after abort");
 
     // Reset the core with run set: every ID stays closed
     $display("phase 6: core reset with run set");

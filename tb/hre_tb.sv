@@ -1,0 +1,2625 @@
+// Queenfish-HRE top-level testbench
+
+module hre_tb;
+
+  localparam int IDS = 16;
+  localparam int LINKS = 8;
+  localparam int MAX_LANES = 3;
+  localparam int SLOTS = 6;
+  localparam int MAX_PARTIALS = SLOTS * MAX_LANES;
+
+  localparam logic [1:0] KIND_HALO = 2'd0;
+  localparam logic [1:0] KIND_PARTIAL = 2'd1;
+  localparam logic [1:0] KIND_BROADCAST = 2'd2;
+  localparam logic [1:0] KIND_VOID = 2'd3;
+
+  localparam logic [63:0] CANONICAL_NAN = 64'h7FF8_0000_0000_0000;
+
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_EXTENT = 12'h008;
+  localparam logic [11:0] REG_GATHER = 12'h00C;
+  localparam logic [11:0] REG_TREE = 12'h010;
+  localparam logic [11:0] REG_IDCFG = 12'h040;
+  localparam logic [11:0] REG_FLAGS = 12'h080;
+  localparam logic [11:0] REG_ABORTED = 12'h084;
+  localparam logic [11:0] REG_PORTFLAGS = 12'h088;
+  localparam logic [11:0] REG_OPEN = 12'h08C;
+  localparam logic [11:0] REG_INFO = 12'h0FC;
+
+  localparam logic [31:0] FLAG_RX_OVERRUN = 32'h01;
+  localparam logic [31:0] FLAG_RX_OCCUPIED = 32'h02;
+  localparam logic [31:0] FLAG_RX_UNEXPECTED = 32'h04;
+  localparam logic [31:0] FLAG_SITE_CLOSED = 32'h08;
+  localparam logic [31:0] FLAG_PARITY_ERROR = 32'h10;
+  localparam logic [31:0] FLAG_RX_IN_RESET = 32'h20;
+  localparam logic [31:0] FLAG_GATHER_DROPPED = 32'h40;
+
+  // Fold latency limit, twice the specification's estimate
+  localparam int FOLD_LIMIT = 140;
+
+  // Link edges from a pin falling to its reset having acted on the ports
+  localparam int LINK_RESET_WINDOW = 4;
+  localparam int CORE_RESET_WINDOW = 6;
+
+  // The core reset acts at the third clk_core edge after the pin falls, so outputs sampled from the fourth are low
+  localparam int CORE_RESET_EDGES = 4;
+
+  // Pins
+  logic         clk_core = 1'b0;
+  logic         clk_fab = 1'b0;
+  logic         clk_link = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_fab_n = 1'b0;
+  logic         rst_link_n = 1'b0;
+
+  logic         site_valid = 1'b0;
+  logic         site_ready;
+  logic [191:0] site_a = '0;
+  logic [191:0] site_b = '0;
+  logic [31:0]  site_coord = '0;
+  logic [3:0]   site_rid = '0;
+
+  logic         result_valid;
+  logic         result_ready = 1'b0;
+  logic [63:0]  result_data;
+  logic [3:0]   result_rid;
+
+  logic [7:0]   link_tx_valid;
+  logic [7:0]   link_tx_ready = '0;
+  logic [511:0] link_tx_data;
+  logic [47:0]  link_tx_class;
+  logic [7:0]   link_rx_valid = '0;
+  logic [511:0] link_rx_data = '0;
+  logic [39:0]  link_rx_tag = '0;
+
+  logic         ahb_sel = 1'b0;
+  logic [11:0]  ahb_addr = '0;
+  logic [1:0]   ahb_trans = '0;
+  logic         ahb_write = 1'b0;
+  logic [2:0]   ahb_size = 3'd2;
+  logic [2:0]   ahb_burst = '0;
+  logic [3:0]   ahb_prot = 4'b0011;
+  logic         ahb_mastlock = 1'b0;
+  logic [31:0]  ahb_wdata = '0;
+  logic         ahb_ready;
+  logic         ahb_readyout;
+  logic [31:0]  ahb_rdata;
+  logic         ahb_resp;
+
+  logic         scan_en = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  // The bench is the only slave, so the bus ready is the slave's own
+  assign ahb_ready = ahb_readyout;
+
+  queenfish_hre dut (
+    .clk_core      (clk_core),
+    .clk_fab       (clk_fab),
+    .clk_link      (clk_link),
+    .rst_core_n    (rst_core_n),
+    .rst_fab_n     (rst_fab_n),
+    .rst_link_n    (rst_link_n),
+    .site_valid    (site_valid),
+    .site_ready    (site_ready),
+    .site_a        (site_a),
+    .site_b        (site_b),
+    .site_coord    (site_coord),
+    .site_rid      (site_rid),
+    .result_valid  (result_valid),
+    .result_ready  (result_ready),
+    .result_data   (result_data),
+    .result_rid    (result_rid),
+    .link_tx_valid (link_tx_valid),
+    .link_tx_ready (link_tx_ready),
+    .link_tx_data  (link_tx_data),
+    .link_tx_class (link_tx_class),
+    .link_rx_valid (link_rx_valid),
+    .link_rx_data  (link_rx_data),
+    .link_rx_tag   (link_rx_tag),
+    .ahb_sel       (ahb_sel),
+    .ahb_addr      (ahb_addr),
+    .ahb_trans     (ahb_trans),
+    .ahb_write     (ahb_write),
+    .ahb_size      (ahb_size),
+    .ahb_burst     (ahb_burst),
+    .ahb_prot      (ahb_prot),
+    .ahb_mastlock  (ahb_mastlock),
+    .ahb_wdata     (ahb_wdata),
+    .ahb_ready     (ahb_ready),
+    .ahb_readyout  (ahb_readyout),
+    .ahb_rdata     (ahb_rdata),
+    .ahb_resp      (ahb_resp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Loop bounds as variables keep Verilator from unrolling the loops
+  int id_count = IDS;
+  int link_count = LINKS;
+  int slot_count = SLOTS;
+  int lane_limit = MAX_LANES;
+  int word_count = 6;
+  int axis_count = 4;
+  int halo_word_count = 3;
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+
+  real period_ns = 1.25;
+  real link_period_ns = 2.0;
+
+  // Make clk_fab in the clk_core process so their rising edges coincide
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    link_period_ns = period_ns * 1.6;
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk_core = 1'b1;
+        clk_fab = ~clk_fab;
+        #(period_ns / 2.0);
+        clk_core = 1'b0;
+      end
+      begin
+        #(period_ns * 0.37);
+        forever begin
+          #(link_period_ns / 2.0);
+          clk_link = ~clk_link;
+        end
+      end
+    join_none
+  end
+
+  longint core_cycle = 0;
+  longint fab_cycle = 0;
+  longint link_cycle = 0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_fab) fab_cycle <= fab_cycle + 1;
+  always @(posedge clk_link) link_cycle <= link_cycle + 1;
+
+  // ------------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------------
+
+  string test_name = "workload";
+  bit    trace = 1'b0;
+  int    error_count = 0;
+  real   watchdog_ns = 200000.0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("[%0.2f ns] ERROR %s", $realtime, message);
+    end
+    if (error_count == 40) begin
+      $display("[%0.2f ns] further errors are counted only", $realtime);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.2f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_bench();
+    note($sformatf("test %s done with %0d errors", test_name, error_count));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Stop a run that hangs
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns) begin
+      #(1000.0);
+    end
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ------------------------------------------------------------------
+  // Number helpers
+  // ------------------------------------------------------------------
+
+  function automatic real fp32_to_real(logic [31:0] bits);
+    logic [63:0] wide;
+    logic [23:0] significand;
+    int          exponent;
+    int          shift;
+    exponent = int'(bits[30:23]);
+    if (exponent == 255) begin
+      wide = {bits[31], 11'h7FF, bits[22:0], 29'b0};
+    end else if (exponent == 0 && bits[22:0] == 0) begin
+      wide = {bits[31], 63'b0};
+    end else if (exponent == 0) begin
+      significand = {1'b0, bits[22:0]};
+      shift = 0;
+      while (!significand[23]) begin
+        significand = significand << 1;
+        shift++;
+      end
+      wide = {bits[31], 11'(1023 - 126 - shift), significand[22:0], 29'b0};
+    end else begin
+      wide = {bits[31], 11'(exponent - 127 + 1023), bits[22:0], 29'b0};
+    end
+    return $bitstoreal(wide);
+  endfunction
+
+  function automatic logic [63:0] canonical(logic [63:0] bits);
+    if (bits[62:52] == 11'h7FF && bits[51:0] != 0) begin
+      return CANONICAL_NAN;
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [31:0] random_float();
+    int exponent;
+    exponent = 127 + $urandom_range(24) - 12;
+    return {1'($urandom_range(1)), 8'(exponent), 23'($urandom)};
+  endfunction
+
+  function automatic logic [63:0] random_double();
+    int exponent;
+    exponent = 1023 + $urandom_range(16) - 8;
+    return {1'($urandom_range(1)), 11'(exponent), 20'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic logic [31:0] pack_coord(int x, int y, int z, int t);
+    return {8'(t), 8'(z), 8'(y), 8'(x)};
+  endfunction
+
+  function automatic logic [31:0] pack_extent(int x, int y, int z, int t);
+    return {8'(t), 8'(z), 8'(y), 8'(x)};
+  endfunction
+
+  function automatic int coord_parity(logic [31:0] coord);
+    return (int'(coord[7:0]) + int'(coord[15:8]) + int'(coord[23:16]) + int'(coord[31:24])) % 2;
+  endfunction
+
+  function automatic logic [7:0] face_mask(logic [31:0] coord, logic [31:0] extent, int depth);
+    logic [7:0] mask;
+    int         position;
+    int         size;
+    mask = '0;
+    for (int axis = 0; axis < axis_count; axis++) begin
+      position = int'(coord[8*axis +: 8]);
+      size = int'(extent[8*axis +: 8]);
+      if (position >= size - depth) mask[2*axis] = 1'b1;
+      if (position < depth) mask[2*axis+1] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Configuration as written, and the copy taken when run rises
+  // ------------------------------------------------------------------
+
+  logic [31:0] config_extent = 32'h0808_0808;
+  int          config_depth = 1;
+  bit          config_root = 1'b1;
+  int          config_parent = 0;
+  logic [7:0]  config_children = '0;
+  logic [3:0]  config_id [IDS];
+
+  logic [31:0] run_extent = 32'h0808_0808;
+  int          run_depth = 1;
+  bit          run_root = 1'b1;
+  int          run_parent = 0;
+  logic [7:0]  run_children = '0;
+  logic [3:0]  run_id [IDS];
+  longint      run_volume = 4096;
+  bit          model_running = 1'b0;
+  int          lanes = 2;
+  logic [31:0] info_value = 32'h0000_0102;
+
+  // ------------------------------------------------------------------
+  // Reference model of the sums
+  // ------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [191:0] a;
+    logic [191:0] b;
+    logic [31:0]  coord;
+    logic [3:0]   rid;
+  } site_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [3:0]  rid;
+  } halo_t;
+
+  site_t       model_waiting [$];
+  bit          model_open [IDS];
+  int          model_count [IDS];
+  real         model_value [IDS][MAX_LANES][SLOTS];
+  bit          model_fresh [IDS][MAX_LANES][SLOTS];
+  int          model_pending [IDS];
+  longint      model_last_site_cycle [IDS];
+  bit          model_ended [IDS];
+  logic [31:0] expect_flags = '0;
+  logic [15:0] expect_aborted = '0;
+  int          reductions_done = 0;
+
+  logic [63:0] child_expect [IDS][LINKS][$];
+  logic [63:0] result_expect [IDS][$];
+  logic [63:0] parent_expect [IDS][$];
+  logic [63:0] broadcast_expect [LINKS][IDS][$];
+  halo_t       halo_expect [LINKS][$];
+
+  bit          special_mode = 1'b0;
+  logic [63:0] special_result [8];
+  bit          special_used [8];
+
+  function automatic int model_target(int rid);
+    case (run_id[rid][2:1])
+      2'd1: return int'((run_volume + 1) >> 1);
+      2'd2: return int'(run_volume >> 1);
+      default: return int'(run_volume);
+    endcase
+  endfunction
+
+  function automatic void model_clear_slots(int rid);
+    model_count[rid] = 0;
+    for (int lane = 0; lane < lane_limit; lane++) begin
+      for (int slot = 0; slot < slot_count; slot++) begin
+        model_fresh[rid][lane][slot] = 1'b1;
+        model_value[rid][lane][slot] = 0.0;
+      end
+    end
+  endfunction
+
+  function automatic void model_start_run();
+    run_extent = config_extent;
+    run_depth = config_depth;
+    run_root = config_root;
+    run_parent = config_parent;
+    run_children = config_children;
+    for (int rid = 0; rid < id_count; rid++) begin
+      run_id[rid] = config_id[rid];
+      model_open[rid] = 1'b1;
+      model_clear_slots(rid);
+    end
+    run_volume = longint'(run_extent[7:0]) * longint'(run_extent[15:8]) *
+                 longint'(run_extent[23:16]) * longint'(run_extent[31:24]);
+    model_running = 1'b1;
+
+    // Issue the sites that waited in the skid buffer first
+    while (model_waiting.size() > 0) model_accept(model_waiting.pop_front());
+  endfunction
+
+  // Close every ID as a stop does; unfinished reductions give nothing
+  function automatic void model_stop();
+    model_running = 1'b0;
+    for (int rid = 0; rid < id_count; rid++) begin
+      model_open[rid] = 1'b0;
+      model_clear_slots(rid);
+    end
+  endfunction
+
+  function automatic void model_forget(int rid);
+    model_clear_slots(rid);
+    model_pending[rid] = 0;
+    result_expect[rid].delete();
+    parent_expect[rid].delete();
+    for (int link = 0; link < link_count; link++) begin
+      broadcast_expect[link][rid].delete();
+      child_expect[rid][link].delete();
+    end
+  endfunction
+
+  function automatic void model_abort(int rid);
+    model_open[rid] = 1'b0;
+    expect_aborted[rid] = 1'b1;
+    model_forget(rid);
+  endfunction
+
+  function automatic bit model_in_progress(int rid);
+    return model_count[rid] > 0 || model_pending[rid] > 0;
+  endfunction
+
+  function automatic real fold_partials(real partial [MAX_PARTIALS], int count);
+    real values [$];
+    real next [$];
+    for (int index = 0; index < count; index++) begin
+      values.push_back(partial[index]);
+    end
+    while (values.size() > 1) begin
+      next.delete();
+      for (int index = 0; index < values.size() / 2; index++) begin
+        next.push_back(values[2*index] + values[2*index+1]);
+      end
+      if (values.size() % 2 == 1) begin
+        next.push_back(values[values.size()-1]);
+      end
+      values = next;
+    end
+    return values[0];
+  endfunction
+
+  function automatic void model_end_reduction(int rid);
+    real         partial [MAX_PARTIALS];
+    real         sum;
+    logic [63:0] bits;
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int slot = 0; slot < slot_count; slot++) begin
+        partial[SLOTS*lane + slot] = model_fresh[rid][lane][slot] ? 0.0 : model_value[rid][lane][slot];
+      end
+    end
+    model_clear_slots(rid);
+    sum = fold_partials(partial, SLOTS * lanes);
+    for (int link = 0; link < link_count; link++) begin
+      if (run_children[link]) begin
+        if (child_expect[rid][link].size() == 0) begin
+          fail($sformatf("bench: no child partial planned for rid %0d link %0d", rid, link));
+        end else begin
+          sum = sum + $bitstoreal(child_expect[rid][link].pop_front());
+        end
+      end
+    end
+    bits = canonical($realtobits(sum));
+    if (special_mode && rid < 8 && !special_used[rid]) begin
+      special_used[rid] = 1'b1;
+      if (bits != special_result[rid]) begin
+        fail($sformatf("bench model gives %h for special rid %0d, reference model file gives %h",
+                       bits, rid, special_result[rid]));
+      end
+      bits = special_result[rid];
+    end
+    model_last_site_cycle[rid] = core_cycle;
+    model_ended[rid] = 1'b1;
+    model_pending[rid]++;
+    reductions_done++;
+    if (run_root) begin
+      result_expect[rid].push_back(bits);
+      for (int link = 0; link < link_count; link++) begin
+        if (run_children[link]) broadcast_expect[link][rid].push_back(bits);
+      end
+    end else begin
+      parent_expect[rid].push_back(bits);
+    end
+  endfunction
+
+  function automatic void model_accept(site_t site);
+    int          rid;
+    int          cycles;
+    int          slot;
+    int          product;
+    int          colour;
+    int          part;
+    logic [31:0] word_a;
+    logic [31:0] word_b;
+    real         value;
+    logic [7:0]  mask;
+    rid = int'(site.rid);
+    if (!model_running) begin
+      model_waiting.push_back(site);
+      if (model_waiting.size() > 2) begin
+        fail($sformatf("%0d sites accepted while run is clear, the skid buffer holds 2", model_waiting.size()));
+      end
+      return;
+    end
+    if (!model_open[rid]) begin
+      expect_flags |= FLAG_SITE_CLOSED;
+      return;
+    end
+    if ((run_id[rid][2:1] == 2'd1 && coord_parity(site.coord) == 1) ||
+        (run_id[rid][2:1] == 2'd2 && coord_parity(site.coord) == 0)) begin
+      expect_flags |= FLAG_PARITY_ERROR;
+    end
+    cycles = SLOTS / lanes;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      slot = (cycles * model_count[rid] + cycle) % SLOTS;
+      for (int lane = 0; lane < lanes; lane++) begin
+        product = cycle * lanes + lane;
+        colour = product >> 1;
+        part = product & 1;
+        word_a = site.a[64*colour + 32*part +: 32];
+        word_b = run_id[rid][0] ? word_a : site.b[64*colour + 32*part +: 32];
+        value = fp32_to_real(word_a) * fp32_to_real(word_b);
+        if (model_fresh[rid][lane][slot]) begin
+          model_value[rid][lane][slot] = 0.0 + value;
+          model_fresh[rid][lane][slot] = 1'b0;
+        end else begin
+          model_value[rid][lane][slot] = model_value[rid][lane][slot] + value;
+        end
+      end
+    end
+    if (run_id[rid][3]) begin
+      mask = face_mask(site.coord, run_extent, run_depth);
+      for (int link = 0; link < link_count; link++) begin
+        if (mask[link]) begin
+          for (int word = 0; word < halo_word_count; word++) begin
+            halo_expect[link].push_back('{data: site.a[64*word +: 64], rid: site.rid});
+          end
+        end
+      end
+    end
+    model_count[rid]++;
+    if (model_count[rid] == model_target(rid)) begin
+      model_end_reduction(rid);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Site stream driver
+  // ------------------------------------------------------------------
+
+  site_t  site_queue [$];
+  site_t  site_offered;
+  int     feed_gap_percent = 0;
+  bit     feed_hold = 1'b0;
+  longint sites_accepted = 0;
+  longint first_accept_cycle = -1;
+  longint last_accept_cycle = -1;
+
+  always @(posedge clk_core) begin
+    if (site_valid && site_ready) begin
+      if (trace) note($sformatf("site rid %0d coord %h accepted", site_offered.rid, site_offered.coord));
+      model_accept(site_offered);
+      sites_accepted++;
+      if (first_accept_cycle < 0) first_accept_cycle = core_cycle;
+      last_accept_cycle = core_cycle;
+    end
+    if (!site_valid || site_ready) begin
+      if (site_queue.size() > 0 && !feed_hold && $urandom_range(99) >= feed_gap_percent) begin
+        site_offered = site_queue.pop_front();
+        site_valid <= 1'b1;
+        site_a <= site_offered.a;
+        site_b <= site_offered.b;
+        site_coord <= site_offered.coord;
+        site_rid <= site_offered.rid;
+      end else begin
+        site_valid <= 1'b0;
+      end
+    end
+  end
+
+  function automatic site_t random_site(int rid, logic [31:0] coord);
+    site_t site;
+    for (int word = 0; word < word_count; word++) begin
+      site.a[32*word +: 32] = random_float();
+      site.b[32*word +: 32] = random_float();
+    end
+    site.coord = coord;
+    site.rid = 4'(rid);
+    return site;
+  endfunction
+
+  function automatic logic [31:0] lattice_coord(int index, logic [31:0] extent);
+    int x;
+    int y;
+    int z;
+    int t;
+    x = index % int'(extent[7:0]);
+    index = index / int'(extent[7:0]);
+    y = index % int'(extent[15:8]);
+    index = index / int'(extent[15:8]);
+    z = index % int'(extent[23:16]);
+    t = index / int'(extent[23:16]);
+    return pack_coord(x, y, z, t);
+  endfunction
+
+  function automatic int lattice_volume(logic [31:0] extent);
+    return int'(extent[7:0]) * int'(extent[15:8]) * int'(extent[23:16]) * int'(extent[31:24]);
+  endfunction
+
+  // Queue one pass over the lattice, the IDs interleaved site by site
+  function automatic void queue_sweep(int rids [$], logic [31:0] extent, int first = 0, int count = -1);
+    int last;
+    last = (count < 0) ? lattice_volume(extent) : first + count;
+    for (int index = first; index < last; index++) begin
+      foreach (rids[position]) begin
+        site_queue.push_back(random_site(rids[position], lattice_coord(index, extent)));
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Result stream scoreboard
+  // ------------------------------------------------------------------
+
+  int     result_ready_percent = 100;
+  longint results_seen = 0;
+  bit     result_waiting = 1'b0;
+  logic [67:0] result_waiting_word;
+  int     core_reset_age = 100;
+  int     fold_watch_rid = -1;
+  longint fold_cycles = -1;
+  bit     result_capture = 1'b0;
+  longint result_capture_cycles [$];
+  int     core_low_core_edges = 0;
+
+  always @(posedge clk_core) begin
+    result_ready <= ($urandom_range(99) < result_ready_percent);
+  end
+
+  always @(posedge clk_core) begin
+    int rid;
+    logic [63:0] expected;
+    core_reset_age = rst_core_n ? core_reset_age + 1 : 0;
+    if (!rst_core_n && result_valid && core_low_core_edges >= CORE_RESET_EDGES) begin
+      fail("result_valid high while the core is in reset");
+    end
+    if (result_waiting && core_reset_age > 4 && rst_core_n) begin
+      if (!result_valid || {result_rid, result_data} != result_waiting_word) begin
+        fail($sformatf("result changed while waiting for ready: rid %0d %h became valid %0d rid %0d %h",
+                       result_waiting_word[67:64], result_waiting_word[63:0],
+                       result_valid, result_rid, result_data));
+      end
+    end
+    if (fold_watch_rid >= 0 && result_valid && int'(result_rid) == fold_watch_rid &&
+        model_ended[fold_watch_rid]) begin
+      fold_cycles = core_cycle - model_last_site_cycle[fold_watch_rid];
+      fold_watch_rid = -1;
+    end
+    if (result_valid && result_ready) begin
+      if (trace) note($sformatf("result rid %0d %h", result_rid, result_data));
+      results_seen++;
+      rid = int'(result_rid);
+      if (result_capture) result_capture_cycles.push_back(core_cycle);
+      if (result_expect[rid].size() == 0) begin
+        fail($sformatf("result for rid %0d (%h) that no reduction expects", rid, result_data));
+      end else begin
+        expected = result_expect[rid].pop_front();
+        model_pending[rid]--;
+        if (result_data !== expected) begin
+          fail($sformatf("result rid %0d is %h, expected %h", rid, result_data, expected));
+        end
+      end
+    end
+    result_waiting = result_valid && !result_ready;
+    result_waiting_word = {result_rid, result_data};
+  end
+
+  always @(posedge clk_core) begin
+    core_low_core_edges = rst_core_n ? 0 : core_low_core_edges + 1;
+    if (core_low_core_edges >= CORE_RESET_EDGES && site_ready) begin
+      fail("site_ready high while the core is in reset");
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Link transmit monitor, halo checkers, parent and child models
+  // ------------------------------------------------------------------
+
+  int          tx_ready_percent [LINKS];
+  int          halo_index [LINKS];
+  int          halo_state [LINKS];
+  int          halo_stale [LINKS];
+  longint      halo_words [LINKS];
+  longint      void_words [LINKS];
+  longint      last_reduction_word [LINKS];
+  bit          tx_waiting [LINKS];
+  logic [69:0] tx_waiting_word [LINKS];
+  int          link_low_edges = 0;
+  int          core_low_link_edges = 0;
+  int          fab_low_link_edges = 0;
+  int          reset_quiet_edges = 100;
+  bit          tx_capture = 1'b0;
+  longint      tx_capture_first [LINKS];
+  longint      tx_capture_last [LINKS];
+  longint      tx_capture_count [LINKS];
+  longint      broadcasts_seen [LINKS];
+  longint      partials_seen = 0;
+  int          parent_delay = 40;
+  bit          parent_hold = 1'b0;
+  halo_t       parent_held [$];
+  int          child_delay = 12;
+  bit          child_can_send [LINKS][IDS];
+  logic [63:0] child_pending [LINKS][IDS][$];
+  int          pending_word_port = -1;
+  bit          pending_word_seen = 1'b0;
+
+  localparam int HALO_NORMAL = 0;
+  localparam int HALO_DRAINING = 1;
+  localparam int HALO_VOIDING = 2;
+  localparam int HALO_CLOSED = 3;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [4:0]  tag;
+    longint      earliest;
+  } rx_word_t;
+
+  rx_word_t rx_queue [LINKS][$];
+  int       rx_spacing [LINKS];
+  longint   rx_last_sent [LINKS];
+  longint   rx_sent = 0;
+
+  function automatic void rx_push(int link, logic [4:0] tag, logic [63:0] data, longint earliest);
+    rx_queue[link].push_back('{data: data, tag: tag, earliest: earliest});
+  endfunction
+
+  // Drop every halo word still expected and restart framing
+  function automatic void halo_flush(bit check_framing);
+    for (int link = 0; link < link_count; link++) begin
+      if (check_framing && halo_index[link] != 0) begin
+        fail($sformatf("port %0d stopped %0d words into a halo site", link, halo_index[link]));
+      end
+      halo_expect[link].delete();
+      halo_index[link] = 0;
+      halo_state[link] = HALO_NORMAL;
+      halo_stale[link] = 0;
+    end
+  endfunction
+
+  function automatic void halo_word(int link, logic [1:0] kind, logic [63:0] data, logic [3:0] rid);
+    halo_t expected;
+    if (kind == KIND_VOID) begin
+      void_words[link]++;
+      if (halo_state[link] == HALO_NORMAL || halo_state[link] == HALO_CLOSED || halo_index[link] == 0) begin
+        fail($sformatf("port %0d sent a void word outside a partly sent site after a core reset", link));
+      end
+      if (data != 0 || rid != 0) begin
+        fail($sformatf("port %0d void word carries data %h rid %0d", link, data, rid));
+      end
+      halo_state[link] = HALO_VOIDING;
+      halo_index[link] = (halo_index[link] + 1) % 3;
+      if (halo_index[link] == 0) halo_state[link] = HALO_CLOSED;
+      return;
+    end
+    halo_words[link]++;
+    if (halo_state[link] == HALO_VOIDING || halo_state[link] == HALO_CLOSED) begin
+      fail($sformatf("port %0d sent halo word %h after its queue was reset", link, data));
+      return;
+    end
+    if (halo_state[link] == HALO_DRAINING) begin
+      if (halo_stale[link] == 0) begin
+        fail($sformatf("port %0d sent more than one queued halo word after a core reset", link));
+      end
+      halo_stale[link]--;
+    end
+    if (halo_expect[link].size() == 0) begin
+      fail($sformatf("port %0d sent halo word %h rid %0d that no site explains", link, data, rid));
+      return;
+    end
+    expected = halo_expect[link].pop_front();
+    if (data !== expected.data || rid !== expected.rid) begin
+      fail($sformatf("port %0d halo word %0d is %h rid %0d, expected %h rid %0d",
+                     link, halo_index[link], data, rid, expected.data, expected.rid));
+    end
+    halo_index[link] = (halo_index[link] + 1) % 3;
+  endfunction
+
+  function automatic void parent_answer(int rid, logic [63:0] value);
+    result_expect[rid].push_back(value);
+    for (int link = 0; link < link_count; link++) begin
+      if (run_children[link]) broadcast_expect[link][rid].push_back(value);
+    end
+    rx_push(run_parent, {1'b1, 4'(rid)}, value, link_cycle + parent_delay);
+  endfunction
+
+  function automatic void partial_word(int link, logic [63:0] data, logic [3:0] rid);
+    logic [63:0] expected;
+    logic [63:0] answer;
+    partials_seen++;
+    if (fold_watch_rid == int'(rid) && model_ended[rid]) begin
+      fold_cycles = core_cycle - model_last_site_cycle[rid];
+      fold_watch_rid = -1;
+    end
+    if (run_root || link != run_parent) begin
+      fail($sformatf("partial for rid %0d on port %0d, which is not the parent link", rid, link));
+      return;
+    end
+    if (parent_expect[rid].size() == 0) begin
+      fail($sformatf("partial %h for rid %0d that no reduction expects", data, rid));
+      return;
+    end
+    expected = parent_expect[rid].pop_front();
+    if (data !== expected) begin
+      fail($sformatf("partial for rid %0d is %h, expected %h", rid, data, expected));
+    end
+    answer = random_double();
+    if (parent_hold) begin
+      parent_held.push_back('{data: answer, rid: rid});
+    end else begin
+      parent_answer(int'(rid), answer);
+    end
+  endfunction
+
+  function automatic void broadcast_word(int link, logic [63:0] data, logic [3:0] rid);
+    logic [63:0] expected;
+    broadcasts_seen[link]++;
+    if (!run_children[link]) begin
+      fail($sformatf("broadcast for rid %0d on port %0d, which is not a child link", rid, link));
+    end
+    if (broadcast_expect[link][rid].size() == 0) begin
+      fail($sformatf("broadcast %h for rid %0d on port %0d that no reduction expects", data, rid, link));
+    end else begin
+      expected = broadcast_expect[link][rid].pop_front();
+      if (data !== expected) begin
+        fail($sformatf("broadcast for rid %0d on port %0d is %h, expected %h", rid, link, data, expected));
+      end
+    end
+    if (child_pending[link][rid].size() > 0) begin
+      rx_push(link, {1'b0, rid}, child_pending[link][rid].pop_front(), link_cycle + child_delay);
+    end else begin
+      child_can_send[link][rid] = 1'b1;
+    end
+  endfunction
+
+  function automatic void tx_word(int link, logic [63:0] data, logic [5:0] word_class);
+    logic [1:0] kind;
+    logic [3:0] rid;
+    kind = word_class[5:4];
+    rid = word_class[3:0];
+    if (trace) note($sformatf("link %0d sends kind %0d rid %0d %h at clk_link %0d", link, kind, rid, data, link_cycle));
+    if (tx_capture) begin
+      if (tx_capture_count[link] == 0) tx_capture_first[link] = link_cycle;
+      tx_capture_last[link] = link_cycle;
+      tx_capture_count[link]++;
+    end
+    if (kind == KIND_PARTIAL || kind == KIND_BROADCAST) begin
+      if (last_reduction_word[link] >= 0 && link_cycle - last_reduction_word[link] < 8) begin
+        fail($sformatf("port %0d sent reduction words %0d clk_link cycles apart",
+                       link, link_cycle - last_reduction_word[link]));
+      end
+      last_reduction_word[link] = link_cycle;
+    end
+    case (kind)
+      KIND_PARTIAL: partial_word(link, data, rid);
+      KIND_BROADCAST: broadcast_word(link, data, rid);
+      default: halo_word(link, kind, data, rid);
+    endcase
+  endfunction
+
+  always @(posedge clk_link) begin
+    logic [7:0] ready;
+    for (int link = 0; link < link_count; link++) begin
+      ready[link] = ($urandom_range(99) < tx_ready_percent[link]);
+    end
+    link_tx_ready <= ready;
+  end
+
+  always @(posedge clk_link) begin
+    logic [63:0] data;
+    logic [5:0]  word_class;
+    link_low_edges = rst_link_n ? 0 : link_low_edges + 1;
+    core_low_link_edges = rst_core_n ? 0 : core_low_link_edges + 1;
+    fab_low_link_edges = rst_fab_n ? 0 : fab_low_link_edges + 1;
+    reset_quiet_edges = (rst_link_n && rst_core_n) ? reset_quiet_edges + 1 : 0;
+    if (link_low_edges == LINK_RESET_WINDOW) begin
+      halo_flush(1'b0);
+      for (int link = 0; link < link_count; link++) begin
+        last_reduction_word[link] = -100;
+      end
+    end
+    if (core_low_link_edges == CORE_RESET_WINDOW) begin
+      for (int link = 0; link < link_count; link++) begin
+        halo_state[link] = HALO_DRAINING;
+        halo_stale[link] = 1;
+      end
+    end
+    if (link_low_edges > LINK_RESET_WINDOW && link_tx_valid != 0) begin
+      fail($sformatf("link_tx_valid %b while the link logic is in reset", link_tx_valid));
+    end
+    for (int link = 0; link < link_count; link++) begin
+      data = link_tx_data[64*link +: 64];
+      word_class = link_tx_class[6*link +: 6];
+      if (tx_waiting[link] && reset_quiet_edges > 8) begin
+        if (!link_tx_valid[link] || {data, word_class} != tx_waiting_word[link]) begin
+          fail($sformatf("port %0d word changed while waiting for ready", link));
+        end
+      end
+      if (pending_word_port == link && link_tx_valid[link] && word_class[5:4] != KIND_HALO) begin
+        pending_word_seen = 1'b1;
+      end
+      if (link_tx_valid[link] && link_tx_ready[link]) begin
+        tx_word(link, data, word_class);
+      end
+      tx_waiting[link] = link_tx_valid[link] && !link_tx_ready[link];
+      tx_waiting_word[link] = {data, word_class};
+    end
+  end
+
+  // Drive receive words, idle ports carry junk
+  always @(posedge clk_link) begin
+    logic [7:0]   valid;
+    logic [511:0] data;
+    logic [39:0]  tag;
+    rx_word_t     word;
+    valid = '0;
+    for (int link = 0; link < link_count; link++) begin
+      data[64*link +: 64] = {$urandom, $urandom};
+      tag[5*link +: 5] = 5'($urandom);
+      if (rx_queue[link].size() > 0 && rx_queue[link][0].earliest <= link_cycle &&
+          link_cycle - rx_last_sent[link] >= rx_spacing[link]) begin
+        word = rx_queue[link].pop_front();
+        if (trace) begin
+          note($sformatf("link %0d receives tag %h %h from clk_link %0d", link, word.tag, word.data, link_cycle + 1));
+        end
+        valid[link] = 1'b1;
+        data[64*link +: 64] = word.data;
+        tag[5*link +: 5] = word.tag;
+        rx_last_sent[link] = link_cycle;
+        rx_sent++;
+      end
+    end
+    link_rx_valid <= valid;
+    link_rx_data <= data;
+    link_rx_tag <= tag;
+  end
+
+  // Plan one partial from each child for the next reduction of rid
+  function automatic void children_send(int rid, longint earliest);
+    logic [63:0] value;
+    for (int link = 0; link < link_count; link++) begin
+      if (run_children[link]) begin
+        value = random_double();
+        child_expect[rid][link].push_back(value);
+        if (child_can_send[link][rid]) begin
+          rx_push(link, {1'b0, 4'(rid)}, value, earliest);
+          child_can_send[link][rid] = 1'b0;
+        end else begin
+          child_pending[link][rid].push_back(value);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void children_reset();
+    for (int link = 0; link < link_count; link++) begin
+      rx_queue[link].delete();
+      for (int rid = 0; rid < id_count; rid++) begin
+        child_can_send[link][rid] = 1'b1;
+        child_pending[link][rid].delete();
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AHB-Lite master
+  // ------------------------------------------------------------------
+
+  typedef struct packed {
+    logic        select;
+    logic [1:0]  trans;
+    logic        write;
+    logic [11:0] address;
+    logic [2:0]  size;
+    logic [31:0] data;
+    logic        starts_run;
+    logic        stops_run;
+  } ahb_step_t;
+
+  ahb_step_t   ahb_steps [$];
+  ahb_step_t   ahb_steps_done [$];
+  logic [31:0] ahb_got_data [$];
+  bit          ahb_got_error [$];
+  int          ahb_got_waits [$];
+
+  function automatic void ahb_add(bit write, logic [11:0] address, logic [31:0] data = '0,
+                                  logic [2:0] size = 3'd2, logic [1:0] trans = 2'd2, bit select = 1'b1);
+    ahb_steps.push_back('{select: select, trans: trans, write: write, address: address, size: size,
+                          data: data, starts_run: 1'b0, stops_run: 1'b0});
+  endfunction
+
+  // Drive a fifth of a cycle after the edge so that the slave never races the master
+  task automatic ahb_drive_address(int index);
+    #(period_ns * 0.4);
+    if (index < ahb_steps.size()) begin
+      ahb_sel = ahb_steps[index].select;
+      ahb_trans = ahb_steps[index].trans;
+      ahb_write = ahb_steps[index].write;
+      ahb_addr = ahb_steps[index].address;
+      ahb_size = ahb_steps[index].size;
+    end else begin
+      ahb_sel = 1'b0;
+      ahb_trans = 2'd0;
+      ahb_write = 1'b0;
+      ahb_size = 3'd2;
+    end
+  endtask
+
+  bit ahb_request = 1'b0;
+
+  // Run the listed steps back to back; every step gets a data phase record
+  task automatic ahb_run();
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  // Serve ahb_run from one process so that its body is built once
+  initial forever begin
+    int total;
+    int address_index;
+    int data_index;
+    int waits;
+    bit error_cycle;
+    wait (ahb_request);
+    total = ahb_steps.size();
+    ahb_got_data.delete();
+    ahb_got_error.delete();
+    ahb_got_waits.delete();
+    for (int index = 0; index < total; index++) begin
+      ahb_got_data.push_back('0);
+      ahb_got_error.push_back(1'b0);
+      ahb_got_waits.push_back(-1);
+    end
+    address_index = 0;
+    data_index = -1;
+    waits = 0;
+    error_cycle = 1'b0;
+    @(posedge clk_fab);
+    ahb_drive_address(0);
+    forever begin
+      @(posedge clk_fab);
+      if (data_index >= 0) begin
+        if (!ahb_readyout) begin
+          if (ahb_resp) begin
+            if (error_cycle) fail($sformatf("AHB step %0d: ERROR first cycle lasts more than one cycle", data_index));
+            error_cycle = 1'b1;
+          end else begin
+            if (error_cycle) fail($sformatf("AHB step %0d: wait state after the ERROR first cycle", data_index));
+            waits++;
+          end
+        end else begin
+          ahb_got_waits[data_index] = waits;
+          ahb_got_error[data_index] = ahb_resp;
+          ahb_got_data[data_index] = ahb_rdata;
+          if (ahb_resp && !error_cycle) fail($sformatf("AHB step %0d: ERROR without its first cycle", data_index));
+          if (!ahb_resp && error_cycle) fail($sformatf("AHB step %0d: ERROR first cycle ends with OKAY", data_index));
+          if (ahb_steps[data_index].starts_run && !ahb_resp) model_start_run();
+          if (ahb_steps[data_index].stops_run && !ahb_resp) model_stop();
+          data_index = -1;
+          waits = 0;
+          error_cycle = 1'b0;
+        end
+        if (waits > 16) begin
+          fail("AHB data phase longer than 16 cycles");
+          break;
+        end
+      end
+      if (ahb_readyout) begin
+        if (address_index >= total) break;
+        data_index = address_index;
+        address_index++;
+        ahb_drive_address(address_index);
+        ahb_wdata = ahb_steps[data_index].data;
+      end
+    end
+    ahb_steps_done = ahb_steps;
+    ahb_steps.delete();
+    ahb_request = 1'b0;
+  end
+
+  // Only a write transfer has a wait state, in its own data phase
+  function automatic int ahb_rule_waits(int index);
+    return (ahb_steps_done[index].select && ahb_steps_done[index].trans[1] && ahb_steps_done[index].write) ? 1 : 0;
+  endfunction
+
+  function automatic void ahb_expect(int index, bit error, string what, int waits = -1);
+    if (waits < 0) waits = ahb_rule_waits(index);
+    if (ahb_got_error[index] != error || ahb_got_waits[index] != waits) begin
+      fail($sformatf("%s: got %s with %0d wait states, expected %s with %0d",
+                     what, ahb_got_error[index] ? "ERROR" : "OKAY", ahb_got_waits[index],
+                     error ? "ERROR" : "OKAY", waits));
+    end
+  endfunction
+
+  function automatic void ahb_expect_data(int index, logic [31:0] expected, logic [31:0] mask, string what);
+    if ((ahb_got_data[index] & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: read %h, expected %h (mask %h)", what, ahb_got_data[index], expected, mask));
+    end
+  endfunction
+
+  bit          register_request = 1'b0;
+  bit          register_write;
+  logic [11:0] register_address;
+  logic [31:0] register_data;
+  bit          register_error;
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, bit error = 1'b0);
+    register_write = 1'b1;
+    register_address = address;
+    register_data = data;
+    register_error = error;
+    register_request = 1'b1;
+    wait (!register_request);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    register_write = 1'b0;
+    register_address = address;
+    register_error = 1'b0;
+    register_request = 1'b1;
+    wait (!register_request);
+    data = register_data;
+  endtask
+
+  // Serve single accesses, each between IDLE cycles
+  initial forever begin
+    wait (register_request);
+    ahb_add(register_write, register_address, register_data);
+    ahb_run();
+    if (register_write) begin
+      ahb_expect(0, register_error, $sformatf("write %h to %h", register_data, register_address));
+    end else begin
+      ahb_expect(0, 1'b0, $sformatf("read %h", register_address));
+      register_data = ahb_got_data[0];
+    end
+    register_request = 1'b0;
+  end
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1, string what = "");
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s register %h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Configuration and run control
+  // ------------------------------------------------------------------
+
+  task automatic set_extent(int x, int y, int z, int t);
+    reg_write(REG_EXTENT, pack_extent(x, y, z, t));
+    config_extent = pack_extent(x, y, z, t);
+  endtask
+
+  task automatic set_depth(int depth);
+    reg_write(REG_GATHER, 32'(depth));
+    config_depth = depth;
+  endtask
+
+  task automatic set_tree(bit root, int parent, logic [7:0] children);
+    reg_write(REG_TREE, {16'b0, children, 1'b0, 3'(parent), 3'b0, root});
+    config_root = root;
+    config_parent = parent;
+    config_children = children;
+  endtask
+
+  task automatic set_id(int rid, bit kind, int parity, bit gather);
+    logic [3:0] value;
+    value = {gather, 2'(parity), kind};
+    reg_write(REG_IDCFG + 12'(4 * rid), 32'(value));
+    config_id[rid] = value;
+  endtask
+
+  task automatic clear_ids();
+    for (int rid = 0; rid < id_count; rid++) begin
+      if (config_id[rid] != 0) set_id(rid, 1'b0, 0, 1'b0);
+    end
+  endtask
+
+  task automatic run_start();
+    ahb_add(1'b1, REG_CTRL, 32'h1);
+    ahb_steps[0].starts_run = 1'b1;
+    ahb_run();
+    ahb_expect(0, 1'b0, "set run");
+  endtask
+
+  task automatic run_stop();
+    ahb_add(1'b1, REG_CTRL, 32'h0);
+    ahb_steps[0].stops_run = 1'b1;
+    ahb_run();
+    ahb_expect(0, 1'b0, "clear run");
+  endtask
+
+  task automatic wait_idle(string what, int limit = 4000);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[4:1] == 0) break;
+      polls++;
+      if (polls > limit / 4) begin
+        fail($sformatf("%s: STATUS still %h after %0d clk_fab cycles", what, status, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic restart_run();
+    run_stop();
+    wait_idle("stop before restart");
+    run_start();
+  endtask
+
+  function automatic int pending_results();
+    int total;
+    total = 0;
+    for (int rid = 0; rid < id_count; rid++) begin
+      total += result_expect[rid].size() + parent_expect[rid].size();
+      for (int link = 0; link < link_count; link++) begin
+        total += broadcast_expect[link][rid].size();
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic int pending_halo();
+    int total;
+    total = 0;
+    for (int link = 0; link < link_count; link++) begin
+      total += halo_expect[link].size();
+    end
+    return total;
+  endfunction
+
+  function automatic bit traffic_done();
+    return site_queue.size() == 0 && !site_valid && pending_results() == 0 && pending_halo() == 0;
+  endfunction
+
+  bit    done_request = 1'b0;
+  string done_what;
+  int    done_limit;
+
+  task automatic wait_done(string what, int limit = 20000);
+    done_what = what;
+    done_limit = limit;
+    done_request = 1'b1;
+    wait (!done_request);
+  endtask
+
+  // Serve wait_done from one process
+  initial forever begin
+    int    cycles;
+    string what;
+    int    limit;
+    wait (done_request);
+    what = done_what;
+    limit = done_limit;
+    cycles = 0;
+    while (!traffic_done() && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!traffic_done()) begin
+      fail($sformatf("%s: not done after %0d cycles (%0d sites queued, %0d results or link words, %0d halo words outstanding)",
+                     what, limit, site_queue.size(), pending_results(), pending_halo()));
+      for (int rid = 0; rid < id_count; rid++) begin
+        if (model_count[rid] != 0 || result_expect[rid].size() != 0 || parent_expect[rid].size() != 0) begin
+          note($sformatf("  rid %0d: %0d sites counted of %0d, %0d results, %0d partials outstanding",
+                         rid, model_count[rid], model_target(rid), result_expect[rid].size(),
+                         parent_expect[rid].size()));
+        end
+      end
+
+      // Drop what the step still expects so that later steps are judged alone
+      for (int rid = 0; rid < id_count; rid++) begin
+        result_expect[rid].delete();
+        parent_expect[rid].delete();
+        model_pending[rid] = 0;
+        for (int link = 0; link < link_count; link++) broadcast_expect[link][rid].delete();
+      end
+      for (int link = 0; link < link_count; link++) halo_expect[link].delete();
+    end
+    done_request = 1'b0;
+  end
+
+  task automatic wait_accepted(longint count, int limit = 20000);
+    int cycles;
+    cycles = 0;
+    while (sites_accepted < count && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (sites_accepted < count) begin
+      fail($sformatf("only %0d of %0d sites accepted after %0d cycles", sites_accepted, count, limit));
+    end
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_link(int cycles);
+    repeat (cycles) @(posedge clk_link);
+  endtask
+
+  task automatic wait_fab(int cycles);
+    repeat (cycles) @(posedge clk_fab);
+  endtask
+
+  // Check the flag registers, then clear what they hold
+  task automatic check_flags(logic [31:0] flags, logic [15:0] aborted, logic [15:0] port_flags,
+                             string what, logic [31:0] ignore = '0);
+    logic [31:0] data;
+    reg_read(REG_FLAGS, data);
+    if ((data & ~ignore) !== (flags & ~ignore)) begin
+      fail($sformatf("%s: FLAGS %h, expected %h", what, data, flags));
+    end
+    reg_read(REG_ABORTED, data);
+    if (data !== {16'b0, aborted}) begin
+      fail($sformatf("%s: ABORTED %h, expected %h", what, data, aborted));
+    end
+    reg_read(REG_PORTFLAGS, data);
+    if (data !== {16'b0, port_flags}) begin
+      fail($sformatf("%s: PORTFLAGS %h, expected %h", what, data, port_flags));
+    end
+    reg_write(REG_FLAGS, 32'h7F);
+    reg_write(REG_ABORTED, 32'hFFFF);
+
+    // Space the two clears of link-side bits by 8 clk_fab cycles
+    wait_fab(8);
+    reg_write(REG_PORTFLAGS, 32'hFFFF);
+    expect_flags = '0;
+    expect_aborted = '0;
+    wait_fab(10);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset control
+  // ------------------------------------------------------------------
+
+  always @(rst_core_n) if (trace) note($sformatf("rst_core_n %b", rst_core_n));
+  always @(rst_link_n) if (trace) note($sformatf("rst_link_n %b at clk_link %0d", rst_link_n, link_cycle));
+  always @(rst_fab_n) if (trace) note($sformatf("rst_fab_n %b", rst_fab_n));
+
+  // Move the pins away from the clock edges
+  task automatic core_pin(bit level);
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = level;
+  endtask
+
+  task automatic link_pin(bit level);
+    @(posedge clk_link);
+    #(link_period_ns * 0.4);
+    rst_link_n = level;
+  endtask
+
+  task automatic fab_pin(bit level);
+    @(posedge clk_fab);
+    #(period_ns * 0.3);
+    rst_fab_n = level;
+  endtask
+
+  task automatic bench_start();
+    logic [31:0] info;
+    for (int link = 0; link < link_count; link++) begin
+      tx_ready_percent[link] = 100;
+      rx_spacing[link] = 8;
+      rx_last_sent[link] = -100;
+      last_reduction_word[link] = -100;
+      broadcasts_seen[link] = 0;
+      halo_words[link] = 0;
+      void_words[link] = 0;
+    end
+    for (int rid = 0; rid < id_count; rid++) begin
+      config_id[rid] = '0;
+      run_id[rid] = '0;
+      model_open[rid] = 1'b0;
+      model_pending[rid] = 0;
+      model_ended[rid] = 1'b0;
+      model_clear_slots(rid);
+    end
+    children_reset();
+    halo_flush(1'b0);
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_link_n = 1'b0;
+    wait_fab(10);
+    if (site_ready !== 1'b0 || result_valid !== 1'b0 || link_tx_valid !== 8'h00) begin
+      fail("outputs not idle in reset");
+    end
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) begin
+      fail("ahb_readyout not high with OKAY in reset");
+    end
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_fab_n = 1'b1;
+    rst_link_n = 1'b1;
+    rst_core_n = 1'b1;
+    wait_fab(8);
+    reg_read(REG_INFO, info);
+    lanes = int'(info[3:0]);
+    if (lanes != 2 && lanes != 3) begin
+      fail($sformatf("INFO %h gives a lane count the bench cannot model", info));
+      lanes = 2;
+    end
+    info_value = {16'h0000, 8'h01, 4'h0, 4'(lanes)};
+    halo_flush(1'b0);
+    note($sformatf("out of reset, INFO %h, %0d lanes", info, lanes));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [31:0] extent;
+    longint      sites;
+    longint      cycles;
+    real         rate;
+    watchdog_ns = 150000.0;
+
+    // Phase 1: gather off
+    extent = pack_extent(16, 16, 4, 2);
+    set_extent(16, 16, 4, 2);
+    for (int rid = 0; rid < 4; rid++) set_id(rid, 1'(rid & 1), 0, 1'b0);
+    run_start();
+    queue_sweep('{0, 1, 2, 3}, extent);
+    note($sformatf("phase 1: %0d sites of four IDs over 16x16x4x2, gather off", site_queue.size()));
+    first_accept_cycle = -1;
+    sites = sites_accepted;
+    wait_done("workload phase 1", 40000);
+    sites = sites_accepted - sites;
+    cycles = last_accept_cycle - first_accept_cycle;
+    $display("FIGURE sites %0d", sites);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE cycles %0d", cycles);
+    rate = 600.0 * real'(sites) / (real'(lanes) * real'(cycles));
+    note($sformatf("site rate %0.2f%% (goal 97%%), %0d reductions", rate, reductions_done));
+    check_flags('0, '0, '0, "workload phase 1");
+
+    // Phase 2: gather at depth 3
+    run_stop();
+    wait_idle("stop after phase 1");
+    extent = pack_extent(8, 8, 8, 8);
+    set_extent(8, 8, 8, 8);
+    set_depth(3);
+    set_id(5, 1'b0, 0, 1'b1);
+    run_start();
+    queue_sweep('{5}, extent);
+    note($sformatf("phase 2: %0d sites of one ID over 8^4, gather at depth 3", site_queue.size()));
+    first_accept_cycle = -1;
+    model_ended[5] = 1'b0;
+    fold_watch_rid = 5;
+    wait_done("workload phase 2", 40000);
+    cycles = last_accept_cycle - first_accept_cycle;
+    $display("FIGURE gather_cycles %0d", cycles);
+    $display("FIGURE fold_cycles %0d", fold_cycles);
+    if (fold_cycles < 0 || fold_cycles > FOLD_LIMIT) begin
+      fail($sformatf("fold latency %0d cycles, limit %0d", fold_cycles, FOLD_LIMIT));
+    end
+    for (int link = 0; link < link_count; link++) begin
+      note($sformatf("  port %0d sent %0d halo words", link, halo_words[link]));
+    end
+    check_flags('0, '0, '0, "workload phase 2");
+  endtask
+
+  task automatic test_ready();
+    logic [31:0] extent;
+    int          percent [LINKS] = '{50, 20, 70, 35, 90, 10, 60, 45};
+    watchdog_ns = 150000.0;
+    extent = pack_extent(4, 2, 2, 2);
+    set_extent(4, 2, 2, 2);
+    set_depth(1);
+    set_id(0, 1'b0, 0, 1'b1);
+    for (int rid = 1; rid < 6; rid++) set_id(rid, 1'(rid & 1), 0, 1'b0);
+    run_start();
+
+    // Random ready on every stream
+    note("random result_ready and link_tx_ready");
+    result_ready_percent = 40;
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = percent[link];
+    feed_gap_percent = 15;
+    for (int pass = 0; pass < 3; pass++) queue_sweep('{0, 1, 2, 3, 4, 5}, extent);
+    wait_done("random ready", 60000);
+    note($sformatf("  %0d results, halo words per port %0d %0d %0d %0d %0d %0d %0d %0d", results_seen,
+                   halo_words[0], halo_words[1], halo_words[2], halo_words[3],
+                   halo_words[4], halo_words[5], halo_words[6], halo_words[7]));
+
+    // Ready held high
+    note("ready held high");
+    result_ready_percent = 100;
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = 100;
+    feed_gap_percent = 0;
+    queue_sweep('{0, 1, 2, 3, 4, 5}, extent);
+    wait_done("ready held high");
+
+    // Fill the output side with ready low, then release it
+    note("ready released after a stall: one word a cycle");
+    result_ready_percent = 0;
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = 0;
+    queue_sweep('{0, 1, 2, 3, 4}, extent);
+    while (site_queue.size() > 0 || site_valid) @(posedge clk_core);
+    wait_core(400);
+    result_capture_cycles.delete();
+    result_capture = 1'b1;
+    tx_capture = 1'b1;
+    for (int link = 0; link < link_count; link++) tx_capture_count[link] = 0;
+    result_ready_percent = 100;
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = 100;
+    wait_done("release after stall");
+    result_capture = 1'b0;
+    tx_capture = 1'b0;
+    if (result_capture_cycles.size() != 5) begin
+      fail($sformatf("%0d results after the stall, expected 5", result_capture_cycles.size()));
+    end else if (result_capture_cycles[4] - result_capture_cycles[0] != 4) begin
+      fail($sformatf("5 waiting results took %0d cycles with result_ready high",
+                     result_capture_cycles[4] - result_capture_cycles[0] + 1));
+    end
+    for (int link = 0; link < link_count; link++) begin
+      if (tx_capture_count[link] == 0) begin
+        fail($sformatf("port %0d sent nothing after the stall", link));
+      end else if (tx_capture_last[link] - tx_capture_first[link] + 1 != tx_capture_count[link]) begin
+        fail($sformatf("port %0d sent %0d waiting words over %0d cycles with ready high", link,
+                       tx_capture_count[link], tx_capture_last[link] - tx_capture_first[link] + 1));
+      end
+    end
+    check_flags('0, '0, '0, "ready");
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] extent;
+    logic [11:0] unmapped [6] = '{12'h014, 12'h03C, 12'h0C0, 12'h100, 12'h800, 12'hFFC};
+    watchdog_ns = 100000.0;
+
+    // Reset values
+    note("reset values");
+    reg_expect(REG_CTRL, 32'h0, '1, "reset");
+    reg_expect(REG_STATUS, 32'h0, '1, "reset");
+    reg_expect(REG_EXTENT, 32'h0808_0808, '1, "reset");
+    reg_expect(REG_GATHER, 32'h1, '1, "reset");
+    reg_expect(REG_TREE, 32'h1, '1, "reset");
+    for (int rid = 0; rid < id_count; rid++) reg_expect(REG_IDCFG + 12'(4 * rid), 32'h0, '1, "reset");
+    reg_expect(REG_FLAGS, 32'h0, '1, "reset");
+    reg_expect(REG_ABORTED, 32'h0, '1, "reset");
+    reg_expect(REG_PORTFLAGS, 32'h0, '1, "reset");
+    reg_expect(REG_OPEN, 32'h0, '1, "reset");
+    reg_expect(REG_INFO, info_value, '1, "reset");
+
+    // IDLE, BUSY and unselected cycles
+    note("IDLE, BUSY and unselected cycles");
+    ahb_add(1'b1, REG_EXTENT, 32'h0101_0101, 3'd2, 2'd0);
+    ahb_add(1'b1, REG_EXTENT, 32'h0202_0202, 3'd2, 2'd1);
+    ahb_add(1'b1, REG_EXTENT, 32'h0303_0303, 3'd2, 2'd2, 1'b0);
+    ahb_add(1'b0, REG_EXTENT);
+    ahb_run();
+    ahb_expect(0, 1'b0, "IDLE");
+    ahb_expect(1, 1'b0, "BUSY");
+    ahb_expect(2, 1'b0, "unselected");
+    ahb_expect(3, 1'b0, "read after IDLE, BUSY, unselected");
+    ahb_expect_data(3, 32'h0808_0808, '1, "EXTENT after IDLE, BUSY, unselected writes");
+
+    // Back-to-back reads
+    note("back-to-back reads");
+    ahb_add(1'b0, REG_EXTENT);
+    ahb_add(1'b0, REG_GATHER);
+    ahb_add(1'b0, REG_TREE);
+    ahb_add(1'b0, REG_INFO);
+    ahb_add(1'b0, REG_IDCFG + 12'd12);
+    ahb_add(1'b0, REG_CTRL, '0, 3'd2, 2'd3);
+    ahb_run();
+    for (int index = 0; index < 6; index++) ahb_expect(index, 1'b0, $sformatf("back-to-back read %0d", index));
+    ahb_expect_data(0, 32'h0808_0808, '1, "EXTENT");
+    ahb_expect_data(1, 32'h1, '1, "GATHER");
+    ahb_expect_data(2, 32'h1, '1, "TREE");
+    ahb_expect_data(3, info_value, '1, "INFO");
+    ahb_expect_data(4, 32'h0, '1, "IDCFG3");
+    ahb_expect_data(5, 32'h0, '1, "CTRL by SEQ");
+
+    // Transfers straight after a write
+    note("transfers straight after a write");
+    ahb_add(1'b1, REG_EXTENT, 32'h0203_0405);
+    ahb_add(1'b0, REG_EXTENT);
+    ahb_add(1'b1, REG_GATHER, 32'h2);
+    ahb_add(1'b1, REG_TREE, 32'h0000_0600);
+    ahb_add(1'b0, REG_TREE);
+    ahb_add(1'b0, REG_GATHER);
+    ahb_run();
+    ahb_expect(0, 1'b0, "write EXTENT");
+    ahb_expect(1, 1'b0, "read EXTENT after write");
+    ahb_expect_data(1, 32'h0203_0405, '1, "EXTENT read straight after its write");
+    ahb_expect(2, 1'b0, "write GATHER after read");
+    ahb_expect(3, 1'b0, "write TREE after write");
+    ahb_expect(4, 1'b0, "read TREE after write");
+    ahb_expect_data(4, 32'h0000_0600, '1, "TREE read straight after its write");
+    ahb_expect(5, 1'b0, "read after read");
+    ahb_expect_data(5, 32'h2, '1, "GATHER");
+    config_extent = 32'h0203_0405;
+    config_depth = 2;
+    config_root = 1'b0;
+    config_parent = 0;
+    config_children = 8'h06;
+    reg_write(REG_TREE, 32'h0000_0610, 1'b1);
+    reg_expect(REG_TREE, 32'h0000_0600, '1, "TREE after a refused write");
+    set_tree(1'b1, 0, 8'h00);
+
+    // Sizes, alignment and addresses
+    note("sizes, alignment, unmapped and read-only addresses");
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_add(1'b1, REG_EXTENT, 32'h0101_0101, 3'(size));
+      ahb_run();
+      ahb_expect(0, 1'b1, $sformatf("write with size %0d", size));
+      ahb_add(1'b0, REG_EXTENT, '0, 3'(size));
+      ahb_run();
+      ahb_expect(0, 1'b1, $sformatf("read with size %0d", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_add(1'b1, REG_EXTENT + 12'(offset), 32'h0101_0101);
+      ahb_run();
+      ahb_expect(0, 1'b1, $sformatf("unaligned write at %h", REG_EXTENT + 12'(offset)));
+      ahb_add(1'b0, REG_EXTENT + 12'(offset));
+      ahb_run();
+      ahb_expect(0, 1'b1, $sformatf("unaligned read at %h", REG_EXTENT + 12'(offset)));
+    end
+    foreach (unmapped[index]) begin
+      ahb_add(1'b1, unmapped[index], 32'hFFFF_FFFF);
+      ahb_run();
+      ahb_expect(0, 1'b1, $sformatf("write to unmapped %h", unmapped[index]));
+      ahb_add(1'b0, unmapped[index]);
+      ahb_run();
+      ahb_expect(0, 1'b1, $sformatf("read of unmapped %h", unmapped[index]));
+    end
+    reg_write(REG_STATUS, 32'h1F, 1'b1);
+    reg_write(REG_OPEN, 32'hFFFF, 1'b1);
+    reg_write(REG_INFO, 32'h0, 1'b1);
+    reg_expect(REG_EXTENT, 32'h0203_0405, '1, "EXTENT after refused writes");
+    reg_expect(REG_INFO, info_value, '1, "INFO after a refused write");
+    reg_expect(REG_OPEN, 32'h0, '1, "OPEN after a refused write");
+
+    // Field values
+    note("illegal field values");
+    reg_write(REG_EXTENT, 32'h0203_0400, 1'b1);
+    reg_write(REG_EXTENT, 32'h0003_0405, 1'b1);
+    reg_write(REG_EXTENT, 32'h0200_0405, 1'b1);
+    reg_write(REG_EXTENT, 32'h0203_0005, 1'b1);
+    reg_write(REG_GATHER, 32'h0, 1'b1);
+    reg_write(REG_IDCFG + 12'd4, 32'h6, 1'b1);
+    reg_write(REG_IDCFG + 12'd20, 32'hB);
+    reg_write(REG_IDCFG + 12'd36, 32'h8, 1'b1);
+    reg_write(REG_IDCFG + 12'd20, 32'h8);
+    reg_write(REG_IDCFG + 12'd20, 32'h0);
+    reg_write(REG_IDCFG + 12'd36, 32'h9);
+    reg_expect(REG_IDCFG + 12'd36, 32'h9, '1, "IDCFG9");
+    reg_write(REG_IDCFG + 12'd36, 32'h0);
+    reg_write(REG_TREE, 32'h0000_0421, 1'b0);
+    reg_expect(REG_TREE, 32'h0000_0421, '1, "TREE of a root with its parent field in the mask");
+    set_tree(1'b1, 0, 8'h00);
+    reg_expect(REG_EXTENT, 32'h0203_0405, '1, "EXTENT after illegal fields");
+    reg_expect(REG_GATHER, 32'h2, '1, "GATHER after illegal fields");
+    reg_expect(REG_IDCFG + 12'd4, 32'h0, '1, "IDCFG1 after illegal fields");
+
+    // Configuration write against the first site
+    note("set run, then a configuration write straight after, with a site waiting");
+    extent = pack_extent(4, 4, 2, 2);
+    set_extent(4, 4, 2, 2);
+    set_depth(1);
+    set_id(0, 1'b0, 0, 1'b0);
+    set_id(1, 1'b0, 1, 1'b0);
+    queue_sweep('{0}, extent);
+    queue_sweep('{0}, extent);
+    wait_core(4);
+    ahb_add(1'b1, REG_CTRL, 32'h1);
+    ahb_steps[0].starts_run = 1'b1;
+    ahb_add(1'b1, REG_EXTENT, pack_extent(2, 2, 2, 2));
+    ahb_add(1'b0, REG_CTRL);
+    ahb_run();
+    ahb_expect(0, 1'b0, "set run with a site waiting");
+    ahb_expect(1, 1'b1, "EXTENT write straight after setting run");
+    ahb_expect(2, 1'b0, "read straight after a refused write");
+    ahb_expect_data(2, 32'h1, '1, "CTRL");
+    wait_done("two reductions at the old volume");
+    reg_expect(REG_EXTENT, extent, '1, "EXTENT after a refused write while running");
+
+    // Writes while running
+    note("writes while running");
+    reg_write(REG_EXTENT, pack_extent(2, 2, 2, 2), 1'b1);
+    reg_write(REG_GATHER, 32'h3, 1'b1);
+    reg_write(REG_TREE, 32'h0000_0300, 1'b1);
+    reg_write(REG_IDCFG + 12'd12, 32'h1, 1'b1);
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_EXTENT, extent, '1, "EXTENT while running");
+    reg_expect(REG_GATHER, 32'h1, '1, "GATHER while running");
+    reg_expect(REG_TREE, 32'h1, '1, "TREE while running");
+    reg_expect(REG_IDCFG + 12'd12, 32'h0, '1, "IDCFG3 while running");
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.run_seen while running");
+    reg_expect(REG_OPEN, 32'hFFFF, '1, "OPEN while running");
+
+    // Flags and W1C
+    note("flags and write-one-to-clear");
+    site_queue.push_back(random_site(1, pack_coord(1, 0, 0, 0)));
+    rx_push(3, {1'b0, 4'd4}, 64'h3FF0_0000_0000_0000, link_cycle);
+    wait_core(300);
+    reg_expect(REG_FLAGS, FLAG_PARITY_ERROR | FLAG_RX_UNEXPECTED, '1, "FLAGS after two events");
+    reg_write(REG_FLAGS, FLAG_PARITY_ERROR);
+    reg_expect(REG_FLAGS, FLAG_RX_UNEXPECTED, '1, "FLAGS after clearing parity_error");
+    reg_write(REG_FLAGS, 32'h0);
+    reg_expect(REG_FLAGS, FLAG_RX_UNEXPECTED, '1, "FLAGS after writing zero");
+    reg_write(REG_FLAGS, FLAG_RX_UNEXPECTED);
+    reg_expect(REG_FLAGS, 32'h0, '1, "FLAGS after clearing rx_unexpected");
+    reg_write(REG_ABORTED, 32'hFFFF);
+    reg_write(REG_PORTFLAGS, 32'hFFFF);
+    wait_fab(10);
+    reg_expect(REG_ABORTED, 32'h0, '1, "ABORTED");
+    reg_expect(REG_PORTFLAGS, 32'h0, '1, "PORTFLAGS");
+
+    // Clear run, then a configuration write straight after
+    note("clear run, then a configuration write straight after");
+    ahb_add(1'b1, REG_CTRL, 32'h0);
+    ahb_steps[0].stops_run = 1'b1;
+    ahb_add(1'b1, REG_EXTENT, pack_extent(3, 3, 3, 3));
+    ahb_add(1'b0, REG_EXTENT);
+    ahb_run();
+    ahb_expect(0, 1'b0, "clear run");
+    ahb_expect(1, 1'b0, "EXTENT write straight after clearing run");
+    ahb_expect(2, 1'b0, "EXTENT read straight after its write");
+    ahb_expect_data(2, pack_extent(3, 3, 3, 3), '1, "EXTENT");
+    config_extent = pack_extent(3, 3, 3, 3);
+    wait_idle("stop");
+    reg_expect(REG_OPEN, 32'h0, '1, "OPEN after a stop");
+    reg_expect(REG_STATUS, 32'h0, '1, "STATUS after a stop");
+
+    // Set run, then a read and a write of CTRL
+    ahb_add(1'b1, REG_CTRL, 32'h1);
+    ahb_steps[0].starts_run = 1'b1;
+    ahb_add(1'b0, REG_CTRL);
+    ahb_add(1'b1, REG_GATHER, 32'h2);
+    ahb_add(1'b0, REG_GATHER);
+    ahb_run();
+    ahb_expect(0, 1'b0, "set run");
+    ahb_expect(1, 1'b0, "CTRL read straight after setting run");
+    ahb_expect_data(1, 32'h1, '1, "CTRL");
+    ahb_expect(2, 1'b1, "GATHER write after a read while running");
+    ahb_expect(3, 1'b0, "GATHER read straight after a refused write");
+    ahb_expect_data(3, 32'h1, '1, "GATHER after a refused write");
+    run_stop();
+    wait_idle("final stop");
+    check_flags('0, '0, '0, "ahb");
+  endtask
+
+  task automatic test_tree();
+    logic [31:0] extent;
+    int          rounds [4] = '{2, 4, 8, 8};
+    int          rids [$];
+    longint      start;
+    watchdog_ns = 150000.0;
+    extent = pack_extent(2, 2, 2, 2);
+    set_extent(2, 2, 2, 2);
+    set_tree(1'b1, 0, 8'hFF);
+    for (int rid = 0; rid < 8; rid++) set_id(rid, 1'(rid & 1), 0, 1'b0);
+    run_start();
+    feed_gap_percent = 10;
+    foreach (rounds[round]) begin
+      rids.delete();
+      for (int rid = 0; rid < rounds[round]; rid++) rids.push_back(rid);
+      note($sformatf("root with eight children, %0d IDs ending together%s", rounds[round],
+                     round == 3 ? ", children after the lanes" : ""));
+      // Align the children on every port, one word every 8 cycles
+      start = link_cycle + ((round == 3) ? 300 : 16 * rounds[round]);
+      foreach (rids[index]) children_send(rids[index], start + 8 * index);
+      queue_sweep(rids, extent);
+      wait_done($sformatf("tree round %0d", round));
+    end
+    for (int link = 0; link < link_count; link++) begin
+      if (broadcasts_seen[link] != 22) begin
+        fail($sformatf("port %0d carried %0d broadcasts, expected 22", link, broadcasts_seen[link]));
+      end
+    end
+    check_flags('0, '0, '0, "tree");
+  endtask
+
+  task automatic test_nonroot();
+    logic [31:0] extent;
+    longint      latency;
+    watchdog_ns = 100000.0;
+    extent = pack_extent(4, 2, 2, 2);
+    set_extent(4, 2, 2, 2);
+    set_tree(1'b0, 6, 8'h09);
+    set_id(1, 1'b0, 0, 1'b0);
+    set_id(4, 1'b1, 0, 1'b0);
+    run_start();
+
+    // Children early, fold latency measured
+    note("non-root, parent on port 6, children on ports 0 and 3, children early");
+    children_send(1, link_cycle);
+    children_send(4, link_cycle + 8);
+    model_ended[4] = 1'b0;
+    fold_watch_rid = 4;
+    queue_sweep('{1, 4}, extent);
+    wait_done("non-root, children early");
+    latency = fold_cycles;
+
+    // Children after the lanes
+    note("children after the lanes");
+    children_send(1, link_cycle + 200);
+    children_send(4, link_cycle + 208);
+    queue_sweep('{1, 4}, extent);
+    wait_done("non-root, children late");
+
+    // Reuse with a slow parent
+    note("ID reuse with a slow parent");
+    parent_delay = 150;
+    for (int round = 0; round < 2; round++) begin
+      children_send(1, link_cycle);
+      children_send(4, link_cycle + 8);
+    end
+    queue_sweep('{1, 4}, extent);
+    queue_sweep('{4, 1}, extent);
+    wait_done("non-root, reuse");
+    parent_delay = 40;
+
+    $display("FIGURE fold_cycles %0d", latency);
+    if (latency < 0 || latency > FOLD_LIMIT) begin
+      fail($sformatf("fold latency to the parent send %0d cycles, limit %0d", latency, FOLD_LIMIT));
+    end
+    if (broadcasts_seen[0] != 8 || broadcasts_seen[3] != 8) begin
+      fail($sformatf("children got %0d and %0d broadcasts, expected 8", broadcasts_seen[0], broadcasts_seen[3]));
+    end
+    check_flags('0, '0, '0, "nonroot");
+  endtask
+
+  task automatic test_gather();
+    logic [31:0] extent;
+    int          percent [LINKS] = '{100, 40, 100, 70, 25, 100, 55, 90};
+    watchdog_ns = 150000.0;
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = percent[link];
+
+    // Depth 1, two IDs, one gathered
+    note("depth 1, IDs 2 and 5 interleaved, only 2 gathered");
+    extent = pack_extent(4, 3, 2, 5);
+    set_extent(4, 3, 2, 5);
+    set_depth(1);
+    set_id(2, 1'b0, 0, 1'b1);
+    set_id(5, 1'b1, 0, 1'b0);
+    run_start();
+    queue_sweep('{2, 5}, extent);
+    wait_done("gather depth 1", 40000);
+    check_flags('0, '0, '0, "gather depth 1");
+
+    // Depth 2
+    note("depth 2, ID 7 gathered, ID 3 not");
+    run_stop();
+    wait_idle("stop after depth 1");
+    extent = pack_extent(5, 4, 3, 2);
+    set_extent(5, 4, 3, 2);
+    set_depth(2);
+    set_id(2, 1'b0, 0, 1'b0);
+    set_id(7, 1'b0, 0, 1'b1);
+    set_id(3, 1'b1, 0, 1'b0);
+    run_start();
+    queue_sweep('{3, 7}, extent);
+    wait_done("gather depth 2", 40000);
+
+    // Depth 3, short extents on both faces
+    note("depth 3, ID 7 gathered");
+    run_stop();
+    wait_idle("stop after depth 2");
+    extent = pack_extent(6, 4, 3, 2);
+    set_extent(6, 4, 3, 2);
+    set_depth(3);
+    run_start();
+    queue_sweep('{7}, extent);
+    wait_done("gather depth 3", 60000);
+    for (int link = 0; link < link_count; link++) begin
+      note($sformatf("  port %0d sent %0d halo words", link, halo_words[link]));
+    end
+    check_flags('0, '0, '0, "gather");
+  endtask
+
+  task automatic test_parity();
+    logic [31:0] extent;
+    int          volume;
+    watchdog_ns = 100000.0;
+    set_id(6, 1'b0, 1, 1'b0);
+    set_id(9, 1'b1, 2, 1'b0);
+
+    // Even sites to ID 6, odd sites to ID 9
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) begin
+        extent = pack_extent(4, 4, 2, 2);
+        set_extent(4, 4, 2, 2);
+      end else begin
+        extent = pack_extent(3, 3, 1, 1);
+        set_extent(3, 3, 1, 1);
+      end
+      note($sformatf("ID 6 over the even sites and ID 9 over the odd sites, volume %0d", lattice_volume(extent)));
+      run_start();
+      volume = lattice_volume(extent);
+      for (int round = 0; round < 2; round++) begin
+        for (int index = 0; index < volume; index++) begin
+          logic [31:0] coord;
+          coord = lattice_coord(index, extent);
+          site_queue.push_back(random_site(coord_parity(coord) == 0 ? 6 : 9, coord));
+        end
+      end
+      wait_done($sformatf("parity pass %0d", pass));
+      check_flags('0, '0, '0, "parity");
+      run_stop();
+      wait_idle("stop after a parity pass");
+    end
+
+    // One odd site in the even ID is counted and flagged
+    note("an odd site in the even ID");
+    extent = pack_extent(4, 4, 2, 2);
+    set_extent(4, 4, 2, 2);
+    run_start();
+    for (int index = 0; index < 64; index++) begin
+      logic [31:0] coord;
+      coord = lattice_coord(index, extent);
+      if (coord_parity(coord) == 0 && index != 0) site_queue.push_back(random_site(6, coord));
+      if (index == 33) site_queue.push_back(random_site(6, pack_coord(1, 0, 0, 0)));
+    end
+    wait_done("parity error");
+    check_flags(FLAG_PARITY_ERROR, '0, '0, "parity error");
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] extent;
+    longint      accepted;
+    int          percent [LINKS] = '{100, 30, 100, 100, 100, 100, 50, 100};
+    watchdog_ns = 150000.0;
+    extent = pack_extent(4, 4, 4, 2);
+    set_extent(4, 4, 4, 2);
+    set_depth(1);
+    set_tree(1'b1, 0, 8'h10);
+    set_id(2, 1'b0, 0, 1'b1);
+    set_id(3, 1'b1, 0, 1'b0);
+    run_start();
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = percent[link];
+
+    // Core reset in mid-traffic with run left set
+    note("core reset in mid-traffic, run left set");
+    children_send(3, link_cycle);
+    queue_sweep('{2, 3}, extent, 0, 100);
+    wait_accepted(sites_accepted + 150);
+    core_pin(1'b0);
+    site_queue.delete();
+    wait_core(3);
+    for (int rid = 0; rid < id_count; rid++) begin
+      model_open[rid] = 1'b0;
+      model_forget(rid);
+    end
+    children_reset();
+
+    // Offer one site through the reset unless one already waits
+    if (!site_valid) site_queue.push_back(random_site(2, pack_coord(0, 0, 0, 0)));
+    wait_core(6);
+    accepted = sites_accepted;
+
+    // Release between link edges, with a receive word in the first link cycle after
+    @(posedge clk_link);
+    rx_push(4, {1'b0, 4'd3}, random_double(), link_cycle + 1);
+    @(posedge clk_link);
+    #(link_period_ns * 0.4);
+    rst_core_n = 1'b1;
+    wait_core(40);
+    if (sites_accepted != accepted + 1) begin
+      fail($sformatf("the site offered through the core reset was accepted %0d times", sites_accepted - accepted));
+    end
+    site_queue.push_back(random_site(3, pack_coord(1, 1, 1, 1)));
+    site_queue.push_back(random_site(2, pack_coord(0, 1, 0, 0)));
+    wait_core(40);
+    reg_expect(REG_OPEN, 32'h0, '1, "OPEN after a core reset with run set");
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.run_seen after a core reset");
+    wait_link(300);
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = 100;
+    wait_link(100);
+    note($sformatf("  void words per port %0d %0d %0d %0d %0d %0d %0d %0d",
+                   void_words[0], void_words[1], void_words[2], void_words[3],
+                   void_words[4], void_words[5], void_words[6], void_words[7]));
+    halo_flush(1'b1);
+    wait_idle("engine after a core reset");
+    check_flags(FLAG_RX_IN_RESET | FLAG_SITE_CLOSED, '0, '0, "after a core reset");
+
+    // Restart and run whole reductions
+    note("restart after the core reset");
+    restart_run();
+    children_send(2, link_cycle + 50);
+    children_send(3, link_cycle + 58);
+    queue_sweep('{2, 3}, extent);
+    wait_done("reductions after a core reset", 40000);
+    check_flags('0, '0, '0, "after the restart");
+
+    // Late broadcast after a core reset at a non-root node
+    note("non-root: core reset while waiting for the broadcast");
+    run_stop();
+    wait_idle("stop before the non-root case");
+    extent = pack_extent(2, 2, 2, 1);
+    set_extent(2, 2, 2, 1);
+    set_tree(1'b0, 6, 8'h00);
+    set_id(2, 1'b0, 0, 1'b0);
+    run_start();
+    parent_hold = 1'b1;
+    queue_sweep('{3}, extent);
+    wait_done("partial of rid 3 to the parent");
+    core_pin(1'b0);
+    wait_core(3);
+    model_forget(3);
+    model_open[3] = 1'b0;
+    wait_core(6);
+    core_pin(1'b1);
+    wait_core(20);
+    parent_hold = 1'b0;
+    rx_push(6, {1'b1, 4'd3}, parent_held.pop_front().data, link_cycle);
+    wait_core(300);
+    check_flags(FLAG_RX_UNEXPECTED, '0, '0, "late broadcast after a core reset");
+    restart_run();
+    queue_sweep('{3}, extent);
+    wait_done("rid 3 after the restart");
+    check_flags('0, '0, '0, "reset_core");
+  endtask
+
+  task automatic link_reset_pulse(int low_cycles = 5);
+    link_pin(1'b0);
+    wait_link(low_cycles);
+    link_pin(1'b1);
+  endtask
+
+  // Abort every open ID, as a link reset does
+  function automatic void model_link_reset();
+    for (int rid = 0; rid < id_count; rid++) begin
+      if (model_open[rid]) model_abort(rid);
+    end
+  endfunction
+
+  task automatic test_reset_link();
+    logic [31:0] extent;
+    logic [63:0] dropped;
+    watchdog_ns = 150000.0;
+
+    // A receive word in the first cycle after the pin rises
+    note("receive word in the first clk_link cycle after rst_link_n rises");
+    extent = pack_extent(2, 2, 2, 2);
+    set_extent(2, 2, 2, 2);
+    set_depth(1);
+    set_tree(1'b1, 0, 8'h04);
+    set_id(6, 1'b0, 0, 1'b0);
+    run_start();
+    link_pin(1'b0);
+    wait_link(5);
+    dropped = random_double();
+    rx_push(2, {1'b0, 4'd6}, dropped, link_cycle + 1);
+    model_link_reset();
+    @(posedge clk_link);
+    #(link_period_ns * 0.4);
+    rst_link_n = 1'b1;
+    wait_link(20);
+    reg_expect(REG_OPEN, 32'h0, '1, "OPEN after a link reset");
+    check_flags(FLAG_RX_IN_RESET, 16'hFFFF, '0, "first cycle after rst_link_n");
+    restart_run();
+    children_send(6, link_cycle);
+    queue_sweep('{6}, extent);
+    wait_done("reduction after the dropped word");
+    check_flags('0, '0, '0, "reduction after the dropped word");
+
+    // A word at the fourth edge is stored
+    note("receive word at the fourth clk_link edge after rst_link_n rises");
+    link_pin(1'b0);
+    wait_link(5);
+    rx_push(2, {1'b0, 4'd6}, random_double(), link_cycle + 4);
+    model_link_reset();
+    @(posedge clk_link);
+    #(link_period_ns * 0.4);
+    rst_link_n = 1'b1;
+
+    // The word is stored, so it is released as unexpected for its closed ID and not dropped in reset
+    wait_core(300);
+    check_flags(FLAG_RX_UNEXPECTED, 16'hFFFF, '0, "fourth edge after rst_link_n");
+    restart_run();
+    children_send(6, link_cycle);
+    queue_sweep('{6}, extent);
+    wait_done("reduction after the fourth-edge case");
+
+    // Link reset on an empty, idle send FIFO
+    note("link reset on an empty send FIFO, then one boundary site");
+    run_stop();
+    wait_idle("stop");
+    extent = pack_extent(4, 4, 4, 4);
+    set_extent(4, 4, 4, 4);
+    set_tree(1'b1, 0, 8'h00);
+    set_id(1, 1'b0, 0, 1'b1);
+    run_start();
+    queue_sweep('{1}, extent);
+    wait_done("gathered reduction before the link reset", 40000);
+    wait_core(200);
+    link_reset_pulse();
+    model_link_reset();
+    wait_link(20);
+    check_flags('0, 16'hFFFF, '0, "link reset on an empty FIFO", FLAG_GATHER_DROPPED);
+    restart_run();
+    site_queue.push_back(random_site(1, pack_coord(3, 1, 1, 1)));
+    wait_done("one boundary site after the link reset");
+    wait_link(300);
+    if (halo_words[0] % 3 != 0) fail($sformatf("port 0 sent %0d halo words in all", halo_words[0]));
+    check_flags('0, '0, '0, "one boundary site after the link reset", FLAG_GATHER_DROPPED);
+    run_stop();
+    wait_idle("stop after one site");
+
+    // Link reset at each offset from a two-direction site
+    note("link reset at offsets 0 to 11 after a site bound for -x and +t");
+    set_id(1, 1'b0, 0, 1'b0);
+    set_id(2, 1'b0, 0, 1'b1);
+    for (int offset = 0; offset < 12; offset++) begin
+      run_start();
+      site_queue.push_back(random_site(2, pack_coord(0, 1, 1, 3)));
+      wait_accepted(sites_accepted + 1);
+      wait_core(offset);
+      link_pin(1'b0);
+      wait_link(3);
+      model_link_reset();
+      wait_link(2);
+      #(link_period_ns * 0.4);
+      rst_link_n = 1'b1;
+      wait_link(20);
+      check_flags('0, 16'hFFFF, '0, $sformatf("link reset at offset %0d", offset), FLAG_GATHER_DROPPED);
+      restart_run();
+      site_queue.push_back(random_site(2, pack_coord(0, 1, 1, 3)));
+      site_queue.push_back(random_site(2, pack_coord(3, 1, 1, 2)));
+      wait_done($sformatf("sites after the link reset at offset %0d", offset));
+      wait_link(100);
+      run_stop();
+      wait_idle("stop after an offset");
+    end
+
+    // Pending parent send
+    note("link reset while a partial waits on the parent port");
+    extent = pack_extent(2, 2, 2, 1);
+    set_extent(2, 2, 2, 1);
+    set_id(2, 1'b0, 0, 1'b0);
+    set_tree(1'b0, 6, 8'h00);
+    run_start();
+    tx_ready_percent[6] = 0;
+    pending_word_port = 6;
+    pending_word_seen = 1'b0;
+    queue_sweep('{5}, extent);
+    while (!pending_word_seen) @(posedge clk_link);
+    wait_link(10);
+    link_pin(1'b0);
+    wait_link(3);
+    model_link_reset();
+    wait_link(2);
+    #(link_period_ns * 0.4);
+    rst_link_n = 1'b1;
+    pending_word_port = -1;
+    tx_ready_percent[6] = 100;
+    wait_link(40);
+    reg_expect(REG_OPEN, 32'h0, '1, "OPEN after the link reset with a partial waiting");
+    queue_sweep('{5}, extent, 0, 2);
+    queue_sweep('{6}, extent, 0, 2);
+    wait_done("sites of closed IDs after the link reset");
+    check_flags(FLAG_SITE_CLOSED, 16'hFFFF, '0, "pending parent send", FLAG_GATHER_DROPPED);
+    restart_run();
+    queue_sweep('{6}, extent);
+    wait_done("rid 6 after the restart");
+    check_flags('0, '0, '0, "rid 6 after the restart");
+    run_stop();
+    wait_idle("stop after the pending send");
+
+    // Late broadcast after an abort
+    note("late broadcast after an abort");
+    set_tree(1'b0, 6, 8'h09);
+    run_start();
+    parent_hold = 1'b1;
+    children_send(3, link_cycle);
+    queue_sweep('{3}, extent);
+    wait_done("partial of rid 3 to the parent");
+    link_reset_pulse();
+    model_link_reset();
+    children_reset();
+    wait_link(20);
+    parent_hold = 1'b0;
+    rx_push(6, {1'b1, 4'd3}, parent_held.pop_front().data, link_cycle);
+    wait_core(300);
+    check_flags(FLAG_RX_UNEXPECTED, 16'hFFFF, '0, "late broadcast", FLAG_GATHER_DROPPED);
+    restart_run();
+    children_send(3, link_cycle);
+    queue_sweep('{3}, extent);
+    wait_done("rid 3 after the late broadcast");
+    check_flags('0, '0, '0, "rid 3 after the late broadcast");
+    run_stop();
+    wait_idle("stop after the late broadcast");
+
+    // Stored child partial lost to a link reset
+    note("link reset with a child partial stored for an ID still accumulating");
+    extent = pack_extent(2, 2, 2, 2);
+    set_extent(2, 2, 2, 2);
+    set_tree(1'b1, 0, 8'h04);
+    run_start();
+    children_send(5, link_cycle);
+    queue_sweep('{5}, extent, 0, 8);
+    wait_done("first half of rid 5");
+    wait_link(40);
+    link_pin(1'b0);
+    wait_link(3);
+    model_link_reset();
+    children_reset();
+    wait_link(2);
+    #(link_period_ns * 0.4);
+    rst_link_n = 1'b1;
+    wait_link(20);
+    queue_sweep('{5}, extent, 8, 8);
+    wait_done("second half of rid 5");
+    wait_idle("engine after the aborted reduction");
+    reg_expect(REG_OPEN, 32'h0, '1, "OPEN after the link reset with a child partial stored");
+    check_flags(FLAG_SITE_CLOSED, 16'hFFFF, '0, "stored child partial lost", FLAG_GATHER_DROPPED);
+    restart_run();
+    children_send(5, link_cycle);
+    queue_sweep('{5}, extent);
+    wait_done("rid 5 after the restart");
+    check_flags('0, '0, '0, "reset_link");
+
+    // Murphi case M1: link reset with a child partial stored for an idle ID
+    note("case M1: link reset with a child partial stored for an ID with no site counted");
+    run_stop();
+    wait_idle("stop before case M1");
+    clear_ids();
+    extent = pack_extent(2, 2, 2, 2);
+    set_extent(2, 2, 2, 2);
+    set_tree(1'b1, 0, 8'h05);
+    set_id(0, 1'b0, 0, 1'b0);
+    run_start();
+    rx_push(2, {1'b0, 4'd0}, 64'h3FF0_0000_0000_0000, link_cycle);
+    wait_link(30);
+    link_pin(1'b0);
+    wait_link(16);
+    link_pin(1'b1);
+
+    model_link_reset();
+    wait_link(8);
+    reg_expect(REG_ABORTED, 32'hFFFF, '1, "case M1 ABORTED after the link reset");
+    reg_expect(REG_OPEN, 32'h0, '1, "case M1 OPEN after the link reset");
+    wait_idle("case M1 after the link reset", 400);
+    queue_sweep('{0}, extent);
+    while (site_queue.size() > 0 || site_valid) @(posedge clk_core);
+    rx_push(0, {1'b0, 4'd0}, 64'h4000_0000_0000_0000, link_cycle);
+    rx_push(2, {1'b0, 4'd0}, 64'h4008_0000_0000_0000, link_cycle);
+    wait_core(400);
+    reg_expect(REG_STATUS, 32'h1, '1, "case M1 STATUS after the discarded reduction");
+    check_flags(FLAG_SITE_CLOSED | FLAG_RX_UNEXPECTED, 16'hFFFF, '0, "case M1");
+  endtask
+
+  // Release rst_fab_n after the edge at which the AHB master starts, from a process of its own.
+  // A fork with join here is not used because Verilator loses its sync variable when it splits functions.
+  bit fab_release = 1'b0;
+
+  initial forever begin
+    wait (fab_release);
+    @(posedge clk_fab);
+    #(period_ns * 0.3);
+    rst_fab_n = 1'b1;
+    fab_release = 1'b0;
+  end
+
+  task automatic test_reset_fab();
+    logic [31:0] extent;
+    watchdog_ns = 100000.0;
+
+    // Flags that the fabric reset must clear
+    extent = pack_extent(4, 4, 4, 2);
+    set_extent(4, 4, 4, 2);
+    set_depth(2);
+    set_tree(1'b1, 0, 8'h00);
+    set_id(0, 1'b0, 0, 1'b0);
+    set_id(1, 1'b1, 2, 1'b0);
+    run_start();
+    link_pin(1'b0);
+    wait_link(4);
+    rx_push(1, {1'b0, 4'd9}, random_double(), link_cycle);
+    wait_link(4);
+    #(link_period_ns * 0.4);
+    rst_link_n = 1'b1;
+    model_link_reset();
+    wait_link(20);
+    restart_run();
+    site_queue.push_back(random_site(1, pack_coord(0, 0, 0, 0)));
+    wait_core(20);
+    reg_expect(REG_FLAGS, FLAG_RX_IN_RESET | FLAG_PARITY_ERROR, '1, "flags before the fabric reset");
+    reg_expect(REG_ABORTED, 32'hFFFF, '1, "ABORTED before the fabric reset");
+
+    // Fabric reset in mid-traffic, with the feed paused because a site that meets the fall of run may be issued or kept
+    note("fabric reset in mid-traffic");
+    queue_sweep('{0, 1}, extent, 0, 60);
+    wait_accepted(sites_accepted + 40);
+    feed_hold = 1'b1;
+    while (site_valid) @(posedge clk_core);
+    wait_core(12);
+    fab_pin(1'b0);
+    model_stop();
+    wait_fab(3);
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      @(posedge clk_fab);
+      if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) fail("ahb_readyout low or ERROR in reset");
+    end
+
+    // Transfers at the first three edges after the rise
+    ahb_add(1'b1, REG_EXTENT, 32'h0101_0101);
+    ahb_add(1'b0, REG_EXTENT);
+    ahb_add(1'b0, REG_EXTENT);
+    fab_release = 1'b1;
+    ahb_run();
+    ahb_expect(0, 1'b0, "write at the first edge after rst_fab_n rises", 0);
+    ahb_expect(1, 1'b0, "read at the second edge");
+    ahb_expect_data(1, 32'h0, '1, "read at the second edge");
+    ahb_expect(2, 1'b0, "read at the third edge");
+    feed_hold = 1'b0;
+    ahb_expect_data(2, 32'h0808_0808, '1, "EXTENT at the third edge");
+    config_extent = 32'h0808_0808;
+    config_depth = 1;
+    config_root = 1'b1;
+    config_children = '0;
+    for (int rid = 0; rid < id_count; rid++) config_id[rid] = '0;
+
+    // Register state after the reset
+    reg_expect(REG_CTRL, 32'h0, '1, "after rst_fab_n");
+    reg_expect(REG_GATHER, 32'h1, '1, "after rst_fab_n");
+    reg_expect(REG_TREE, 32'h1, '1, "after rst_fab_n");
+    reg_expect(REG_IDCFG + 12'd4, 32'h0, '1, "after rst_fab_n");
+    reg_expect(REG_FLAGS, 32'h0, '1, "after rst_fab_n");
+    reg_expect(REG_ABORTED, 32'h0, '1, "after rst_fab_n");
+    reg_expect(REG_PORTFLAGS, 32'h0, '1, "after rst_fab_n");
+    wait_idle("stop after rst_fab_n");
+    reg_expect(REG_OPEN, 32'h0, '1, "OPEN after rst_fab_n");
+    reg_expect(REG_STATUS, 32'h0, '1, "STATUS after rst_fab_n");
+    if (pending_results() != 0) fail("bench: results still expected after the fabric reset");
+
+    // Receive word in the first cycle after the pin rises is stored
+    note("receive word in the first clk_link cycle after rst_fab_n rises");
+    fab_pin(1'b0);
+    wait_fab(4);
+    @(posedge clk_link);
+    rx_push(5, {1'b0, 4'd2}, random_double(), link_cycle + 1);
+    @(posedge clk_link);
+    #(link_period_ns * 0.4);
+    rst_fab_n = 1'b1;
+    wait_core(300);
+    check_flags(FLAG_RX_UNEXPECTED, '0, '0, "word after rst_fab_n");
+
+    // Restart with the site that waited through the reset
+    note("restart after the fabric reset");
+    extent = pack_extent(4, 4, 2, 2);
+    set_extent(4, 4, 2, 2);
+    set_id(0, 1'b0, 0, 1'b0);
+    set_id(1, 1'b1, 0, 1'b0);
+    site_queue.delete();
+    run_start();
+    if (site_valid) wait_accepted(sites_accepted + 1);
+    wait_core(4);
+    for (int rid = 0; rid < 2; rid++) begin
+      queue_sweep('{rid}, extent, 0, model_target(rid) - model_count[rid]);
+    end
+    wait_done("reductions after the fabric reset");
+    check_flags('0, '0, '0, "reset_fab");
+  endtask
+
+  logic [447:0] special_sites [128];
+  logic [63:0]  special_file_results [8];
+
+  task automatic test_special();
+    int           file;
+    int           counts [8];
+    site_t        site;
+    logic [63:0]  value;
+    watchdog_ns = 100000.0;
+
+    // Reference model cases
+    file = $fopen("tests/cases/special_sites.hex", "r");
+    if (file == 0) begin
+      fail("cannot read tests/cases/special_sites.hex");
+    end else begin
+      $fclose(file);
+      file = $fopen("tests/cases/special_results.hex", "r");
+      if (file == 0) begin
+        fail("cannot read tests/cases/special_results.hex");
+      end else begin
+        $fclose(file);
+        $readmemh("tests/cases/special_sites.hex", special_sites);
+        $readmemh("tests/cases/special_results.hex", special_file_results);
+        note($sformatf("special values from the reference model, 128 sites, rids 0 to 7, %0d lanes", lanes));
+        set_extent(2, 2, 2, 2);
+        set_tree(1'b1, 0, 8'h00);
+        for (int rid = 0; rid < 8; rid++) begin
+          set_id(rid, 1'(rid & 1), 0, 1'b0);
+          special_result[rid] = special_file_results[rid];
+          special_used[rid] = 1'b0;
+          counts[rid] = 0;
+        end
+        special_mode = 1'b1;
+        run_start();
+        for (int line = 0; line < 128; line++) begin
+          site.a = special_sites[line][447:256];
+          site.b = special_sites[line][255:64];
+          site.coord = special_sites[line][63:32];
+          site.rid = special_sites[line][3:0];
+          if (site.rid < 8) counts[site.rid]++;
+          site_queue.push_back(site);
+        end
+        for (int rid = 0; rid < 8; rid++) begin
+          if (counts[rid] != 16) fail($sformatf("special_sites.hex holds %0d sites of rid %0d", counts[rid], rid));
+        end
+        wait_done("special values");
+        for (int rid = 0; rid < 8; rid++) begin
+          if (!special_used[rid]) fail($sformatf("special rid %0d gave no reduction", rid));
+        end
+        special_mode = 1'b0;
+        check_flags('0, '0, '0, "special values");
+        run_stop();
+        wait_idle("stop after special values");
+      end
+    end
+
+    // Receive overrun on every port
+    note("receive overrun: sixteen words a cycle on every port");
+    set_extent(2, 2, 2, 2);
+    set_tree(1'b1, 0, 8'h00);
+    run_start();
+    for (int link = 0; link < link_count; link++) begin
+      rx_spacing[link] = 1;
+      for (int rid = 0; rid < id_count; rid++) rx_push(link, {1'b0, 4'(rid)}, random_double(), link_cycle + 2);
+    end
+    wait_link(40);
+    wait_core(400);
+    for (int link = 0; link < link_count; link++) rx_spacing[link] = 8;
+    check_flags(FLAG_RX_OVERRUN | FLAG_RX_UNEXPECTED, '0, 16'h00FF, "receive overrun");
+    wait_fab(10);
+    check_flags('0, '0, '0, "flags cleared after the overrun");
+
+    // A second word for an occupied entry
+    note("receive word for an occupied entry");
+    run_stop();
+    wait_idle("stop before the occupied case");
+    set_tree(1'b1, 0, 8'h04);
+    set_id(1, 1'b0, 0, 1'b0);
+    run_start();
+    children_send(1, link_cycle);
+    value = random_double();
+    rx_push(2, {1'b0, 4'd1}, value, link_cycle + 16);
+    wait_link(60);
+    queue_sweep('{1}, pack_extent(2, 2, 2, 2));
+    wait_done("reduction with an occupied entry");
+    check_flags(FLAG_RX_OCCUPIED, '0, 16'h0400, "occupied entry");
+  endtask
+
+  task automatic test_stop();
+    logic [31:0] extent;
+    logic [31:0] status;
+    longint      start;
+    int          polls;
+    bit          busy_seen;
+    watchdog_ns = 100000.0;
+    extent = pack_extent(8, 4, 4, 2);
+    set_extent(8, 4, 4, 2);
+    set_tree(1'b1, 0, 8'h00);
+    set_id(2, 1'b0, 0, 1'b0);
+    set_id(4, 1'b1, 0, 1'b0);
+    set_id(6, 1'b0, 0, 1'b0);
+    run_start();
+
+    // Stop with two IDs part way
+    note("clear run with rids 2 and 6 at 150 of 256 sites");
+    for (int index = 0; index < 256; index++) begin
+      site_queue.push_back(random_site(4, lattice_coord(index, extent)));
+      if (index < 150) begin
+        site_queue.push_back(random_site(2, lattice_coord(index, extent)));
+        site_queue.push_back(random_site(6, lattice_coord(index, extent)));
+      end
+    end
+    wait_done("rid 4 complete, rids 2 and 6 part way");
+    wait_core(10);
+    ahb_add(1'b1, REG_CTRL, 32'h0);
+    ahb_steps[0].stops_run = 1'b1;
+    ahb_add(1'b1, REG_CTRL, 32'h1);
+    ahb_add(1'b0, REG_STATUS);
+    ahb_run();
+    ahb_expect(0, 1'b0, "clear run");
+    ahb_expect(1, 1'b1, "set run straight after clearing it");
+    ahb_expect(2, 1'b0, "STATUS read straight after a refused write");
+    status = ahb_got_data[2];
+    note($sformatf("  STATUS after the stop began %h", status));
+    if (status[0]) fail("STATUS.run_seen still set after run was cleared");
+    wait_idle("stop");
+    reg_expect(REG_OPEN, 32'h0, '1, "OPEN after the stop");
+    reg_expect(REG_CTRL, 32'h0, '1, "CTRL after the refused set");
+
+    // Restart on a smaller lattice
+    note("restart on 4x4x2x2 and stream rids 2 and 6 from their first site");
+    extent = pack_extent(4, 4, 2, 2);
+    set_extent(4, 4, 2, 2);
+    run_start();
+    queue_sweep('{2, 6}, extent);
+    wait_done("rids 2 and 6 after the stop");
+
+    // Sites offered during a stop wait for the next run
+    note("clear run part way, sites offered during the stop wait in the skid buffer");
+    queue_sweep('{2, 6}, extent, 0, 20);
+    while (site_queue.size() > 0 || site_valid) @(posedge clk_core);
+    wait_core(12);
+    run_stop();
+    reg_read(REG_STATUS, status);
+    if (status[0]) fail($sformatf("STATUS %h after clearing run", status));
+    queue_sweep('{2, 6}, extent, 20, 4);
+    wait_idle("stop with sites offered");
+    wait_core(20);
+    if (site_ready) fail("site_ready high with two sites waiting while run is clear");
+    if (model_waiting.size() != 2) fail($sformatf("%0d sites accepted while run is clear, expected 2", model_waiting.size()));
+    site_queue.delete();
+    run_start();
+    if (site_valid) wait_accepted(sites_accepted + 1);
+    wait_core(4);
+    for (int rid = 2; rid <= 6; rid += 4) begin
+      queue_sweep('{rid}, extent, 0, model_target(rid) - model_count[rid]);
+    end
+    wait_done("rids 2 and 6 after a stop while streaming");
+    check_flags('0, '0, '0, "stop");
+
+    // Murphi case M2: run set again while a stale child word is stored
+    note("case M2: run set again while a child partial of the stopped run is stored");
+    run_stop();
+    wait_idle("stop before case M2");
+    clear_ids();
+    extent = pack_extent(2, 2, 2, 2);
+    set_extent(2, 2, 2, 2);
+    set_tree(1'b0, 1, 8'h01);
+    set_id(0, 1'b0, 0, 1'b0);
+    run_start();
+    rx_push(0, {1'b0, 4'd0}, 64'h4008_0000_0000_0000, link_cycle);
+    wait_link(30);
+    run_stop();
+    start = core_cycle;
+    polls = 0;
+    busy_seen = 1'b0;
+    forever begin
+      ahb_add(1'b0, REG_STATUS);
+      ahb_add(1'b1, REG_CTRL, 32'h1);
+      ahb_steps[1].starts_run = 1'b1;
+      ahb_run();
+      polls++;
+      if (ahb_got_data[0][3]) busy_seen = 1'b1;
+      if (!ahb_got_error[1]) break;
+      if (polls > 200) begin
+        fail("case M2: run could not be set again");
+        break;
+      end
+    end
+    note($sformatf("  run set again after %0d polls, %0d clk_core cycles after the stop, combine_busy %0s",
+                   polls, core_cycle - start, busy_seen ? "seen" : "never seen"));
+    children_send(0, link_cycle);
+    queue_sweep('{0}, extent);
+    wait_done("case M2 reduction after the restart");
+    check_flags(FLAG_RX_UNEXPECTED, '0, '0, "case M2");
+  endtask
+
+  // Give every run its own process; one process holding all of them is slow to compile
+  int     test_started = -1;
+  bit     test_finished = 1'b0;
+
+  initial begin wait (test_started == 0); test_workload(); test_finished = 1'b1; end
+  initial begin wait (test_started == 1); test_ready(); test_finished = 1'b1; end
+  initial begin wait (test_started == 2); test_ahb(); test_finished = 1'b1; end
+  initial begin wait (test_started == 3); test_tree(); test_finished = 1'b1; end
+  initial begin wait (test_started == 4); test_nonroot(); test_finished = 1'b1; end
+  initial begin wait (test_started == 5); test_gather(); test_finished = 1'b1; end
+  initial begin wait (test_started == 6); test_parity(); test_finished = 1'b1; end
+  initial begin wait (test_started == 7); test_reset_core(); test_finished = 1'b1; end
+  initial begin wait (test_started == 8); test_reset_link(); test_finished = 1'b1; end
+  initial begin wait (test_started == 9); test_reset_fab(); test_finished = 1'b1; end
+  initial begin wait (test_started == 10); test_special(); test_finished = 1'b1; end
+  initial begin wait (test_started == 11); test_stop(); test_finished = 1'b1; end
+
+  initial begin
+    string known [12] = '{"workload", "ready", "ahb", "tree", "nonroot", "gather", "parity",
+                          "reset_core", "reset_link", "reset_fab", "special", "stop"};
+    bit    found;
+    int    number;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    note($sformatf("test %s", test_name));
+    found = 1'b0;
+    number = -1;
+    foreach (known[index]) if (known[index] == test_name) number = index;
+    found = number >= 0;
+    if (!found) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+    bench_start();
+    test_started = number;
+    wait (test_finished);
+    wait_core(50);
+    if (pending_results() != 0 || pending_halo() != 0) begin
+      fail($sformatf("%0d results or link words and %0d halo words still expected at the end",
+                     pending_results(), pending_halo()));
+    end
+    finish_bench();
+  end
+
+endmodule
