@@ -9,6 +9,7 @@ const
   ABORT_EVERY_OPEN_ID: true;
   BUSY_WHILE_ENTRY_PRESENT: true;
   RESETS: 1;
+  WAITING_ID: 1;
   SCHEDULE_LENGTH: 13;
 
 type
@@ -119,6 +120,8 @@ var
   parent_model: array [rid_t] of parent_model_t;
   spare_resets: 0..RESETS;
   tick: 0..SCHEDULE_LENGTH-1;
+  late: array [rid_t] of array [link_t] of boolean;
+  late_seen: boolean;
 
 -- Helpers
 
@@ -239,9 +242,13 @@ begin
   undefine c.result_value;
 end;
 
--- Run one reduction per ID, and a second only after a link reset
-function label_allowed(label: 0..LABEL_COUNT): boolean;
+-- Run one reduction of the folding ID, and a second only after a link reset.
+-- The other ID starts in WAIT_BCAST with its partial sent and never restarts.
+function label_allowed(r: rid_t; label: 0..LABEL_COUNT): boolean;
 begin
+  if r = WAITING_ID then
+    return false;
+  end;
   return label = 0 | (spare_resets = 0 & label < LABEL_COUNT);
 end;
 
@@ -289,7 +296,8 @@ begin
        & link.request_sync.stage2 = link.ack
        & (forall r: rid_t do !core.counting[r] & core.id[r].phase = IDLE endforall)
        & (forall l: link_t do !link.incoming[l].valid endforall)
-       & (forall r: rid_t do forall c: child_t do !child_model[r][c].waiting endforall endforall);
+       & (forall r: rid_t do forall c: child_t do !child_model[r][c].waiting endforall endforall)
+       & (forall r: rid_t do forall l: link_t do !present(core, r, l) endforall endforall);
 end;
 
 -- Start state
@@ -341,13 +349,32 @@ begin
   link.rx_occupied := false;
   spare_resets := RESETS;
   tick := 0;
+
+  -- Place one ID in WAIT_BCAST, its children waiting and its parent holding the sum
+  core.id[WAITING_ID].phase := WAIT_BCAST;
+  core.id[WAITING_ID].label := 0;
+  core.id[WAITING_ID].used[0] := true;
+  core.id[WAITING_ID].used[1] := true;
+  core.next_label[WAITING_ID] := 1;
+  for c: child_t do
+    child_model[WAITING_ID][c].waiting := true;
+  end;
+  parent_model[WAITING_ID].has_partial := true;
+  parent_model[WAITING_ID].label := 0;
+
+  for r: rid_t do
+    for l: link_t do
+      late[r][l] := false;
+    end;
+  end;
+  late_seen := false;
 end;
 
 -- Intake: first site of a reduction
 
 ruleset r: rid_t do
   rule "take first site"
-    core.open[r] & !core.counting[r] & label_allowed(core.next_label[r])
+    core.open[r] & !core.counting[r] & label_allowed(r, core.next_label[r])
   ==>
   begin
     core.counting[r] := true;
@@ -446,6 +473,9 @@ ruleset slow: boolean; drain: 0..ID_COUNT; ready: boolean; scrub: 0..6 do
     if before.read_valid then
       r := before.read_rid;
       l := before.read_link;
+      if late[r][l] then
+        error "late word taken";
+      end;
       if l = PARENT then
         if link.stored[r][l].label != before.id[r].label then
           error "broadcast of another reduction taken";
@@ -589,6 +619,10 @@ ruleset slow: boolean; arrive: 0..3; send: boolean do
         end;
         link.write_toggle[word.rid][arrive] := !before.write_toggle[word.rid][arrive];
         link.stored[word.rid][arrive] := word;
+        late[word.rid][arrive] := !core.open[word.rid];
+        if !core.open[word.rid] then
+          late_seen := true;
+        end;
       end;
     end;
 
@@ -627,7 +661,7 @@ end;
 
 ruleset r: rid_t; c: child_t do
   rule "child sends partial"
-    !child_model[r][c].waiting & label_allowed(child_model[r][c].label)
+    !child_model[r][c].waiting & label_allowed(r, child_model[r][c].label)
     & !link.incoming[c].valid
   ==>
   begin
@@ -677,6 +711,7 @@ begin
   -- Reset link side
   for r: rid_t do
     for l: link_t do
+      late[r][l] := false;
       link.write_toggle[r][l] := false;
       clear_word(link.stored[r][l]);
       clear_sync(link.read_sync[r][l]);
@@ -726,6 +761,7 @@ rule "reopen IDs"
   & (forall l: link_t do !link.incoming[l].valid endforall)
   & (forall r: rid_t do forall l: link_t do
        link.write_toggle[r][l] = core.write_sync[r][l].stage2
+       & link.read_sync[r][l].stage2 = core.read_toggle[r][l]
      endforall endforall)
   & (!BUSY_WHILE_ENTRY_PRESENT
      | forall r: rid_t do forall l: link_t do !present(core, r, l) endforall endforall)
@@ -733,6 +769,13 @@ rule "reopen IDs"
 var
   fresh: 0..LABEL_COUNT;
 begin
+  -- Check that software saw the discarded words before it clears the flags
+  if late_seen & !core.rx_unexpected
+     & !exists r: rid_t do exists l: link_t do late[r][l] & present(core, r, l) endexists endexists then
+    error "late word released without a flag";
+  end;
+  late_seen := false;
+
   for r: rid_t do
     fresh := core.next_label[r];
     for c: child_t do
@@ -760,15 +803,15 @@ end;
 
 rule "all reductions done"
   settled()
-  & forall r: rid_t do !label_allowed(core.next_label[r]) endforall
+  & forall r: rid_t do !label_allowed(r, core.next_label[r]) endforall
 ==>
 begin
 end;
 
 -- Properties
 
-invariant "word lost to a reset belongs to a closed ID"
-  forall r: rid_t do core.lost[r] -> !core.open[r] endforall;
+invariant "word lost to a reset belongs to an aborted ID"
+  forall r: rid_t do core.lost[r] -> !core.open[r] & core.aborted[r] endforall;
 
 invariant "holding register stable while requested"
   (core.request != link.ack | link.request_sync.stage2 != link.ack)

@@ -11,7 +11,7 @@ failures=0
 # check tools
 for tool in rumur cc timeout; do
   if ! command -v "$tool" > /dev/null; then
-    echo "FAIL: $tool not found (apt-get install -y rumur)"
+    echo "FAIL: $tool not found (rumur comes with apt-get install rumur, cc with gcc)"
     exit 1
   fi
 done
@@ -63,6 +63,7 @@ run() {
     fi
   else
     if [ $status -eq 0 ] || ! grep -q "$expected" "$log"; then
+      grep -A2 "error trace for the error" "$log" | sed 's/^/   /'
       echo "FAIL: $name: the expected counterexample ($expected) was not found"
       return 1
     fi
@@ -71,24 +72,26 @@ run() {
   echo "   ok"
 }
 
+total_start=$SECONDS
+
 # message model, design as fixed
-run tree_link_reset tree_messages.m pass CORE_RESETS=0 SPONTANEOUS_STOPS=0 || failures=$((failures + 1))
-run tree_core_reset tree_messages.m pass LINK_RESETS=0 SPONTANEOUS_STOPS=0 || failures=$((failures + 1))
-run tree_stop tree_messages.m pass LINK_RESETS=0 CORE_RESETS=0 || failures=$((failures + 1))
+run chain_two_ids tree_messages.m pass || failures=$((failures + 1))
+run tree_one_id tree_messages.m pass NODE_COUNT=4 ID_COUNT=1 || failures=$((failures + 1))
 
 # message model, abort and idle rules as first written
-run tree_abort_in_progress tree_messages.m "word lost to a reset belongs to a closed ID" \
+run chain_abort_in_progress tree_messages.m "word lost to a reset belongs to a closed ID" \
   ABORT_EVERY_OPEN_ID=false CORE_RESETS=0 SPONTANEOUS_STOPS=0 || failures=$((failures + 1))
-run tree_idle_ignores_entries tree_messages.m "sum mixes two reductions\\|result belongs to another reduction" \
+run chain_idle_ignores_entries tree_messages.m "sum mixes two reductions\\|result belongs to another reduction" \
   BUSY_WHILE_ENTRY_PRESENT=false LINK_RESETS=0 SPONTANEOUS_STOPS=0 || failures=$((failures + 1))
 
 # combine pipeline, as fixed and as first written
 run combine combine_pipeline.m pass || failures=$((failures + 1))
-run combine_abort_in_progress combine_pipeline.m "word lost to a reset belongs to a closed ID" \
+run combine_abort_in_progress combine_pipeline.m "word lost to a reset belongs to an aborted ID" \
   ABORT_EVERY_OPEN_ID=false || failures=$((failures + 1))
-run combine_idle_ignores_entries combine_pipeline.m "child partial of another reduction\\|broadcast of another reduction taken" \
+run combine_idle_ignores_entries combine_pipeline.m "late word taken\\|child partial of another reduction\\|broadcast of another reduction taken" \
   BUSY_WHILE_ENTRY_PRESENT=false || failures=$((failures + 1))
 
+echo "total $((SECONDS - total_start))s"
 if [ $failures -ne 0 ]; then
   echo "FAIL: $failures model run(s) failed"
   exit 1

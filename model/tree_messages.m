@@ -1,7 +1,7 @@
 -- Reduction tree messages
 
 const
-  NODE_COUNT: 4;
+  NODE_COUNT: 3;
   ID_COUNT: 2;
   LABEL_COUNT: 2;
   CHANNEL_DEPTH: 1;
@@ -73,8 +73,10 @@ var
   spare_core_resets: 0..CORE_RESETS;
   disturbed: boolean;
 
--- Tree shape: node 0 is the root, 1 and 2 its children, 3 the child of 1
+-- Tree shape
 
+-- Three nodes form the chain 0-1-2. Four nodes form a tree in which nodes 1
+-- and 2 are children of the root and node 3 is the child of node 1.
 function is_root(n: node_t): boolean;
 begin
   return n = 0;
@@ -82,6 +84,12 @@ end;
 
 function parent_of(n: node_t): node_t;
 begin
+  if n = 0 then
+    return 0;
+  end;
+  if NODE_COUNT = 3 then
+    return n - 1;
+  end;
   if n = 3 then
     return 1;
   end;
@@ -90,6 +98,10 @@ end;
 
 function child_count(n: node_t): 0..2;
 begin
+  if NODE_COUNT = 3 then
+    if n < 2 then return 1; end;
+    return 0;
+  end;
   switch n
   case 0: return 2;
   case 1: return 1;
@@ -99,6 +111,9 @@ end;
 
 function child_at(n: node_t; i: child_index_t): node_t;
 begin
+  if NODE_COUNT = 3 then
+    return n + 1;
+  end;
   if n = 0 then
     if i = 0 then return 1; end;
     return 2;
