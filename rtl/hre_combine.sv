@@ -709,11 +709,28 @@ module hre_combine
   assign combine_can_drain = !fold_active && (arrival_count == 3'd0);
   assign pipeline_busy = tag_valid[0] || tag_valid[1] || tag_valid[2] || tag_valid[3] || tag_valid[4];
 
+  // Hold busy while a release crosses back to the link side
+  // The link side sees the entry free about three clk_link cycles after the release, and a
+  // run set before that would drop the next word for it as occupied.
+  localparam int RELEASE_SETTLE = 12;
+
+  logic [3:0] release_settle;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      release_settle <= '0;
+    end else if (release_enable) begin
+      release_settle <= 4'(RELEASE_SETTLE);
+    end else if (release_settle != '0) begin
+      release_settle <= release_settle - 4'd1;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= |active || fold_active || (arrival_count != 3'd0) || pipeline_busy || read_enable || data_valid || child_pending || !holding_free || staging_valid || skid_valid || result_valid || stale_present;
+      busy <= |active || fold_active || (arrival_count != 3'd0) || pipeline_busy || read_enable || data_valid || child_pending || !holding_free || staging_valid || skid_valid || result_valid || stale_present || (release_settle != '0);
     end
   end
 
