@@ -1,0 +1,146 @@
+# Queenfish-HRE
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# ---------------------------------------------------------------------------
+# Implementation flow: synthesis through detailed placement
+# ---------------------------------------------------------------------------
+
+FLOW_BUILD := build/flow
+THREADS ?= 8
+
+# Override RTL_FILES to run the flow on another source list
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	RTL_FILES="$(RTL_FILES)" \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(FLOW_BUILD)/results \
+	LOG_DIR=$(CURDIR)/$(FLOW_BUILD)/logs \
+	REPORTS_DIR=$(CURDIR)/$(FLOW_BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(FLOW_BUILD)/objects
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+OPENROAD = $(FLOW_ENV) openroad -no_init -exit -threads $(THREADS)
+
+# Rewrite a stamp only when the content of its inputs changes
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one Tcl stage, keeping its log
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "== $(1)"
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
+endef
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_BUILD)/objects/vars.tcl
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+.PHONY: synth floorplan pdn scan place detail
+
+synth: $(FLOW_BUILD)/synth.odb
+floorplan: $(FLOW_BUILD)/taps.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+scan: $(FLOW_BUILD)/scan.odb
+place: $(FLOW_BUILD)/stitch.odb
+detail: $(FLOW_BUILD)/detail.odb
+
+# Synthesis (ORFS)
+$(FLOW_BUILD)/synth.stamp: FORCE flow/config.mk $(RTL_FILES) $(SDC_FILES)
+	$(stamp)
+
+$(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/objects
+	$(ORFS) vars
+	$(ORFS) synth
+	cp $(FLOW_BUILD)/results/1_2_yosys.v $(FLOW_BUILD)/results/1_synth.v
+	scripts/synth_summary.sh $(FLOW_BUILD)/reports/synth_stat.txt > $(FLOW_BUILD)/reports/synth.txt
+	cat $(FLOW_BUILD)/reports/synth.txt
+	cp $(FLOW_BUILD)/results/1_synth.odb $@
+
+$(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth.odb
+
+# Stages after synthesis, each on the database of the one before
+FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail
+
+$(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
+	$(stamp)
+$(FLOW_BUILD)/pins.stamp: FORCE flow/pins.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan.odb
+	$(stamp)
+$(FLOW_BUILD)/macros.stamp: FORCE flow/macros.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pins.odb
+	$(stamp)
+$(FLOW_BUILD)/taps.stamp: FORCE flow/taps.tcl $(FLOW_COMMON) $(FLOW_BUILD)/macros.odb
+	$(stamp)
+$(FLOW_BUILD)/pdn.stamp: FORCE flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/taps.odb
+	$(stamp)
+$(FLOW_BUILD)/scan.stamp: FORCE flow/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn.odb
+	$(stamp)
+$(FLOW_BUILD)/place.stamp: FORCE flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/scan.odb
+	$(stamp)
+$(FLOW_BUILD)/stitch.stamp: FORCE flow/stitch.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/place.odb
+	$(stamp)
+$(FLOW_BUILD)/repair.stamp: FORCE flow/repair.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/stitch.odb
+	$(stamp)
+$(FLOW_BUILD)/detail.stamp: FORCE flow/detail.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/repair.odb
+	$(stamp)
+
+$(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES))): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
+	$(call run_stage,$*)
+
+# Layout picture of the placed design
+$(FLOW_BUILD)/reports/detail.png: $(FLOW_BUILD)/detail.odb flow/picture.py
+	source $(FLOW_BUILD)/objects/vars.sh && klayout -zz -r flow/picture.py \
+		-rd def_file=$(FLOW_BUILD)/results/detail.def \
+		-rd lefs="$$(eval echo $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS)" \
+		-rd image_file=$@
+
+detail: $(FLOW_BUILD)/reports/detail.png
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+.PHONY: ci-flow early check-floorplan
+
+ci-flow:
+	THREADS=$(THREADS) scripts/ci_flow.sh
+
+early: $(FLOW_BUILD)/stitch.odb
+	signoff run signoff/queenfish_hre.toml --early $(FLOW_BUILD)/stitch.odb
+
+check-floorplan: $(FLOW_BUILD)/stitch.odb
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/stitch.odb
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+
+.PHONY: clean clean-flow
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+clean: clean-flow
+
+# ---------------------------------------------------------------------------
+# Murphi models
+# ---------------------------------------------------------------------------
+
+.PHONY: model
+
+model:
+	model/run_models.sh
