@@ -126,6 +126,39 @@ check-floorplan: $(FLOW_BUILD)/stitch.odb
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/stitch.odb
 
 # ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+
+.PHONY: bench unit refmodel docs ci ci-signoff
+
+SIGNOFF_CONFIG := signoff/queenfish_hre.toml
+
+bench:
+	bash tb/run.sh
+
+unit:
+	bash tests/unit/run_datapath.sh
+	bash tests/unit/run_stream.sh
+	bash tests/unit/run_control.sh
+
+refmodel:
+	python3 model/hre_model.py selftest
+	python3 model/test_hre_model.py
+
+docs:
+	for file in doc/*.rst tb/README.rst model/README.rst tests/cases/README.rst; do \
+		python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
+	done
+
+# Sign-off groups that CI runs on every landing
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
+
+ci: refmodel ci-signoff ci-flow
+
+# ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------
 

@@ -2,11 +2,8 @@
 Queenfish-HRE
 =============
 
-Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip.
+The block's documents:
 
-.. toctree::
-   :maxdepth: 2
-
-   specification
-   interface
-   design_review
+- Queenfish-HRE specification: the design, its budgets, clocks, floorplan and targets.
+- Queenfish-HRE interface: everything seen at the ports and registers.
+- Queenfish-HRE design review: the review's findings, their fixes and the runs that cover them.
