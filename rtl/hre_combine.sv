@@ -93,16 +93,45 @@ module hre_combine
     return found;
   endfunction
 
-  // Round-robin pick over the IDs, starting at pointer
-  function automatic logic [4:0] pick_id(input logic [15:0] request, input logic [3:0] pointer);
-    logic [4:0] pick;
-    pick = 5'd0;
-    for (int offset = 15; offset >= 0; offset--) begin
-      if (request[4'(pointer + 4'(offset))]) begin
-        pick = {1'b1, 4'(pointer + 4'(offset))};
+  // Grant the first request at or above the mask, else the first request, one-hot
+  function automatic logic [15:0] grant_id(input logic [15:0] request, input logic [15:0] mask);
+    logic [15:0] upper;
+    logic [15:0] upper_first;
+    logic [15:0] any_first;
+    logic        upper_seen;
+    logic        any_seen;
+    upper = request & mask;
+    upper_seen = 1'b0;
+    any_seen = 1'b0;
+    for (int r = 0; r < 16; r++) begin
+      upper_first[r] = upper[r] && !upper_seen;
+      any_first[r] = request[r] && !any_seen;
+      upper_seen = upper_seen || upper[r];
+      any_seen = any_seen || request[r];
+    end
+    return upper_seen ? upper_first : any_first;
+  endfunction
+
+  // Return the IDs above a one-hot grant, the next round-robin mask
+  function automatic logic [15:0] above(input logic [15:0] grant);
+    logic [15:0] mask;
+    mask[0] = 1'b0;
+    for (int r = 1; r < 16; r++) begin
+      mask[r] = mask[r - 1] || grant[r - 1];
+    end
+    return mask;
+  endfunction
+
+  // Encode a one-hot ID
+  function automatic logic [3:0] encode(input logic [15:0] grant);
+    logic [3:0] index;
+    index = '0;
+    for (int r = 0; r < 16; r++) begin
+      if (grant[r]) begin
+        index = index | 4'(r);
       end
     end
-    return pick;
+    return index;
   endfunction
 
   // Every lane drains in step, so lane 0 frames the set
@@ -110,10 +139,21 @@ module hre_combine
 
   assign unused_lanes = ^{partial_valid, partial_discard};
 
-  // Drop conditions
+  // Register the drop conditions
+  // Stop, abort and the link reset reach every per-ID flop, so they are registered here and act
+  // one cycle late. An ID picked in that cycle is checked against drop again before it moves.
   logic [15:0] drop;
+  logic        flush;
 
-  assign drop = abort | {16{stop || link_reset_in_core}};
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      drop <= '0;
+      flush <= 1'b0;
+    end else begin
+      drop <= abort | {16{stop || link_reset_in_core}};
+      flush <= link_reset_in_core;
+    end
+  end
 
   // Per-ID table
   logic [2:0]  state [16];
@@ -149,6 +189,7 @@ module hre_combine
   logic                 fold_issue;
   logic                 fold_last;
   logic                 fold_drop;
+  logic                 fold_start;
 
   for (genvar m = 0; m < OPS; m++) begin : fold_table
     localparam int FIRST = fold_source(m, 0);
@@ -172,25 +213,18 @@ module hre_combine
   logic                 tag_epoch [5];
   logic [3:0]           tag_rid [5];
   logic [WORD_BITS-1:0] tag_destination [5];
-  logic [63:0]          fold_first;
-  logic [63:0]          fold_second;
   logic [63:0]          fold_first_next;
   logic [63:0]          fold_second_next;
   logic [WORD_BITS-1:0] fold_destination;
   logic [63:0]          child_first;
-  logic                 issue_fold;
   logic [63:0]          operand_first;
   logic [63:0]          operand_second;
   logic [63:0]          sum;
   logic                 sum_valid;
   logic                 sum_fold_word;
-  logic                 sum_fold_last;
-  logic                 sum_child;
 
   assign sum_valid = tag_valid[4];
   assign sum_fold_word = sum_valid && tag_fold[4] && !tag_last[4] && fold_active && (tag_epoch[4] == fold_epoch);
-  assign sum_fold_last = sum_valid && tag_fold[4] && tag_last[4] && (state[tag_rid[4]] == STATE_FOLD);
-  assign sum_child = sum_valid && !tag_fold[4] && (state[tag_rid[4]] == STATE_CHILDREN) && in_flight[tag_rid[4]];
 
   // Register the accepted partials, so that the accept decision drives one flop and not the store enables
   logic        store_enable;
@@ -242,6 +276,7 @@ module hre_combine
       arrival_count <= '0;
       set_accept <= 1'b0;
       fold_active <= 1'b0;
+      fold_start <= 1'b0;
       fold_rid <= '0;
       fold_select <= '0;
       fold_epoch <= 1'b0;
@@ -256,6 +291,7 @@ module hre_combine
         set_accept <= 1'b0;
       end
 
+      fold_start <= arrival_first && arrival_accept && !fold_drop;
       if (fold_drop) begin
         fold_active <= 1'b0;
         word_ready <= '0;
@@ -289,47 +325,106 @@ module hre_combine
     end
   end
 
-  // Read port: child adds and broadcast takes
+  // Decode the adder results per ID
+  logic [15:0] fold_done;
+  logic [15:0] child_done;
+  logic [15:0] bcast_done;
+  logic        data_valid;
+  logic [3:0]  data_rid;
+  logic        data_bcast;
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      fold_done[r] = sum_valid && (tag_rid[4] == 4'(r)) && tag_fold[4] && tag_last[4] && (state[r] == STATE_FOLD);
+      child_done[r] = sum_valid && (tag_rid[4] == 4'(r)) && !tag_fold[4] && (state[r] == STATE_CHILDREN) && in_flight[r];
+      bcast_done[r] = data_valid && data_bcast && (data_rid == 4'(r)) && (state[r] == STATE_WAIT_BCAST) && in_flight[r];
+    end
+  end
+
+  // Pick a child buffer entry to read
   logic [15:0] child_request;
   logic [15:0] bcast_request;
   logic [15:0] read_request;
   logic [7:0]  child_next [16];
-  logic [3:0]  read_pointer;
-  logic [4:0]  read_pick;
+  logic [2:0]  read_link [16];
+  logic [15:0] read_mask;
+  logic [15:0] read_grant;
   logic        read_free;
   logic        read_go;
-  logic [3:0]  read_rid;
-  logic        read_bcast;
-  logic        data_valid;
-  logic [3:0]  data_rid;
-  logic        data_bcast;
-  logic        child_pending;
-  logic [3:0]  child_rid;
-  logic [63:0] child_data;
-  logic        child_issue;
-  logic        bcast_taken;
-  logic [2:0]  child_link [16];
+  logic [2:0]  grant_link;
+
+  // Register the presence of each ID's next word
+  // The flags are one cycle old when picked. That is safe because a read blocks the next pick for
+  // three cycles, and a word only leaves early through the scrubber once its ID is dropped.
+  logic [15:0] child_waiting;
+  logic [15:0] parent_waiting;
+
+  always_ff @(posedge clock) begin
+    for (int r = 0; r < 16; r++) begin
+      child_waiting[r] <= |(child_next[r] & present[8 * r +: 8] & ~broadcast[8 * r +: 8]);
+      parent_waiting[r] <= present[8 * r + int'(copy_parent)] && broadcast[8 * r + int'(copy_parent)];
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
       child_next[r] = remaining[r] & ~(remaining[r] - 8'd1);
-      child_link[r] = '0;
+      child_request[r] = (state[r] == STATE_CHILDREN) && !in_flight[r] && child_waiting[r];
+      bcast_request[r] = (state[r] == STATE_WAIT_BCAST) && !in_flight[r] && parent_waiting[r];
+      read_link[r] = '0;
       for (int j = 0; j < 8; j++) begin
         if (child_next[r][j]) begin
-          child_link[r] = 3'(j);
+          read_link[r] = 3'(j);
         end
       end
-      child_request[r] = (state[r] == STATE_CHILDREN) && !in_flight[r] && |(child_next[r] & present[8 * r +: 8] & ~broadcast[8 * r +: 8]);
-      bcast_request[r] = (state[r] == STATE_WAIT_BCAST) && !in_flight[r] && present[8 * r + int'(copy_parent)] && broadcast[8 * r + int'(copy_parent)];
     end
   end
 
+  always_comb begin
+    grant_link = '0;
+    for (int r = 0; r < 16; r++) begin
+      grant_link = grant_link | ({3{read_grant[r]}} & read_link[r]);
+    end
+  end
+
+  logic        read_granted;
+  logic [15:0] read_hot;
+  logic        read_hot_bcast;
+  logic [2:0]  read_hot_link;
+  logic        read_issue;
+  logic [3:0]  read_rid;
+  logic        child_pending;
+  logic [3:0]  child_rid;
+  logic [63:0] child_data;
+  logic        child_issue;
+
   assign read_request = (child_request | bcast_request) & ~drop;
-  assign read_free = !read_enable && !data_valid && !child_pending;
-  assign read_pick = pick_id(read_request, read_pointer);
-  assign read_go = read_free && read_pick[4];
+  assign read_grant = grant_id(read_request, read_mask);
+  assign read_free = !read_granted && !read_enable && !data_valid && !child_pending;
+  assign read_go = read_free && |read_request;
+  assign read_issue = read_granted && !(|(read_hot & drop));
+  assign read_rid = encode(read_hot);
   assign child_issue = child_pending && !fold_issue;
-  assign bcast_taken = data_valid && data_bcast && (state[data_rid] == STATE_WAIT_BCAST) && in_flight[data_rid];
+
+  always_ff @(posedge clock) begin
+    if (reset || flush) begin
+      read_granted <= 1'b0;
+      read_mask <= '1;
+    end else begin
+      read_granted <= read_go;
+      if (read_go) begin
+        read_mask <= above(read_grant);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_go) begin
+      read_hot <= read_grant;
+      read_hot_bcast <= |(read_grant & bcast_request);
+      read_hot_link <= grant_link;
+    end
+  end
 
   // Scrub unexpected entries
   logic [6:0] scrub_index;
@@ -345,10 +440,10 @@ module hre_combine
   assign scrub_link = scrub_index[2:0];
   assign scrub_expected = id_open[scrub_rid] && ((copy_children[scrub_link] && !broadcast[scrub_index]) || (!copy_root && (copy_parent == scrub_link) && broadcast[scrub_index]));
   assign scrub_found = present[scrub_index] && !scrub_expected && !(release_enable && (release_address == scrub_index));
-  assign scrub_go = scrub_hit && !read_go && !(release_enable && (release_address == scrub_entry));
+  assign scrub_go = scrub_hit && !read_granted && !(release_enable && (release_address == scrub_entry));
 
   always_ff @(posedge clock) begin
-    if (reset || link_reset_in_core) begin
+    if (reset || flush) begin
       scrub_index <= '0;
       scrub_hit <= 1'b0;
       scrub_entry <= '0;
@@ -364,38 +459,41 @@ module hre_combine
 
   // Issue child buffer reads and releases
   always_ff @(posedge clock) begin
-    if (reset || link_reset_in_core) begin
+    if (reset || flush) begin
       read_enable <= 1'b0;
       release_enable <= 1'b0;
       data_valid <= 1'b0;
       child_pending <= 1'b0;
-      read_pointer <= '0;
       rx_unexpected <= 1'b0;
     end else begin
-      read_enable <= read_go;
-      release_enable <= read_go || scrub_go;
+      read_enable <= read_issue;
+      release_enable <= read_issue || scrub_go;
       rx_unexpected <= scrub_go;
       data_valid <= read_enable;
-      if (read_go) begin
-        read_pointer <= read_pick[3:0] + 4'd1;
-        release_address <= {read_pick[3:0], bcast_request[read_pick[3:0]] ? copy_parent : child_link[read_pick[3:0]]};
-        read_address <= {read_pick[3:0], bcast_request[read_pick[3:0]] ? copy_parent : child_link[read_pick[3:0]]};
-        read_rid <= read_pick[3:0];
-        read_bcast <= bcast_request[read_pick[3:0]];
-      end else if (scrub_go) begin
-        release_address <= scrub_entry;
-      end
-      if (read_enable) begin
-        data_rid <= read_rid;
-        data_bcast <= read_bcast;
-      end
       if (data_valid && !data_bcast) begin
         child_pending <= 1'b1;
-        child_rid <= data_rid;
-        child_data <= read_data;
       end else if (child_issue) begin
         child_pending <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_granted) begin
+      read_address <= {read_rid, read_hot_bcast ? copy_parent : read_hot_link};
+    end
+    if (read_issue) begin
+      release_address <= {read_rid, read_hot_bcast ? copy_parent : read_hot_link};
+    end else if (scrub_go) begin
+      release_address <= scrub_entry;
+    end
+    if (read_enable) begin
+      data_rid <= read_rid;
+      data_bcast <= read_hot_bcast;
+    end
+    if (data_valid && !data_bcast) begin
+      child_rid <= data_rid;
+      child_data <= read_data;
     end
   end
 
@@ -411,17 +509,11 @@ module hre_combine
     end
   end
 
-  // Load both operand sets every cycle and choose at the adder. This keeps the issue decision off
-  // the load enables of the 128 operand flops; the choice costs one mux in the adder's first stage.
+  // Load the adder operands, the fold first
   always_ff @(posedge clock) begin
-    fold_first <= fold_first_next;
-    fold_second <= fold_second_next;
-    child_first <= value[child_rid];
-    issue_fold <= fold_issue;
+    operand_first <= fold_issue ? fold_first_next : child_first;
+    operand_second <= fold_issue ? fold_second_next : child_data;
   end
-
-  assign operand_first = issue_fold ? fold_first : child_first;
-  assign operand_second = issue_fold ? fold_second : child_data;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -463,10 +555,16 @@ module hre_combine
   logic        request_toggle;
   logic        acknowledge_core;
   logic        holding_free;
+  logic [15:0] holding_send;
   logic [15:0] holding_request;
-  logic [3:0]  holding_pointer;
-  logic [4:0]  holding_pick;
+  logic [15:0] holding_mask;
+  logic [15:0] holding_grant;
   logic        holding_go;
+  logic        holding_granted;
+  logic [15:0] holding_hot;
+  logic        holding_hot_send;
+  logic        holding_issue;
+  logic [63:0] side_value;
   logic [7:0]  holding_targets;
   logic        request_link;
   logic        acknowledge;
@@ -475,31 +573,73 @@ module hre_combine
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
-      holding_request[r] = (state[r] == STATE_SEND) || (state[r] == STATE_FORWARD);
+      holding_send[r] = (state[r] == STATE_SEND);
+      holding_request[r] = (holding_send[r] || (state[r] == STATE_FORWARD)) && !drop[r];
     end
   end
 
   assign holding_free = (request_toggle == acknowledge_core);
-  assign holding_pick = pick_id(holding_request & ~drop, holding_pointer);
-  assign holding_go = holding_free && holding_pick[4];
+  assign holding_grant = grant_id(holding_request, holding_mask);
+  assign holding_go = holding_free && !holding_granted && |holding_request;
+  assign holding_issue = holding_granted && !(|(holding_hot & drop));
 
   always_ff @(posedge clock) begin
-    if (reset || link_reset_in_core) begin
-      request_toggle <= 1'b0;
-      holding_pointer <= '0;
-      holding_targets <= '0;
-    end else if (holding_go) begin
-      request_toggle <= !request_toggle;
-      holding_pointer <= holding_pick[3:0] + 4'd1;
-      holding_targets <= (state[holding_pick[3:0]] == STATE_SEND) ? (8'd1 << copy_parent) : copy_children;
+    if (reset || flush) begin
+      holding_granted <= 1'b0;
+      holding_mask <= '1;
+    end else begin
+      holding_granted <= holding_go;
+      if (holding_go) begin
+        holding_mask <= above(holding_grant);
+      end
     end
   end
 
   always_ff @(posedge clock) begin
     if (holding_go) begin
-      reduction_data <= value[holding_pick[3:0]];
-      reduction_rid <= holding_pick[3:0];
-      reduction_broadcast <= (state[holding_pick[3:0]] == STATE_FORWARD);
+      holding_hot <= holding_grant;
+      holding_hot_send <= |(holding_grant & holding_send);
+    end
+  end
+
+  // Share one value select between the holding register and the child add
+  // The child add's own value can be taken in any of the three cycles from its grant to its data,
+  // because the ID's value does not change while it waits, and a holding grant lasts one cycle.
+  logic [15:0] side_hot;
+  logic        side_child;
+
+  assign side_hot = holding_granted ? holding_hot : read_hot;
+  assign side_child = !holding_granted && (read_granted || read_enable || data_valid) && !read_hot_bcast;
+
+  always_comb begin
+    side_value = '0;
+    for (int r = 0; r < 16; r++) begin
+      side_value = side_value | ({64{side_hot[r]}} & value[r]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (side_child) begin
+      child_first <= side_value;
+    end
+  end
+
+  // Move the granted word into the holding register
+  always_ff @(posedge clock) begin
+    if (reset || flush) begin
+      request_toggle <= 1'b0;
+      holding_targets <= '0;
+    end else if (holding_issue) begin
+      request_toggle <= !request_toggle;
+      holding_targets <= holding_hot_send ? (8'd1 << copy_parent) : copy_children;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (holding_granted) begin
+      reduction_data <= side_value;
+      reduction_rid <= encode(holding_hot);
+      reduction_broadcast <= !holding_hot_send;
     end
   end
 
@@ -536,14 +676,20 @@ module hre_combine
 
   assign reduction_valid = link_pending;
 
-  // Result staging, skid and output register
-  // A staged result that the output register cannot take moves to the skid register, so the
-  // staging register is free again and results leave one a cycle. result_go looks only at
-  // flops, which keeps result_ready off the per-ID states.
+  // Result grant, staging, skid and output register
+  // The grant names an ID one cycle before its value moves to staging. A staged result that the
+  // output register cannot take moves to the skid register, so results leave one a cycle, and
+  // result_ready reaches only load enables.
   logic [15:0] result_request;
-  logic [3:0]  result_pointer;
-  logic [4:0]  result_pick;
+  logic [15:0] result_mask;
+  logic [15:0] result_grant;
   logic        result_go;
+  logic        result_granted;
+  logic [15:0] result_hot;
+  logic        result_hold;
+  logic        result_advance;
+  logic        result_cancel;
+  logic [63:0] result_value;
   logic        staging_valid;
   logic [63:0] staging_data;
   logic [3:0]  staging_rid;
@@ -555,25 +701,45 @@ module hre_combine
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
-      result_request[r] = (state[r] == STATE_RESULT);
+      result_request[r] = (state[r] == STATE_RESULT) && !drop[r] && !(result_granted && result_hot[r]);
     end
   end
 
-  assign result_pick = pick_id(result_request & ~drop, result_pointer);
-  assign result_go = !(staging_valid && skid_valid) && result_pick[4];
+  assign result_hold = staging_valid && skid_valid;
+  assign result_grant = grant_id(result_request, result_mask);
+  assign result_go = |result_request && !(result_granted && result_hold);
+  assign result_advance = result_granted && !result_hold;
+  assign result_cancel = |(result_hot & drop);
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      result_pointer <= '0;
+      result_granted <= 1'b0;
+      result_mask <= '1;
     end else if (result_go) begin
-      result_pointer <= result_pick[3:0] + 4'd1;
+      result_granted <= 1'b1;
+      result_mask <= above(result_grant);
+    end else if (result_advance || result_cancel) begin
+      result_granted <= 1'b0;
     end
   end
 
   always_ff @(posedge clock) begin
     if (result_go) begin
-      staging_data <= value[result_pick[3:0]];
-      staging_rid <= result_pick[3:0];
+      result_hot <= result_grant;
+    end
+  end
+
+  always_comb begin
+    result_value = '0;
+    for (int r = 0; r < 16; r++) begin
+      result_value = result_value | ({64{result_hot[r]}} & value[r]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (result_advance) begin
+      staging_data <= result_value;
+      staging_rid <= encode(result_hot);
     end
   end
 
@@ -587,7 +753,7 @@ module hre_combine
       skid_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      staging_valid <= result_go || (staging_valid && skid_valid);
+      staging_valid <= (result_advance && !result_cancel) || result_hold;
       skid_valid <= skid_load || (skid_valid && !result_load);
       if (result_load) begin
         result_valid <= staging_valid || skid_valid;
@@ -624,11 +790,11 @@ module hre_combine
           remaining[r] <= '0;
           in_flight[r] <= 1'b0;
         end else begin
-          if (arrival_first && arrival_accept && (arrival_rid == 4'(r))) begin
+          if (fold_start && (fold_rid == 4'(r))) begin
             state[r] <= STATE_FOLD;
           end
 
-          if (sum_fold_last && (tag_rid[4] == 4'(r))) begin
+          if (fold_done[r]) begin
             remaining[r] <= copy_children;
             if (copy_children != 8'd0) begin
               state[r] <= STATE_CHILDREN;
@@ -639,30 +805,30 @@ module hre_combine
             end
           end
 
-          if (read_go && (read_pick[3:0] == 4'(r))) begin
+          if (read_granted && read_hot[r]) begin
             in_flight[r] <= 1'b1;
-            if (!bcast_request[r]) begin
+            if (!read_hot_bcast) begin
               remaining[r] <= remaining[r] & ~child_next[r];
             end
           end
 
-          if (sum_child && (tag_rid[4] == 4'(r))) begin
+          if (child_done[r]) begin
             in_flight[r] <= 1'b0;
             if (remaining[r] == 8'd0) begin
               state[r] <= copy_root ? STATE_FORWARD : STATE_SEND;
             end
           end
 
-          if (bcast_taken && (data_rid == 4'(r))) begin
+          if (bcast_done[r]) begin
             in_flight[r] <= 1'b0;
             state[r] <= (copy_children != 8'd0) ? STATE_FORWARD : STATE_RESULT;
           end
 
-          if (holding_go && (holding_pick[3:0] == 4'(r))) begin
-            state[r] <= (state[r] == STATE_SEND) ? STATE_WAIT_BCAST : STATE_RESULT;
+          if (holding_granted && holding_hot[r]) begin
+            state[r] <= holding_hot_send ? STATE_WAIT_BCAST : STATE_RESULT;
           end
 
-          if (result_go && (result_pick[3:0] == 4'(r))) begin
+          if (result_advance && result_hot[r]) begin
             state[r] <= STATE_IDLE;
           end
         end
@@ -673,9 +839,9 @@ module hre_combine
   // Write the per-ID values
   always_ff @(posedge clock) begin
     for (int r = 0; r < 16; r++) begin
-      if ((sum_fold_last || sum_child) && (tag_rid[4] == 4'(r))) begin
+      if (fold_done[r] || child_done[r]) begin
         value[r] <= sum;
-      end else if (bcast_taken && (data_rid == 4'(r))) begin
+      end else if (bcast_done[r]) begin
         value[r] <= read_data;
       end
     end
@@ -730,7 +896,7 @@ module hre_combine
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= |active || fold_active || (arrival_count != 3'd0) || pipeline_busy || read_enable || data_valid || child_pending || !holding_free || staging_valid || skid_valid || result_valid || stale_present || (release_settle != '0);
+      busy <= |active || fold_active || (arrival_count != 3'd0) || pipeline_busy || read_granted || read_enable || data_valid || child_pending || holding_granted || !holding_free || result_granted || staging_valid || skid_valid || result_valid || stale_present || (release_settle != '0);
     end
   end
 

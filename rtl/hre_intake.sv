@@ -108,6 +108,10 @@ module hre_intake
   logic [31:0] limit_whole;
   logic [31:0] limit_even;
   logic [31:0] limit_odd;
+  logic [31:0] ahead_whole;
+  logic [31:0] ahead_even;
+  logic [31:0] ahead_odd;
+  logic [3:0]  limit_zero;
 
   // Copy the registers on the rising edge of run
   always_ff @(posedge clock) begin
@@ -186,6 +190,20 @@ module hre_intake
     end
   end
 
+  // Form the counts one site before the last
+  always_ff @(posedge clock) begin
+    if (copy_step[4]) begin
+      ahead_whole <= limit_whole - 32'd1;
+      ahead_even <= limit_even - 32'd1;
+      ahead_odd <= limit_odd - 32'd1;
+    end
+  end
+
+  assign limit_zero[0] = limit_whole == '0;
+  assign limit_zero[PARITY_EVEN] = limit_even == '0;
+  assign limit_zero[PARITY_ODD] = limit_odd == '0;
+  assign limit_zero[3] = limit_zero[0];
+
   // Skid buffer
 
   logic [191:0] skid_a [2];
@@ -247,6 +265,9 @@ module hre_intake
   logic [2:0]  slot_base [IDS];
   logic [15:0] counted;
   logic [15:0] drain_request;
+  logic [15:0] next_last;
+  logic [15:0] update_select;
+  logic        update_last;
 
   // Site decision
 
@@ -258,9 +279,6 @@ module hre_intake
   logic [1:0]  head_parity_setting;
   logic        head_parity;
   logic        head_kind;
-  logic [31:0] head_count;
-  logic [31:0] head_limit;
-  logic        head_last;
   logic        decide;
   logic        discard_site;
   logic        start_site;
@@ -270,19 +288,19 @@ module hre_intake
   assign head_open = id_open[head_rid];
   assign head_gathered = copy_gather_on & (copy_gather_rid == head_rid);
   assign head_parity_setting = copy_config[head_rid][2:1];
-  assign head_kind = copy_config[head_rid][0];
-  assign head_parity = head_coord[0] ^ head_coord[8] ^ head_coord[16] ^ head_coord[24];
-  assign head_count = site_count[head_rid];
+
+  // Look up the kind of both entries before the head select
+  // The kind steers 64 operand muxes, so the late head select goes last.
+  logic entry_kind [2];
 
   always_comb begin
-    case (head_parity_setting)
-      PARITY_EVEN: head_limit = limit_even;
-      PARITY_ODD: head_limit = limit_odd;
-      default: head_limit = limit_whole;
-    endcase
+    for (int e = 0; e < 2; e++) begin
+      entry_kind[e] = copy_config[skid_rid[e]][0];
+    end
   end
 
-  assign head_last = head_count == head_limit;
+  assign head_kind = entry_kind[skid_read_select];
+  assign head_parity = head_coord[0] ^ head_coord[8] ^ head_coord[16] ^ head_coord[24];
 
   // Take a new site only between sites and drains
   // A closed ID loses its site at once. An open one waits for every pending drain.
@@ -420,31 +438,68 @@ module hre_intake
     end
   end
 
+  // Note the ID and last flag of a started site
+  // Its count is updated in the next cycle, which is still inside the site, so the next
+  // site of the same ID sees the new count and flag.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      update_select <= '0;
+    end else begin
+      for (int r = 0; r < IDS; r++) begin
+        update_select[r] <= start_site & (head_rid == 4'(r));
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    update_last <= next_last[head_rid];
+  end
+
+  // Select the count one site before each ID's last
+  logic [31:0] ahead_limit [IDS];
+  logic        zero_limit [IDS];
+
+  always_comb begin
+    for (int r = 0; r < IDS; r++) begin
+      case (copy_config[r][2:1])
+        PARITY_EVEN: ahead_limit[r] = ahead_even;
+        PARITY_ODD: ahead_limit[r] = ahead_odd;
+        default: ahead_limit[r] = ahead_whole;
+      endcase
+      zero_limit[r] = limit_zero[copy_config[r][2:1]];
+    end
+  end
+
   // Update the per-ID state
   always_ff @(posedge clock) begin
     if (reset) begin
       counted <= '0;
       drain_request <= '0;
+      next_last <= '0;
       for (int r = 0; r < IDS; r++) begin
         site_count[r] <= '0;
         slot_base[r] <= '0;
       end
     end else begin
       for (int r = 0; r < IDS; r++) begin
-        if (start_site & (head_rid == 4'(r))) begin
-          site_count[r] <= head_last ? 32'd0 : site_count[r] + 32'd1;
-          counted[r] <= ~head_last;
+        if (update_select[r]) begin
+          site_count[r] <= update_last ? 32'd0 : site_count[r] + 32'd1;
+          next_last[r] <= update_last ? zero_limit[r] : site_count[r] == ahead_limit[r];
+          counted[r] <= ~update_last;
           slot_base[r] <= (slot_base[r] >= 3'(SLOTS - C)) ? slot_base[r] - 3'(SLOTS - C) : slot_base[r] + 3'(C);
-          if (head_last) begin
+          if (update_last) begin
             drain_request[r] <= 1'b1;
           end
         end else if (discard_now[r]) begin
           site_count[r] <= '0;
+          next_last[r] <= zero_limit[r];
           counted[r] <= 1'b0;
           drain_request[r] <= 1'b1;
         end else if (drain_end & (drain_rid == 4'(r))) begin
           slot_base[r] <= '0;
           drain_request[r] <= 1'b0;
+        end else if (copy_step[4]) begin
+          next_last[r] <= zero_limit[r];
         end
       end
     end
@@ -454,11 +509,9 @@ module hre_intake
 
   logic issue_op;
   logic drain_op;
-  logic [1:0] word_cycle;
 
   assign issue_op = start_site | site_busy;
   assign drain_op = drain_start | drain_active;
-  assign word_cycle = start_site ? 2'd0 : issue_cycle;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -489,11 +542,14 @@ module hre_intake
   end
 
   // Select product words p = k * LANES + j
+  // The operands load whenever a site waits, so the start decision stays off their
+  // enables. The issue cycle is 0 before a start, and the lanes ignore operands outside
+  // product ops.
   always_ff @(posedge clock) begin
-    if (issue_op) begin
+    if (head_valid) begin
       for (int j = 0; j < LANES; j++) begin
         for (int k = 0; k < C; k++) begin
-          if (word_cycle == 2'(k)) begin
+          if (issue_cycle == 2'(k)) begin
             op_a[j] <= head_a[32*(k*LANES+j) +: 32];
             op_b[j] <= head_kind ? head_a[32*(k*LANES+j) +: 32] : head_b[32*(k*LANES+j) +: 32];
           end
@@ -511,8 +567,9 @@ module hre_intake
     end
   end
 
+  // Load the gather site ahead of the start for the same reason
   always_ff @(posedge clock) begin
-    if (start_site & head_gathered) begin
+    if (copy_gather_on & head_valid & ~site_busy) begin
       gather_a <= head_a;
       gather_coord <= head_coord;
     end

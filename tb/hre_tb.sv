@@ -275,6 +275,15 @@ module hre_tb;
     return {1'($urandom_range(1)), 11'(exponent), 20'($urandom), 32'($urandom)};
   endfunction
 
+  // Draw a subnormal three times in four, else a value just above 2^-1022, so that sums cross both ways
+  function automatic logic [63:0] tiny_double();
+    return {1'($urandom_range(1)), 11'($urandom_range(3) == 0), 20'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic bit is_subnormal(logic [63:0] bits);
+    return bits[62:52] == 0 && bits[51:0] != 0;
+  endfunction
+
   function automatic logic [31:0] pack_coord(int x, int y, int z, int t);
     return {8'(t), 8'(z), 8'(y), 8'(x)};
   endfunction
@@ -356,6 +365,9 @@ module hre_tb;
   logic [63:0] parent_expect [IDS][$];
   logic [63:0] broadcast_expect [LINKS][IDS][$];
   halo_t       halo_expect [LINKS][$];
+
+  int          subnormal_sums = 0;
+  int          normal_from_subnormal_sums = 0;
 
   bit          special_mode = 1'b0;
   logic [63:0] special_result [8];
@@ -451,6 +463,8 @@ module hre_tb;
     real         partial [MAX_PARTIALS];
     real         sum;
     logic [63:0] bits;
+    logic [63:0] previous;
+    logic [63:0] child;
     for (int lane = 0; lane < lanes; lane++) begin
       for (int slot = 0; slot < slot_count; slot++) begin
         partial[SLOTS*lane + slot] = model_fresh[rid][lane][slot] ? 0.0 : model_value[rid][lane][slot];
@@ -463,7 +477,15 @@ module hre_tb;
         if (child_expect[rid][link].size() == 0) begin
           fail($sformatf("bench: no child partial planned for rid %0d link %0d", rid, link));
         end else begin
-          sum = sum + $bitstoreal(child_expect[rid][link].pop_front());
+          child = child_expect[rid][link].pop_front();
+          previous = $realtobits(sum);
+          sum = sum + $bitstoreal(child);
+          bits = $realtobits(sum);
+          if (is_subnormal(bits)) begin
+            subnormal_sums++;
+          end else if (bits[62:52] != 0 && previous[62:52] == 0 && child[62:52] == 0) begin
+            normal_from_subnormal_sums++;
+          end
         end
       end
     end
@@ -596,6 +618,16 @@ module hre_tb;
     return site;
   endfunction
 
+  // Give a signed zero for every word of a, so that every product is zero in both lanes
+  function automatic site_t zero_site(int rid, logic [31:0] coord);
+    site_t site;
+    site = random_site(rid, coord);
+    for (int word = 0; word < word_count; word++) begin
+      site.a[32*word +: 32] = {1'($urandom_range(1)), 31'b0};
+    end
+    return site;
+  endfunction
+
   function automatic logic [31:0] lattice_coord(int index, logic [31:0] extent);
     int x;
     int y;
@@ -615,12 +647,14 @@ module hre_tb;
   endfunction
 
   // Queue one pass over the lattice, the IDs interleaved site by site
-  function automatic void queue_sweep(int rids [$], logic [31:0] extent, int first = 0, int count = -1);
+  function automatic void queue_sweep(int rids [$], logic [31:0] extent, int first = 0, int count = -1,
+                                     bit zero = 1'b0);
     int last;
     last = (count < 0) ? lattice_volume(extent) : first + count;
     for (int index = first; index < last; index++) begin
       foreach (rids[position]) begin
-        site_queue.push_back(random_site(rids[position], lattice_coord(index, extent)));
+        if (zero) site_queue.push_back(zero_site(rids[position], lattice_coord(index, extent)));
+        else site_queue.push_back(random_site(rids[position], lattice_coord(index, extent)));
       end
     end
   endfunction
@@ -639,6 +673,8 @@ module hre_tb;
   bit     result_capture = 1'b0;
   longint result_capture_cycles [$];
   int     core_low_core_edges = 0;
+  bit     zero_expected [IDS];
+  int     zero_results = 0;
 
   always @(posedge clk_core) begin
     result_ready <= ($urandom_range(99) < result_ready_percent);
@@ -675,6 +711,12 @@ module hre_tb;
         model_pending[rid]--;
         if (result_data !== expected) begin
           fail($sformatf("result rid %0d is %h, expected %h", rid, result_data, expected));
+        end
+      end
+      if (zero_expected[rid]) begin
+        zero_results++;
+        if (result_data !== 64'h0) begin
+          fail($sformatf("all-zero reduction rid %0d gave %h, expected +0", rid, result_data));
         end
       end
     end
@@ -952,11 +994,11 @@ module hre_tb;
   end
 
   // Plan one partial from each child for the next reduction of rid
-  function automatic void children_send(int rid, longint earliest);
+  function automatic void children_send(int rid, longint earliest, bit tiny = 1'b0);
     logic [63:0] value;
     for (int link = 0; link < link_count; link++) begin
       if (run_children[link]) begin
-        value = random_double();
+        value = tiny ? tiny_double() : random_double();
         child_expect[rid][link].push_back(value);
         if (child_can_send[link][rid]) begin
           rx_push(link, {1'b0, 4'(rid)}, value, earliest);
@@ -1790,9 +1832,47 @@ module hre_tb;
       queue_sweep(rids, extent);
       wait_done($sformatf("tree round %0d", round));
     end
+
+    // Store a child partial in every entry before any site
+    // Every stored word is expected, so combine_busy must stay clear while they wait.
+    note("a child partial stored for every ID on every port, then sixteen reductions");
+    run_stop();
+    wait_idle("stop before the all-entries round");
+    for (int rid = 8; rid < 16; rid++) set_id(rid, 1'(rid & 1), 0, 1'b0);
+    run_start();
+    rids.delete();
+    for (int rid = 0; rid < 16; rid++) rids.push_back(rid);
+    start = link_cycle + 2;
+    foreach (rids[index]) children_send(rids[index], start + 8 * index);
+    wait_link(8 * 16 + 40);
+    reg_expect(REG_STATUS, 32'h1, '1, "child partials in all 128 entries before any site,");
+    queue_sweep(rids, extent);
+    wait_done("tree round with every entry stored first");
+
+    // Add tiny child partials to zero lane sums
+    // The lane adders never see such small values, so only the combine's adder is exercised here.
+    // The expected sums need real arithmetic without flush to zero, which is checked first.
+    note("eight IDs with all-zero lanes and child partials at and below 2^-1022");
+    if ($realtobits($bitstoreal(64'h0008_0000_0000_0000) + $bitstoreal(64'h0008_0000_0000_0000)) !=
+        64'h0010_0000_0000_0000 ||
+        $realtobits($bitstoreal(64'h0010_0000_0000_0001) - $bitstoreal(64'h0010_0000_0000_0000)) != 64'h1) begin
+      fail("bench real arithmetic does not keep FP64 subnormals");
+    end
+    rids.delete();
+    for (int rid = 0; rid < 8; rid++) rids.push_back(rid);
+    start = link_cycle + 64;
+    foreach (rids[index]) children_send(rids[index], start + 8 * index, 1'b1);
+    queue_sweep(rids, extent, 0, -1, 1'b1);
+    wait_done("tree round with tiny child partials");
+    note($sformatf("child adds: %0d subnormal sums, %0d normal sums of two subnormals",
+                   subnormal_sums, normal_from_subnormal_sums));
+    if (subnormal_sums == 0 || normal_from_subnormal_sums == 0) begin
+      fail("the tiny child partials did not give both subnormal sums and normal sums of subnormals");
+    end
+
     for (int link = 0; link < link_count; link++) begin
-      if (broadcasts_seen[link] != 22) begin
-        fail($sformatf("port %0d carried %0d broadcasts, expected 22", link, broadcasts_seen[link]));
+      if (broadcasts_seen[link] != 46) begin
+        fail($sformatf("port %0d carried %0d broadcasts, expected 46", link, broadcasts_seen[link]));
       end
     end
     check_flags('0, '0, '0, "tree");
@@ -1801,6 +1881,13 @@ module hre_tb;
   task automatic test_nonroot();
     logic [31:0] extent;
     longint      latency;
+    logic [31:0] status;
+    logic [31:0] flags;
+    int          polls;
+    bit          seen_busy;
+    int          busy_tries;
+    int          stale_links [4] = '{1, 2, 5, 7};
+    int          stale_rids [4] = '{2, 6, 10, 14};
     watchdog_ns = 100000.0;
     extent = pack_extent(4, 2, 2, 2);
     set_extent(4, 2, 2, 2);
@@ -1813,6 +1900,11 @@ module hre_tb;
     note("non-root, parent on port 6, children on ports 0 and 3, children early");
     children_send(1, link_cycle);
     children_send(4, link_cycle + 8);
+
+    // Read STATUS with the child partials stored and no site yet
+    // Expected words leave combine_busy clear, so only run_seen may read 1.
+    wait_link(60);
+    reg_expect(REG_STATUS, 32'h1, '1, "child partials waiting before any site,");
     model_ended[4] = 1'b0;
     fold_watch_rid = 4;
     queue_sweep('{1, 4}, extent);
@@ -1846,6 +1938,50 @@ module hre_tb;
       fail($sformatf("children got %0d and %0d broadcasts, expected 8", broadcasts_seen[0], broadcasts_seen[3]));
     end
     check_flags('0, '0, '0, "nonroot");
+
+    // Send broadcast-flagged words on links that are neither parent nor child
+    // STATUS is read before FLAGS in each pair, so a pair with combine_busy clear and rx_unexpected still
+    // clear means the word was held and not counted. The first 24 clk_link cycles are left for the store.
+    note("unexpected broadcasts for open IDs on ports 1, 2, 5 and 7");
+    busy_tries = 0;
+    foreach (stale_links[index]) begin
+      rx_push(stale_links[index], {1'b1, 4'(stale_rids[index])}, random_double(), link_cycle + 1);
+      wait_link(24);
+      seen_busy = 1'b0;
+      polls = 0;
+      forever begin
+        reg_read(REG_STATUS, status);
+        reg_read(REG_FLAGS, flags);
+        if (status[3]) seen_busy = 1'b1;
+        if (flags & FLAG_RX_UNEXPECTED) break;
+        if (!status[3]) begin
+          fail($sformatf("STATUS %h with an unexpected rid %0d word stored on port %0d and not yet released",
+                         status, stale_rids[index], stale_links[index]));
+          break;
+        end
+        polls++;
+        if (polls > 100) begin
+          fail($sformatf("unexpected rid %0d word on port %0d not released", stale_rids[index], stale_links[index]));
+          break;
+        end
+      end
+      if (seen_busy) busy_tries++;
+
+      // Wait for combine_busy to fall, then clear the flag for the next word
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end while (status[3] && polls < 100);
+      if (status[3]) fail($sformatf("STATUS %h long after the unexpected word was released", status));
+      reg_expect(REG_FLAGS, FLAG_RX_UNEXPECTED, '1, "after an unexpected broadcast,");
+      reg_write(REG_FLAGS, FLAG_RX_UNEXPECTED);
+    end
+    note($sformatf("combine_busy read 1 for %0d of 4 unexpected words before their release", busy_tries));
+    if (busy_tries == 0) begin
+      fail("every unexpected word was released before the first STATUS read, so nothing was checked");
+    end
+    check_flags('0, '0, '0, "nonroot, unexpected words");
   endtask
 
   task automatic test_gather();
@@ -2467,6 +2603,23 @@ module hre_tb;
     queue_sweep('{1}, pack_extent(2, 2, 2, 2));
     wait_done("reduction with an occupied entry");
     check_flags(FLAG_RX_OCCUPIED, '0, 16'h0400, "occupied entry");
+
+    // Reduce sites whose a words are all signed zeros
+    note("all-zero reductions, kinds 0 and 1, every product a signed zero");
+    run_stop();
+    wait_idle("stop before the all-zero reductions");
+    set_tree(1'b1, 0, 8'h00);
+    set_id(2, 1'b0, 0, 1'b0);
+    set_id(3, 1'b1, 0, 1'b0);
+    run_start();
+    zero_expected[2] = 1'b1;
+    zero_expected[3] = 1'b1;
+    queue_sweep('{2, 3, 2, 3}, pack_extent(2, 2, 2, 2), 0, -1, 1'b1);
+    wait_done("all-zero reductions");
+    zero_expected[2] = 1'b0;
+    zero_expected[3] = 1'b0;
+    if (zero_results != 4) fail($sformatf("%0d all-zero results seen, expected 4", zero_results));
+    check_flags('0, '0, '0, "all-zero reductions");
   endtask
 
   task automatic test_stop();

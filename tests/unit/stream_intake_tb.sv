@@ -331,16 +331,18 @@ module stream_intake_tb;
   endtask
 
   task automatic stop_run(string phase);
+    bit counted_any = 1'b0;
     wait_idle(phase);
     for (int r = 0; r < IDS; r++) begin
       if (model_count[r] != 0) begin
+        counted_any = 1'b1;
         push_drain(r, 1'b1);
       end
     end
     set_run(1'b0);
     model_run = 1'b0;
     wait_cycles(3);
-    if (!stopping || !intake_busy) begin
+    if (!stopping || (counted_any && !intake_busy)) begin
       fail("stop not shown in the status");
     end
     wait_idle(phase);
@@ -435,8 +437,33 @@ module stream_intake_tb;
       fail("rate with drains below 97%");
     end
 
+    // Complete reductions of one and two sites back to back
+    // The last-site flag of an ID is set by the site before, so runs of one ID catch a stale flag.
+    $display("phase 5: reductions of one and two sites");
+    stop_run("rate with drains stop");
+    extent = 32'h0101_0102;
+    set_run(1'b1);
+    wait_cycles(10);
+    for (int i = 0; i < 280; i++) begin
+      source.push_back(random_site(1 + (i / 7) % 4));
+    end
+    wait_idle("two-site volume");
+    stop_run("two-site volume stop");
+    extent = 32'h0101_0101;
+    set_run(1'b1);
+    wait_cycles(10);
+    for (int i = 0; i < 60; i++) begin
+      source.push_back(random_site(1 + (i / 5) % 3));
+    end
+    wait_idle("one-site volume");
+    $display("  %0d drains so far", drains_seen);
+    stop_run("one-site volume stop");
+    extent = 32'h0104_0808;
+    set_run(1'b1);
+    wait_cycles(10);
+
     // Abort every open ID with a link reset
-    $display("phase 5: abort");
+    $display("phase 6: abort");
     for (int i = 0; i < 9; i++) begin
       source.push_back(random_site(1 + i % 3));
     end
@@ -480,7 +507,7 @@ module stream_intake_tb;
     wait_idle("clear run after abort");
 
     // Reset the core with run set: every ID stays closed
-    $display("phase 6: core reset with run set");
+    $display("phase 7: core reset with run set");
     set_run(1'b1);
     wait_cycles(10);
     @(negedge clock);
