@@ -7,7 +7,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 
 # ---------------------------------------------------------------------------
-# Implementation flow: synthesis through detailed placement
+# Implementation flow: synthesis through GDS
 # ---------------------------------------------------------------------------
 
 FLOW_BUILD := build/flow
@@ -48,9 +48,12 @@ define run_stage
 endef
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_BUILD)/objects/vars.tcl
-SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+# The clock schedule is read from clock tree synthesis on, so it stays out of
+# the constraints that the earlier stages depend on
+CLOCK_SCHEDULE := constraints/clock_schedule.tcl
+SDC_FILES := $(filter-out $(CLOCK_SCHEDULE),$(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan pdn scan place detail
+.PHONY: synth floorplan pdn scan place detail cts groute droute gds
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/taps.odb
@@ -58,6 +61,9 @@ pdn: $(FLOW_BUILD)/pdn.odb
 scan: $(FLOW_BUILD)/scan.odb
 place: $(FLOW_BUILD)/stitch.odb
 detail: $(FLOW_BUILD)/detail.odb
+cts: $(FLOW_BUILD)/cts.odb
+groute: $(FLOW_BUILD)/groute.odb
+droute: $(FLOW_BUILD)/droute.odb
 
 # Synthesis (ORFS)
 $(FLOW_BUILD)/synth.stamp: FORCE flow/config.mk $(RTL_FILES) $(SDC_FILES)
@@ -75,7 +81,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp
 $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth.odb
 
 # Stages after synthesis, each on the database of the one before
-FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail
+FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute
 
 $(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
 	$(stamp)
@@ -97,6 +103,12 @@ $(FLOW_BUILD)/repair.stamp: FORCE flow/repair.tcl $(FLOW_COMMON) $(SDC_FILES) $(
 	$(stamp)
 $(FLOW_BUILD)/detail.stamp: FORCE flow/detail.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/repair.odb
 	$(stamp)
+$(FLOW_BUILD)/cts.stamp: FORCE flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(CLOCK_SCHEDULE) $(FLOW_BUILD)/detail.odb
+	$(stamp)
+$(FLOW_BUILD)/groute.stamp: FORCE flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/cts.odb
+	$(stamp)
+$(FLOW_BUILD)/droute.stamp: FORCE flow/droute.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/groute.odb
+	$(stamp)
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES))): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 	$(call run_stage,$*)
@@ -109,6 +121,49 @@ $(FLOW_BUILD)/reports/detail.png: $(FLOW_BUILD)/detail.odb flow/picture.py
 		-rd image_file=$@
 
 detail: $(FLOW_BUILD)/reports/detail.png
+
+# Layout picture of the routed design
+$(FLOW_BUILD)/reports/droute.png: $(FLOW_BUILD)/droute.odb flow/picture.py
+	export FLOW_HOME=$(FLOW_HOME) && source $(FLOW_BUILD)/objects/vars.sh && klayout -zz -r flow/picture.py \
+		-rd def_file=$(FLOW_BUILD)/results/droute.def \
+		-rd lefs="$$(eval echo $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS)" \
+		-rd image_file=$@
+
+droute: $(FLOW_BUILD)/reports/droute.png
+
+# GDS from the routed DEF
+# The memories have no layout, so they stay empty cells (GDS_ALLOW_EMPTY),
+# which sign-off treats as black boxes. KLayout reads the LEF paths in the
+# technology file relative to the DEF's folder, so the file is written there.
+FINAL := build/final
+
+$(FLOW_BUILD)/results/droute.lyt: $(FLOW_BUILD)/droute.odb
+	export FLOW_HOME=$(FLOW_HOME) && source $(FLOW_BUILD)/objects/vars.sh && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $$PLATFORM_DIR/KLayout/asap7.lyt --output $@ \
+		--lef-files $$(eval echo $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS) \
+		--reference-dir $(FLOW_BUILD)/results
+
+$(FLOW_BUILD)/results/final.gds: $(FLOW_BUILD)/results/droute.lyt
+	@mkdir -p $(FLOW_BUILD)/logs
+	export FLOW_HOME=$(FLOW_HOME) && source $(FLOW_BUILD)/objects/vars.sh && GDS_ALLOW_EMPTY="$$GDS_ALLOW_EMPTY" klayout -zz \
+		-rd design_name=queenfish_hre \
+		-rd in_def=$(FLOW_BUILD)/results/droute.def \
+		-rd in_files="$$(eval echo $$GDS_FILES)" \
+		-rd seal_file= \
+		-rd out_file=$@ \
+		-rd tech_file=$< \
+		-rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FINAL)/final.gds: $(FLOW_BUILD)/results/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(FINAL)/final.odb: $(FLOW_BUILD)/droute.odb
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+gds: $(FINAL)/final.gds $(FINAL)/final.odb
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -177,3 +232,33 @@ clean: clean-flow
 
 model:
 	model/run_models.sh
+
+# ---------------------------------------------------------------------------
+# Own checks: scan shift, clocks, shares, four-state reset
+# ---------------------------------------------------------------------------
+
+.PHONY: check-scan-shift check-clocks check-shares check-xprop check-selftests
+
+# Databases to judge; override on the command line
+SCAN_DATABASE ?= $(FLOW_BUILD)/stitch.odb
+CLOCK_DATABASE ?= $(FLOW_BUILD)/cts.odb
+FLOORPLAN_DATABASE ?= $(FLOW_BUILD)/taps.odb
+HOLD_DATABASE ?= $(FLOW_BUILD)/cts.odb
+
+check-scan-shift:
+	scripts/check_scan_shift.sh $(SCAN_DATABASE)
+
+check-clocks:
+	CLOCKS_DATABASE=$(CLOCK_DATABASE) openroad -no_init -exit scripts/check_clocks.tcl
+
+check-shares:
+	python3 scripts/check_shares.py --floorplan $(FLOORPLAN_DATABASE) --final $(HOLD_DATABASE)
+
+check-xprop:
+	scripts/check_xprop.sh
+
+# Each check must fail on a planted fault
+check-selftests:
+	scripts/check_scan_shift.sh --selftest $(SCAN_DATABASE)
+	python3 scripts/check_shares.py --selftest --floorplan $(FLOORPLAN_DATABASE) --final $(HOLD_DATABASE)
+	scripts/check_xprop.sh --selftest

@@ -1,0 +1,44 @@
+# Detailed routing
+
+source flow/common.tcl
+open_stage groute
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
+
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $build/reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Count the router's remaining violations
+set markers 0
+foreach category [[ord::get_db_block] getMarkerCategories] {
+    incr markers [$category getMarkerCount]
+}
+puts "detailed routing left $markers violations"
+
+# Fill every row
+# Only plain fillers are used, because decap cells placed after routing can
+# break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# Report any row area left empty
+set block [ord::get_db_block]
+set row_area 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+puts [format "rows %.1f um2, cells and fill %.1f um2" [expr {$row_area / [dbu 1]**2}] [expr {$cell_area / [dbu 1]**2}]]
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+save_stage droute 1
+write_def $build/results/droute.def

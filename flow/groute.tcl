@@ -1,0 +1,24 @@
+# Global routing
+
+source flow/common.tcl
+open_stage cts
+set ::clock_tree_built 1
+read_constraints
+
+# Route signals on M2 to M7 and the clock trunk on M5 to M7
+# The clock range binds only the tree's inner nets. Leaf nets, which reach
+# the register pins, route on the signal layers.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+pin_access
+
+# Stop on overflow, keeping the database for a look at the congestion
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $build/reports/groute_congestion.rpt -verbose} message]} {
+    write_db $build/groute_failed.odb
+    error "global routing did not converge: $message"
+}
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+save_stage groute 1
