@@ -1,0 +1,65 @@
+==================
+Queenfish-HRE runs
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_core WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01 (three lanes)
+     - 5db6eee with LANES = 3
+     - synthesis
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 12,326.9
+   * - r02 (two lanes)
+     - 5db6eee
+     - synthesis
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 10,914.3
+   * - r03
+     - a1e73f6
+     - timing-driven global placement; stitching failed
+     - -102.0
+     - -11,890.7
+     - not run
+     - not run
+     - not run
+     - 12,073.6
+   * - r04
+     - a1e73f6
+     - wire-length placement, repair_design
+     - -442.3
+     - -142,449.6
+     - not run
+     - not run
+     - not run
+     - 
+   * - r05
+     - 0100b4f
+     - global placement and stitching (CI flow)
+     - -25.4
+     - -133.8
+     - not run
+     - not run
+     - not run
+     - 
+
+Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04). r05
+is the CI flow of its commit; its detailed placement, clock tree and routing
+have not been run, and no layout picture has been committed yet.
