@@ -275,6 +275,12 @@ Configuration writes are refused while run is 1, so the copy matches the
 registers for the whole run. IDs stay open from one reduction to the next until
 run is cleared or an ID is aborted.
 
+Halo words carry the gathered ID of the run in progress in their class, also
+those still queued in the send FIFOs from an earlier run. Before you set run
+with another gathered ID, the link controller must have taken every halo word
+of the previous run. The ID is a static signal toward clk_link and is not
+synchronized.
+
 The target count of an ID depends on its parity setting: V for the whole
 lattice, (V + 1) >> 1 for the even sites and V >> 1 for the odd sites. A site's
 parity is (x + y + z + t) mod 2, even when 0. An odd-parity ID on a lattice of one

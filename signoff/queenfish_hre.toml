@@ -32,3 +32,51 @@ build = "printf 'read_db build/flow/stitch.odb\\nforeach inst [[ord::get_db_bloc
 command = "python3 scripts/check_floorplan.py build/flow/stitch.odb"
 says = "FAIL"
 needs = ["build/flow/stitch.odb", "build/flow/scan.odb"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["link[*].u_fifo.committed_gray", "link[*].u_fifo.read_gray"]
+reason = "Send FIFO pointers cross in Gray code through two-flop synchronizers, the write pointer published a whole site at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_child.write_toggle", "u_child.read_toggle"]
+reason = "Child buffer presence and release, one toggle flag an entry, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_combine.request_toggle", "u_combine.acknowledge"]
+reason = "Toggle handshake of the combine's holding register toward the link ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.link_flags", "u_regs.port_flags", "u_regs.in_reset_flag", "u_regs.link_clear_toggle"]
+reason = "Sticky status flags of the link domain and their clear toggles, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_combine.holding_targets", "u_combine.reduction_data", "u_combine.reduction_broadcast", "u_combine.reduction_rid"]
+reason = "Holding register of a reduction word, stable from the request toggle until the acknowledge returns; the link ports load it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_child.broadcast"]
+reason = "Broadcast flag of a child entry, written with the entry and read by the combine only after the entry's write toggle is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["u_intake.copy_gather_rid"]
+reason = "Gathered reduction ID, loaded only when run rises; the interface specification requires the send FIFOs to be empty then"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_link_n"]
+modes = ["func"]
+reason = "Asynchronous reset pins, each into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.reset_n_synced", "u_reset_fab.reset_n_synced", "u_reset_link.reset_n_synced"]
+modes = ["func"]
+reason = "Each domain's synchronized reset, resynchronized into the other domains that share its two-clock structures"
