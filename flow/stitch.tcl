@@ -43,6 +43,10 @@ proc second_stage {first} {
     return [lindex $found 0]
 }
 
+# Match a synchronizer's first stage
+# The database escapes the brackets of a bit index.
+set first_stage_pattern {(^|[./])stage1(\\?\[\d+\\?\])?($|\$)}
+
 # Group the scan flops by clock, keeping each synchronizer's first stage
 # directly ahead of its second, so a first stage feeds only the next flop
 set units {}
@@ -50,7 +54,7 @@ set second_stages {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
-    if {![regexp {(^|[./])stage1(\[\d+\])?($|\$)} $name]} continue
+    if {![regexp $first_stage_pattern $name]} continue
     set second [second_stage $inst]
     dict set second_stages [$second getName] $inst
 }
@@ -64,7 +68,7 @@ foreach inst [$block getInsts] {
     set clock [get_name [lindex $clocks 0]]
     if {[dict exists $second_stages $name]} {
         set members [list [dict get $second_stages $name] $inst]
-    } elseif {[regexp {(^|[./])stage1(\[\d+\])?($|\$)} $name]} {
+    } elseif {[regexp $first_stage_pattern $name]} {
         continue
     } else {
         set members [list $inst]
