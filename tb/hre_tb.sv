@@ -1878,17 +1878,109 @@ module hre_tb;
     check_flags('0, '0, '0, "tree");
   endtask
 
+  // Follow combine_busy for one word that no open ID expects, from its send to its release
+  // STATUS is read before FLAGS in each pair, so combine_busy set with rx_unexpected still clear shows the
+  // word held and counted. The scrubber can release a word before the first pair, so such a word is sent
+  // again after a random wait. The first 24 clk_link cycles after the send are left for the store.
+  int          unexpected_held = 0;
+  int          unexpected_retries = 0;
+  bit          unexpected_request = 1'b0;
+  int          unexpected_link;
+  logic [4:0]  unexpected_tag;
+
+  task automatic unexpected_word(int link, logic [4:0] tag);
+    unexpected_link = link;
+    unexpected_tag = tag;
+    unexpected_request = 1'b1;
+    wait (!unexpected_request);
+  endtask
+
+  // Serve unexpected_word from one process
+  initial forever begin
+    logic [31:0] status;
+    logic [31:0] flags;
+    longint      sent;
+    longint      asked;
+    bit          held;
+    bit          released;
+    bit          wrong;
+    int          tries;
+    int          polls;
+    string       what;
+    wait (unexpected_request);
+    what = $sformatf("unexpected %0s for rid %0d on port %0d", unexpected_tag[4] ? "broadcast" : "partial",
+                     unexpected_tag[3:0], unexpected_link);
+    held = 1'b0;
+    wrong = 1'b0;
+    released = 1'b1;
+    tries = 0;
+    while (!held && !wrong && released && tries < 6) begin
+      if (tries > 0) begin
+        unexpected_retries++;
+        wait_link($urandom_range(80));
+      end
+      tries++;
+      sent = link_cycle + 1;
+      rx_push(unexpected_link, unexpected_tag, random_double(), sent);
+
+      // Poll until the release
+      released = 1'b0;
+      for (polls = 0; polls < 120 && !released; polls++) begin
+        asked = link_cycle;
+        ahb_add(1'b0, REG_STATUS);
+        ahb_add(1'b0, REG_FLAGS);
+        ahb_run();
+        status = ahb_got_data[0];
+        flags = ahb_got_data[1];
+        if (flags & FLAG_RX_UNEXPECTED) begin
+          released = 1'b1;
+        end else if (status[3]) begin
+          held = 1'b1;
+        end else if (asked - sent >= 24 && !wrong) begin
+          fail($sformatf("%s: STATUS %h with the word stored and not yet released", what, status));
+          wrong = 1'b1;
+        end
+      end
+      if (!released) begin
+        fail($sformatf("%s: not released", what));
+      end else begin
+
+        // Wait for combine_busy to fall, then clear the flag for the next word
+        polls = 0;
+        do begin
+          reg_read(REG_STATUS, status);
+          polls++;
+        end while (status[3] && polls < 100);
+        if (status[3]) fail($sformatf("%s: STATUS %h long after the release", what, status));
+        reg_expect(REG_FLAGS, FLAG_RX_UNEXPECTED, '1, {what, ","});
+        reg_write(REG_FLAGS, FLAG_RX_UNEXPECTED);
+      end
+    end
+    if (held) begin
+      unexpected_held++;
+    end else if (!wrong && released) begin
+      fail($sformatf("%s: released before combine_busy was read in %0d tries", what, tries));
+    end
+    unexpected_request = 1'b0;
+  end
+
+  // Send partials on the links of one mask and broadcasts on those of the other, for every rid
+  task automatic unexpected_sweep(logic [7:0] partial_links, logic [7:0] broadcast_links);
+    if ((partial_links & run_children) != 0 || (!run_root && broadcast_links[run_parent])) begin
+      fail("bench: an unexpected-word sweep includes words that the tree expects");
+    end
+    for (int rid = 0; rid < id_count; rid++) begin
+      for (int link = 0; link < link_count; link++) begin
+        if (partial_links[link]) unexpected_word(link, {1'b0, 4'(rid)});
+        if (broadcast_links[link]) unexpected_word(link, {1'b1, 4'(rid)});
+      end
+    end
+  endtask
+
   task automatic test_nonroot();
     logic [31:0] extent;
     longint      latency;
-    logic [31:0] status;
-    logic [31:0] flags;
-    int          polls;
-    bit          seen_busy;
-    int          busy_tries;
-    int          stale_links [4] = '{1, 2, 5, 7};
-    int          stale_rids [4] = '{2, 6, 10, 14};
-    watchdog_ns = 100000.0;
+    watchdog_ns = 150000.0;
     extent = pack_extent(4, 2, 2, 2);
     set_extent(4, 2, 2, 2);
     set_tree(1'b0, 6, 8'h09);
@@ -1939,49 +2031,22 @@ module hre_tb;
     end
     check_flags('0, '0, '0, "nonroot");
 
-    // Send broadcast-flagged words on links that are neither parent nor child
-    // STATUS is read before FLAGS in each pair, so a pair with combine_busy clear and rx_unexpected still
-    // clear means the word was held and not counted. The first 24 clk_link cycles are left for the store.
-    note("unexpected broadcasts for open IDs on ports 1, 2, 5 and 7");
-    busy_tries = 0;
-    foreach (stale_links[index]) begin
-      rx_push(stale_links[index], {1'b1, 4'(stale_rids[index])}, random_double(), link_cycle + 1);
-      wait_link(24);
-      seen_busy = 1'b0;
-      polls = 0;
-      forever begin
-        reg_read(REG_STATUS, status);
-        reg_read(REG_FLAGS, flags);
-        if (status[3]) seen_busy = 1'b1;
-        if (flags & FLAG_RX_UNEXPECTED) break;
-        if (!status[3]) begin
-          fail($sformatf("STATUS %h with an unexpected rid %0d word stored on port %0d and not yet released",
-                         status, stale_rids[index], stale_links[index]));
-          break;
-        end
-        polls++;
-        if (polls > 100) begin
-          fail($sformatf("unexpected rid %0d word on port %0d not released", stale_rids[index], stale_links[index]));
-          break;
-        end
+    // Send every word that no open ID expects, on every entry
+    // With parent 6 and children 0 and 3, only broadcasts on link 6 and partials on links 0 and 3 are
+    // expected. Those are sent afterwards with parent 0 and no children.
+    note("unexpected words for open IDs: every rid, every link, each flag that the tree does not expect");
+    for (int setting = 0; setting < 2; setting++) begin
+      if (setting == 1) begin
+        run_stop();
+        wait_idle("stop before the second tree setting");
+        set_tree(1'b0, 0, 8'h00);
+        run_start();
       end
-      if (seen_busy) busy_tries++;
-
-      // Wait for combine_busy to fall, then clear the flag for the next word
-      polls = 0;
-      do begin
-        reg_read(REG_STATUS, status);
-        polls++;
-      end while (status[3] && polls < 100);
-      if (status[3]) fail($sformatf("STATUS %h long after the unexpected word was released", status));
-      reg_expect(REG_FLAGS, FLAG_RX_UNEXPECTED, '1, "after an unexpected broadcast,");
-      reg_write(REG_FLAGS, FLAG_RX_UNEXPECTED);
+      unexpected_sweep(setting == 0 ? 8'hF6 : 8'h09, setting == 0 ? 8'hBF : 8'h40);
+      check_flags('0, '0, '0, $sformatf("nonroot, unexpected words with parent %0d", run_parent));
     end
-    note($sformatf("combine_busy read 1 for %0d of 4 unexpected words before their release", busy_tries));
-    if (busy_tries == 0) begin
-      fail("every unexpected word was released before the first STATUS read, so nothing was checked");
-    end
-    check_flags('0, '0, '0, "nonroot, unexpected words");
+    note($sformatf("%0d unexpected words held with combine_busy set, %0d sent again after an early release",
+                   unexpected_held, unexpected_retries));
   endtask
 
   task automatic test_gather();
@@ -2525,6 +2590,7 @@ module hre_tb;
     int           counts [8];
     site_t        site;
     logic [63:0]  value;
+    logic [31:0]  data;
     watchdog_ns = 100000.0;
 
     // Reference model cases
@@ -2589,6 +2655,35 @@ module hre_tb;
     wait_fab(10);
     check_flags('0, '0, '0, "flags cleared after the overrun");
 
+    // Flood seven ports and keep the eighth at the 8-cycle spacing, for each port in turn
+    // The arbiter serves the ports round robin, so the kept port has a turn in every eight writes and never
+    // fills its storage, while every flooded port overruns. Flooded words can also meet occupied entries.
+    note("receive overrun on seven ports, the eighth at the 8-cycle spacing and never dropped");
+    for (int kept = 0; kept < link_count; kept++) begin
+      for (int link = 0; link < link_count; link++) begin
+        rx_spacing[link] = (link == kept) ? 8 : 1;
+        for (int word = 0; word < ((link == kept) ? 6 : 48); word++) begin
+          rx_push(link, {1'b0, 4'(word)}, random_double(), link_cycle + 2);
+        end
+      end
+      wait_link(60);
+      wait_core(300);
+      reg_read(REG_PORTFLAGS, data);
+      if (data[7:0] !== ~8'(1 << kept) || data[8 + kept] !== 1'b0 || data[31:16] !== 0) begin
+        fail($sformatf("port %0d kept the spacing with the others flooded: PORTFLAGS %h", kept, data));
+      end
+      reg_read(REG_FLAGS, data);
+      if ((data & ~FLAG_RX_OCCUPIED) !== (FLAG_RX_OVERRUN | FLAG_RX_UNEXPECTED)) begin
+        fail($sformatf("port %0d kept the spacing with the others flooded: FLAGS %h", kept, data));
+      end
+      reg_write(REG_FLAGS, 32'h7F);
+      wait_fab(8);
+      reg_write(REG_PORTFLAGS, 32'hFFFF);
+      wait_fab(10);
+    end
+    for (int link = 0; link < link_count; link++) rx_spacing[link] = 8;
+    check_flags('0, '0, '0, "flags cleared after the flooded ports");
+
     // A second word for an occupied entry
     note("receive word for an occupied entry");
     run_stop();
@@ -2622,12 +2717,28 @@ module hre_tb;
     check_flags('0, '0, '0, "all-zero reductions");
   endtask
 
+  // Let the queued sites go and the folds end, then check that the IDs wait for a child partial
+  task automatic wait_child_partial(string what);
+    logic [31:0] status;
+    int          polls;
+    while (site_queue.size() > 0 || site_valid) @(posedge clk_core);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[2:1] != 0 && polls < 1000);
+    wait_core(200);
+    reg_expect(REG_STATUS, 32'h9, '1, what);
+  endtask
+
   task automatic test_stop();
     logic [31:0] extent;
     logic [31:0] status;
     longint      start;
     int          polls;
     bit          busy_seen;
+    int          rids [$];
+    logic [63:0] late [IDS];
     watchdog_ns = 100000.0;
     extent = pack_extent(8, 4, 4, 2);
     set_extent(8, 4, 4, 2);
@@ -2729,6 +2840,47 @@ module hre_tb;
     queue_sweep('{0}, extent);
     wait_done("case M2 reduction after the restart");
     check_flags(FLAG_RX_UNEXPECTED, '0, '0, "case M2");
+
+    // Stop every ID between its two child adds
+    // Each ID adds link 0's partial and then waits for link 2's when run is cleared. In the next run
+    // link 2's partial is stored before any site and link 0's comes after the lane fold, so every ID must
+    // start its child adds afresh and wait for link 0.
+    note("stop with every ID waiting for its second child partial, then the partials in the other order");
+    run_stop();
+    wait_idle("stop before the child-add case");
+    extent = pack_extent(2, 2, 2, 1);
+    set_extent(2, 2, 2, 1);
+    set_tree(1'b1, 0, 8'h05);
+    for (int rid = 0; rid < id_count; rid++) begin
+      set_id(rid, 1'(rid & 1), 0, 1'b0);
+      rids.push_back(rid);
+    end
+    run_start();
+    for (int rid = 0; rid < id_count; rid++) begin
+      child_expect[rid][0].push_back(random_double());
+      child_expect[rid][2].push_back(random_double());
+      rx_push(0, {1'b0, 4'(rid)}, child_expect[rid][0][0], link_cycle + 8 * rid);
+    end
+    queue_sweep(rids, extent);
+    wait_child_partial("every ID waiting for the link 2 partial,");
+    run_stop();
+    wait_idle("stop with every ID waiting for a child partial");
+    for (int rid = 0; rid < id_count; rid++) model_forget(rid);
+    check_flags('0, '0, '0, "stop between child adds");
+
+    run_start();
+    for (int rid = 0; rid < id_count; rid++) begin
+      late[rid] = random_double();
+      child_expect[rid][0].push_back(late[rid]);
+      child_expect[rid][2].push_back(random_double());
+      rx_push(2, {1'b0, 4'(rid)}, child_expect[rid][2][0], link_cycle + 8 * rid);
+    end
+    wait_link(8 * 16 + 40);
+    queue_sweep(rids, extent);
+    wait_child_partial("every ID waiting for the link 0 partial,");
+    for (int rid = 0; rid < id_count; rid++) rx_push(0, {1'b0, 4'(rid)}, late[rid], link_cycle + 8 * rid);
+    wait_done("reductions with link 2's partials first");
+    check_flags('0, '0, '0, "child adds after the stop");
   endtask
 
   // Give every run its own process; one process holding all of them is slow to compile

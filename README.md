@@ -21,7 +21,7 @@ Layout picture: not yet committed (the picture stage has not run on r05).
 | Static IR drop | 2% per rail | not measured | |
 | Scan | chains within a domain, at most about 700 flops | 32 chains, 241 to 550 flops, all shift clean | check_scan_shift on r04's netlist |
 | Line and branch coverage | 90% | 99.1% lines, 98.9% branches | signoff coverage |
-| Mutants | 26 of 30, and 14 of 20 in control | see signoff/pending | signoff mutants |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | signoff mutants, commit of this change |
 
 ## What is closed and what is open
 
