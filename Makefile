@@ -83,7 +83,7 @@ $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth.odb
 # Stages after synthesis, each on the database of the one before
 FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute
 
-$(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
+$(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
 	$(stamp)
 $(FLOW_BUILD)/pins.stamp: FORCE flow/pins.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan.odb
 	$(stamp)
@@ -212,6 +212,17 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 
 ci: refmodel ci-signoff ci-flow
+
+# The whole sign-off on the routed design, then the project's own checks
+.PHONY: signoff
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/queenfish_hre; \
+	status=$$?; \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(FLOW_BUILD)/droute.odb || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_BUILD)/droute.odb || status=1; \
+	$(MAKE) --no-print-directory check-shares HOLD_DATABASE=$(FLOW_BUILD)/droute.odb || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Housekeeping

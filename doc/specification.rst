@@ -590,8 +590,17 @@ the read address comes straight from a register, so that setup cost is
 affordable. The send FIFOs and the child buffer are treated the same way for the
 same reasons.
 
-The arrivals are set at clock-tree synthesis. The table gives the groups and
-their reasons, and the routed arrivals must lie within 20 ps of the values set.
+The arrivals are set at clock-tree synthesis, at the slow corner, as offsets
+from the nominal 320 ps. Every memory clock is 20 ps early, which is inside the
+120 ps allowed and keeps every sink below the 350 ps cap. A larger offset was
+tried first: with 60 ps the memory branches had to start nearer the clock pin,
+and their arrivals spread from 263 to 445 ps, because each memory clock gate
+drives a 25 fF pin and the branches cross up to 200 um. Hold at FF on the
+memory inputs is then met by hold buffers, whose share is reported with the
+results. The
+table gives the groups and their reasons, and the routed arrivals must lie
+within 20 ps of the values given. The flow reads the same values from the
+constraints' clock schedule.
 
 .. list-table:: Skew schedule
    :header-rows: 1
@@ -606,33 +615,33 @@ their reasons, and the routed arrivals must lie within 20 ps of the values set.
      - Hold at FF on address, enable and write data from registers clocked
        later; read data sooner into the adder's first stage. Costs setup on
        the bank inputs.
-     - to be set at clock-tree synthesis
+     - 300 ps
    * - lane address, enable and write-data registers
      - nominal
      - Reference for the bank's offset. The write data has a near-empty
        cycle.
-     - to be set at clock-tree synthesis
+     - 320 ps
    * - lane loop registers (product, adder stages, result)
      - nominal
      - Full stages of adder logic in each cycle of the loop.
-     - to be set at clock-tree synthesis
+     - 320 ps
    * - send FIFO write clocks (``wclk`` of each FIFO ``u_ram``)
      - early
      - Hold at FF on write data from the copy registers beside the FIFOs,
        whose path to the pins is short.
-     - to be set at clock-tree synthesis
+     - 300 ps
    * - send FIFO read clocks (clk_link)
      - early
      - Read data sooner into the output buffer after the macro.
-     - to be set at clock-tree synthesis
+     - 300 ps
    * - child buffer write clock (clk_link)
      - early
      - Hold at FF on write data and address from the receive arbiter.
-     - to be set at clock-tree synthesis
+     - 300 ps
    * - child buffer read clock (clk_core)
      - early
      - Read data sooner into the combine's adder input.
-     - to be set at clock-tree synthesis
+     - 300 ps
 
 Resets
 ======
@@ -728,41 +737,40 @@ Outline
 -------
 
 Utilization is counted as standard cells, taps and macros over the core area,
-and the core is sized for 54%. The trial core comes from the plan's estimate of
-the standard-cell area.
+and the core is sized for 54%, about 1.5 times as tall as wide. The outline is
+fixed at RTL freeze from the frozen netlist's own area, with the growth of every
+flop into its scan flop and the taps counted.
 
-.. list-table:: Trial core
+.. list-table:: Frozen outline
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - um2
-   * - standard cells (estimate)
-     - 7,000
-   * - taps (estimate)
-     - 150
+   * - standard cells of the synthesized netlist (14,207 flops)
+     - 11,031.3
+   * - growth of each flop into its scan flop
+     - 1,035.7
+   * - taps and end caps (estimate, 5,479 cells)
+     - 159.8
    * - macros, 11 x 8.36 x 33.6
      - 3,089.9
    * - total
-     - 10,239.9
-   * - core at 54%, 10,239.9 / 0.54
-     - 18,963
+     - 15,316.6
+   * - core at 54%, 15,316.6 / 0.54
+     - 28,364.1
 
-With the height 1.5 times the width, the width is the square root of
-18,963 / 1.5 = 12,642, which is 112.4 um, and the height is 168.7 um. A core of
-112.5 x 168.75 um is 18,984 um2 and gives 53.94%.
+The width is the square root of 28,364.1 / 1.5 = 18,909.4, which is 137.51 um.
+Rounded up to the 0.054 um site, it is 137.538 um (2,547 sites). The height,
+1.5 x 137.538 = 206.31 um, rounded up to the 0.27 um row, is 206.550 um (765
+rows). The core of 137.538 x 206.550 um is 28,408.5 um2 and gives 53.9%, and
+the die adds a 2.16 um margin on each side (141.858 x 210.870 um). The flow
+prints the same arithmetic in its floorplan report and builds the frozen
+outline. The floorplan check accepts 53% to 55%.
 
-The synthesized netlists are much larger than the estimate. Trial synthesis,
-three lanes, gave 15,698 um2 with 12 macros, and trial synthesis, two lanes,
-gave 14,004 um2 with 11 macros (both before scan replacement and placement).
-By the same arithmetic the two-lane netlist, with its 10,980 um2 of standard
-cells, the taps and the 11 macros, needs a core of about 26,300 um2, or about
-132.5 x 198.7 um.
-
-The outline is fixed at RTL freeze from the frozen netlist's area, with scan
-flops and taps counted. Until then the trial flow computes the core from the
-synthesized netlist by the same arithmetic, rounded up to the placement grid.
-The floorplan check accepts 53% to 55%.
+The plan's estimate of 7,000 um2 of standard cells gave a core of about
+112.5 x 168.75 um. The synthesized netlist is much larger, because the combine,
+the intake and the eight link ports do not scale with the lane count.
 
 Placement
 ---------

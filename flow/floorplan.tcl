@@ -50,8 +50,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # Snap the core to the site grid
-set width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set height [expr {ceil($width * $core_aspect / $row_height) * $row_height}]
+set sized_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+set sized_height [expr {ceil($sized_width * $core_aspect / $row_height) * $row_height}]
+
+# Build the frozen outline
+source flow/outline.tcl
+set width $core_width
+set height $core_height
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
 
@@ -69,7 +74,8 @@ puts $report [format "taps (estimate)       %9.1f um2 (%d cells)" $taps_area [ex
 puts $report [format "macros                %9.1f um2" $macro_area]
 puts $report [format "total                 %9.1f um2" [expr {$logic_area + $taps_area}]]
 puts $report [format "core at %.0f%%          %9.1f um2" [expr {100 * $core_utilization}] $core_area]
-puts $report [format "core                  %9.3f x %.3f um (aspect %.3f)" $width $height [expr {$height / $width}]]
+puts $report [format "sized core            %9.3f x %.3f um" $sized_width $sized_height]
+puts $report [format "frozen core           %9.3f x %.3f um (aspect %.3f)" $width $height [expr {$height / $width}]]
 puts $report [format "die                   %9.3f x %.3f um" $die_width $die_height]
 puts $report [format "utilization on grid   %9.1f%%" [expr {100 * ($logic_area + $taps_area) / ($width * $height)}]]
 close $report
