@@ -12,9 +12,16 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
     repair_tie_fanout -separation 0.54 $cell/$port
 }
 
+# Buffer every data port
+# Both modes hold scan_en constant, and buffering and repair skip a constant
+# net, so the case is lifted here to give its 14,000 loads a buffer tree.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout at the slow corner
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+read_constraints
 
 # Repair setup at the slow corner with ideal clocks
 estimate_parasitics -placement
