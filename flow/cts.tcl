@@ -81,10 +81,17 @@ foreach clock {clk_core clk_fab clk_link} {
     puts [format "%-9s root delay buffers %2d, mean register arrival %.1f ps" $clock $count [mean [register_arrivals $clock]]]
 }
 
-# Hang each memory gate on the tree net nearest its scheduled arrival
-# A tree net is scored by the error of its estimated arrival plus 0.3 ps per
-# um of distance to the gate, to keep the branch short. The gate's own delay
-# is first taken as 40 ps, then as measured in the first pass.
+# Hang each memory gate on a nearby tree net at its scheduled arrival
+# Each memory clock gate is sized up to drive its 25 fF macro pin and hangs
+# behind a tap buffer of its own, beside the gate, on the tree net whose
+# arrival plus the tap's and gate's delay comes nearest the schedule. Only
+# nets whose driver is within 80 um are taken, because a longer stub slows
+# the whole subtree behind that net. Beyond 40 um a net's wire to the tap is
+# taken to add 0.2 ps per um, and a small charge per um keeps the branch
+# short. The delay is first taken as 70 ps,
+# then as measured, over three passes. Delay buffers then go in front of a
+# gate that is still early, one round at a time, until its pin is within
+# 8 ps of the schedule.
 set schedule_rows {}
 foreach {group clock pins arrival reason} $clock_schedule {
     lappend schedule_rows [list $group $clock $pins $arrival]
@@ -108,6 +115,7 @@ proc tree_buffers {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match memory_* [$inst getName]]} continue
         set clocks [get_property [get_pins [$inst getName]/Y] clocks]
         if {[llength $clocks] == 1} {
             dict lappend found [get_name [lindex $clocks 0]] $inst
@@ -116,45 +124,102 @@ proc tree_buffers {} {
     return $found
 }
 
-set candidates {}
-dict for {clock buffers} [tree_buffers] {
-    foreach inst $buffers {
-        lassign [$inst getLocation] x y
-        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-        dict lappend candidates $clock [list [[$inst findITerm Y] getNet] $arrival $x $y]
+# Place a new clock buffer between a net and one or more loads
+proc add_clock_buffer {name master net loads x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach load $loads {
+        if {[$load getNet] ne "NULL"} {
+            $load disconnect
+        }
+        $load connect $output
     }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set tap_buffer BUFx4_ASAP7_75t_SL
+set memory_delay_buffer BUFx2_ASAP7_75t_L
+set reach [dbu 40.0]
+set taps {}
+set memory_delays {}
+dict for {pin entry} $memory_gates {
+    lassign $entry gate clock clock_input
+    [sta::sta_to_db_inst $gate] swapMaster $gate_master
+    dict set memory_delays $pin 0
 }
 
 set gate_delay {}
-foreach pass {1 2} {
+foreach pass {1 2 3} {
+    set candidates {}
+    dict for {clock buffers} [tree_buffers] {
+        foreach inst $buffers {
+            lassign [$inst getLocation] x y
+            set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+            dict lappend candidates $clock [list [[$inst findITerm Y] getNet] $arrival $x $y]
+        }
+    }
     dict for {pin entry} $memory_gates {
         lassign $entry gate clock clock_input
         lassign [scheduled_arrival $pin] group target
-        set delay [expr {[dict exists $gate_delay $pin] ? [dict get $gate_delay $pin] : 40.0}]
+        set delay [expr {[dict exists $gate_delay $pin] ? [dict get $gate_delay $pin] : 70.0}]
         lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
         set best ""
         foreach candidate [dict get $candidates $clock] {
             lassign $candidate net arrival x y
-            set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-            set score [expr {abs($arrival + $delay - $target) + 0.3 * $distance}]
+            if {abs($x - $gate_x) + abs($y - $gate_y) > 2 * $reach} continue
+            set distance [microns [expr {max(0, abs($x - $gate_x) + abs($y - $gate_y) - $reach)}]]
+            set score [expr {abs($arrival + $delay + 0.2 * $distance - $target) + 0.05 * $distance}]
             if {$best eq "" || $score < $best_score} {
                 set best $candidate
                 set best_score $score
             }
         }
-        if {[$clock_input getNet] ne "NULL"} {
-            $clock_input disconnect
+        lassign $best net arrival
+        if {![dict exists $taps $pin]} {
+            dict set taps $pin [add_clock_buffer memory_tap_[dict size $taps] $tap_buffer $net [list $clock_input] \
+                $gate_x [expr {$gate_y + [dbu 0.27]}]]
+        } else {
+            set tap_input [[dict get $taps $pin] findITerm A]
+            $tap_input disconnect
+            $tap_input connect $net
         }
-        $clock_input connect [lindex $best 0]
-        dict set memory_gates $pin [list $gate $clock $clock_input [lindex $best 1]]
+        dict set memory_gates $pin [list $gate $clock $clock_input $arrival]
     }
     estimate_parasitics -placement
-    report_worst_slack -max
     dict for {pin entry} $memory_gates {
         lassign $entry gate clock clock_input source
-        set arrival [get_property [get_pins $pin] arrival_max_rise]
-        dict set gate_delay $pin [expr {$arrival - $source}]
+        dict set gate_delay $pin [expr {[get_property [get_pins $pin] arrival_max_rise] - $source}]
     }
+}
+
+set delay_count 0
+for {set round 0} {$round < 12} {incr round} {
+    set added 0
+    dict for {pin entry} $memory_gates {
+        lassign $entry gate clock clock_input
+        lassign [scheduled_arrival $pin] group target
+        if {[get_property [get_pins $pin] arrival_max_rise] > $target - 8} continue
+        lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+        add_clock_buffer memory_delay_[incr delay_count] $memory_delay_buffer \
+            [$clock_input getNet] [list $clock_input] $x [expr {$y - [dbu 0.27]}]
+        dict incr memory_delays $pin
+        incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+}
+report_worst_slack -max
+dict for {pin entry} $memory_gates {
+    lassign [scheduled_arrival $pin] group target
+    puts [format "%-42s %2d delay buffers, arrival %.1f ps for %.1f" $pin [dict get $memory_delays $pin] \
+        [get_property [get_pins $pin] arrival_max_rise] $target]
 }
 
 # Follow the final tree with the port budgets
@@ -210,10 +275,13 @@ estimate_parasitics -placement
 set report [open $build/reports/cts_clock.txt w]
 set memory_pins [dict keys $memory_gates]
 set port_cells {}
-foreach cell [concat \
-        [all_fanout -from [get_ports {site_* result_* link_* ahb_*} -filter "direction == input"] -endpoints_only -only_cells] \
-        [all_fanin -to [get_ports {site_* result_* link_* ahb_*} -filter "direction == output"] -startpoints_only -only_cells]] {
-    dict set port_cells [get_full_name $cell] 1
+set inputs [get_ports {site_* result_* link_* ahb_*} -filter "direction == input"]
+set outputs [get_ports {site_* result_* link_* ahb_*} -filter "direction == output"]
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
 }
 puts $report "Register arrivals at the slow corner (ps)"
 puts $report [format "%-9s %7s %7s %7s %7s %7s   %s" clock sinks min mean max skew "port flops"]
@@ -257,7 +325,8 @@ foreach {group clock patterns intended reason} $clock_schedule {
 puts $report "\nMemory clock pins (ps)"
 dict for {pin entry} $memory_gates {
     lassign $entry gate clock clock_input source
-    puts $report [format "%-42s %-9s %7.1f  from %s" $pin $clock [get_property [get_pins $pin] arrival_max_rise] [[$clock_input getNet] getName]]
+    puts $report [format "%-42s %-9s %7.1f  after %d delay buffers" $pin $clock \
+        [get_property [get_pins $pin] arrival_max_rise] [dict get $memory_delays $pin]]
 }
 
 # Report hold buffers against the standard-cell area
