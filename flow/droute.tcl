@@ -7,8 +7,10 @@ read_constraints
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
 
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build/reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Report antennas
+check_antennas -report_file $build/reports/droute_antennas.txt
 
 # Count the router's remaining violations
 set markers 0

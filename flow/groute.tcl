@@ -21,4 +21,24 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $buil
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
+
+# Repair slew and capacitance, then setup and hold, on the routed estimate
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_timing.rpt
+
+# Report antennas
+# The kit's technology LEF gives no antenna rules and no diode cell, so there
+# is nothing to repair.
+check_antennas -report_file $build/reports/groute_antennas.txt
+
+estimate_parasitics -global_routing
 save_stage groute 1
