@@ -7,6 +7,20 @@ read_constraints
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
 
+# Rename every net that has an instance's name
+# The clock stage names a new buffer's output net after the buffer, and
+# Verilator refuses a netlist in which an instance and a net share a name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "renamed $renamed nets that shared an instance's name"
+
 detailed_route -output_drc $build/reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Report antennas

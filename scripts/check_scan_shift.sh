@@ -27,7 +27,7 @@ fail() {
 for tool in openroad yosys verilator; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
-for file in tests/scan/scan_shift_tb.sv tests/scan/ICGx1_ASAP7_75t_R.v rtl/macros/fakeregfile_128x64.v \
+for file in tests/scan/scan_shift_tb.sv tests/scan/clock_gates.v rtl/macros/fakeregfile_128x64.v \
             constraints/scan_chains.tcl scripts/check_scan_shift.tcl; do
   [ -f "$file" ] || fail "$file is missing"
 done
@@ -70,7 +70,7 @@ missing=0
 for master in $(cat "$work/masters.txt"); do
   grep -q "^module $master(" "$work/cells.v" && continue
   case "$master" in
-    ICGx1_ASAP7_75t_R|fakeregfile_128x64) continue ;;
+    ICGx1_ASAP7_75t_R|ICGx3_ASAP7_75t_R|fakeregfile_128x64) continue ;;
   esac
   if grep -E "^ *$master [^ ]+ \(\);" "$work/netlist.v" > /dev/null && \
      ! grep -E "^ *$master [^ ]+ \(\." "$work/netlist.v" > /dev/null; then
@@ -89,7 +89,7 @@ start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps -j 4 -O1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN \
   --top-module scan_shift_tb -Mdir "$work/obj" \
-  tests/scan/scan_shift_tb.sv tests/scan/ICGx1_ASAP7_75t_R.v rtl/macros/fakeregfile_128x64.v \
+  tests/scan/scan_shift_tb.sv tests/scan/clock_gates.v rtl/macros/fakeregfile_128x64.v \
   "$work/stubs.v" "$work/cells.v" "$work/netlist.v" > "$work/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -E "%Error|error:" "$work/build.log" | head -20
