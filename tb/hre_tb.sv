@@ -673,6 +673,12 @@ module hre_tb;
   bit     result_capture = 1'b0;
   longint result_capture_cycles [$];
   int     core_low_core_edges = 0;
+
+  // Outputs are judged only once the first reset has acted
+  // A netlist starts from random flop states, and the outputs come straight
+  // from flops, so transfers offered before the reset reaches them are ignored.
+  bit     core_reset_acted = 1'b0;
+  bit     link_reset_acted = 1'b0;
   bit     zero_expected [IDS];
   int     zero_results = 0;
 
@@ -699,7 +705,7 @@ module hre_tb;
       fold_cycles = core_cycle - model_last_site_cycle[fold_watch_rid];
       fold_watch_rid = -1;
     end
-    if (result_valid && result_ready) begin
+    if (result_valid && result_ready && core_reset_acted) begin
       if (trace) note($sformatf("result rid %0d %h", result_rid, result_data));
       results_seen++;
       rid = int'(result_rid);
@@ -726,6 +732,7 @@ module hre_tb;
 
   always @(posedge clk_core) begin
     core_low_core_edges = rst_core_n ? 0 : core_low_core_edges + 1;
+    if (core_low_core_edges >= CORE_RESET_EDGES) core_reset_acted = 1'b1;
     if (core_low_core_edges >= CORE_RESET_EDGES && site_ready) begin
       fail("site_ready high while the core is in reset");
     end
@@ -943,6 +950,7 @@ module hre_tb;
         halo_stale[link] = 1;
       end
     end
+    if (link_low_edges > LINK_RESET_WINDOW) link_reset_acted = 1'b1;
     if (link_low_edges > LINK_RESET_WINDOW && link_tx_valid != 0) begin
       fail($sformatf("link_tx_valid %b while the link logic is in reset", link_tx_valid));
     end
@@ -957,7 +965,7 @@ module hre_tb;
       if (pending_word_port == link && link_tx_valid[link] && word_class[5:4] != KIND_HALO) begin
         pending_word_seen = 1'b1;
       end
-      if (link_tx_valid[link] && link_tx_ready[link]) begin
+      if (link_tx_valid[link] && link_tx_ready[link] && core_reset_acted && link_reset_acted) begin
         tx_word(link, data, word_class);
       end
       tx_waiting[link] = link_tx_valid[link] && !link_tx_ready[link];
