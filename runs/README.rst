@@ -60,6 +60,25 @@ Queenfish-HRE runs
      - not run
      - 
 
-Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04). r05
-is the CI flow of its commit; its detailed placement, clock tree and routing
-have not been run, and no layout picture has been committed yet.
+   * - r06
+     - 7f75723
+     - clock trees, five versions (E kept)
+     - +19.5 (after the tree)
+     - 0
+     - +4.0 at FF
+     - 
+     - 
+     - 
+   * - r07
+     - 7f75723
+     - global routing; detailed routing running
+     - +7.4
+     - 0
+     - 
+     - 0
+     - 
+     - 13,271.8
+
+Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
+r06_clock_tree.rst (r06) and r07_route.rst (r07). r05 is the CI flow of its
+commit.

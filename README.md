@@ -2,32 +2,35 @@
 
 Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It takes lattice sites from the vector unit, forms FP64 inner products in two multiplier lanes, copies boundary sites into eight send FIFOs toward the torus links, and combines its sums with its children's in the global reduction tree. It is one flat block, `queenfish_hre`, in ASAP7 with 11 register-file macros, built for clk_core at 800 MHz at SS.
 
-Layout picture: not yet committed (the picture stage has not run on r05).
+Layout picture: runs/r07_layout.png once detailed routing of r07 ends.
 
-**Status: not signed off.** The design is placed on its designed floorplan. Clock trees, routing, GDS and a whole sign-off run are still open, and slow-corner setup after global placement is 25 ps short on 12 endpoints. The figures below come from run r05 (commit 0100b4f, the CI flow of that commit) unless another run is named.
+**Status: not signed off.** The RTL is frozen at commit bf96440, and the outline at 137.538 x 206.550 um. The design has been taken through clock trees and global routing in run r07 (commits up to 7f75723), with setup and hold met at both corners on the estimates. Detailed routing, GDS and the whole sign-off run are described in runs/r07_route.rst as far as they got. Every miss stands in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period at SS | 1.25 ns | global placement: clk_core WNS -25.4 ps, TNS -133.8 ps, 12 endpoints; clk_fab +434.2, clk_link +416.3, crossings +177.9 | r05 |
+| clk_core period at SS | 1.25 ns | global route: clk_core WNS +7.4 ps, TNS 0; clk_fab +352.0, clk_link +340.1, crossings +272.2 (SS, global-route parasitics) | r07 |
+| Hold at SS and FF | 0 ps or better | after the tree: worst +21.8 ps at SS, +4.0 ps at FF (placement parasitics) | r06 E |
 | Throughput, sustained workload | one site per 6/L cycles, at least 97% | 99.98% (8,192 sites in 24,580 cycles, L = 2) | bench workload |
 | Gather-on pass, 8^4 at depth 3 | stated in the specification | 18,083 cycles | bench workload |
 | Fold latency, root with no children | about 70 cycles | 47 cycles (104 for a non-root with two children) | bench workload, nonroot |
-| Size | about 50,000 placed instances | 84,958 cells after synthesis | r05 |
-| Macros | L + 9 | 11 (3,089.9 um2) | r05 |
-| Utilization at the floorplan | 54% | 53.9% | r05 |
-| SLVT share | at most 28% of instances | 3.7 to 8.9% | r05 |
-| Insertion delay, skew, schedule | 350 ps cap, 80 ps skew, within 20 ps of schedule | not measured: no clock tree yet | |
-| Hold-buffer share | under 8% of cell area | not measured: no hold repair yet | |
-| Static IR drop | 2% per rail | not measured | |
-| Scan | chains within a domain, at most about 700 flops | 32 chains, 241 to 550 flops, all shift clean | check_scan_shift on r04's netlist |
-| Line and branch coverage | 90% | 99.1% lines, 98.9% branches | signoff coverage |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | signoff mutants, commit of this change |
+| Size | about 50,000 placed instances | 85,305 cells after synthesis, 100,910 after global routing | r07 |
+| Macros | L + 9 | 11 (3,089.9 um2) | r07 |
+| Utilization | 54% at the floorplan | 53.9% at the floorplan, 57.6% after the tree and repair | r07 |
+| SLVT share | at most 28% of instances | 9.6% | r07, global route |
+| Insertion delay | clk_core and clk_fab at most 350 ps, port flops 300 to 350 ps | clk_core 316.4 to 346.9 ps (port flops 323.0 to 336.6), clk_fab 323.1 to 331.1 ps | r06 E, placement parasitics |
+| Unscheduled skew | 80 ps in each domain | clk_core 30.5, clk_fab 8.0, clk_link 31.9 ps | r06 E |
+| Skew schedule | within 20 ps of the schedule | lane banks and child read within 15 ps; FIFO write clocks up to 61.9 ps late, FIFO read 39.0, child write 40.1 | r06 E |
+| Hold-buffer share | under 8% of cell area | 2.48% (4,504 buffers, 328.3 um2) | r06 E |
+| Static IR drop | 2% per rail | not measured yet | |
+| Scan | chains within a domain, at most about 700 flops | 32 chains, 241 to 550 flops, shift clean through all | check_scan_shift on r06 E's database |
+| Line and branch coverage | 90% | 99.2% lines, 99.0% branches | signoff coverage, commit 6ac7f7e |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, and 20 of 20 in control | signoff mutants, commit 6ac7f7e |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (doc/), the reference model and its special-values case (model/, tests/cases/), the Murphi models of the reduction tree (`make model`), the full RTL at two lanes, the self-checking testbench (twelve runs), the constraints for the func and shift modes, and the flow through detailed placement with scan stitching. CI runs the lock, design, bench, coverage and mutant checks, and the flow through global placement with `signoff run --early` and the floorplan check.
+Closed: the specification, interface and design review (doc/), the reference model and its special-values case (model/, tests/cases/), the Murphi models of the reduction tree (`make model`), the full RTL at two lanes (frozen), the self-checking testbench (twelve runs, also clean on the synthesized and placed netlists from random starts), the constraints for the func and shift modes with every crossing listed, and the flow through clock trees and global routing with no overflow. CI runs the lock, design, bench, coverage and mutant checks, and the flow through global placement with `signoff run --early` and the floorplan check.
 
-Open: placed setup slack at SS (the intake's operand path), the clock trees, routing, GDS and the whole sign-off run in both modes (the stages `cts`, `groute` and `droute` are written but have not completed a run), and the mutant score. Every miss stands in signoff/pending.
+Open: detailed routing to zero violations, GDS and the whole sign-off run; the skew schedule on the send FIFOs' clocks and the child buffer's write clock; the hand-off views (LEF, Liberty, SPEF). Every miss stands in signoff/pending.
 
 ## Using it
 
@@ -39,8 +42,10 @@ You need the installed tools: `signoff` (the project's sign-off), OpenROAD-flow-
 | `make bench` | The twelve testbench runs |
 | `make unit` | The unit benches |
 | `make detail` | Synthesis through detailed placement, each stage saving its database under build/flow |
+| `make droute gds` | The clock trees, global and detailed routing, fill and the GDS in build/final |
+| `make signoff` | The whole sign-off run on build/final and the project's own checks (hours) |
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
-| `make check-scan-shift check-xprop` | The project's own scan shift and four-state checks |
+| `make check-scan-shift check-clocks check-shares check-xprop` | The project's own scan shift, clock tree, share and four-state checks |
 | `make docs` | Builds every document with docutils |
 
 `build/` holds every result and is never committed.
