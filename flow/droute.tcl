@@ -33,10 +33,14 @@ foreach category [[ord::get_db_block] getMarkerCategories] {
 }
 puts "detailed routing left $markers violations"
 
+# Keep the routed database before fill
+write_db $build/droute_unfilled.odb
+
 # Fill every row
 # Only plain fillers are used, because decap cells placed after routing can
-# break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# break spacing to the wires. Each threshold flavour has its own row sites,
+# so every flavour's fillers are listed.
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 check_placement -verbose
 
 # Report any row area left empty
