@@ -71,12 +71,12 @@ Queenfish-HRE runs
      - 
    * - r07
      - 7f75723
-     - global routing; detailed routing running
-     - +7.4
+     - detailed routing, 64 passes; database lost at fill
+     - +7.4 (global route)
      - 0
      - 
      - 0
-     - 
+     - 149 router violations
      - 13,271.8
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),

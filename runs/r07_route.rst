@@ -60,3 +60,41 @@ the 25th, and then fell only slowly::
 
 A trial of the same stage on r06's version B tree fell the same way (42,035,
 14,435, ... 740 at the tenth pass) before it was stopped.
+
+The router ended after its 64th pass with 149 violations (the marker count
+over all categories was 4,816), and check_antennas found none. The fill step
+then stopped before the database was written::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+   Error: droute.tcl, 39 DPL-0050
+
+The rows carry a site for each threshold flavour, and only the LVT fillers
+were listed, so the RVT rows had none. The stage now lists every flavour's
+fillers and writes the routed database before filling. The routed database
+of r07 was lost, so r07 has no GDS, no layout picture and no sign-off run.
+
+The slow convergence is the next work: the passes after the 20th took two to
+five minutes each for a few violations. The router's report places should be
+read for their layers and cells before the next run.
+
+Own checks on the global-route database
+=======================================
+
+check_shares: hold buffers 4,629 (337.5 um2, 2.57% of standard-cell area),
+SLVT 10.16% of instances, utilization at the floorplan 53.92%. All pass.
+
+check_clocks, one corner at a time with placement parasitics and the
+platform's clock wire estimate (51 ohm/um, where the clock stage assumes M5)::
+
+   FAIL clk_core insertion delay at most 350 ps (latest 403.4 ps at link[1].u_fifo.u_ram.u_macro/wclk)
+   FAIL clk_core port flops 982 from 354.9 to 373.7 ps (window 300 to 350 ps)
+   PASS clk_fab port flops 201 from 321.3 to 331.4 ps
+   PASS clk_core skew 44.6 ps, clk_fab 10.1 ps, clk_link 49.0 ps (limit 80 ps)
+   FAIL every scheduled group outside 20 ps (worst fifo_write 103.4 ps)
+
+The clock stage's own report read the same tree 30 to 40 ps earlier, because
+it estimates clock wires on M5. The difference must be settled on extracted
+parasitics before the root delay and the schedule are tuned again.
+
+scan shift: all 32 chains shift clean on r06 E's database with r07's net
+renaming applied.
