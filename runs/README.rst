@@ -78,7 +78,17 @@ Queenfish-HRE runs
      - 0
      - 149 router violations
      - 13,271.8
+   * - r08 (trial)
+     - 57ad75f, eight router passes
+     - detailed routing and fill
+     - not extracted
+     - 
+     - 
+     - 0
+     - 984 router violations
+     - 13,271.8 before fill
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
-r06_clock_tree.rst (r06) and r07_route.rst (r07). r05 is the CI flow of its
+r06_clock_tree.rst (r06), r07_route.rst (r07) and r08_trial_route.rst (r08,
+with its picture). r05 is the CI flow of its
 commit.

@@ -2,7 +2,9 @@
 
 Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It takes lattice sites from the vector unit, forms FP64 inner products in two multiplier lanes, copies boundary sites into eight send FIFOs toward the torus links, and combines its sums with its children's in the global reduction tree. It is one flat block, `queenfish_hre`, in ASAP7 with 11 register-file macros, built for clk_core at 800 MHz at SS.
 
-Layout picture: none committed yet. The routed database of run r07 was lost at its fill step (runs/r07_route.rst), and the placed pictures show little but the supply grid.
+![Trial routing, r08](runs/r08_trial_layout.png)
+
+The picture is the short routing trial r08 (eight router passes, 984 violations left), because the routed database of run r07 was lost at its fill step (runs/r07_route.rst).
 
 **Status: not signed off.** The RTL is frozen at commit bf96440, and the outline at 137.538 x 206.550 um. Run r07 took the design through clock trees, global routing with no overflow and 64 passes of detailed routing (149 router violations left), but its fill step stopped before the routed database was written. No GDS exists yet and the whole sign-off has not been run. Figures come from r06 and r07 (RTL of bf96440, flow of commit 7f75723) as named. Every miss stands in signoff/pending.
 
