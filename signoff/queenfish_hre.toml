@@ -80,3 +80,9 @@ scheme = "reset"
 from = ["u_reset_core.reset_n_synced", "u_reset_fab.reset_n_synced", "u_reset_link.reset_n_synced"]
 modes = ["func"]
 reason = "Each domain's synchronized reset, resynchronized into the other domains that share its two-clock structures"
+
+# AHB-Lite inputs that the register slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]"]
+reason = "Every transfer is a single word to a register, so burst type, protection and locking change no response, and SEQ and NONSEQ are served alike (only HTRANS[1] is read)"
