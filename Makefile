@@ -219,7 +219,8 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/queenfish_hre; \
 	status=$$?; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(FLOW_BUILD)/droute.odb || status=1; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_BUILD)/droute.odb || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_BUILD)/droute.odb \
+		CLOCK_SPEF_DIR=build/signoff/queenfish_hre/parasitics || status=1; \
 	$(MAKE) --no-print-directory check-shares HOLD_DATABASE=$(FLOW_BUILD)/droute.odb || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	exit $$status
@@ -259,8 +260,11 @@ HOLD_DATABASE ?= $(FLOW_BUILD)/cts.odb
 check-scan-shift:
 	scripts/check_scan_shift.sh $(SCAN_DATABASE)
 
+# Extracted parasitics, one SPEF a corner; placement estimate when empty
+CLOCK_SPEF_DIR ?=
+
 check-clocks:
-	CLOCKS_DATABASE=$(CLOCK_DATABASE) openroad -no_init -exit scripts/check_clocks.tcl
+	CLOCKS_DATABASE=$(CLOCK_DATABASE) $(if $(CLOCK_SPEF_DIR),CLOCKS_SPEF_DIR=$(CLOCK_SPEF_DIR)) openroad -no_init -exit scripts/check_clocks.tcl
 
 check-shares:
 	python3 scripts/check_shares.py --floorplan $(FLOORPLAN_DATABASE) --final $(HOLD_DATABASE)

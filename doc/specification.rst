@@ -579,8 +579,11 @@ Insertion delay and skew
      - near the tree's mean arrival, within the 80 ps skew
 
 The clock pins enter at the middle of the north edge. The trunk runs on M5 to
-M7 under a double-width, double-spacing rule, and the tree uses LVT or SLVT
-buffers.
+M7 at double spacing, and the tree uses LVT or SLVT buffers. The plan asks for
+double width as well, but ASAP7's width tables allow only 0.024 um and then
+0.12 um or more on M5, and 0.032 um and then 0.16 um or more on M6 and M7. At
+twice the minimum width the router also could not join the trunk to its vias
+without non-rectangular shapes, so the trunk keeps the minimum width.
 
 Skew schedule
 -------------

@@ -81,17 +81,18 @@ foreach clock {clk_core clk_fab clk_link} {
     puts [format "%-9s root delay buffers %2d, mean register arrival %.1f ps" $clock $count [mean [register_arrivals $clock]]]
 }
 
-# Hang each memory gate on a nearby tree net at its scheduled arrival
+# Hang each memory gate on the tree at its scheduled arrival
 # Each memory clock gate is sized up to drive its 25 fF macro pin and hangs
-# behind a tap buffer of its own, beside the gate, on the tree net whose
-# arrival plus the tap's and gate's delay comes nearest the schedule. Only
-# nets whose driver is within 80 um are taken, because a longer stub slows
-# the whole subtree behind that net. Beyond 40 um a net's wire to the tap is
-# taken to add 0.2 ps per um, and a small charge per um keeps the branch
-# short. The delay is first taken as 70 ps,
-# then as measured, over three passes. Delay buffers then go in front of a
-# gate that is still early, one round at a time, until its pin is within
-# 8 ps of the schedule.
+# behind a tap buffer of its own. The tap sits beside the driver of the tree
+# net that it joins, so the subtree behind that net sees only the tap's pin,
+# and the wire to the gate is on the tap's output. The net is chosen for the
+# arrival plus the tap, wire and gate delay nearest the schedule. The delay is
+# first taken as 60 ps plus 0.15 ps per um from the driver to the gate, then
+# as measured for the net taken, over four passes, and each gate keeps its
+# best pass. Delay buffers then go in front of a gate that is still early,
+# one round at a time, until its pin is within 8 ps of the schedule. With
+# taps beside the gate on nets within 80 um (r07), FIFO write clocks came up
+# to 68 ps late, because no net near the FIFOs was early enough.
 set schedule_rows {}
 foreach {group clock pins arrival reason} $clock_schedule {
     lappend schedule_rows [list $group $clock $pins $arrival]
@@ -146,7 +147,8 @@ proc add_clock_buffer {name master net loads x y} {
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
 set tap_buffer BUFx4_ASAP7_75t_SL
 set memory_delay_buffer BUFx2_ASAP7_75t_L
-set reach [dbu 40.0]
+set reach [dbu 150.0]
+set wire_delay 0.15
 set taps {}
 set memory_delays {}
 dict for {pin entry} $memory_gates {
@@ -156,7 +158,8 @@ dict for {pin entry} $memory_gates {
 }
 
 set gate_delay {}
-foreach pass {1 2 3} {
+set best_taps {}
+foreach pass {1 2 3 4} {
     set candidates {}
     dict for {clock buffers} [tree_buffers] {
         foreach inst $buffers {
@@ -168,36 +171,64 @@ foreach pass {1 2 3} {
     dict for {pin entry} $memory_gates {
         lassign $entry gate clock clock_input
         lassign [scheduled_arrival $pin] group target
-        set delay [expr {[dict exists $gate_delay $pin] ? [dict get $gate_delay $pin] : 70.0}]
+        set base [expr {[dict exists $gate_delay $pin] ? [dict get $gate_delay $pin] : 60.0}]
         lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
         set best ""
         foreach candidate [dict get $candidates $clock] {
             lassign $candidate net arrival x y
-            if {abs($x - $gate_x) + abs($y - $gate_y) > 2 * $reach} continue
-            set distance [microns [expr {max(0, abs($x - $gate_x) + abs($y - $gate_y) - $reach)}]]
-            set score [expr {abs($arrival + $delay + 0.2 * $distance - $target) + 0.05 * $distance}]
+            set span [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$span > $reach} continue
+            set distance [microns $span]
+            set score [expr {abs($arrival + $base + $wire_delay * $distance - $target) + 0.02 * $distance}]
             if {$best eq "" || $score < $best_score} {
                 set best $candidate
                 set best_score $score
             }
         }
-        lassign $best net arrival
+        lassign $best net arrival x y
+        set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
         if {![dict exists $taps $pin]} {
             dict set taps $pin [add_clock_buffer memory_tap_[dict size $taps] $tap_buffer $net [list $clock_input] \
-                $gate_x [expr {$gate_y + [dbu 0.27]}]]
+                $x [expr {$y + [dbu 0.27]}]]
         } else {
-            set tap_input [[dict get $taps $pin] findITerm A]
+            set tap [dict get $taps $pin]
+            set tap_input [$tap findITerm A]
             $tap_input disconnect
             $tap_input connect $net
+            $tap setLocation $x [expr {$y + [dbu 0.27]}]
         }
-        dict set memory_gates $pin [list $gate $clock $clock_input $arrival]
+        dict set memory_gates $pin [list $gate $clock $clock_input $arrival $distance]
     }
     estimate_parasitics -placement
     dict for {pin entry} $memory_gates {
-        lassign $entry gate clock clock_input source
-        dict set gate_delay $pin [expr {[get_property [get_pins $pin] arrival_max_rise] - $source}]
+        lassign $entry gate clock clock_input source distance
+        lassign [scheduled_arrival $pin] group target
+        set pin_arrival [get_property [get_pins $pin] arrival_max_rise]
+        set measured [expr {$pin_arrival - $source}]
+        dict set gate_delay $pin [expr {$measured - $wire_delay * $distance}]
+        puts [format "pass %d %-42s tap %.0f um from the gate, arrival %.1f ps" $pass $pin $distance $pin_arrival]
+        set tap [dict get $taps $pin]
+        set cost [expr {$pin_arrival > $target ? $pin_arrival - $target : 0.3 * ($target - $pin_arrival)}]
+        if {![dict exists $best_taps $pin] || $cost < [lindex [dict get $best_taps $pin] 0]} {
+            dict set best_taps $pin [list $cost [[$tap findITerm A] getNet] [$tap getLocation] $entry]
+        }
     }
 }
+
+# Go back to each gate's best pass
+# The wire delay is not linear in length, so a later pass can pick a worse
+# net. An early gate costs less than a late one, because delay buffers
+# follow.
+dict for {pin best} $best_taps {
+    lassign $best cost net location entry
+    set tap [dict get $taps $pin]
+    set tap_input [$tap findITerm A]
+    $tap_input disconnect
+    $tap_input connect $net
+    $tap setLocation {*}$location
+    dict set memory_gates $pin $entry
+}
+estimate_parasitics -placement
 
 set delay_count 0
 for {set round 0} {$round < 12} {incr round} {
@@ -234,16 +265,19 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Put the trunk under a double-width, double-spacing rule
-# Leaf nets, which reach register and memory clock pins, keep the default
-# rule. The rule is assigned after repair, because repair_timing stops on a
-# net with a rule (ODB-0445).
+# Put the trunk under a double-spacing rule
+# The kit allows no double width. Its width tables go from 0.024 straight to
+# 0.12 um on M5 and from 0.032 to 0.16 um on M6 and M7, and with 2x wires the
+# router left about 160 RECTONLY markers where the wire met a via (r07), so
+# the trunk keeps the default width. Leaf nets, which reach register and
+# memory clock pins, keep the default rule. The rule is assigned after repair,
+# because repair_timing stops on a net with a rule (ODB-0445).
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M5 M6 M7} {
     set layer [$tech findLayer $name]
-    lappend widths $name [expr {2 * [microns [$layer getWidth]]}]
+    lappend widths $name [microns [$layer getWidth]]
     lappend spacings $name [expr {2 * [microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

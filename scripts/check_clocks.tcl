@@ -80,6 +80,15 @@ puts "database $database, [llength $libraries] $corner libraries"
 # Read the functional constraints with the tree built
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# Read extracted parasitics where given
+# CLOCKS_SPEF_DIR holds sign-off's extraction, one file a corner (SS.spef,
+# FF.spef).
+if {[info exists ::env(CLOCKS_SPEF_DIR)]} {
+    set ::env(CLOCKS_SPEF) [file join $::env(CLOCKS_SPEF_DIR) [dict get {slow SS.spef fast FF.spef} $corner]]
+    if {![file exists $::env(CLOCKS_SPEF)]} {
+        fail_now "$::env(CLOCKS_SPEF) is missing"
+    }
+}
 if {[info exists ::env(CLOCKS_SPEF)]} {
     read_spef $::env(CLOCKS_SPEF)
     puts "parasitics from $::env(CLOCKS_SPEF)"
