@@ -11,6 +11,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # ---------------------------------------------------------------------------
 
 FLOW_BUILD := build/flow
+
+# The last stage, whose database is handed off
+FINAL_STAGE := trim
 THREADS ?= 8
 
 # Override RTL_FILES to run the flow on another source list
@@ -53,7 +56,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_BUILD)/objects/vars.tcl
 CLOCK_SCHEDULE := constraints/clock_schedule.tcl
 SDC_FILES := $(filter-out $(CLOCK_SCHEDULE),$(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan pdn scan place detail cts groute droute gds
+.PHONY: synth floorplan pdn scan place detail cts groute droute eco trim gds
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/taps.odb
@@ -64,6 +67,8 @@ detail: $(FLOW_BUILD)/detail.odb
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
 droute: $(FLOW_BUILD)/droute.odb
+eco: $(FLOW_BUILD)/eco.odb
+trim: $(FLOW_BUILD)/trim.odb
 
 # Synthesis (ORFS)
 $(FLOW_BUILD)/synth.stamp: FORCE flow/config.mk $(RTL_FILES) $(SDC_FILES)
@@ -81,7 +86,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp
 $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth.odb
 
 # Stages after synthesis, each on the database of the one before
-FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute
+FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute eco trim
 
 $(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
 	$(stamp)
@@ -109,6 +114,23 @@ $(FLOW_BUILD)/groute.stamp: FORCE flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES) $(
 	$(stamp)
 $(FLOW_BUILD)/droute.stamp: FORCE flow/droute.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/groute.odb
 	$(stamp)
+$(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/extract_droute.stamp
+	$(stamp)
+$(FLOW_BUILD)/trim.stamp: FORCE flow/trim.tcl $(FLOW_COMMON) $(SDC_FILES) $(CLOCK_SCHEDULE) $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/extract_eco.stamp
+	$(stamp)
+
+# Extracted parasitics of a routed stage, for the ECO after it
+# An ECO follows the extraction's inputs, not the SPEF, whose header carries a date.
+$(FLOW_BUILD)/extract_%.stamp: FORCE flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/%.odb
+	$(stamp)
+
+$(FLOW_BUILD)/results/%.spef: $(FLOW_BUILD)/extract_%.stamp
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "== extract $*"
+	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/extract_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_BUILD)/eco.odb: | $(FLOW_BUILD)/results/droute.spef
+$(FLOW_BUILD)/trim.odb: | $(FLOW_BUILD)/results/eco.spef
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES))): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 	$(call run_stage,$*)
@@ -122,32 +144,32 @@ $(FLOW_BUILD)/reports/detail.png: $(FLOW_BUILD)/detail.odb flow/picture.py
 
 detail: $(FLOW_BUILD)/reports/detail.png
 
-# Layout picture of the routed design
-$(FLOW_BUILD)/reports/droute.png: $(FLOW_BUILD)/droute.odb flow/picture.py
+# Layout picture of the final design
+$(FLOW_BUILD)/reports/$(FINAL_STAGE).png: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/picture.py
 	export FLOW_HOME=$(FLOW_HOME) && source $(FLOW_BUILD)/objects/vars.sh && klayout -zz -r flow/picture.py \
-		-rd def_file=$(FLOW_BUILD)/results/droute.def \
+		-rd def_file=$(FLOW_BUILD)/results/$(FINAL_STAGE).def \
 		-rd lefs="$$(eval echo $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS)" \
 		-rd image_file=$@
 
-droute: $(FLOW_BUILD)/reports/droute.png
+gds: $(FLOW_BUILD)/reports/$(FINAL_STAGE).png
 
-# GDS from the routed DEF
+# GDS from the final DEF
 # The memories have no layout, so they stay empty cells (GDS_ALLOW_EMPTY),
 # which sign-off treats as black boxes. KLayout reads the LEF paths in the
 # technology file relative to the DEF's folder, so the file is written there.
 FINAL := build/final
 
-$(FLOW_BUILD)/results/droute.lyt: $(FLOW_BUILD)/droute.odb
+$(FLOW_BUILD)/results/$(FINAL_STAGE).lyt: $(FLOW_BUILD)/$(FINAL_STAGE).odb
 	export FLOW_HOME=$(FLOW_HOME) && source $(FLOW_BUILD)/objects/vars.sh && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $$PLATFORM_DIR/KLayout/asap7.lyt --output $@ \
 		--lef-files $$(eval echo $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS) \
 		--reference-dir $(FLOW_BUILD)/results
 
-$(FLOW_BUILD)/results/final.gds: $(FLOW_BUILD)/results/droute.lyt
+$(FLOW_BUILD)/results/final.gds: $(FLOW_BUILD)/results/$(FINAL_STAGE).lyt
 	@mkdir -p $(FLOW_BUILD)/logs
 	export FLOW_HOME=$(FLOW_HOME) && source $(FLOW_BUILD)/objects/vars.sh && GDS_ALLOW_EMPTY="$$GDS_ALLOW_EMPTY" klayout -zz \
 		-rd design_name=queenfish_hre \
-		-rd in_def=$(FLOW_BUILD)/results/droute.def \
+		-rd in_def=$(FLOW_BUILD)/results/$(FINAL_STAGE).def \
 		-rd in_files="$$(eval echo $$GDS_FILES)" \
 		-rd seal_file= \
 		-rd out_file=$@ \
@@ -159,11 +181,27 @@ $(FINAL)/final.gds: $(FLOW_BUILD)/results/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(FINAL)/final.odb: $(FLOW_BUILD)/droute.odb
+$(FINAL)/final.odb: $(FLOW_BUILD)/$(FINAL_STAGE).odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 gds: $(FINAL)/final.gds $(FINAL)/final.odb
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+.PHONY: views
+
+# Routed database of the views, and extracted parasitics (SS.spef, FF.spef);
+# the parasitics are estimated from routing when VIEWS_SPEF_DIR is empty
+VIEWS_DATABASE ?= $(FLOW_BUILD)/$(FINAL_STAGE).odb
+VIEWS_DIR ?= build/views
+VIEWS_SPEF_DIR ?=
+
+views:
+	VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) $(if $(VIEWS_SPEF_DIR),VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR)) \
+		openroad -no_init -exit -threads $(THREADS) scripts/write_views.tcl
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -218,10 +256,10 @@ ci: refmodel ci-signoff ci-flow
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/queenfish_hre; \
 	status=$$?; \
-	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(FLOW_BUILD)/droute.odb || status=1; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_BUILD)/droute.odb \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(FLOW_BUILD)/$(FINAL_STAGE).odb || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_BUILD)/$(FINAL_STAGE).odb \
 		CLOCK_SPEF_DIR=build/signoff/queenfish_hre/parasitics || status=1; \
-	$(MAKE) --no-print-directory check-shares HOLD_DATABASE=$(FLOW_BUILD)/droute.odb || status=1; \
+	$(MAKE) --no-print-directory check-shares HOLD_DATABASE=$(FLOW_BUILD)/$(FINAL_STAGE).odb || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	exit $$status
 
