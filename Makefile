@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 
 # The last stage, whose database is handed off
-FINAL_STAGE := trim
+FINAL_STAGE := eco
 THREADS ?= 8
 
 # Override RTL_FILES to run the flow on another source list
@@ -56,7 +56,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_BUILD)/objects/vars.tcl
 CLOCK_SCHEDULE := constraints/clock_schedule.tcl
 SDC_FILES := $(filter-out $(CLOCK_SCHEDULE),$(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan pdn scan place detail cts groute droute eco trim gds
+.PHONY: synth floorplan pdn scan place detail cts groute droute trim eco gds
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/taps.odb
@@ -67,8 +67,8 @@ detail: $(FLOW_BUILD)/detail.odb
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
 droute: $(FLOW_BUILD)/droute.odb
-eco: $(FLOW_BUILD)/eco.odb
 trim: $(FLOW_BUILD)/trim.odb
+eco: $(FLOW_BUILD)/eco.odb
 
 # Synthesis (ORFS)
 $(FLOW_BUILD)/synth.stamp: FORCE flow/config.mk $(RTL_FILES) $(SDC_FILES)
@@ -86,7 +86,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp
 $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth.odb
 
 # Stages after synthesis, each on the database of the one before
-FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute eco trim
+FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute trim eco
 
 $(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
 	$(stamp)
@@ -114,9 +114,9 @@ $(FLOW_BUILD)/groute.stamp: FORCE flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES) $(
 	$(stamp)
 $(FLOW_BUILD)/droute.stamp: FORCE flow/droute.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/groute.odb
 	$(stamp)
-$(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/extract_droute.stamp
+$(FLOW_BUILD)/trim.stamp: FORCE flow/trim.tcl flow/eco_steps.tcl $(FLOW_COMMON) $(SDC_FILES) $(CLOCK_SCHEDULE) $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/extract_droute.stamp
 	$(stamp)
-$(FLOW_BUILD)/trim.stamp: FORCE flow/trim.tcl $(FLOW_COMMON) $(SDC_FILES) $(CLOCK_SCHEDULE) $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/extract_eco.stamp
+$(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl flow/eco_steps.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/extract_trim.stamp
 	$(stamp)
 
 # Extracted parasitics of a routed stage, for the ECO after it
@@ -129,8 +129,8 @@ $(FLOW_BUILD)/results/%.spef: $(FLOW_BUILD)/extract_%.stamp
 	@echo "== extract $*"
 	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/extract_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_BUILD)/eco.odb: | $(FLOW_BUILD)/results/droute.spef
-$(FLOW_BUILD)/trim.odb: | $(FLOW_BUILD)/results/eco.spef
+$(FLOW_BUILD)/trim.odb: | $(FLOW_BUILD)/results/droute.spef
+$(FLOW_BUILD)/eco.odb: | $(FLOW_BUILD)/results/trim.spef
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES))): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 	$(call run_stage,$*)
@@ -261,6 +261,7 @@ signoff: gds
 		CLOCK_SPEF_DIR=build/signoff/queenfish_hre/parasitics || status=1; \
 	$(MAKE) --no-print-directory check-shares HOLD_DATABASE=$(FLOW_BUILD)/$(FINAL_STAGE).odb || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory report-slack || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -287,7 +288,7 @@ model:
 # Own checks: scan shift, clocks, shares, four-state reset
 # ---------------------------------------------------------------------------
 
-.PHONY: check-scan-shift check-clocks check-shares check-xprop check-selftests
+.PHONY: check-scan-shift check-clocks check-shares check-xprop check-selftests report-slack
 
 # Databases to judge; override on the command line
 SCAN_DATABASE ?= $(FLOW_BUILD)/stitch.odb
@@ -303,6 +304,11 @@ CLOCK_SPEF_DIR ?=
 
 check-clocks:
 	CLOCKS_DATABASE=$(CLOCK_DATABASE) $(if $(CLOCK_SPEF_DIR),CLOCKS_SPEF_DIR=$(CLOCK_SPEF_DIR)) openroad -no_init -exit scripts/check_clocks.tcl
+
+# Worst and total negative slack per clock, mode and corner on sign-off's parasitics
+report-slack:
+	SLACK_DATABASE=$(FLOW_BUILD)/$(FINAL_STAGE).odb SLACK_SPEF_DIR=build/signoff/queenfish_hre/parasitics \
+		openroad -no_init -exit scripts/report_slack.tcl | tee build/signoff/slack.txt
 
 check-shares:
 	python3 scripts/check_shares.py --floorplan $(FLOORPLAN_DATABASE) --final $(HOLD_DATABASE)

@@ -598,7 +598,10 @@ affordable. The send FIFOs and the child buffer are treated the same way for the
 same reasons.
 
 The arrivals are set at clock-tree synthesis, at the slow corner, as offsets
-from the nominal 320 ps. Every memory clock is 20 ps early, which is inside the
+from the nominal 320 ps, and trimmed after routing on the extracted
+parasitics. The extracted tree is 25 to 35 ps faster than the clock stage's
+estimate, so the trim adds a buffer at the clk_core root and corrects each
+memory clock that lies more than 10 ps early or 12 ps late. Every memory clock is 20 ps early, which is inside the
 120 ps allowed and keeps every sink below the 350 ps cap. A larger offset was
 tried first: with 60 ps the memory branches had to start nearer the clock pin,
 and their arrivals spread from 263 to 445 ps, because each memory clock gate

@@ -1,15 +1,16 @@
 # Clock trim ECO
 
 source flow/common.tcl
-open_stage eco
+source flow/eco_steps.tcl
+open_stage droute
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 read_constraints
 source constraints/clock_schedule.tcl
 
 # Time the functional mode on the extracted wires
-read_spef -corner slow $build/results/eco.spef
-read_spef -corner fast $build/results/eco.spef
+read_spef -corner slow $build/results/droute.spef
+read_spef -corner fast $build/results/droute.spef
 
 proc mean_arrival {clock} {
     set total 0.0
@@ -53,19 +54,12 @@ proc report_memory_clocks {} {
     }
 }
 
-# Free the rows
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
+eco_begin
 
 # Delay the clk_core root to the nominal arrival
-# Extracted, the clk_core tree came 25 to 35 ps earlier than the clock
-# stage's estimate, and its port flops fell just under the 300 ps window
-# (r09). Buffers go between the clock pin and the tree as at the clock stage.
+# Extracted, the clk_core tree comes 25 to 35 ps earlier than the clock
+# stage's estimate, and in r09 its port flops fell just under the 300 ps
+# window. Buffers go between the clock pin and the tree as at the clock stage.
 set delay_buffer BUFx2_ASAP7_75t_L
 set port [$block findBTerm clk_core]
 set count 0
@@ -111,60 +105,9 @@ report_memory_clocks
 
 # Repair slew, then hold at both corners
 repair_design
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 
-# Legalize only the new and resized cells
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+eco_finish trim
 
-# Rip up every net of a new, resized or moved cell
-# The router keeps the wires that a net already has.
-set changed {}
-set cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    incr cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO changed $cells cells and reroutes [dict size $changed] nets"
-
-global_route -end_incremental
-detailed_route -output_drc $build/reports/trim_drc.rpt -verbose 1
-
-# Count the router's remaining violations
-set markers 0
-foreach category [$block getMarkerCategories] {
-    incr markers [$category getMarkerCount]
-}
-puts "detailed routing left $markers violations"
-
-# Fill every row
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
-check_placement -verbose
-
-estimate_parasitics -global_routing
-save_stage trim 1
+save_stage trim
 write_def $build/results/trim.def
