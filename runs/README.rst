@@ -88,7 +88,35 @@ Queenfish-HRE runs
      - 984 router violations
      - 13,271.8 before fill
 
+   * - r09
+     - 7006e6f
+     - detailed routing, fill, GDS, whole sign-off
+     - +1.7 (extracted, SS)
+     - 0
+     - -55.0 in shift mode at SS
+     - 0
+     - 0 router, 0 DRC
+     - 13,114.1
+   * - r10
+     - 005a267
+     - shift-hold ECO, then clock trim; whole sign-off
+     - +1.5 (extracted, SS)
+     - 0
+     - -2.4 in shift mode at FF
+     - 
+     - 0 router, 0 DRC
+     - 13,157.1
+   * - r11
+     - d12d6a4
+     - clock trim, then shift-hold ECO; whole sign-off (SIGNOFF OPEN, rtl only)
+     - +1.4 (extracted, SS)
+     - 0
+     - +4.8 at FF
+     - 
+     - 0 router, 0 DRC
+     - 13,180.9
+
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
-r06_clock_tree.rst (r06), r07_route.rst (r07) and r08_trial_route.rst (r08,
-with its picture). r05 is the CI flow of its
+r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
+with its picture), r09_route.rst (r09) and r10_eco.rst (r10, r11). r05 is the CI flow of its
 commit.
