@@ -47,7 +47,7 @@ Open:
 - Skew schedule. Two send FIFOs' memory clocks are 25.3 ps (write) and 21.1 ps (read) off the schedule after routing, against 20 ps. The trim stage acts on the estimate before its own reroute.
 - Setup at SS has 1.4 ps of margin, so any later change to the layout must be checked by a whole sign-off run.
 - The trunk keeps the minimum width at double spacing, because ASAP7 has no legal double width on M5 to M7 (specification, Clock tree).
-- The hand-off views (`make views`: abstract LEF, Liberty per corner, netlists) have been written and checked only on a global-route database. The views carry no derates or clock uncertainty, so the top level must apply its own.
+- The hand-off views (`make views`: abstract LEF, Liberty per corner, each written in a session of its own, and netlists) were written from r11 with sign-off's parasitics, 1,795 pins in each. They have not been used at a top level. The Liberty views carry no derates or clock uncertainty, so the top level must apply its own, and they are timed from the functional constraints (constraints/func.sdc) without port driving cells.
 
 ## Flow
 
