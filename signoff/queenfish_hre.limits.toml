@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 50,000 placed instances at three lanes; the ceiling is twice that
+# Planned size about 50,000 placed instances; the ceiling is twice that
 cells = 100000
 
 [limits]
@@ -113,3 +113,8 @@ min = 97.0
 [[goal]]
 figure = "macro_area_um2"
 min = 3089.0
+
+# Outline fixed at RTL freeze from 54% utilization: die 141.858 x 210.870 um
+[[goal]]
+figure = "die_area_um2"
+max = 29914.0
