@@ -71,7 +71,7 @@ trim: $(FLOW_BUILD)/trim.odb
 eco: $(FLOW_BUILD)/eco.odb
 
 # Synthesis (ORFS)
-$(FLOW_BUILD)/synth.stamp: FORCE flow/config.mk $(RTL_FILES) $(SDC_FILES)
+$(FLOW_BUILD)/synth.stamp: FORCE flow/config.mk flow/synth_names.tcl $(RTL_FILES) $(SDC_FILES)
 	$(stamp)
 
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp

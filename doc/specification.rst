@@ -791,8 +791,8 @@ Placement
   pins facing the lane.
 * East: the link port logic in a strip along the edge, port k in band k. The
   eight send FIFOs stand west of the strip in two columns of four, each pair
-  (2i and 2i+1) at the height of bands 2i and 2i+1. The even FIFO is in the east
-  column and the odd one in the west column, with their pins facing a channel
+  (2i and 2i+1) at the height of bands 2i and 2i+1. The even FIFO is in the west
+  column and the odd one in the east column, with their pins facing a channel
   between the columns that holds the pair's copy register. The child buffer
   stands at mid-height between the FIFO columns and the combine, with its pins
   facing the combine.

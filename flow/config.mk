@@ -14,6 +14,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # Front end
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_names.tcl
 
 # Libraries at the slow corner
 # The first Vt gives the flops and the clock buffers. ABC maps for delay
