@@ -56,7 +56,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_BUILD)/objects/vars.tcl
 CLOCK_SCHEDULE := constraints/clock_schedule.tcl
 SDC_FILES := $(filter-out $(CLOCK_SCHEDULE),$(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan pdn scan place detail cts groute droute trim eco gds
+.PHONY: synth floorplan pdn scan place detail cts groute droute trim schedule eco gds
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/taps.odb
@@ -68,6 +68,7 @@ cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
 droute: $(FLOW_BUILD)/droute.odb
 trim: $(FLOW_BUILD)/trim.odb
+schedule: $(FLOW_BUILD)/schedule.odb
 eco: $(FLOW_BUILD)/eco.odb
 
 # Synthesis (ORFS)
@@ -86,7 +87,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp
 $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth.odb
 
 # Stages after synthesis, each on the database of the one before
-FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute trim eco
+FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute trim schedule eco
 
 $(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
 	$(stamp)
@@ -116,7 +117,9 @@ $(FLOW_BUILD)/droute.stamp: FORCE flow/droute.tcl $(FLOW_COMMON) $(SDC_FILES) $(
 	$(stamp)
 $(FLOW_BUILD)/trim.stamp: FORCE flow/trim.tcl flow/eco_steps.tcl $(FLOW_COMMON) $(SDC_FILES) $(CLOCK_SCHEDULE) $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/extract_droute.stamp
 	$(stamp)
-$(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl flow/eco_steps.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/extract_trim.stamp
+$(FLOW_BUILD)/schedule.stamp: FORCE flow/schedule.tcl flow/eco_steps.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES) $(CLOCK_SCHEDULE) $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/extract_trim.stamp
+	$(stamp)
+$(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl flow/eco_steps.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/schedule.odb $(FLOW_BUILD)/extract_schedule.stamp
 	$(stamp)
 
 # Extracted parasitics of a routed stage, for the ECO after it
@@ -130,7 +133,8 @@ $(FLOW_BUILD)/results/%.spef: $(FLOW_BUILD)/extract_%.stamp
 	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/extract_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_BUILD)/trim.odb: | $(FLOW_BUILD)/results/droute.spef
-$(FLOW_BUILD)/eco.odb: | $(FLOW_BUILD)/results/trim.spef
+$(FLOW_BUILD)/schedule.odb: | $(FLOW_BUILD)/results/trim.spef
+$(FLOW_BUILD)/eco.odb: | $(FLOW_BUILD)/results/schedule.spef
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES))): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 	$(call run_stage,$*)
@@ -252,9 +256,11 @@ ci-signoff:
 ci: refmodel ci-signoff ci-flow
 
 # The whole sign-off on the routed design, then the project's own checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/queenfish_hre; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/queenfish_hre; \
 	status=$$?; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(FLOW_BUILD)/$(FINAL_STAGE).odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_BUILD)/$(FINAL_STAGE).odb \

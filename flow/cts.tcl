@@ -8,9 +8,14 @@ source constraints/clock_schedule.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# Estimate clock wires on M5
-# The platform's clock estimate (51 ohm/um) is far above M5's, where the trunk runs.
-set_wire_rc -clock -layer M5
+# Estimate clock wires as they come out extracted
+# With M5's values the extracted tree came 17 ps earlier than estimated
+# (r11). Net by net, the trunk nets, routed on M5 and M6 under the
+# double-spacing rule, carry 0.74 of the wire capacitance that M5's values
+# give, and the leaf nets on M2 and M3 carry 0.99. The resistance is that of
+# M5 and M6 by their shares of the trunk. The capacitance puts the mean
+# register arrival on the extracted one.
+set_wire_rc -clock -resistance 0.0171 -capacitance 0.147
 
 # Take the memories' clock gates off the tree
 # Every memory clock pin is the only load of its own clock gate. The gate's
@@ -258,7 +263,7 @@ read_constraints
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10
 
 detailed_placement

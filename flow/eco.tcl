@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/eco_steps.tcl
-open_stage trim
+open_stage schedule
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 # functional mode bounds by maximum delay only. The flow's own repairs run in
 # the functional mode, so these paths are mended here.
 read_sdc constraints/shift.sdc
-read_spef -corner slow $build/results/trim.spef
-read_spef -corner fast $build/results/trim.spef
+read_spef -corner slow $build/results/schedule.spef
+read_spef -corner fast $build/results/schedule.spef
 foreach corner {slow fast} {
     puts "shift-mode hold before the ECO, $corner corner"
     report_checks -path_delay min -corner $corner -format end -group_path_count 3

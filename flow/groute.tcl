@@ -29,7 +29,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

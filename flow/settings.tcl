@@ -25,6 +25,13 @@ set supply_pin_layer M7
 # Placement
 set place_density 0.62
 
+# Timing repair
+# Setup is repaired to a margin once the clock tree is in. In r11 the
+# leading clk_core paths lost 20 ps from the clock stage to global routing
+# and ended at +1.4 ps extracted, behind a scan flop that drove 22 fF at a
+# 284 ps slew, which no repair touched while the path still met.
+set setup_margin 20
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7

@@ -1,0 +1,225 @@
+# Memory clock schedule ECO
+
+source flow/common.tcl
+source flow/eco_steps.tcl
+open_stage trim
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+read_constraints
+source constraints/clock_schedule.tcl
+
+# A round of edits starts when a memory clock pin is more than 15 ps from
+# its scheduled arrival, which leaves 5 ps of the specification's 20 ps for
+# the later ECO's reroutes. It then corrects every pin further than the aim,
+# half the specification's 20 ps. A delay buffer in
+# front of the gate moves the pin by about 28 ps (r11), so one is added or
+# taken out only where that brings the pin nearer its schedule. Smaller
+# steps come from sizing the tap buffer.
+set aim 10.0
+set start 15.0
+set tolerance 20.0
+set rounds 3
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 28.0
+set tap_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+proc read_extraction {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+proc memory_pins {} {
+    return [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "name == rclk || name == wclk"]
+}
+
+proc schedule_row {pin} {
+    global clock_schedule
+    foreach {group clock patterns arrival reason} $clock_schedule {
+        foreach pattern $patterns {
+            if {[string match $pattern $pin]} {
+                return [list $group $arrival]
+            }
+        }
+    }
+    error "$pin has no row in the clock schedule"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$net getName] has no driving cell"
+}
+
+# Clock input of the memory's clock gate, and the cells in front of it
+proc gate_input {pin} {
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    return [[sta::sta_to_db_inst $gate] findITerm CLK]
+}
+
+proc delay_buffer_before {iterm} {
+    set inst [net_driver [$iterm getNet]]
+    if {[regexp {^(memory_delay|memory_trim|schedule_delay)_} [$inst getName]]} {
+        return $inst
+    }
+    return ""
+}
+
+proc tap_before {iterm} {
+    set inst [net_driver [$iterm getNet]]
+    while {![string match memory_tap_* [$inst getName]]} {
+        set inst [net_driver [[$inst findITerm A] getNet]]
+    }
+    return $inst
+}
+
+# Print every memory clock pin and each group's worst error
+proc report_schedule {title} {
+    puts "$title"
+    set worst {}
+    foreach pin [memory_pins] {
+        set name [get_full_name $pin]
+        lassign [schedule_row $name] group target
+        set arrival [get_property $pin arrival_max_rise]
+        set error [expr {$arrival - $target}]
+        puts [format "  %-42s %-16s arrival %6.1f ps for %5.1f, error %+6.1f" $name $group $arrival $target $error]
+        if {![dict exists $worst $group] || abs($error) > [dict get $worst $group]} {
+            dict set worst $group [expr {abs($error)}]
+        }
+    }
+    dict for {group error} $worst {
+        puts [format "  %-16s worst error %5.1f ps" $group $error]
+    }
+    return $worst
+}
+
+# Take one delay buffer out from in front of a gate
+proc remove_delay_buffer {inst} {
+    set block [ord::get_db_block]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    foreach net [list $input_net $output_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+# Size a tap buffer one step up or down
+proc resize_tap {name tap step} {
+    global tap_sizes
+    set size [lsearch $tap_sizes [[$tap getMaster] getName]]
+    if {$size < 0} {
+        puts "  $name: tap [$tap getName] is not one of the tap sizes"
+        return
+    }
+    incr size $step
+    if {$size < 0 || $size >= [llength $tap_sizes]} {
+        puts "  $name: tap [$tap getName] has no size left in that direction"
+        return
+    }
+    set master [lindex $tap_sizes $size]
+    puts "  $name: sizes [$tap getName] to $master"
+    $tap swapMaster [[ord::get_db] findMaster $master]
+}
+
+read_extraction $build/results/trim.spef
+set worst [report_schedule "memory clocks on the trim stage's extraction"]
+
+set delays 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set late {}
+    set early {}
+    foreach pin [memory_pins] {
+        set name [get_full_name $pin]
+        lassign [schedule_row $name] group target
+        set error [expr {[get_property $pin arrival_max_rise] - $target}]
+        if {$error > $aim} {
+            lappend late $name
+        } elseif {$error < -$aim} {
+            lappend early $name
+        }
+    }
+    set outside 0
+    foreach name [concat $late $early] {
+        set error [expr {[get_property [get_pins $name] arrival_max_rise] - [lindex [schedule_row $name] 1]}]
+        if {abs($error) > $start} {
+            incr outside
+        }
+    }
+    if {!$outside} break
+    puts "round $round: [llength $late] late and [llength $early] early memory clocks"
+
+    eco_begin
+
+    # Speed up a late pin
+    # A delay buffer comes out where the pin is late by more than half its
+    # step. Otherwise the tap is sized up a step.
+    foreach name $late {
+        set input [gate_input [get_pins $name]]
+        set error [expr {[get_property [get_pins $name] arrival_max_rise] - [lindex [schedule_row $name] 1]}]
+        set buffer [delay_buffer_before $input]
+        if {$buffer ne "" && $error > $delay_step / 2} {
+            puts "  $name: removes [$buffer getName]"
+            remove_delay_buffer $buffer
+            continue
+        }
+        resize_tap $name [tap_before $input] 1
+    }
+
+    # Slow down an early pin
+    # A delay buffer goes in where the pin is early by more than half its
+    # step. Otherwise the tap is sized down a step.
+    foreach name $early {
+        set input [gate_input [get_pins $name]]
+        set error [expr {[get_property [get_pins $name] arrival_max_rise] - [lindex [schedule_row $name] 1]}]
+        if {$error < -$delay_step / 2} {
+            set gate [$input getInst]
+            lassign [$gate getLocation] x y
+            puts "  $name: adds a delay buffer"
+            insert_buffer -buffer_cell $delay_buffer -load_pins [list [$gate getName]/CLK] \
+                -location [list [microns $x] [microns [expr {$y - [dbu 0.27]}]]] -buffer_name schedule_delay_[incr delays]
+            continue
+        }
+        resize_tap $name [tap_before $input] -1
+    }
+
+    # Repair slew, then hold at both corners, on the moved clocks
+    repair_design
+    repair_timing -hold -hold_margin 10
+
+    eco_finish schedule_$round
+
+    # Extract the rerouted database in a session of its own
+    # Extraction drops the router's patches, so it cannot run on the database
+    # that this stage saves.
+    connect_supplies
+    write_db $build/schedule_round.odb
+    exec env EXTRACT_STAGE=schedule_round openroad -no_init -exit -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+    read_extraction $build/results/schedule_round.spef
+    set worst [report_schedule "memory clocks after round $round, extracted"]
+}
+
+# Name each group still outside the tolerance
+set missed 0
+dict for {group error} $worst {
+    if {$error > $tolerance} {
+        puts [format "schedule group %s not brought within %.0f ps: worst error %.1f ps" $group $tolerance $error]
+        incr missed
+    }
+}
+puts "schedule: $missed groups outside $tolerance ps after [expr {$round - 1}] rounds of edits"
+report_checks -path_delay min -corner fast -format end -group_path_count 3
+
+save_stage schedule
+write_def $build/results/schedule.def
