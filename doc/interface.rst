@@ -442,8 +442,29 @@ Result stream
 A result is transferred at a rising clk_core edge where ``result_valid`` and
 ``result_ready`` are both high. ``result_data`` and ``result_rid`` hold while
 ``result_valid`` is high and ``result_ready`` is low. Each completed reduction
-gives one result, and an aborted or discarded reduction gives none. Results of
-different IDs can leave in any order.
+gives one result, and an aborted or discarded reduction gives none.
+
+Result order
+------------
+
+Results leave in the order in which the combine grants them, one at a time. A
+result is granted as soon as its reduction completes, unless four results are
+already granted and not yet transferred (the one in the result output register
+and three behind it). Later results wait in the combine. Each time a granted
+result is transferred, one waiting result is granted in round-robin order over
+IDs, which is the first waiting ID above the ID granted last, or the lowest
+waiting ID when there is none above it.
+
+For example, suppose that IDs 3, 7, 11, 5, 1 and 9 complete in that order while
+``result_ready`` is low. IDs 3, 7, 11 and 5 are granted as they complete, and
+IDs 1 and 9 wait. When ``result_ready`` rises, the results leave in the order 3,
+7, 11, 5, 9, 1.
+
+After ``rst_core_n`` the arbiter starts as if ID 15 had been granted last.
+``rst_link_n``, ``rst_fab_n`` and a stop leave the ID granted last unchanged,
+and a result that is discarded after its grant still counts as granted. None of
+these cases can be seen at the pins, because results wait together only behind
+four granted ones, and a stop or a link reset discards every waiting result.
 
 Link transmit
 =============
@@ -680,7 +701,7 @@ Register map
      - RO
      - 0
      - An ID not idle in the combine, a reduction word not yet sent on every
-       target port, or a result in the result output register.
+       target port, or a granted result not yet transferred.
    * -
      -
      - [4]
@@ -887,9 +908,10 @@ Stopping a run
 Clearing run starts a stop, shown by ``STATUS.stopping``, if some ID is open.
 The intake issues no more sites. A site already being issued is completed and
 counted, and each ID with sites counted is drained with its partials discarded.
-The combine drops all unfinished reductions, and all IDs close. A result already
-in the result output register is still delivered, and a reduction word already
-in the holding register is still sent. Sites already in the gather are still
+The combine drops all unfinished reductions, and all IDs close. A result already in
+the result queue (the result output register and the two registers behind it)
+is still delivered, and a reduction word already in the
+holding register is still sent. Sites already in the gather are still
 written to the FIFOs. No other result or reduction word comes from the stopped
 run. The busy bits stay set until all of this is done.
 
@@ -1054,12 +1076,16 @@ resource, with the outcome or the statement that the order is free.
        the same ID accumulate meanwhile.
    * - Fold and child adds want the combine's adder in one cycle.
      - The fold goes first, then child adds of IDs whose next child word is
-       present, round robin over IDs. The order is free, because each ID's
-       adds keep the fold order.
+       present, round robin over IDs as for results, except that
+       ``rst_link_n`` also restarts the arbiter as ``rst_core_n`` does. The
+       order does not change any sum, because each ID's adds keep the fold
+       order.
    * - Two reduction words want the holding register.
-     - One at a time. The order is free.
+     - One at a time, round robin over IDs as for results, except that
+       ``rst_link_n`` also restarts the arbiter as ``rst_core_n`` does.
    * - Two results are ready.
-     - One at a time through the output register. The order is free.
+     - One at a time through the output register, in the order given in
+       Result order.
    * - A reduction word and a halo word on one port.
      - The reduction word goes first, at a site boundary or between halo
        words, subject to the 8-cycle send spacing.
@@ -1094,8 +1120,8 @@ resource, with the outcome or the statement that the order is free.
      - No stop starts.
    * - A clearing write meets a new event of the same flag.
      - The event wins and the flag stays set.
-   * - A stop meets a result in the output register or a word in the holding
-       register.
+   * - A stop meets a result in the result queue (the output register or the
+       two registers behind it) or a word in the holding register.
      - The result is delivered and the word is sent.
    * - A link reset meets a site being written into the FIFOs.
      - The site is abandoned. The FIFOs publish only whole sites, so the link

@@ -38,6 +38,9 @@ module hre_tb;
   // Fold latency limit, twice the specification's estimate
   localparam int FOLD_LIMIT = 140;
 
+  // Results granted before the next one waits, the output register included
+  localparam int RESULT_PLACES = 4;
+
   // Link edges from a pin falling to its reset having acted on the ports
   localparam int LINK_RESET_WINDOW = 4;
   localparam int CORE_RESET_WINDOW = 6;
@@ -504,6 +507,7 @@ module hre_tb;
     reductions_done++;
     if (run_root) begin
       result_expect[rid].push_back(bits);
+      if (burst_recording) burst_ended.push_back(rid);
       for (int link = 0; link < link_count; link++) begin
         if (run_children[link]) broadcast_expect[link][rid].push_back(bits);
       end
@@ -672,6 +676,9 @@ module hre_tb;
   longint fold_cycles = -1;
   bit     result_capture = 1'b0;
   longint result_capture_cycles [$];
+  int     result_capture_rids [$];
+  bit     burst_recording = 1'b0;
+  int     burst_ended [$];
   int     core_low_core_edges = 0;
 
   // Outputs are judged only once the first reset has acted
@@ -709,7 +716,10 @@ module hre_tb;
       if (trace) note($sformatf("result rid %0d %h", result_rid, result_data));
       results_seen++;
       rid = int'(result_rid);
-      if (result_capture) result_capture_cycles.push_back(core_cycle);
+      if (result_capture) begin
+        result_capture_cycles.push_back(core_cycle);
+        result_capture_rids.push_back(rid);
+      end
       if (result_expect[rid].size() == 0) begin
         fail($sformatf("result for rid %0d (%h) that no reduction expects", rid, result_data));
       end else begin
@@ -1533,6 +1543,85 @@ module hre_tb;
     check_flags('0, '0, '0, "workload phase 2");
   endtask
 
+  // Predict the order in which a stalled burst leaves
+  // The first results are granted one at a time as they complete. The rest wait, and each grant
+  // takes the first waiting ID above the one granted last, wrapping from 15 to 0.
+  function automatic void predict_burst(int ended [$], ref int order [$]);
+    bit waiting [IDS];
+    int last;
+    int rid;
+    order.delete();
+    last = IDS - 1;
+    foreach (ended[index]) begin
+      if (index < RESULT_PLACES) begin
+        order.push_back(ended[index]);
+        last = ended[index];
+      end else begin
+        waiting[ended[index]] = 1'b1;
+      end
+    end
+    while (order.size() < ended.size()) begin
+      for (int step = 1; step <= id_count; step++) begin
+        rid = (last + step) % IDS;
+        if (waiting[rid]) break;
+      end
+      if (!waiting[rid]) break;
+      waiting[rid] = 1'b0;
+      order.push_back(rid);
+      last = rid;
+    end
+  endfunction
+
+  function automatic string rid_list(int rids [$]);
+    string text;
+    text = "";
+    foreach (rids[index]) text = {text, (index == 0) ? "" : " ", $sformatf("%0d", rids[index])};
+    return text;
+  endfunction
+
+  // Complete one reduction of each ID with result_ready low, then release the results
+  task automatic stalled_burst(int rids [$], logic [31:0] extent);
+    int          predicted [$];
+    logic [31:0] status;
+    int          polls;
+
+    // Start from an empty result path
+    result_ready_percent = 0;
+    wait_core(2);
+    burst_ended.delete();
+    burst_recording = 1'b1;
+    queue_sweep(rids, extent);
+    while (site_queue.size() > 0 || site_valid) @(posedge clk_core);
+
+    // Wait for the last drain, then for its fold
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[2:1] != 0 && polls < 1000);
+    if (status[2:1] != 0) fail($sformatf("stalled burst: STATUS still %h", status));
+    wait_core(FOLD_LIMIT);
+    burst_recording = 1'b0;
+
+    result_capture_rids.delete();
+    result_capture = 1'b1;
+    result_ready_percent = 100;
+    wait_done("stalled burst");
+    result_capture = 1'b0;
+
+    // Compare with the round robin
+    predict_burst(burst_ended, predicted);
+    note($sformatf("  completed %s, left %s", rid_list(burst_ended), rid_list(result_capture_rids)));
+    if (burst_ended.size() != rids.size()) begin
+      fail($sformatf("stalled burst: %0d of %0d reductions completed", burst_ended.size(), rids.size()));
+    end else if (predicted.size() != rids.size()) begin
+      fail($sformatf("stalled burst %s repeats an ID, so the bench cannot predict it", rid_list(rids)));
+    end else if (result_capture_rids != predicted) begin
+      fail($sformatf("stalled burst: results left as %s, round robin gives %s",
+                     rid_list(result_capture_rids), rid_list(predicted)));
+    end
+  endtask
+
   task automatic test_ready();
     logic [31:0] extent;
     int          percent [LINKS] = '{50, 20, 70, 35, 90, 10, 60, 45};
@@ -1594,6 +1683,21 @@ module hre_tb;
       end
     end
     check_flags('0, '0, '0, "ready");
+
+    // Restart with all 16 IDs and no gather
+    note("stalled bursts: round robin among waiting results");
+    run_stop();
+    wait_idle("stop before the stalled bursts");
+    extent = pack_extent(2, 2, 2, 1);
+    set_extent(2, 2, 2, 1);
+    for (int rid = 0; rid < id_count; rid++) set_id(rid, 1'(rid & 1), 0, 1'b0);
+    run_start();
+
+    // Grant after IDs 1 to 14 with waiting IDs below and above
+    stalled_burst('{3, 7, 11, 5, 1, 9}, extent);
+    stalled_burst('{13, 14, 15, 1, 0, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12}, extent);
+    stalled_burst('{2, 4, 6, 12, 0, 13, 14, 15}, extent);
+    check_flags('0, '0, '0, "stalled bursts");
   endtask
 
   task automatic test_ahb();
