@@ -598,17 +598,26 @@ affordable. The send FIFOs and the child buffer are treated the same way for the
 same reasons.
 
 The arrivals are set at clock-tree synthesis, at the slow corner, as offsets
-from the nominal 320 ps, and trimmed after routing on the extracted
-parasitics. The extracted tree is 25 to 35 ps faster than the clock stage's
-estimate, so the trim adds a buffer at the clk_core root and corrects each
-memory clock that lies more than 10 ps early or 12 ps late. Every memory clock is 20 ps early, which is inside the
-120 ps allowed and keeps every sink below the 350 ps cap. A larger offset was
+from the nominal 320 ps. The clock stage estimates clock wires at 0.0171
+kohm/um and 0.147 fF/um. These values come from an earlier run's extraction
+(r11), in which the trunk nets, routed on M5 and M6 under double spacing,
+carried about three quarters of the capacitance that M5's default values give,
+so the tree had come out 17 ps earlier than estimated. After routing, the trim
+stage delays the clk_core root if the extracted mean register arrival is more
+than 8 ps early, and corrects each memory clock that lies more than 10 ps early
+or 12 ps late. The schedule stage then judges every memory clock on the
+extraction of the rerouted database. While a pin is more than 15 ps off, it
+corrects every pin more than 10 ps off (a delay buffer in or out, or the tap
+buffer sized a step), reroutes, extracts again and repeats, for up to three
+rounds, and names any group that it leaves outside 20 ps.
+
+Every memory clock is 20 ps early, which is inside the 120 ps allowed and keeps
+every sink below the 350 ps cap. A larger offset was
 tried first: with 60 ps the memory branches had to start nearer the clock pin,
 and their arrivals spread from 263 to 445 ps, because each memory clock gate
 drives a 25 fF pin and the branches cross up to 200 um. Hold at FF on the
 memory inputs is then met by hold buffers, whose share is reported with the
-results. The
-table gives the groups and their reasons, and the routed arrivals must lie
+results. The table gives the groups and their reasons, and the routed arrivals must lie
 within 20 ps of the values given. The flow reads the same values from the
 constraints' clock schedule.
 

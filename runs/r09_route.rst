@@ -111,7 +111,8 @@ which bounds them by maximum delay only, never asks for, and the flow's
 repairs run in the functional mode. DRC found no violation in the judged
 windows (25,868 markers of rules that stock blocks break too are not judged),
 LVS traced every pin, and static IR drop is 1.07% (7.5 mV). Power on the
-workload is 71.1 mW, 40.0 mW of it the memories' stated figure.
+workload is 71.1 mW, 40.0 mW of it the memories: their Liberty power plus the
+stated 2.5 mW for each of the 11.
 
 The rtl check matches registers by name, and 2,258 registers are unmatched,
 most of them bits of unpacked arrays (lane address pipes, the combine's

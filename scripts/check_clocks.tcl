@@ -1,9 +1,5 @@
 # Clock tree checks
 
-# Usage: CLOCKS_DATABASE=build/pr/flow/cts.odb openroad -no_init -exit scripts/check_clocks.tcl
-# With CLOCKS_CORNER unset the script runs itself once for each corner, so that
-# only one corner's libraries are loaded in a session.
-
 set database [expr {[info exists ::env(CLOCKS_DATABASE)] ? $::env(CLOCKS_DATABASE) : ""}]
 set schedule_file constraints/clock_schedule.tcl
 
@@ -47,6 +43,11 @@ set port_window {300.0 350.0}
 set skew_limit 80.0
 set schedule_tolerance 20.0
 set offset_limit 120.0
+
+# Print the limits for the schedule page
+# The limits, registers and arrival lines are parsed by scripts/schedule_table.py,
+# so their keys must stay as they are.
+puts [format "limits corner=%s cap=%.1f tolerance=%.1f offset=%.1f" $corner $insertion_limit $schedule_tolerance $offset_limit]
 
 set failures 0
 proc item {ok text} {
@@ -288,6 +289,8 @@ foreach clock {clk_core clk_fab clk_link} {
     }
     lassign [spread $arrivals] low high skew
     dict set register_means $clock [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    puts [format "registers corner=%s clock=%s sinks=%d mean=%.1f earliest=%.1f latest=%.1f" \
+        $corner $clock [llength $arrivals] [dict get $register_means $clock] $low $high]
     item [expr {$skew <= $skew_limit}] [format "%s skew %.1f ps over %d sinks (limit %.0f ps), earliest %s, latest %s" \
         $clock $skew [llength $arrivals] $skew_limit [lindex $earliest 0] [lindex $latest 0]]
 }
@@ -308,6 +311,8 @@ foreach entry $groups {
     lassign [spread $arrivals] low high
     set worst [expr {max(abs($low - $intended), abs($high - $intended))}]
     puts [format "%-17s %-9s %5d %8.1f %7.1f %7.1f %7.1f" $group $clock [llength $pins] $intended $low $high $worst]
+    puts [format "arrival corner=%s group=%s clock=%s pins=%d intended=%.1f earliest=%.1f latest=%.1f" \
+        $corner $group $clock [llength $pins] $intended $low $high]
     if {$corner eq "slow"} {
         item [expr {$worst <= $schedule_tolerance}] [format "%s arrivals within %.0f ps of %.1f ps (worst %.1f ps)" \
             $group $schedule_tolerance $intended $worst]

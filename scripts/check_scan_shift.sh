@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Scan shift simulation
-#
-# Usage: scripts/check_scan_shift.sh [--selftest] DATABASE
 set -u
 cd "$(dirname "$0")/.."
 
@@ -10,7 +8,7 @@ database=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --selftest) selftest=1 ;;
-    -*) echo "unknown option $1"; echo "FAIL"; exit 2 ;;
+    -*) echo "usage: scripts/check_scan_shift.sh [--selftest] DATABASE"; echo "FAIL"; exit 2 ;;
     *) database="$1" ;;
   esac
   shift

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Four-state reset check
-#
-# Usage: scripts/check_xprop.sh [--selftest] [--seed N]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,7 +9,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --selftest) selftest=1 ;;
     --seed) seed="$2"; shift ;;
-    *) echo "unknown option $1"; echo "FAIL"; exit 2 ;;
+    *) echo "usage: scripts/check_xprop.sh [--selftest] [--seed N]"; echo "FAIL"; exit 2 ;;
   esac
   shift
 done

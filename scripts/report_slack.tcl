@@ -1,10 +1,5 @@
 # Slack per clock, mode and corner
 
-# Usage: SLACK_DATABASE=build/flow/trim.odb SLACK_SPEF_DIR=build/signoff/queenfish_hre/parasitics
-#        openroad -no_init -exit scripts/report_slack.tcl
-# With SLACK_CORNER unset the script runs itself once for each mode and
-# corner, so that only one corner's libraries are loaded in a session.
-
 proc fail_now {message} {
     puts "FAIL: $message"
     exit 1
