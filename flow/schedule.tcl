@@ -22,6 +22,7 @@ set rounds 3
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 28.0
 set tap_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set gate_sizes {ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5_ASAP7_75t_SL}
 
 proc read_extraction {spef} {
     read_spef -corner slow $spef
@@ -115,22 +116,74 @@ proc remove_delay_buffer {inst} {
     odb::dbNet_destroy $output_net
 }
 
-# Size a tap buffer one step up or down
-proc resize_tap {name tap step} {
-    global tap_sizes
-    set size [lsearch $tap_sizes [[$tap getMaster] getName]]
+# Size a tap buffer or a clock gate one step up or down
+proc resize_cell {name inst sizes step} {
+    set size [lsearch $sizes [[$inst getMaster] getName]]
     if {$size < 0} {
-        puts "  $name: tap [$tap getName] is not one of the tap sizes"
+        puts "  $name: [$inst getName] is not one of the sizes [join $sizes {, }]"
         return
     }
     incr size $step
-    if {$size < 0 || $size >= [llength $tap_sizes]} {
-        puts "  $name: tap [$tap getName] has no size left in that direction"
+    if {$size < 0 || $size >= [llength $sizes]} {
+        puts "  $name: [$inst getName] has no size left in that direction"
         return
     }
-    set master [lindex $tap_sizes $size]
-    puts "  $name: sizes [$tap getName] to $master"
-    $tap swapMaster [[ord::get_db] findMaster $master]
+    set master [lindex $sizes $size]
+    puts "  $name: sizes [$inst getName] to $master"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Move a late pin's tap to an earlier net of its tree
+# The delay behind the tap's input is kept, and the wire from the new driver
+# to the gate adds 0.15 ps/um over the old one, as at the clock stage. The
+# tap sits beside the new driver, and the net that it leaves is rerouted.
+set wire_delay 0.15
+proc retap {name tap target} {
+    global wire_delay
+    set pin [get_pins $name]
+    set arrival [get_property $pin arrival_max_rise]
+    set input [$tap findITerm A]
+    set old_net [$input getNet]
+    set behind [expr {$arrival - [get_property [get_pins [$tap getName]/A] arrival_max_rise]}]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    lassign [[[gate_input $pin] getInst] getLocation] gate_x gate_y
+    lassign [[net_driver $old_net] getLocation] old_x old_y
+    set old_span [microns [expr {abs($old_x - $gate_x) + abs($old_y - $gate_y)}]]
+
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[regexp {^(memory_|schedule_delay_)} [$inst getName]]} continue
+        set output [get_pins [$inst getName]/Y]
+        set clocks [get_property $output clocks]
+        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
+        lassign [$inst getLocation] x y
+        set span [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+        set predicted [expr {[get_property $output arrival_max_rise] + $behind + $wire_delay * ($span - $old_span)}]
+        set score [expr {abs($predicted - $target) + 0.02 * $span}]
+        if {$best eq "" || $score < $best_score} {
+            set best [list $inst $predicted $x $y $span]
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        puts "  $name: no net of $clock to move the tap to"
+        return 0
+    }
+    lassign $best inst predicted x y span
+    if {abs($predicted - $target) > abs($arrival - $target) - 5} {
+        puts [format "  %s: no earlier net does better (best %s, %.1f ps predicted)" $name [$inst getName] $predicted]
+        return 0
+    }
+    set new_net [[$inst findITerm Y] getNet]
+    $input disconnect
+    $input connect $new_net
+    $tap setLocation $x [expr {$y + [dbu 0.27]}]
+    if {[$old_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old_net getWire]
+    }
+    puts [format "  %s: moves [$tap getName] to %s, %.0f um from the gate, %.1f ps predicted" $name [$new_net getName] $span $predicted]
+    return 1
 }
 
 read_extraction $build/results/trim.spef
@@ -164,17 +217,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Speed up a late pin
     # A delay buffer comes out where the pin is late by more than half its
-    # step. Otherwise the tap is sized up a step.
+    # step. A pin late by more than the tolerance moves its tap to an earlier
+    # net, or where none does better, has its clock gate sized up a step. The
+    # gate drives the macro's 25 fF pin, and on r11 it took 106 ps of the
+    # latest FIFO read clock. A pin nearer its schedule has its tap sized up.
     foreach name $late {
         set input [gate_input [get_pins $name]]
-        set error [expr {[get_property [get_pins $name] arrival_max_rise] - [lindex [schedule_row $name] 1]}]
+        set target [lindex [schedule_row $name] 1]
+        set error [expr {[get_property [get_pins $name] arrival_max_rise] - $target}]
         set buffer [delay_buffer_before $input]
         if {$buffer ne "" && $error > $delay_step / 2} {
             puts "  $name: removes [$buffer getName]"
             remove_delay_buffer $buffer
-            continue
+        } elseif {$error > $tolerance} {
+            if {![retap $name [tap_before $input] $target]} {
+                resize_cell $name [$input getInst] $gate_sizes 1
+            }
+        } else {
+            resize_cell $name [tap_before $input] $tap_sizes 1
         }
-        resize_tap $name [tap_before $input] 1
     }
 
     # Slow down an early pin
@@ -191,7 +252,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 -location [list [microns $x] [microns [expr {$y - [dbu 0.27]}]]] -buffer_name schedule_delay_[incr delays]
             continue
         }
-        resize_tap $name [tap_before $input] -1
+        resize_cell $name [tap_before $input] $tap_sizes -1
     }
 
     # Repair slew, then hold at both corners, on the moved clocks
