@@ -195,17 +195,22 @@ gds: $(FINAL)/final.gds $(FINAL)/final.odb
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-.PHONY: views
+.PHONY: views check-views
 
-# Routed database of the views, and extracted parasitics (SS.spef, FF.spef);
-# the parasitics are estimated from routing when VIEWS_SPEF_DIR is empty
+# Routed database, its filled GDS and sign-off's extracted parasitics (SS.spef, FF.spef)
 VIEWS_DATABASE ?= $(FLOW_BUILD)/$(FINAL_STAGE).odb
+VIEWS_GDS ?= $(FLOW_BUILD)/results/final.gds
+VIEWS_SPEF_DIR ?= build/signoff/queenfish_hre/parasitics
 VIEWS_DIR ?= build/views
-VIEWS_SPEF_DIR ?=
+VIEWS_ENV = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VIEWS_DIR=$(VIEWS_DIR)
 
 views:
-	VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) $(if $(VIEWS_SPEF_DIR),VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR)) \
-		openroad -no_init -exit -threads $(THREADS) scripts/write_views.tcl
+	$(VIEWS_ENV) VIEWS_GDS=$(VIEWS_GDS) openroad -no_init -exit -threads $(THREADS) scripts/write_views.tcl
+
+# Read every view back at a top level, against report_slack and check_clocks
+# on the same database and parasitics
+check-views:
+	$(VIEWS_ENV) openroad -no_init -exit -threads $(THREADS) scripts/check_views.tcl
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -54,14 +54,17 @@ foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_
 }
 read_db $database
 
-# Read the mode's constraints and the extracted parasitics
+# Read the extracted parasitics, then the mode's constraints
+# The port budgets take their reference clock arrival while the SDC is read,
+# so the parasitics must be in by then. Read the other way round, the shift
+# budgets sat 7.6 ps off sign-off's (r11).
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 set spef [file join $::env(SLACK_SPEF_DIR) [dict get {slow SS.spef fast FF.spef} $corner]]
 if {![file exists $spef]} {
     fail_now "$spef is missing"
 }
 read_spef $spef
+read_sdc constraints/$mode.sdc
 
 # Report each clock's worst and total negative slack
 set groups {}

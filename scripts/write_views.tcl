@@ -1,10 +1,5 @@
 # Block views for chip integration
 
-# Usage: VIEWS_DATABASE=build/flow/droute.odb [VIEWS_DIR=build/views] [VIEWS_SPEF_DIR=dir]
-#        openroad -no_init -exit -threads 2 scripts/write_views.tcl
-# The script runs itself once for the physical views and once for each corner,
-# so that a timing model is written with only its own corner's libraries loaded.
-
 set design queenfish_hre
 
 proc fail_now {message} {
@@ -17,12 +12,15 @@ proc step {text} {
 }
 
 # Resolve the paths, then work from the top of the checkout
-if {![info exists ::env(VIEWS_DATABASE)] || $::env(VIEWS_DATABASE) eq ""} {
-    fail_now "give the routed database in VIEWS_DATABASE"
+foreach name {VIEWS_DATABASE VIEWS_GDS VIEWS_SPEF_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail_now "give $name (make views sets VIEWS_DATABASE, VIEWS_GDS, VIEWS_SPEF_DIR and VIEWS_DIR)"
+    }
 }
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 set database [file normalize $::env(VIEWS_DATABASE)]
+set spef_dir [file normalize $::env(VIEWS_SPEF_DIR)]
 set views [file normalize [expr {[info exists ::env(VIEWS_DIR)] && $::env(VIEWS_DIR) ne "" ? $::env(VIEWS_DIR) : "$root/build/views"}]]
 cd $root
 
@@ -40,6 +38,7 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 source $objects
 set top_layer $::env(MAX_ROUTING_LAYER)
+set spef_names {slow SS.spef fast FF.spef}
 
 # Run each session in a process of its own
 if {![info exists ::env(VIEWS_SESSION)]} {
@@ -54,26 +53,47 @@ if {![info exists ::env(VIEWS_SESSION)]} {
             }
         }
     }
-    if {[info exists ::env(VIEWS_SPEF_DIR)] && $::env(VIEWS_SPEF_DIR) ne ""} {
-        set ::env(VIEWS_SPEF_DIR) [file normalize $::env(VIEWS_SPEF_DIR)]
-        foreach name {SS.spef FF.spef} {
-            if {![file exists [file join $::env(VIEWS_SPEF_DIR) $name]]} {
-                fail_now "[file join $::env(VIEWS_SPEF_DIR) $name] is missing"
-            }
+    set gds [file normalize $::env(VIEWS_GDS)]
+    set copies [list $database $design.odb $gds $design.gds]
+    dict for {corner name} $spef_names {
+        lappend copies [file join $spef_dir $name] ${design}_$corner.spef
+    }
+    foreach {source target} $copies {
+        if {![file exists $source] || [file size $source] == 0} {
+            fail_now "$source is missing or empty, so $target cannot be written"
+        }
+    }
+    foreach mode {func shift} {
+        if {![file exists constraints/$mode.sdc]} {
+            fail_now "constraints/$mode.sdc is missing"
         }
     }
 
     # Clear the earlier views, so that a failed run leaves none from another database
+    set names [list $design.odb $design.gds $design.lef ${design}_slow.lib ${design}_fast.lib \
+        $design.v ${design}_pg.v ${design}_slow.spef ${design}_fast.spef ${design}_func.sdc ${design}_shift.sdc]
     file mkdir $views
-    foreach name [list $design.lef ${design}_slow.lib ${design}_fast.lib $design.v ${design}_pg.v] {
+    foreach name $names {
         file delete [file join $views $name]
     }
 
     set ::env(VIEWS_DATABASE) $database
+    set ::env(VIEWS_SPEF_DIR) $spef_dir
     set ::env(VIEWS_DIR) $views
     set threads [ord::thread_count]
     step "database $database, views in $views, $threads threads"
-    foreach session {physical slow fast} {
+
+    # Copy the database, the GDS and the parasitics
+    foreach {source target} $copies {
+        file copy -force $source [file join $views $target]
+        if {[file size [file join $views $target]] != [file size $source]} {
+            fail_now "the copy of $source in $target is incomplete"
+        }
+        step "$target copied from $source"
+    }
+
+    # Write the other views, one session each
+    foreach session {physical slow fast func shift} {
         puts "== $session"
         set start [clock seconds]
         set ::env(VIEWS_SESSION) $session
@@ -92,13 +112,28 @@ if {![info exists ::env(VIEWS_SESSION)]} {
     # Compare the pins of the two timing models
     foreach corner {slow fast} {
         set file [open [file join $views ${design}_$corner.lib]]
-        set pins($corner) [lsort [regexp -all -inline {pin\("[^"]+"\)} [read $file]]]
+        set text [read $file]
         close $file
+        set pins($corner) [lsort [regexp -all -inline {pin\("[^"]+"\)} $text]]
+        set tree_paths [llength [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;} $text]]
+        if {$tree_paths != 6} {
+            fail_now "the $corner model has $tree_paths clock tree path groups, not 6"
+        }
     }
     if {$pins(slow) ne $pins(fast)} {
         fail_now "the slow and fast models have different pins"
     }
     step "slow and fast models both have [llength $pins(slow)] pins"
+
+    # List the views
+    puts [format "%-28s %14s" view bytes]
+    foreach name $names {
+        set path [file join $views $name]
+        if {![file exists $path] || [file size $path] == 0} {
+            fail_now "$name was not written"
+        }
+        puts [format "%-28s %14d" $name [file size $path]]
+    }
     step "views written to $views"
     exit 0
 }
@@ -167,11 +202,78 @@ if {$session eq "physical"} {
     exit 0
 }
 
-# Timing model of one corner
-set corner $session
 source $::env(PLATFORM_TCL)
 suppress_message STA 1140
 suppress_message STA 1111
+
+# Constraints of one mode, as handed off
+# Each port budget refers to the register nearest the mean clock arrival,
+# which is chosen while the SDC is read. Both corners' libraries and the
+# parasitics are therefore read first, so that the choice is made on the
+# extracted clock trees and suits the slow and the fast corner alike.
+if {$session in {func shift}} {
+    set mode $session
+    define_corners slow fast
+    foreach library $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $library
+    }
+    read_db $database
+    dict for {corner name} $spef_names {
+        read_spef -corner $corner [file join $spef_dir $name]
+    }
+    step "database, libraries and parasitics of both corners read"
+
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set written [file join $views ${design}_$mode.sdc.body]
+    write_sdc -no_timestamp $written
+    step "$mode constraints read and written"
+
+    # Add the header and the units
+    # write_sdc gives every figure in ps and fF but does not set the units.
+    set file [open $written]
+    set body [read $file]
+    close $file
+    file delete $written
+    set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $body]]
+    set file [open [file join $views ${design}_$mode.sdc] w]
+    puts $file "# Queenfish-HRE $mode mode, as handed off"
+    puts $file "# Generated by scripts/write_views.tcl (OpenSTA write_sdc) from constraints/$mode.sdc"
+    puts $file "# on [file tail $database]. Port budgets refer to the register clock pins that"
+    puts $file "# were nearest the mean clock arrival at the slow and the fast corner."
+    puts $file ""
+    puts $file "set_units -time ps -capacitance fF"
+    puts -nonewline $file $body
+
+    # Append the clock schedule as comments
+    if {$mode eq "func"} {
+        source constraints/clock_schedule.tcl
+        puts $file ""
+        puts $file "###############################################################################"
+        puts $file "# Clock schedule"
+        puts $file "###############################################################################"
+        puts $file "# The block's clock trees were built to these arrivals at the slow corner."
+        puts $file "# They are the clock tree synthesis target, not a constraint, and nothing in"
+        puts $file "# this file applies them."
+        puts $file "#"
+        puts $file "# Nominal register arrival: $clock_nominal ps"
+        puts $file "#"
+        puts $file [format "# %-17s %-9s %-14s %s" group clock "arrival (ps)" "clock pins"]
+        foreach {group clock patterns intended reason} $clock_schedule {
+            puts $file [format "# %-17s %-9s %-14s %s" $group $clock $intended [join $patterns " "]]
+            puts -nonewline $file [regsub -all {(.{1,70})(?:\s+|$)} [string trim $reason] "#     \\1\n"]
+        }
+    }
+    close $file
+    step "[llength $references] reference pins in ${design}_$mode.sdc"
+    exit 0
+}
+
+# Timing model of one corner
+set corner $session
 set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
 foreach library $libraries {
     read_liberty $library
@@ -180,18 +282,9 @@ read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
 step "database and [llength $libraries] $corner libraries read"
 
-# Read or estimate the parasitics
-if {[info exists ::env(VIEWS_SPEF_DIR)] && $::env(VIEWS_SPEF_DIR) ne ""} {
-    set spef [file join $::env(VIEWS_SPEF_DIR) [dict get {slow SS.spef fast FF.spef} $corner]]
-    read_spef $spef
-    step "parasitics read from $spef"
-} elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    step "parasitics estimated from global routing"
-} else {
-    estimate_parasitics -placement
-    step "parasitics estimated from placement"
-}
+set spef [file join $spef_dir [dict get $spef_names $corner]]
+read_spef $spef
+step "parasitics read from $spef"
 
 # Read the functional constraints without the port drivers
 # The model would count the input ports' driving cells into its arcs, the
@@ -199,9 +292,11 @@ if {[info exists ::env(VIEWS_SPEF_DIR)] && $::env(VIEWS_SPEF_DIR) ne ""} {
 # set_drive or set_input_transition, so set_driving_cell is skipped while the
 # SDC is read, which leaves every input port ideal.
 set ::clock_tree_built 1
+set skipped_drivers {}
 set undriven 0
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {
+    lappend ::skipped_drivers $args
     incr ::undriven [llength [lindex $args end]]
 }
 read_sdc constraints/func.sdc
@@ -212,6 +307,126 @@ step "functional constraints read, driving cell left off $undriven ports"
 # Write the model
 # The model carries none of the SDC's timing derates and no clock
 # uncertainty, so the top level must apply its own to the block's arcs.
-write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
+set model [file join $views ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner $model
 step "$corner model written"
+
+# Restore the port drivers
+# The clock tree figures below are taken with the neighbours' buffer on the
+# clock pins, as the clock checks take them.
+foreach arguments $skipped_drivers {
+    set_driving_cell {*}$arguments
+}
+
+# Find the port flops by timing fan-in and fan-out of the interface ports
+# Reset and scan ports are left out, as in the clock checks.
+set port_cells {}
+set interface_inputs [get_ports -quiet {site_* result_* link_* ahb_*} -filter "direction == input"]
+set interface_outputs [get_ports -quiet {site_* result_* link_* ahb_*} -filter "direction == output"]
+foreach path [find_timing_paths -from $interface_inputs -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to $interface_outputs -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set port_cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+}
+set memory_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_128x64"] -filter "name == rclk || name == wclk"]
+step "[dict size $port_cells] port flops traced"
+
+# Measure the insertion delay to the port flops
+# Both figures are late arrivals with the SDC's derates, as the clock checks
+# report them. The fall figures time the falling clock edge from its own
+# time at the pin.
+set tree_paths {}
+puts [format "%-9s %6s %9s %9s %9s %9s" clock flops "min rise" "max rise" "min fall" "max fall"]
+foreach clock {clk_core clk_fab clk_link} {
+    set pins [get_pins -quiet -of_objects [all_registers -clock $clock] -filter "name == CLK"]
+    foreach pin $memory_pins {
+        if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} {
+            lappend pins $pin
+        }
+    }
+    set port [sta::get_port_pin_error port [get_ports $clock]]
+    set rises {}
+    set falls {}
+    foreach pin $pins {
+        if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+        lappend rises [expr {[get_property $pin arrival_max_rise] - [get_property $port arrival_max_rise]}]
+        lappend falls [expr {[get_property $pin arrival_max_fall] - [get_property $port arrival_max_fall]}]
+    }
+    if {![llength $rises]} {
+        fail_now "$clock reaches no port flop, so its clock tree path is unknown"
+    }
+    set figures [list [tcl::mathfunc::min {*}$rises] [tcl::mathfunc::max {*}$rises] \
+        [tcl::mathfunc::min {*}$falls] [tcl::mathfunc::max {*}$falls]]
+    dict set tree_paths $clock $figures
+    puts [format "%-9s %6d %9.2f %9.2f %9.2f %9.2f" $clock [llength $rises] {*}$figures]
+}
+
+# Put the figures on the clock pins
+# write_timing_model writes clock tree path groups of its own, which do not
+# come from the port flops. They are replaced, and added where it wrote none.
+set file [open $model]
+set lines [split [read $file] "\n"]
+close $file
+set output {}
+set clock_pin ""
+set depth 0
+set group {}
+set replaced {}
+foreach line $lines {
+    set opening [regexp -all "\{" $line]
+    set closing [regexp -all "\}" $line]
+    if {[regexp {^\s*pin\("(clk_core|clk_fab|clk_link)"\)\s*\{} $line -> name]} {
+        set clock_pin $name
+        set pin_depth $depth
+    }
+    if {$clock_pin ne "" && [llength $group] == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+        set group_depth $depth
+    }
+    set depth [expr {$depth + $opening - $closing}]
+    if {[info exists group_depth]} {
+        lappend group $line
+        if {$depth == $group_depth} {
+            set text [join $group "\n"]
+            if {[regexp {timing_type : (min|max)_clock_tree_path;} $text -> side]} {
+                regexp {cell_rise\(scalar\)\s*\{\s*values\("([^"]+)"\)} $text -> rise
+                dict set replaced $clock_pin $side $rise
+            } else {
+                lappend output {*}$group
+            }
+            set group {}
+            unset group_depth
+        }
+        continue
+    }
+    if {$clock_pin ne "" && $depth == $pin_depth} {
+        lassign [dict get $tree_paths $clock_pin] min_rise max_rise min_fall max_fall
+        foreach {side rise fall} [list min $min_rise $min_fall max $max_rise $max_fall] {
+            lappend output "      timing() \{" \
+                "        timing_sense : positive_unate;" \
+                "        timing_type : ${side}_clock_tree_path;" \
+                "        cell_rise(scalar) \{" \
+                "          values(\"[format %.2f $rise]\");" \
+                "        \}" \
+                "        cell_fall(scalar) \{" \
+                "          values(\"[format %.2f $fall]\");" \
+                "        \}" \
+                "      \}"
+        }
+        set clock_pin ""
+    }
+    lappend output $line
+}
+set text [join $output "\n"]
+set generator "Generated by scripts/write_views.tcl (OpenSTA write_timing_model, port flop clock tree paths) from [file tail $database]"
+if {![regsub {comment\s*:\s*"";} $text "comment : \"$generator\";" text]} {
+    fail_now "the model has no comment attribute to name its generator"
+}
+set file [open $model w]
+puts -nonewline $file "/* $generator */\n$text"
+close $file
+dict for {clock sides} $replaced {
+    step "$clock clock tree path rise figures from write_timing_model: [join [lmap {side value} $sides {format "%s %s" $side $value}] {, }]"
+}
+step "port flop clock tree paths put on [dict size $tree_paths] clock pins"
 exit 0
