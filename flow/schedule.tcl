@@ -133,6 +133,27 @@ proc resize_cell {name inst sizes step} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
+# Put a cell on the row site nearest a point
+# A driver can sit in the top row, so the point above it may lie outside
+# the rows. Legalization later moves the cell off any neighbour.
+proc place_in_row {inst x y} {
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set distance [expr {abs([$box yMin] - $y) + max(0, [$box xMin] - $x, $x - [$box xMax])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    set box [$best getBBox]
+    set site_width [[$best getSite] getWidth]
+    set index [expr {max(0, min([$best getSiteCount] - 2, round(double($x - [$box xMin]) / $site_width)))}]
+    $inst setLocation [expr {[$box xMin] + $index * $site_width}] [$box yMin]
+    $inst setOrient [$best getOrient]
+    $inst setPlacementStatus PLACED
+}
+
 # Move a late pin's tap to an earlier net of its tree
 # The delay behind the tap's input is kept, and the wire from the new driver
 # to the gate adds 0.15 ps/um over the old one, as at the clock stage. The
@@ -178,7 +199,7 @@ proc retap {name tap target} {
     set new_net [[$inst findITerm Y] getNet]
     $input disconnect
     $input connect $new_net
-    $tap setLocation $x [expr {$y + [dbu 0.27]}]
+    place_in_row $tap $x [expr {$y + [dbu 0.27]}]
     if {[$old_net getWire] ne "NULL"} {
         odb::dbWire_destroy [$old_net getWire]
     }
