@@ -133,24 +133,56 @@ proc resize_cell {name inst sizes step} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# Put a cell on the row site nearest a point
+# Put a cell on the free row site nearest a point
 # A driver can sit in the top row, so the point above it may lie outside
-# the rows. Legalization later moves the cell off any neighbour.
+# the rows. Legalization left a moved cell on its neighbour in the first
+# release run, so the cell is put on free sites here, in the row's
+# orientation, searching the rows within 1 um of the point.
 proc place_in_row {inst x y} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set window [dbu 20.0]
+    set occupied {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set box [$other getBBox]
+        if {[$box xMax] < $x - $window || [$box xMin] > $x + $window} continue
+        if {[$box yMax] < $y - $window || [$box yMin] > $y + $window} continue
+        lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     set best ""
-    foreach row [[ord::get_db_block] getRows] {
+    foreach row [$block getRows] {
         set box [$row getBBox]
-        set distance [expr {abs([$box yMin] - $y) + max(0, [$box xMin] - $x, $x - [$box xMax])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $row
-            set best_distance $distance
+        if {abs([$box yMin] - $y) > [dbu 1.0]} continue
+        set site_width [[$row getSite] getWidth]
+        set start [expr {[$box xMin] + $site_width * round(double($x - [$box xMin]) / $site_width)}]
+        for {set step 0} {$step < 400} {incr step} {
+            foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+                if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+                set free 1
+                foreach area $occupied {
+                    lassign $area left bottom right top
+                    if {$candidate < $right && $candidate + $width > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+                        set free 0
+                        break
+                    }
+                }
+                if {!$free} continue
+                set cost [expr {abs($candidate - $x) + abs([$box yMin] - $y)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $candidate [$box yMin] [$row getOrient]]
+                }
+                break
+            }
+            if {$best ne "" && $step * $site_width > [lindex $best 0]} break
         }
     }
-    set box [$best getBBox]
-    set site_width [[$best getSite] getWidth]
-    set index [expr {max(0, min([$best getSiteCount] - 2, round(double($x - [$box xMin]) / $site_width)))}]
-    $inst setLocation [expr {[$box xMin] + $index * $site_width}] [$box yMin]
-    $inst setOrient [$best getOrient]
+    if {$best eq ""} {
+        error "no free site for [$inst getName] near ($x, $y)"
+    }
+    lassign $best cost left bottom orient
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
     $inst setPlacementStatus PLACED
 }
 
@@ -238,10 +270,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Speed up a late pin
     # A delay buffer comes out where the pin is late by more than half its
-    # step. A pin late by more than the tolerance moves its tap to an earlier
-    # net, or where none does better, has its clock gate sized up a step. The
-    # gate drives the macro's 25 fF pin, and on r11 it took 106 ps of the
-    # latest FIFO read clock. A pin nearer its schedule has its tap sized up.
+    # step. A pin late by more than the tolerance has its clock gate sized up
+    # a step, and once the gate is at its largest, its tap moves to an earlier
+    # net. The gate drives the macro's 25 fF pin, and on r11 it took 106 ps of
+    # the latest FIFO read clock. A pin nearer its schedule has its tap sized
+    # up.
     foreach name $late {
         set input [gate_input [get_pins $name]]
         set target [lindex [schedule_row $name] 1]
@@ -251,8 +284,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
             puts "  $name: removes [$buffer getName]"
             remove_delay_buffer $buffer
         } elseif {$error > $tolerance} {
-            if {![retap $name [tap_before $input] $target]} {
-                resize_cell $name [$input getInst] $gate_sizes 1
+            set gate [$input getInst]
+            if {[lsearch $gate_sizes [[$gate getMaster] getName]] < [llength $gate_sizes] - 1} {
+                resize_cell $name $gate $gate_sizes 1
+            } else {
+                retap $name [tap_before $input] $target
             }
         } else {
             resize_cell $name [tap_before $input] $tap_sizes 1
