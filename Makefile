@@ -261,7 +261,8 @@ ci-signoff:
 ci: refmodel ci-signoff ci-flow
 
 # The whole sign-off on the routed design, then the project's own checks
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
+# release bars (--release) take a run of their own after the recorded one.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds

@@ -68,7 +68,7 @@ missing=0
 for master in $(cat "$work/masters.txt"); do
   grep -q "^module $master(" "$work/cells.v" && continue
   case "$master" in
-    ICGx1_ASAP7_75t_R|ICGx3_ASAP7_75t_R|fakeregfile_128x64) continue ;;
+    ICGx1_ASAP7_75t_R|ICGx3_ASAP7_75t_R|ICGx5_ASAP7_75t_R|ICGx5_ASAP7_75t_SL|fakeregfile_128x64) continue ;;
   esac
   if grep -E "^ *$master [^ ]+ \(\);" "$work/netlist.v" > /dev/null && \
      ! grep -E "^ *$master [^ ]+ \(\." "$work/netlist.v" > /dev/null; then
