@@ -21,8 +21,10 @@ foreach corner {slow fast} {
 
 eco_begin
 
-# Repair slew, then hold
-repair_design
+# Repair slew to a 15% margin, then hold
+# The resizer estimates the wires, and in r12 a BUFx2 driving ten loads over
+# 30 um met 320 ps on the estimate but reached 365 ps extracted at SS.
+repair_design -slew_margin 15
 repair_timing -hold -hold_margin 10
 
 eco_finish eco
