@@ -909,6 +909,26 @@ Targets
    * - port budgets
      - as in the table of port budgets
 
+Closure
+=======
+
+Setup is repaired at the slow corner with ideal clocks after placement, and to
+a 20 ps margin after the clock tree and after global routing. The margin covers
+what the leading paths lose between the estimate and the extracted routes. In
+r11 they met by only 1.4 ps, behind a scan flop that drove 22 fF at a 284 ps
+slew, because no repair touches a path that still meets. Hold is repaired to a
+10 ps margin at both corners after the clock tree, after global routing, in the
+trim and schedule stages (functional mode) and in the eco stage (shift mode).
+A larger shift-mode margin (15 ps) took in 3,771 scan-in endpoints in r11 and
+left the router without pin access, so the margin stays at 10 ps.
+
+A hold buffer is a buffer that ``repair_timing -hold`` inserts. The resizer
+names each one ``hold`` followed by a number, and no other step uses that name,
+so the hold buffers are found by instance name on the final database. Their
+share is their cell area over the standard-cell area, taps, fill and decap
+excluded, as ``check_shares`` reports it. The share must stay under 8%. At
+sign-off of r12 it is 2.86% (5,209 hold buffers, 379.7 um2 of 13,275.6 um2).
+
 Verification
 ============
 

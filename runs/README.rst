@@ -115,8 +115,17 @@ Queenfish-HRE runs
      - 
      - 0 router, 0 DRC
      - 13,180.9
+   * - r12 (release run)
+     - 5c78eb0 to f13dfc4 (flow of f13dfc4)
+     - clean rebuild with the schedule stage, whole sign-off (SIGNOFF PASS)
+     - +36.2 (extracted, SS)
+     - 0
+     - +3.4 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 13,275.6
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
-with its picture), r09_route.rst (r09) and r10_eco.rst (r10, r11). r05 is the CI flow of its
-commit.
+with its picture), r09_route.rst (r09), r10_eco.rst (r10, r11), r12_closure.rst
+and r12_views.rst (r12, with its picture). r05 is the CI flow of its commit.
