@@ -287,11 +287,13 @@ figure alone.
 Not run or not checked
 ======================
 
-- The release run was started in the background after the recorded one
-  (``signoff run --release``, out folder build/signoff/release), together
-  with ``make views`` and ``make check-views`` on the r12 database. Their
-  outcome is in runs/r12_views.rst where they finished before this record
-  was committed. Otherwise they are not run.
+- ``signoff run --release`` ran after the recorded run, on the same build,
+  and gave::
+
+     SIGNOFF PASS queenfish_hre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+  ``make views`` and ``make check-views`` passed on the r12 database
+  (runs/r12_views.rst).
 - The hand-off views have not been used at a top level beyond the read-back.
 - Sign-off's SPEF is the same file at every corner (one set of RC rules), so
   the fast-corner timing uses the slow corner's wires.

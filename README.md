@@ -6,7 +6,7 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 **Status: SIGNOFF PASS, signed off.** Run r12, one rebuild from a clean checkout with an empty build folder, gave SIGNOFF PASS for `queenfish_hre` (29 checks passed in both modes at SS, TT and FF; frozen, antenna, rebuilt, levels and record had nothing to judge, the record being written by that run), and every project script passed: scan shift through all 32 chains, the four-state check, the clock checks at SS and FF, the shares and the floorplan check. signoff/pending is empty. The outline is the frozen 141.858 x 210.870 um die.
 
-Release 1.0 is the flow and RTL of commit f13dfc4 with the documents of the commit that records r12. Its figures come from r12: `make signoff THREADS=10 SIGNOFF_FLAGS=--record` in a clean checkout with an empty build folder (runs/r12_closure.rst says where it stopped and went on). The separate `signoff run --release`, `make views` and `make check-views` on r12 are written down in runs/r12_closure.rst with what they gave.
+Release 1.0 is the flow and RTL of commit f13dfc4 with the documents of the commit that records r12. Its figures come from r12: `make signoff THREADS=10 SIGNOFF_FLAGS=--record` in a clean checkout with an empty build folder (runs/r12_closure.rst says where it stopped and went on). `signoff run --release` on the same build then gave SIGNOFF PASS with 30 checks passed (the record check among them), and `make views` and `make check-views` wrote every hand-off view and read each one back, all within 0.5 ps of the block's own slack and 0.1 ps of its port-flop arrivals (runs/r12_views.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
