@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 
 # The last stage, whose database is handed off
-FINAL_STAGE := eco
+FINAL_STAGE := skew_shift
 THREADS ?= 8
 
 # Override RTL_FILES to run the flow on another source list
@@ -54,9 +54,12 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_BUILD)/objects/vars.tcl
 # The clock schedule is read from clock tree synthesis on, so it stays out of
 # the constraints that the earlier stages depend on
 CLOCK_SCHEDULE := constraints/clock_schedule.tcl
-SDC_FILES := $(filter-out $(CLOCK_SCHEDULE),$(wildcard constraints/*.sdc constraints/*.tcl))
+# The clock pin skew is repaired by the last two stages alone, so it stays out
+# of the constraints that the earlier stages depend on
+PIN_SKEW := constraints/func_pin_skew.sdc constraints/shift_pin_skew.sdc
+SDC_FILES := $(filter-out $(CLOCK_SCHEDULE) $(PIN_SKEW),$(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan pdn scan place detail cts groute droute trim schedule eco gds
+.PHONY: synth floorplan pdn scan place detail cts groute droute trim schedule eco skew_func skew_shift gds
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/taps.odb
@@ -70,6 +73,8 @@ droute: $(FLOW_BUILD)/droute.odb
 trim: $(FLOW_BUILD)/trim.odb
 schedule: $(FLOW_BUILD)/schedule.odb
 eco: $(FLOW_BUILD)/eco.odb
+skew_func: $(FLOW_BUILD)/skew_func.odb
+skew_shift: $(FLOW_BUILD)/skew_shift.odb
 
 # Synthesis (ORFS)
 $(FLOW_BUILD)/synth.stamp: FORCE flow/config.mk flow/synth_names.tcl $(RTL_FILES) $(SDC_FILES)
@@ -87,7 +92,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp
 $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth.odb
 
 # Stages after synthesis, each on the database of the one before
-FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute trim schedule eco
+FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute trim schedule eco skew_func skew_shift
 
 $(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
 	$(stamp)
@@ -121,6 +126,10 @@ $(FLOW_BUILD)/schedule.stamp: FORCE flow/schedule.tcl flow/eco_steps.tcl flow/ex
 	$(stamp)
 $(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl flow/eco_steps.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/schedule.odb $(FLOW_BUILD)/extract_schedule.stamp
 	$(stamp)
+$(FLOW_BUILD)/skew_func.stamp: FORCE flow/skew_func.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/func_pin_skew.sdc $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/extract_eco.stamp
+	$(stamp)
+$(FLOW_BUILD)/skew_shift.stamp: FORCE flow/skew_shift.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/shift_pin_skew.sdc $(FLOW_BUILD)/skew_func.odb $(FLOW_BUILD)/extract_skew_func.stamp
+	$(stamp)
 
 # Extracted parasitics of a routed stage, for the ECO after it
 # An ECO follows the extraction's inputs, not the SPEF, whose header carries a date.
@@ -135,6 +144,8 @@ $(FLOW_BUILD)/results/%.spef: $(FLOW_BUILD)/extract_%.stamp
 $(FLOW_BUILD)/trim.odb: | $(FLOW_BUILD)/results/droute.spef
 $(FLOW_BUILD)/schedule.odb: | $(FLOW_BUILD)/results/trim.spef
 $(FLOW_BUILD)/eco.odb: | $(FLOW_BUILD)/results/schedule.spef
+$(FLOW_BUILD)/skew_func.odb: | $(FLOW_BUILD)/results/eco.spef
+$(FLOW_BUILD)/skew_shift.odb: | $(FLOW_BUILD)/results/skew_func.spef
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES))): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 	$(call run_stage,$*)

@@ -585,6 +585,63 @@ double width as well, but ASAP7's width tables allow only 0.024 um and then
 twice the minimum width the router also could not join the trunk to its vias
 without non-rectangular shapes, so the trunk keeps the minimum width.
 
+Clock pin skew
+--------------
+
+The chip balances each clock pin's port flops to the 300 to 350 ps window, so
+two of the block's clock pins can arrive up to 50 ps apart, either way. The
+paths between clk_core and clk_fab, and in shift mode the paths between any two
+of the three pins, lie inside the block, where the chip cannot time them from
+the block's views. The block therefore tolerates 50 ps of skew between its
+clock pins, of either sign, with setup met at SS and hold at SS and FF.
+
+.. list-table:: Clock pin skew in the constraints
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Mode
+     - Statement
+     - Effect
+   * - ``func``
+     - Inter-clock uncertainty between clk_core and clk_fab of the clocks' own
+       uncertainty plus 50 ps (hold 60 ps both ways, setup 125 ps to clk_fab
+       and 85 ps to clk_core).
+     - Every path between the two clocks loses 50 ps. clk_link is
+       asynchronous and its crossings are bounded without clock latency.
+   * - ``shift``
+     - Source latency of -25 to +25 ps on clk_scan, which enters on all three
+       pins.
+     - A path between two pins' trees loses up to 50 ps. A path within one
+       tree starts and ends on the same pin, so the common path credit removes
+       the range. A port path loses up to 50 ps, because its reference
+       register takes one end of the range and the register at the port the
+       other.
+
+In shift mode ``scan_en`` holds the SE pin of every flop at 1, so no shift
+cycle captures a D pin. The ASAP7 Liberty keeps unconditional setup and hold
+checks on D beside the checks conditioned on SE low, and those would time
+paths that shifting never uses, between two pins' trees and from the
+functional inputs alike. The shift constraints therefore remove every check on
+the D pins of the scan flops, and what shift mode times is the scan paths
+(scan_in, SI pins, scan_out), the clock gates, the memory pins and the
+functional outputs. The scan shift check supports this exception. It shifts
+every chain with each of the three pins in turn 50 ps after the other two,
+which in its zero-delay netlist turns every path between two pins' trees into
+a hold race, and every chain must still shift clean. Its self-test joins a
+clk_core chain to a clk_link chain through the ports and sees that joined
+chain break with clk_link 50 ps late. Chains never leave their clock domain,
+so no scan path runs between two pins.
+
+The sign-off checks refuse a source latency on a clock pin, so the shift
+range is set on clk_scan itself. On the paths between registers this states
+the same skew as a range on each pin.
+
+These statements are kept in ``constraints/func_pin_skew.sdc`` and
+``constraints/shift_pin_skew.sdc``, read after each mode's own constraints by
+sign-off, the views and the last two flow stages. The stages before those
+closed the block without them, and the two stages repair what they add, in
+place on the routed database.
+
 Skew schedule
 -------------
 
@@ -885,6 +942,9 @@ Targets
      - within 120 ps of nominal, inside the cap, each with a written reason
    * - routed arrivals of scheduled groups
      - within 20 ps of the schedule
+   * - skew between clock pins
+     - 50 ps of either sign, clk_core to clk_fab in func mode and any two
+       pins in shift mode
    * - hold buffers
      - under 8% of standard-cell area
    * - SLVT cells
@@ -921,6 +981,10 @@ slew, because no repair touches a path that still meets. Hold is repaired to a
 trim and schedule stages (functional mode) and in the eco stage (shift mode).
 A larger shift-mode margin (15 ps) took in 3,771 scan-in endpoints in r11 and
 left the router without pin access, so the margin stays at 10 ps.
+
+The clock pin skew is repaired last, by the skew_func and skew_shift stages. Each
+times its mode with the pin skew on the extracted routed database, repairs hold
+to the same 10 ps margin, and legalizes and reroutes only what it changed.
 
 A hold buffer is a buffer that ``repair_timing -hold`` inserts. The resizer
 names each one ``hold`` followed by a number, and no other step uses that name,

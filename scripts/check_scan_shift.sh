@@ -107,10 +107,38 @@ echo "ran in $(( $(date +%s) - start )) s"
 if [ $selftest -eq 1 ]; then
   if grep -q "^5 .*FAIL" "$work/shift.log" && [ $(grep -c "FAIL (first" "$work/shift.log") -eq 1 ]; then
     echo "self-test caught the rewired SI on chain 5 and no other chain"
-    echo "PASS"
-    exit 0
+  else
+    fail "self-test: the rewired SI on chain 5 was not caught as expected"
   fi
-  fail "self-test: the rewired SI on chain 5 was not caught as expected"
+
+  # Join chain 23 to chain 22 through the ports, so one scan path runs between two pins
+  # The joined chain must shift clean with the pins together and break with
+  # clk_link 50 ps late, which shows that the skewed runs expose such a path.
+  [ "$(awk '$1 == 22 {print $4}' "$work/chains.txt")" = clk_core ] && [ "$(awk '$1 == 23 {print $4}' "$work/chains.txt")" = clk_link ] \
+    || fail "self-test: chains 22 and 23 are not a clk_core and a clk_link chain"
+  for delay in 0 50; do
+    echo "== shifting chain 22 into chain 23 with clk_link $delay ps late"
+    "$work/obj/Vscan_shift_tb" +chains="$work/chains.txt" +cross_chain=23 +link_delay_ps=$delay > "$work/shift_cross_$delay.log" 2>&1 \
+      || fail "the joined-chain simulation stopped"
+    grep -E "^23 " "$work/shift_cross_$delay.log"
+  done
+  grep -qE "^23 .*PASS" "$work/shift_cross_0.log" || fail "self-test: the joined chain failed with the pins together"
+  grep -qE "^23 .*FAIL" "$work/shift_cross_50.log" || fail "self-test: the joined chain shifted clean with clk_link 50 ps late"
+  echo "self-test caught the scan path between two pins with clk_link 50 ps late"
+  echo "PASS"
+  exit 0
 fi
 grep -q "^SCAN PASS$" "$work/shift.log" || fail "see the chain table above"
+
+# Shift again with each clock pin 50 ps after the other two
+# Chains never cross pins, so shifting must not depend on the skew between
+# them. The shift constraints rely on this for their hold exception.
+for pin in core fab link; do
+  echo "== shifting with clk_$pin 50 ps late"
+  "$work/obj/Vscan_shift_tb" +chains="$work/chains.txt" +${pin}_delay_ps=50 > "$work/shift_${pin}_late.log" 2>&1 \
+    || fail "the simulation with clk_$pin late stopped"
+  grep -E "FAIL|chains listed|delayed" "$work/shift_${pin}_late.log"
+  grep -q "^SCAN PASS$" "$work/shift_${pin}_late.log" || fail "chains broke with clk_$pin 50 ps late"
+  echo "clk_$pin 50 ps late: SCAN PASS"
+done
 echo "PASS"

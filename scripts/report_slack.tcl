@@ -65,6 +65,10 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 read_sdc constraints/$mode.sdc
+if {![file exists constraints/${mode}_pin_skew.sdc]} {
+    fail_now "constraints/${mode}_pin_skew.sdc is missing"
+}
+read_sdc constraints/${mode}_pin_skew.sdc
 
 # Report each clock's worst and total negative slack
 set groups {}

@@ -12,11 +12,11 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_pin_skew.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/shift_pin_skew.sdc"]
 
 # Scan flops and chains are put in by the flow after synthesis
 [[inserted]]

@@ -9,9 +9,9 @@ module scan_shift_tb;
   logic clk_scan = 1'b0;
   always #5 clk_scan = ~clk_scan;
 
-  logic         clk_core;
-  logic         clk_fab;
-  logic         clk_link;
+  logic         clk_core = 1'b0;
+  logic         clk_fab = 1'b0;
+  logic         clk_link = 1'b0;
   logic         rst_core_n = 1'b1;
   logic         rst_fab_n = 1'b1;
   logic         rst_link_n = 1'b1;
@@ -49,11 +49,37 @@ module scan_shift_tb;
   logic [31:0]  scan_in = '0;
   logic [31:0]  scan_out;
 
-  assign clk_core = clk_scan;
-  assign clk_fab = clk_scan;
-  assign clk_link = clk_scan;
+  // Delay each clock pin by its own plusarg
+  // With one pin 50 ps after the other two, every path between two pins'
+  // trees becomes a hold race in this zero-delay netlist.
+  int core_delay_ps = 0;
+  int fab_delay_ps = 0;
+  int link_delay_ps = 0;
 
-  queenfish_hre dut (.*);
+  initial begin
+    void'($value$plusargs("core_delay_ps=%d", core_delay_ps));
+    void'($value$plusargs("fab_delay_ps=%d", fab_delay_ps));
+    void'($value$plusargs("link_delay_ps=%d", link_delay_ps));
+  end
+
+  always @(clk_scan) clk_core <= #(core_delay_ps * 1ps) clk_scan;
+  always @(clk_scan) clk_fab <= #(fab_delay_ps * 1ps) clk_scan;
+  always @(clk_scan) clk_link <= #(link_delay_ps * 1ps) clk_scan;
+
+  // Optionally feed one chain from the scan_out of the chain before it
+  // The self-test of the skewed runs joins a clk_link chain to a clk_core
+  // chain this way, so that one scan path runs between two pins.
+  int cross_chain = -1;
+  logic [31:0] scan_in_pins;
+
+  initial void'($value$plusargs("cross_chain=%d", cross_chain));
+
+  always_comb begin
+    scan_in_pins = scan_in;
+    if (cross_chain > 0) scan_in_pins[cross_chain] = scan_out[cross_chain - 1];
+  end
+
+  queenfish_hre dut (.*, .scan_in(scan_in_pins));
 
   // Chain table from the trace: chain, length, inversion, domain
   int    length [CHAINS];
@@ -79,6 +105,7 @@ module scan_shift_tb;
   endfunction
 
   int errors [CHAINS];
+  bit applied [CHAINS][int];
   int first_error [CHAINS];
   int checked [CHAINS];
 
@@ -113,18 +140,24 @@ module scan_shift_tb;
     count = 0;
     for (int c = 0; c < CHAINS; c++) count += listed[c];
     $display("%0d chains listed, shifting %0d cycles with scan_en high", count, cycles);
+    $display("clock pins delayed by %0d ps (clk_core), %0d ps (clk_fab), %0d ps (clk_link)",
+             core_delay_ps, fab_delay_ps, link_delay_ps);
 
     // Shift, checking each scan_out before the edge that would move it
     for (int cycle = 0; cycle <= cycles; cycle++) begin
       for (int c = 0; c < CHAINS; c++) begin
         if (listed[c] && cycle >= length[c] && cycle < 3 * length[c]) begin
           checked[c]++;
-          if (scan_out[c] !== (input_bit(c, cycle - length[c]) ^ inverted[c])) begin
+          if (scan_out[c] !== (applied[c][cycle - length[c]] ^ inverted[c])) begin
             if (errors[c] == 0) first_error[c] = cycle;
             errors[c]++;
           end
         end
         scan_in[c] = listed[c] ? input_bit(c, cycle) : 1'b0;
+      end
+      #0;
+      for (int c = 0; c < CHAINS; c++) begin
+        applied[c][cycle] = scan_in_pins[c];
       end
       if (cycle % 500 == 0) $display("  cycle %0d", cycle);
       @(posedge clk_scan);
