@@ -292,11 +292,9 @@ step "parasitics read from $spef"
 # set_drive or set_input_transition, so set_driving_cell is skipped while the
 # SDC is read, which leaves every input port ideal.
 set ::clock_tree_built 1
-set skipped_drivers {}
 set undriven 0
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {
-    lappend ::skipped_drivers $args
     incr ::undriven [llength [lindex $args end]]
 }
 read_sdc constraints/func.sdc
@@ -304,19 +302,37 @@ rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
 step "functional constraints read, driving cell left off $undriven ports"
 
+# Count the derates and drivers left in the constraints
+proc count_constraints {file} {
+    write_sdc -no_timestamp $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    file delete $file
+    return [list [regexp -all -line {^set_timing_derate } $text] [regexp -all -line {^set_driving_cell } $text]]
+}
+set constraints_file [file join $views ${design}_$corner.constraints.sdc]
+lassign [count_constraints $constraints_file] derates drivers
+step "constraints hold $derates timing derates and $drivers driving cells"
+
+# Remove the derates
+# The clock tree figures are taken under the arcs' conditions, without derate
+# and with the clock pins undriven, so that a top level applying its own OCV
+# and its own clock drivers counts neither twice. write_timing_model gives the
+# same arcs with the derates as without them.
+unset_timing_derate
+lassign [count_constraints $constraints_file] derates drivers
+step "derates reset, $derates timing derates and $drivers driving cells left"
+if {$derates || $drivers} {
+    fail_now "the model's constraints still hold $derates timing derates and $drivers driving cells"
+}
+
 # Write the model
-# The model carries none of the SDC's timing derates and no clock
-# uncertainty, so the top level must apply its own to the block's arcs.
+# The model carries no derate and no clock uncertainty, so the top level must
+# apply its own to the block's arcs.
 set model [file join $views ${design}_$corner.lib]
 write_timing_model -library_name ${design}_$corner $model
 step "$corner model written"
-
-# Restore the port drivers
-# The clock tree figures below are taken with the neighbours' buffer on the
-# clock pins, as the clock checks take them.
-foreach arguments $skipped_drivers {
-    set_driving_cell {*}$arguments
-}
 
 # Find the port flops by timing fan-in and fan-out of the interface ports
 # Reset and scan ports are left out, as in the clock checks.
@@ -333,9 +349,9 @@ set memory_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name
 step "[dict size $port_cells] port flops traced"
 
 # Measure the insertion delay to the port flops
-# Both figures are late arrivals with the SDC's derates, as the clock checks
-# report them. The fall figures time the falling clock edge from its own
-# time at the pin.
+# The minimum is the earliest early arrival and the maximum the latest late
+# arrival. The fall figures time the falling clock edge from its own time at
+# the pin.
 set tree_paths {}
 puts [format "%-9s %6s %9s %9s %9s %9s" clock flops "min rise" "max rise" "min fall" "max fall"]
 foreach clock {clk_core clk_fab clk_link} {
@@ -346,20 +362,27 @@ foreach clock {clk_core clk_fab clk_link} {
         }
     }
     set port [sta::get_port_pin_error port [get_ports $clock]]
-    set rises {}
-    set falls {}
+    set port_arrivals {}
+    foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+        dict set port_arrivals $property [get_property $port $property]
+    }
+    set early_rises {}
+    set late_rises {}
+    set early_falls {}
+    set late_falls {}
     foreach pin $pins {
         if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
-        lappend rises [expr {[get_property $pin arrival_max_rise] - [get_property $port arrival_max_rise]}]
-        lappend falls [expr {[get_property $pin arrival_max_fall] - [get_property $port arrival_max_fall]}]
+        foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} list {early_rises late_rises early_falls late_falls} {
+            lappend $list [expr {[get_property $pin $property] - [dict get $port_arrivals $property]}]
+        }
     }
-    if {![llength $rises]} {
+    if {![llength $late_rises]} {
         fail_now "$clock reaches no port flop, so its clock tree path is unknown"
     }
-    set figures [list [tcl::mathfunc::min {*}$rises] [tcl::mathfunc::max {*}$rises] \
-        [tcl::mathfunc::min {*}$falls] [tcl::mathfunc::max {*}$falls]]
+    set figures [list [tcl::mathfunc::min {*}$early_rises] [tcl::mathfunc::max {*}$late_rises] \
+        [tcl::mathfunc::min {*}$early_falls] [tcl::mathfunc::max {*}$late_falls]]
     dict set tree_paths $clock $figures
-    puts [format "%-9s %6d %9.2f %9.2f %9.2f %9.2f" $clock [llength $rises] {*}$figures]
+    puts [format "%-9s %6d %9.2f %9.2f %9.2f %9.2f" $clock [llength $late_rises] {*}$figures]
 }
 
 # Put the figures on the clock pins
