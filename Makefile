@@ -207,8 +207,9 @@ VIEWS_ENV = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VI
 views:
 	$(VIEWS_ENV) VIEWS_GDS=$(VIEWS_GDS) openroad -no_init -exit -threads $(THREADS) scripts/write_views.tcl
 
-# Read every view back at a top level, against report_slack and check_clocks
-# on the same database and parasitics
+# Read every view back at a top level, against report_slack on the same
+# database and parasitics and against the port flop clock arrivals on the
+# netlist and SPEF
 check-views:
 	$(VIEWS_ENV) openroad -no_init -exit -threads $(THREADS) scripts/check_views.tcl
 

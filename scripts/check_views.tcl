@@ -2,7 +2,7 @@
 
 set design queenfish_hre
 set slack_tolerance 5.0
-set tree_tolerance 2.0
+set tree_tolerance 0.1
 
 proc fail_now {message} {
     puts "FAIL: $message"
@@ -73,8 +73,7 @@ if {![info exists ::env(CHECK_SESSION)]} {
     }
 
     # Run or read a reference script
-    # check_clocks exits with a failure when any of its own items fails, so
-    # the status is not used. Figures missing from the output fail below.
+    # The status is not used, and figures missing from the output fail below.
     proc reference {name variable settings} {
         global work
         if {[info exists ::env($variable)] && $::env($variable) ne ""} {
@@ -112,6 +111,18 @@ if {![info exists ::env(CHECK_SESSION)]} {
             switch [lindex $result 0] {
                 size {dict set sizes $corner [lrange $result 1 end]}
                 tree {dict set trees $corner [lindex $result 1] [lrange $result 2 end]}
+                check {item {*}[lrange $result 1 end]}
+            }
+        }
+    }
+
+    # Measure the port flop clock arrivals on the netlist and parasitics
+    set port_flops {}
+    foreach corner {slow fast} {
+        puts "== clock tree paths, $corner corner"
+        foreach result [run_session "sta -no_init -no_splash -exit -threads $threads" tree_$corner] {
+            switch [lindex $result 0] {
+                arrivals {dict set port_flops $corner [lindex $result 1] [lrange $result 2 end]}
                 check {item {*}[lrange $result 1 end]}
             }
         }
@@ -198,35 +209,27 @@ print("result gds", len(tops), tops[0].name, box.left, box.bottom, box.right, bo
     }
 
     # Compare the clock tree paths with the port flop arrivals
-    set text [reference check_clocks CHECK_CLOCKS_LOG [list CLOCKS_DATABASE=$database CLOCKS_SPEF_DIR=$spef_dir]]
-    set port_flops {}
-    set corner ""
-    foreach line [split $text "\n"] {
-        regexp {^== (slow|fast) corner} $line -> corner
-        if {[regexp {(\S+) port flops (\d+) from (-?[0-9.]+) to (-?[0-9.]+) ps} $line -> clock count low high]} {
-            dict set port_flops $corner $clock [list $low $high]
-        }
-    }
-    puts "\n-- clock tree paths against check_clocks port flop arrivals (ps)"
-    puts [format "%-6s %-9s %-4s %10s %10s %8s" corner clock side model reference difference]
+    puts "\n-- clock tree paths against the port flop arrivals without derate (ps)"
+    puts [format "%-6s %-9s %-4s %-4s %10s %10s %8s" corner clock side edge model reference difference]
     set trees_compared 0
     set trees_over 0
     foreach corner {slow fast} {
         foreach clock {clk_core clk_fab clk_link} {
             if {![dict exists $port_flops $corner $clock]} {
-                item 0 "check_clocks gave no port flop arrivals for $clock at the $corner corner"
+                item 0 "the netlist gave no port flop arrivals for $clock at the $corner corner"
                 continue
             }
             if {![dict exists $trees $corner $clock]} {
                 item 0 "the $corner model gave no clock tree path for $clock"
                 continue
             }
-            foreach side {min max} model [dict get $trees $corner $clock] expected [dict get $port_flops $corner $clock] {
+            foreach {side edge} {min rise max rise min fall max fall} model [dict get $trees $corner $clock] \
+                expected [lrange [dict get $port_flops $corner $clock] 1 end] {
                 set difference [expr {$model - $expected}]
-                puts [format "%-6s %-9s %-4s %10.1f %10.1f %+8.1f" $corner $clock $side $model $expected $difference]
+                puts [format "%-6s %-9s %-4s %-4s %10.2f %10.2f %+8.2f" $corner $clock $side $edge $model $expected $difference]
                 if {abs($difference) > $tree_tolerance} {
-                    item 0 [format "%s %s %s clock tree path differs by %+.1f ps (at most %.0f ps)" \
-                        $corner $clock $side $difference $tree_tolerance]
+                    item 0 [format "%s %s %s %s clock tree path differs by %+.2f ps (at most %.1f ps)" \
+                        $corner $clock $side $edge $difference $tree_tolerance]
                     incr trees_over
                 }
                 incr trees_compared
@@ -336,16 +339,16 @@ if {[regexp {^wrapper_(slow|fast)$} $session -> corner]} {
     report_checks -path_delay max -to [get_ports site_* -filter "direction == output"] -digits 1
 
     # Read the internal clock latency back
-    # The top adds no latency of its own, so the rise latency at the block's
-    # clock pin is the model's clock tree path.
+    # The model's clock tree paths are the internal latency of each edge.
     sta::redirect_string_begin
     report_clock_latency -include_internal_latency -digits 2
     set text [sta::redirect_string_end]
     puts [string trim $text]
     foreach section [lrange [split [regsub -all -line {^Clock } $text "\x01"] "\x01"] 1 end] {
         set clock [lindex $section 0]
-        if {[regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n} $section -> low high]} {
-            result tree $clock $low $high
+        if {[regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) internal clock latency\n} $section -> rise_low rise_high] &&
+            [regexp {fall -> fall.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) internal clock latency\n} $section -> fall_low fall_high]} {
+            result tree $clock $rise_low $rise_high $fall_low $fall_high
         }
     }
     exit 0
@@ -376,6 +379,96 @@ if {[regexp {^sdc_(func|shift)_(slow|fast)$} $session -> mode corner]} {
         }
     }
     step "$mode worst slack found at the $corner corner"
+    exit 0
+}
+
+# Port flop clock arrivals on the netlist and parasitics
+if {[regexp {^tree_(slow|fast)$} $session -> corner]} {
+    suppress_msg 1140 1111 1212
+    foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {
+        read_liberty $library
+    }
+    read_verilog [file join $views $design.v]
+    link_design $design
+    read_spef [file join $views ${design}_$corner.spef]
+
+    # Read the functional constraints without a driver on the clock pins
+    # OpenSTA has no command that removes a driving cell, so set_driving_cell
+    # drops the clock ports while the SDC is read.
+    set clock_ports {clk_core clk_fab clk_link}
+    rename ::set_driving_cell ::check_set_driving_cell
+    proc ::set_driving_cell {args} {
+        set ports {}
+        foreach port [lindex $args end] {
+            if {[get_name $port] ni $::clock_ports} {
+                lappend ports $port
+            }
+        }
+        if {[llength $ports]} {
+            ::check_set_driving_cell {*}[lrange $args 0 end-1] $ports
+        }
+    }
+    read_sdc [file join $views ${design}_func.sdc]
+    rename ::set_driving_cell {}
+    rename ::check_set_driving_cell ::set_driving_cell
+    unset_timing_derate
+    step "netlist, parasitics and func constraints read at the $corner corner, derates reset"
+
+    # Confirm that no derate and no clock pin driver remain
+    set written [file join $work tree_$corner.sdc]
+    write_sdc -no_timestamp $written
+    set file [open $written]
+    set text [read $file]
+    close $file
+    file delete $written
+    set derates [regexp -all -line {^set_timing_derate } $text]
+    set drivers [regexp -all -line {^set_driving_cell .*[\{ ]clk_(core|fab|link)[\} ]} $text]
+    set port_drivers [regexp -all -line {^set_driving_cell } $text]
+    check [expr {$derates == 0}] "$derates timing derates left at the $corner corner"
+    check [expr {$drivers == 0 && $port_drivers > 0}] "$drivers driving cells on the clock pins, $port_drivers on other inputs at the $corner corner"
+
+    # Find the port flops by timing fan-in and fan-out of the interface ports
+    set port_cells {}
+    set interface_inputs [get_ports -quiet {site_* result_* link_* ahb_*} -filter "direction == input"]
+    set interface_outputs [get_ports -quiet {site_* result_* link_* ahb_*} -filter "direction == output"]
+    foreach path [find_timing_paths -from $interface_inputs -group_path_count 1000000 -endpoint_path_count 1] {
+        dict set port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+    foreach path [find_timing_paths -to $interface_outputs -group_path_count 1000000 -endpoint_path_count 1] {
+        dict set port_cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+    }
+    set memory_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_128x64"] -filter "name == rclk || name == wclk"]
+    step "[dict size $port_cells] port flops traced"
+
+    # Take the earliest early and the latest late arrival of each edge
+    puts [format "%-9s %6s %9s %9s %9s %9s" clock flops "min rise" "max rise" "min fall" "max fall"]
+    foreach clock $clock_ports {
+        set pins [get_pins -quiet -of_objects [all_registers -clock $clock] -filter "name == CLK"]
+        foreach pin $memory_pins {
+            if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} {
+                lappend pins $pin
+            }
+        }
+        set port [sta::get_port_pin_error port [get_ports $clock]]
+        set arrivals {}
+        foreach pin $pins {
+            if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+            foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+                dict lappend arrivals $property [expr {[get_property $pin $property] - [get_property $port $property]}]
+            }
+        }
+        if {![dict size $arrivals]} {
+            puts "$clock reaches no port flop"
+            continue
+        }
+        set figures [list [tcl::mathfunc::min {*}[dict get $arrivals arrival_min_rise]] \
+            [tcl::mathfunc::max {*}[dict get $arrivals arrival_max_rise]] \
+            [tcl::mathfunc::min {*}[dict get $arrivals arrival_min_fall]] \
+            [tcl::mathfunc::max {*}[dict get $arrivals arrival_max_fall]]]
+        set count [llength [dict get $arrivals arrival_max_rise]]
+        puts [format "%-9s %6d %9.2f %9.2f %9.2f %9.2f" $clock $count {*}$figures]
+        result arrivals $clock $count {*}$figures
+    }
     exit 0
 }
 
