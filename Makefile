@@ -197,7 +197,8 @@ gds: $(FINAL)/final.gds $(FINAL)/final.odb
 
 .PHONY: views check-views
 
-# Routed database, its filled GDS and sign-off's extracted parasitics (SS.spef, FF.spef)
+# Routed database, its filled GDS and sign-off's extracted parasitics. SS.spef
+# and FF.spef must be one extraction, which is handed off as a single SPEF.
 VIEWS_DATABASE ?= $(FLOW_BUILD)/$(FINAL_STAGE).odb
 VIEWS_GDS ?= $(FLOW_BUILD)/results/final.gds
 VIEWS_SPEF_DIR ?= build/signoff/queenfish_hre/parasitics

@@ -3,6 +3,7 @@
 set design queenfish_hre
 set slack_tolerance 5.0
 set tree_tolerance 0.1
+set spef_view ${design}_nominal_rc.spef
 
 proc fail_now {message} {
     puts "FAIL: $message"
@@ -39,7 +40,7 @@ source $objects
 
 if {![info exists ::env(CHECK_SESSION)]} {
     set names [list $design.gds $design.lef ${design}_slow.lib ${design}_fast.lib $design.v \
-        ${design}_slow.spef ${design}_fast.spef ${design}_func.sdc ${design}_shift.sdc]
+        $spef_view ${design}_func.sdc ${design}_shift.sdc]
     foreach name $names {
         if {![file exists [file join $views $name]]} {
             fail_now "$name is missing in $views"
@@ -362,7 +363,7 @@ if {[regexp {^sdc_(func|shift)_(slow|fast)$} $session -> mode corner]} {
     }
     read_verilog [file join $views $design.v]
     link_design $design
-    read_spef [file join $views ${design}_$corner.spef]
+    read_spef [file join $views $spef_view]
     read_sdc [file join $views ${design}_$mode.sdc]
     step "netlist, $corner parasitics and $mode constraints read"
     report_parasitic_annotation
@@ -390,7 +391,7 @@ if {[regexp {^tree_(slow|fast)$} $session -> corner]} {
     }
     read_verilog [file join $views $design.v]
     link_design $design
-    read_spef [file join $views ${design}_$corner.spef]
+    read_spef [file join $views $spef_view]
 
     # Read the functional constraints without a driver on the clock pins
     # OpenSTA has no command that removes a driving cell, so set_driving_cell

@@ -38,7 +38,8 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 source $objects
 set top_layer $::env(MAX_ROUTING_LAYER)
-set spef_names {slow SS.spef fast FF.spef}
+set spef_view ${design}_nominal_rc.spef
+set spef [file join $views $spef_view]
 
 # Run each session in a process of its own
 if {![info exists ::env(VIEWS_SESSION)]} {
@@ -54,11 +55,10 @@ if {![info exists ::env(VIEWS_SESSION)]} {
         }
     }
     set gds [file normalize $::env(VIEWS_GDS)]
-    set copies [list $database $design.odb $gds $design.gds]
-    dict for {corner name} $spef_names {
-        lappend copies [file join $spef_dir $name] ${design}_$corner.spef
-    }
-    foreach {source target} $copies {
+    set slow_spef [file join $spef_dir SS.spef]
+    set fast_spef [file join $spef_dir FF.spef]
+    set copies [list $database $design.odb $gds $design.gds $slow_spef $spef_view]
+    foreach {source target} [list {*}$copies $fast_spef $spef_view] {
         if {![file exists $source] || [file size $source] == 0} {
             fail_now "$source is missing or empty, so $target cannot be written"
         }
@@ -69,9 +69,48 @@ if {![info exists ::env(VIEWS_SESSION)]} {
         }
     }
 
+    # Compare the SS and FF extractions
+    # The kit has one set of RC rules, so sign-off's SS.spef and FF.spef are
+    # one extraction and only one SPEF is handed off, for both corners. Any
+    # difference outside the header's date line stops the run, because the
+    # single view would then be wrong for one of the corners.
+    step "comparing $slow_spef with $fast_spef"
+    set slow_channel [open $slow_spef]
+    set fast_channel [open $fast_spef]
+    fconfigure $slow_channel -translation binary
+    fconfigure $fast_channel -translation binary
+    set difference ""
+    while {[gets $slow_channel slow_line] >= 0} {
+        if {[gets $fast_channel fast_line] < 0} {
+            set difference "FF.spef ends within the header"
+            break
+        }
+        if {[string match {\*DATE *} $slow_line] && [string match {\*DATE *} $fast_line]} continue
+        if {$slow_line ne $fast_line} {
+            set difference "header line '$slow_line' differs from '$fast_line'"
+            break
+        }
+        if {[string trim $slow_line] eq ""} break
+    }
+    while {$difference eq ""} {
+        set offset [tell $slow_channel]
+        set slow_block [read $slow_channel 4194304]
+        set fast_block [read $fast_channel 4194304]
+        if {$slow_block ne $fast_block} {
+            set difference "the files differ within the 4 MB from byte $offset"
+        }
+        if {$slow_block eq ""} break
+    }
+    close $slow_channel
+    close $fast_channel
+    if {$difference ne ""} {
+        fail_now "SS.spef and FF.spef are not one extraction, so $spef_view cannot stand for both corners: $difference"
+    }
+    step "SS.spef and FF.spef are one extraction apart from the header date, so $spef_view serves both corners"
+
     # Clear the earlier views, so that a failed run leaves none from another database
     set names [list $design.odb $design.gds $design.lef ${design}_slow.lib ${design}_fast.lib \
-        $design.v ${design}_pg.v ${design}_slow.spef ${design}_fast.spef ${design}_func.sdc ${design}_shift.sdc]
+        $design.v ${design}_pg.v $spef_view ${design}_func.sdc ${design}_shift.sdc]
     file mkdir $views
     foreach name $names {
         file delete [file join $views $name]
@@ -221,8 +260,8 @@ if {$session in {func shift}} {
         read_liberty -corner fast $library
     }
     read_db $database
-    dict for {corner name} $spef_names {
-        read_spef -corner $corner [file join $spef_dir $name]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
     }
     step "database, libraries and parasitics of both corners read"
 
@@ -282,7 +321,6 @@ read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
 step "database and [llength $libraries] $corner libraries read"
 
-set spef [file join $spef_dir [dict get $spef_names $corner]]
 read_spef $spef
 step "parasitics read from $spef"
 
