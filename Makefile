@@ -208,7 +208,8 @@ gds: $(FINAL)/final.gds $(FINAL)/final.odb
 
 .PHONY: views check-views
 
-# Routed database, its filled GDS and sign-off's extracted parasitics (SS.spef, FF.spef)
+# Routed database, its filled GDS and sign-off's extracted parasitics. SS.spef
+# and FF.spef must be one extraction, which is handed off as a single SPEF.
 VIEWS_DATABASE ?= $(FLOW_BUILD)/$(FINAL_STAGE).odb
 VIEWS_GDS ?= $(FLOW_BUILD)/results/final.gds
 VIEWS_SPEF_DIR ?= build/signoff/queenfish_hre/parasitics
@@ -218,8 +219,9 @@ VIEWS_ENV = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VI
 views:
 	$(VIEWS_ENV) VIEWS_GDS=$(VIEWS_GDS) openroad -no_init -exit -threads $(THREADS) scripts/write_views.tcl
 
-# Read every view back at a top level, against report_slack and check_clocks
-# on the same database and parasitics
+# Read every view back at a top level, against report_slack on the same
+# database and parasitics and against the port flop clock arrivals on the
+# netlist and SPEF
 check-views:
 	$(VIEWS_ENV) openroad -no_init -exit -threads $(THREADS) scripts/check_views.tcl
 
