@@ -8,8 +8,10 @@ R1 to R11 come from that review and S1 to S4 from a second review of the revised
 plan. Each case below held against the plan, and the plan was changed as the
 table states, with no requirement eased.
 
-The bench runs are named by their ``+test=`` argument. No run has been made yet,
-so all entries in the last column are planned.
+The bench runs are named by their ``+test=`` argument. Every run named in the
+last column is in the bench and passes in the sign-off of release 1.0.1 (r13).
+The table was written before those runs, and the runs have not been read again
+case by case against it.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -29,7 +31,7 @@ so all entries in the last column are planned.
      - The ready inputs drive the load enables of the output registers, and
        the AHB address phase is decoded into the response registers.
      - test=ready (random ready on the result stream and the link ports),
-       test=ahb (IDLE, back-to-back reads, write while running), planned
+       test=ahb (IDLE, back-to-back reads, write while running)
    * - R2
      - A synchronous reset does not reach flops behind a closed clock gate.
        Gated lane state stays X after power-up, and a link reset on an empty
@@ -39,7 +41,7 @@ so all entries in the last column are planned.
        synchronizers and wake-up compares run on ungated clocks.
      - The four-state reset simulation (Icarus) with all enables low through
        reset, test=reset_link (one boundary site after a link reset on an
-       empty gated FIFO gives three words), planned
+       empty gated FIFO gives three words)
    * - R3
      - A link reset after word 0 of a site bound for two ports leaves all
        later sites on those ports two words out of step. The same reset loses a
@@ -49,7 +51,7 @@ so all entries in the last column are planned.
      - The FIFOs publish their write pointer a whole site at a time, the link
        reset clears the gather's word count, and every open ID is aborted,
        closed and flagged.
-     - test=reset_link, planned
+     - test=reset_link
    * - R4
      - A boundary site needs three cycles of the gather's writer against two
        cycles a site. An 8^4 pass takes about 11,000 cycles at depth 1 and
@@ -61,7 +63,7 @@ so all entries in the last column are planned.
        With two lanes the writer keeps up with the intake, and the rate is
        bound only by the link where a face is crowded.
      - test=workload (depth-3 phase, ``FIGURE gather_cycles``), test=gather
-       (depths 1 to 3 with link back-pressure), planned
+       (depths 1 to 3 with link back-pressure)
    * - R5
      - The holding register sends a port's reduction words 4 to 6 clk_link
        cycles apart. A root with eight children and several IDs ending
@@ -72,7 +74,7 @@ so all entries in the last column are planned.
        and holds two received words, and the spacing is stated for both
        directions.
      - test=tree (child mask 0xFF, eight child models at the block's spacing,
-       two, four and eight IDs ending together), planned
+       two, four and eight IDs ending together)
    * - R6
      - A receive word in the first clk_link cycle after a link reset, or before
        the link side leaves a core reset, is lost without a flag. An AHB write
@@ -81,7 +83,7 @@ so all entries in the last column are planned.
      - A quiet time and a first-cycle outcome on each interface after each
        reset, ``ahb_readyout`` high through reset, and a sticky
        ``rx_in_reset`` flag that the core and link resets leave alone.
-     - test=reset_core, test=reset_link, test=reset_fab, planned
+     - test=reset_core, test=reset_link, test=reset_fab
    * - R7
      - An extents write answered OKAY with the engine idle can finish after
        the first site is taken, so the core uses the old extents and the
@@ -90,14 +92,14 @@ so all entries in the last column are planned.
      - Sites are taken only while run is set, the configuration is copied when
        run rises, and configuration writes while run is set get ERROR.
      - test=ahb (a configuration write overlapping the first site by one
-       cycle), planned
+       cycle)
    * - R8
      - An even-odd preconditioned solve streams 2,048 even sites of an 8^4
        lattice, the count never reaches 4,096, and no drain starts.
      - medium
      - A parity setting per ID sets the target count, and a site of the other
        parity sets ``parity_error``.
-     - test=parity (two interleaved IDs over the even sites), planned
+     - test=parity (two interleaved IDs over the even sites)
    * - R9
      - With one global face depth, two interleaved IDs put both vectors'
        boundary words into the same FIFOs with nothing to tell them apart.
@@ -105,7 +107,7 @@ so all entries in the last column are planned.
      - A gather enable per ID, at most one ID gathered, and the ID in each
        halo word's class.
      - test=gather (two interleaved IDs at depth 1, one gathered, checked
-       against the reference model), planned
+       against the reference model)
    * - R10
      - 7,000 + 3,370 um2 over the plan's 112 x 168 um core is 55.1%, and taps
        add about 0.8%, so the plan's core does not give 54%.
@@ -113,7 +115,7 @@ so all entries in the last column are planned.
      - The core is derived from the netlist's area with scan flops and
        taps, and the specification writes out the arithmetic (114 x 171 um at
        trial with three lanes, 112.5 x 168.75 um with two).
-     - Utilization in scripts/check_floorplan.py in CI, planned
+     - Utilization in scripts/check_floorplan.py in CI
    * - R11
      - SDFHx1 at SS needs 73 to 100 ps of clock-to-QN and 15 to 33 ps of setup
        in LVT, more in RVT, against the 80 ps that the stage budget allowed.
@@ -121,7 +123,7 @@ so all entries in the last column are planned.
      - 120 ps a stage for the flop, flops in LVT, about 1,000 ps of logic a
        stage.
      - The trial placement's worst paths on a multiplier stage, recorded in
-       runs/, planned
+       runs/
    * - S1
      - A link reset aborts ID 3 at a non-root node after it has sent its
        partial. The parent saw no reset and later sends the old broadcast,
@@ -132,7 +134,7 @@ so all entries in the last column are planned.
        flagged, until run next rises, and IDs stay closed after a core reset.
        You stop the tree and let the links drain before setting run again.
      - test=reset_link, test=reset_core (a late broadcast after the abort or
-       the core reset), planned
+       the core reset)
    * - S2
      - A child's ID 5 partial is already stored when a link reset clears the
        child buffer. ID 5 has no word in flight, so it is not aborted, and the
@@ -141,7 +143,7 @@ so all entries in the last column are planned.
      - high
      - A link reset aborts and closes every open ID, including those with
        sites counted or child words stored, and flags each in ABORTED.
-     - test=reset_link, planned
+     - test=reset_link
    * - S3
      - Run is cleared after 3,000 of 4,096 sites of ID 2 and then set again.
        The old count and partials remain, so the new reduction ends early with
@@ -150,7 +152,7 @@ so all entries in the last column are planned.
      - Clearing run is a stop that discards unfinished reductions in the
        intake, lanes and combine. Busy bits show it, and run = 1 gets ERROR
        until the engine is idle.
-     - test=stop, planned
+     - test=stop
    * - S4
      - A write that sets run is followed at once by an extents write, whose
        response is formed while run still reads 0. It gets OKAY, the core
@@ -164,7 +166,7 @@ so all entries in the last column are planned.
        state and a read returns the new value. A write followed by IDLE takes
        two cycles, and reads and IDLE transfers have no wait state.
      - test=ahb (run then configuration, clear run then configuration, write
-       then read of one register), planned
+       then read of one register)
    * - M1
      - A child loads its partial into its holding register and its link to the
        parent is then reset. The parent has counted no site of that ID and
