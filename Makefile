@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 
 # The last stage, whose database is handed off
-FINAL_STAGE := skew_shift
+FINAL_STAGE := skew_route
 THREADS ?= 8
 
 # Override RTL_FILES to run the flow on another source list
@@ -59,7 +59,7 @@ CLOCK_SCHEDULE := constraints/clock_schedule.tcl
 PIN_SKEW := constraints/func_pin_skew.sdc constraints/shift_pin_skew.sdc
 SDC_FILES := $(filter-out $(CLOCK_SCHEDULE) $(PIN_SKEW),$(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan pdn scan place detail cts groute droute trim schedule eco skew_func skew_shift gds
+.PHONY: synth floorplan pdn scan place detail cts groute droute trim schedule eco skew_func skew_shift skew_route gds
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/taps.odb
@@ -75,6 +75,7 @@ schedule: $(FLOW_BUILD)/schedule.odb
 eco: $(FLOW_BUILD)/eco.odb
 skew_func: $(FLOW_BUILD)/skew_func.odb
 skew_shift: $(FLOW_BUILD)/skew_shift.odb
+skew_route: $(FLOW_BUILD)/skew_route.odb
 
 # Synthesis (ORFS)
 $(FLOW_BUILD)/synth.stamp: FORCE flow/config.mk flow/synth_names.tcl $(RTL_FILES) $(SDC_FILES)
@@ -92,7 +93,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp
 $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth.odb
 
 # Stages after synthesis, each on the database of the one before
-FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute trim schedule eco skew_func skew_shift
+FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute trim schedule eco skew_func skew_shift skew_route
 
 $(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
 	$(stamp)
@@ -129,6 +130,8 @@ $(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl flow/eco_steps.tcl $(FLOW_COMMON) $(
 $(FLOW_BUILD)/skew_func.stamp: FORCE flow/skew_func.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/func_pin_skew.sdc $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/extract_eco.stamp
 	$(stamp)
 $(FLOW_BUILD)/skew_shift.stamp: FORCE flow/skew_shift.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/shift_pin_skew.sdc $(FLOW_BUILD)/skew_func.odb $(FLOW_BUILD)/extract_skew_func.stamp
+	$(stamp)
+$(FLOW_BUILD)/skew_route.stamp: FORCE flow/skew_route.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(FLOW_BUILD)/skew_shift.odb
 	$(stamp)
 
 # Extracted parasitics of a routed stage, for the ECO after it
