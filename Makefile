@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 
 # The last stage, whose database is handed off
-FINAL_STAGE := skew_route
+FINAL_STAGE := skew_hold
 THREADS ?= 8
 
 # Override RTL_FILES to run the flow on another source list
@@ -59,7 +59,7 @@ CLOCK_SCHEDULE := constraints/clock_schedule.tcl
 PIN_SKEW := constraints/func_pin_skew.sdc constraints/shift_pin_skew.sdc
 SDC_FILES := $(filter-out $(CLOCK_SCHEDULE) $(PIN_SKEW),$(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan pdn scan place detail cts groute droute trim schedule eco skew_func skew_shift skew_route gds
+.PHONY: synth floorplan pdn scan place detail cts groute droute trim schedule eco skew_func skew_shift skew_route skew_hold gds
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/taps.odb
@@ -76,6 +76,7 @@ eco: $(FLOW_BUILD)/eco.odb
 skew_func: $(FLOW_BUILD)/skew_func.odb
 skew_shift: $(FLOW_BUILD)/skew_shift.odb
 skew_route: $(FLOW_BUILD)/skew_route.odb
+skew_hold: $(FLOW_BUILD)/skew_hold.odb
 
 # Synthesis (ORFS)
 $(FLOW_BUILD)/synth.stamp: FORCE flow/config.mk flow/synth_names.tcl $(RTL_FILES) $(SDC_FILES)
@@ -93,7 +94,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp
 $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth.odb
 
 # Stages after synthesis, each on the database of the one before
-FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute trim schedule eco skew_func skew_shift skew_route
+FLOW_STAGES := floorplan pins macros taps pdn scan place stitch repair detail cts groute droute trim schedule eco skew_func skew_shift skew_route skew_hold
 
 $(FLOW_BUILD)/floorplan.stamp: FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/synth.odb
 	$(stamp)
@@ -133,6 +134,8 @@ $(FLOW_BUILD)/skew_shift.stamp: FORCE flow/skew_shift.tcl flow/eco_steps.tcl flo
 	$(stamp)
 $(FLOW_BUILD)/skew_route.stamp: FORCE flow/skew_route.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(FLOW_BUILD)/skew_shift.odb
 	$(stamp)
+$(FLOW_BUILD)/skew_hold.stamp: FORCE flow/skew_hold.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/shift_pin_skew.sdc $(FLOW_BUILD)/skew_route.odb $(FLOW_BUILD)/extract_skew_route.stamp
+	$(stamp)
 
 # Extracted parasitics of a routed stage, for the ECO after it
 # An ECO follows the extraction's inputs, not the SPEF, whose header carries a date.
@@ -149,6 +152,7 @@ $(FLOW_BUILD)/schedule.odb: | $(FLOW_BUILD)/results/trim.spef
 $(FLOW_BUILD)/eco.odb: | $(FLOW_BUILD)/results/schedule.spef
 $(FLOW_BUILD)/skew_func.odb: | $(FLOW_BUILD)/results/eco.spef
 $(FLOW_BUILD)/skew_shift.odb: | $(FLOW_BUILD)/results/skew_func.spef
+$(FLOW_BUILD)/skew_hold.odb: | $(FLOW_BUILD)/results/skew_route.spef
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES))): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 	$(call run_stage,$*)

@@ -185,3 +185,68 @@ case by case against it.
        that no open ID expects, so run = 1 gets ERROR until the scrubber has
        released it.
      - Message model, run tree_core_reset; combine model; test=stop
+
+Hand-off review, release 1.0.1
+==============================
+
+Release 1.0 (r12) was read again as a top-level owner reads a hand-off. The
+four findings below changed the views, the constraints and the integration
+notes. The layout changed only by the hold repair that H2 needs.
+
+.. list-table:: Hand-off findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The models' clock tree figures were late arrivals with the 5% derate
+       and the clock pin's driving cell, and the min figure was the smallest
+       late arrival, while the arcs have neither derate nor driver. A top
+       level that applies its own on-chip variation counts the derate twice,
+       and counts a driver stage that its own tree replaces. In r12 the SS
+       clk_core figures were 314.8 and 328.0 ps against 284.9 and 306.6 ps
+       taken as the arcs are.
+     - medium
+     - The figures are taken in each corner's own session with the derates
+       reset and an ideal clock pin, min from early and max from late
+       arrivals. The integration notes give both sets.
+     - ``make check-views`` compares every figure with a timer run on the
+       netlist and SPEF under the same conditions, within 0.1 ps. On r12's
+       old models all 24 figures fail (by up to 29.9 ps), and on r13's
+       models all pass.
+   * - H2
+     - The integration notes asked the chip to deliver clk_core and clk_fab
+       together and the three pins in shift mode within 3.4 ps. With 50 ps
+       between the pins, r12 misses hold at FF by 31.7 ps on 70 clk_fab to
+       clk_core endpoints in func mode, and in shift mode by 31.6 ps at SS
+       and 35.7 ps at FF on 11 and 93 endpoints (scan_in to SI and
+       functional outputs), once shift mode no longer times D pins.
+     - high
+     - 50 ps of skew is stated in both modes, and shift mode times no D pin
+       of a scan flop, which no shift cycle captures. The skew_func and
+       skew_shift stages repair hold on the routed database.
+     - Sign-off timing of r13 with the skew in both modes, and the scan
+       shift check with each pin 50 ps late (its self-test sees a chain
+       joined across two pins break), runs/r13_pin_skew.rst.
+
+   * - H3
+     - The views held ``queenfish_hre_slow.spef`` and
+       ``queenfish_hre_fast.spef``, one extraction under two names, and a
+       top-level owner expects two RC corners from them.
+     - low
+     - One file, ``queenfish_hre_nominal_rc.spef``. ``make views`` stops if
+       sign-off's SS and FF extractions differ in anything but their dates.
+       The views table, the integration notes and the README say that FF
+       timing uses the same RC.
+     - ``make views`` on r13.
+   * - H4
+     - The integration notes gave pin counts from r11 and other figures from
+       before the release run.
+     - low
+     - Every figure in the integration notes names the release run it came
+       from.
+     - Review of doc/integration.rst against runs/r13_pin_skew.rst.

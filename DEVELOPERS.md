@@ -17,7 +17,7 @@ Runs repeat exactly at one thread count. Give the same `THREADS` to every stage 
 
 ## Runs
 
-Every run that decides something gets a record in `runs/` (reStructuredText: the tool's own lines, the diagnosis, the fix, the figures before and after, and what was not checked), a row in `runs/README.rst`, and its layout picture (`make gds` writes `build/flow/reports/eco.png`). The figures in README.md and the documents name the run that made them.
+Every run that decides something gets a record in `runs/` (reStructuredText: the tool's own lines, the diagnosis, the fix, the figures before and after, and what was not checked), a row in `runs/README.rst`, and its layout picture (`make gds` writes `build/flow/reports/skew_route.png`, the picture of the last stage). The figures in README.md and the documents name the run that made them.
 
 ## Sign-off
 
