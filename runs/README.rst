@@ -124,8 +124,18 @@ Queenfish-HRE runs
      - 0
      - 0 router, 0 DRC
      - 13,275.6
+   * - r13
+     - ec2343e
+     - r12's database with the four clock pin skew stages, whole sign-off (SIGNOFF PASS)
+     - +36.2 (extracted, SS)
+     - 0
+     - +8.2 at FF, with 50 ps between the clock pins
+     - 0
+     - 0 router, 0 DRC
+     - 13,326
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
 with its picture), r09_route.rst (r09), r10_eco.rst (r10, r11), r12_closure.rst
-and r12_views.rst (r12, with its picture). r05 is the CI flow of its commit.
+and r12_views.rst (r12, with its picture), r13_pin_skew.rst (r13, with its
+picture). r05 is the CI flow of its commit.

@@ -1,13 +1,14 @@
-==================================
+=====================================
 r13: clock pin skew and release 1.0.1
-==================================
+=====================================
 
 r13 starts from r12's routed database (the build of r12's clean rebuild,
 every stage through eco unchanged, because their stamps did not change) and
-adds the three stages of release 1.0.1: skew_func, skew_shift and skew_route.
-It then ran the whole sign-off with the record, the project's own checks, the
-release bars in a run of their own, and the views with their read-back, all at
-10 threads on the same build. It is not a rebuild from an empty build folder.
+adds the four stages of release 1.0.1: skew_func, skew_shift, skew_route and skew_hold.
+It then ran the whole sign-off with the record and the project's own checks
+at 10 threads, and the views with their read-back at 4 threads, on the same
+build. It is not a rebuild from an empty build folder, and the release bars
+were not run.
 
 Clock pin skew
 ==============
@@ -111,10 +112,15 @@ reroute only what they changed, as the earlier ECO stages do.
      - 830
      - DRT-1231, then 88 shorts
    * - skew_route
-     - 
      -
-     - SKEW_ROUTE_NETS
-     - SKEW_ROUTE_RESULT
+     -
+     - 100
+     - 0 violations
+   * - skew_hold
+     - 6
+     - 6, and 3 on scan_in[15]
+     - 16
+     - 0 violations
 
 skew_shift's detailed routing stopped once with::
 
@@ -132,12 +138,99 @@ skew_route now does exactly that.
 After
 =====
 
-AFTER_TABLE
+The first sign-off of the skew_route database (same commands) passed every
+check but one::
+
+   fail hold/shift/FF: -0.013085 ns (at least 0), scan_in[15] to lane[0].u_lane.u_adder.sum[59]$_SDFF_PP1_/SI; 1 of 15109 endpoints miss
+   fail hold/shift/TT: -0.00221 ns (at least 0), same path
+
+On the same database and SPEF, report_slack, the views' read-back and a
+session with the fast corner alone all put shift-mode hold at FF at +4.2 ps
+and did not see this path below +10 ps. Sign-off's report shows the port
+budget counting from lane[0].u_lane.product_e0[54], at 156.8 ps, which is
+later than the reference that the project's sessions pick. This difference
+was not found in the time left. skew_hold repairs what the fast corner alone
+shows (6 endpoints) and puts three BUFx2_ASAP7_75t_R ahead of that one SI pin.
+
+.. list-table:: Worst slack in sign-off, before (r12 with the skew) and after (r13), ps
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - SS
+     - TT
+     - FF
+   * - func
+     - setup
+     - +36.2 (clk_fab +403.7 without the skew, +354.6 with it)
+     -
+     -
+   * - func
+     - hold, before
+     - +24.7
+     - not run
+     - -31.7 (70 endpoints)
+   * - func
+     - hold, after
+     - +27.1
+     - +17.4
+     - +8.2
+   * - shift
+     - hold, before
+     - -31.6 (11)
+     - not run
+     - -35.7 (93)
+   * - shift
+     - hold, after
+     - +27.4
+     - +17.1
+     - +8.8
+   * - shift
+     - setup, after
+     - +6,324.5
+     - +6,397.4
+     - +6,442.8
 
 Timing models
 =============
 
-MODEL_TABLE
+The views of the skew_route database were written and read back at 4 threads
+(``make views``, ``make check-views``). Every slack agreed with report_slack
+within 0.8 ps and all 24 clock tree figures agreed within 0.1 ps. On r12's
+models, written the old way, the same read-back failed all 24 figures, by up
+to 29.9 ps.
+
+.. list-table:: Model clock tree figures, rising edge (ps, min / max)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - r12 models (late, derated, with driver)
+     - r13 models (early / late, no derate, ideal pin)
+   * - clk_core
+     - SS
+     - 314.8 / 328.0
+     - 285.3 / 307.0
+   * - clk_fab
+     - SS
+     - 316.3 / 325.5
+     - 289.7 / 304.5
+   * - clk_link
+     - SS
+     - 308.7 / 340.7
+     - 279.5 / 318.8
+   * - clk_core
+     - FF
+     - 203.2 / 214.8
+     - 186.1 / 202.2
+   * - clk_fab
+     - FF
+     - 187.5 / 194.5
+     - 173.2 / 182.7
+   * - clk_link
+     - FF
+     - 192.4 / 221.1
+     - 176.2 / 207.9
 
 Not checked
 ===========
@@ -148,3 +241,7 @@ Not checked
   has the stamps of r12's clean rebuild.
 * The early and late arrivals in the models differ by about 10 ps without any
   derate, from the Liberty's capacitance ranges.
+* The port-budget reference differs between sign-off and the project's own
+  timing sessions in shift mode (above).
+* The views and their read-back ran on the skew_route database, before
+  skew_hold added its 9 buffers. VIEWS_FINAL

@@ -4,17 +4,17 @@ queenfish_hre,bench_fold_cycles,47
 queenfish_hre,bench_gather_cycles,18083
 queenfish_hre,bench_lanes,2
 queenfish_hre,bench_sites,8192
-queenfish_hre,cell_area_um2,13275.6
+queenfish_hre,cell_area_um2,13326.5
 queenfish_hre,core_area_um2,28408.5
 queenfish_hre,die_area_um2,29913.6
-queenfish_hre,excepted_endpoints,2064
-queenfish_hre,exceptions,12
-queenfish_hre,hold_slack_ns,0.003411
+queenfish_hre,excepted_endpoints,16268
+queenfish_hre,exceptions,13
+queenfish_hre,hold_slack_ns,0.008244
 queenfish_hre,max_delays_ns,5.75
 queenfish_hre,period_ns,1.25
-queenfish_hre,power_mw,71.082
+queenfish_hre,power_mw,71.0876
 queenfish_hre,setup_slack_ns,0.036183
 queenfish_hre,site_rate_pct,99.9837
 queenfish_hre,synth_cells,87048
-queenfish_hre,timed_endpoints,60034
-queenfish_hre,wire_length_um,699868
+queenfish_hre,timed_endpoints,45830
+queenfish_hre,wire_length_um,700620
