@@ -991,7 +991,9 @@ names each one ``hold`` followed by a number, and no other step uses that name,
 so the hold buffers are found by instance name on the final database. Their
 share is their cell area over the standard-cell area, taps, fill and decap
 excluded, as ``check_shares`` reports it. The share must stay under 8%. At
-sign-off of r12 it is 2.86% (5,209 hold buffers, 379.7 um2 of 13,275.6 um2).
+sign-off of r12 it is 2.86% (5,209 hold buffers, 379.7 um2 of 13,275.6 um2), and
+in r13, with the clock pin skew repaired, 3.23% (5,904 hold buffers, 430.4 um2
+of 13,326.5 um2).
 
 Verification
 ============

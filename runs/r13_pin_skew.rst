@@ -243,5 +243,12 @@ Not checked
   derate, from the Liberty's capacitance ranges.
 * The port-budget reference differs between sign-off and the project's own
   timing sessions in shift mode (above).
-* The views and their read-back ran on the skew_route database, before
-  skew_hold added its 9 buffers. VIEWS_FINAL
+* The figures in the models table come from the views of the skew_route
+  database. The views were written again from the final skew_hold database
+  and read back (PASS, 18 slacks within 5 ps, 24 tree figures within 0.1 ps),
+  but their figures were not copied here.
+* Project checks on r13's final database all passed: scan shift through all
+  32 chains and with each pin 50 ps late, the clock checks at SS and FF, the
+  shares (hold buffers 3.23%, 5,904 buffers, SLVT 10.38%), the floorplan and
+  the four-state check. The clock figures above come from the clock checks of
+  the skew_route database.

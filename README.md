@@ -18,11 +18,11 @@ Release 1.0.1 corrects the hand-off of release 1.0. The block now tolerates 50 p
 | Size | about 50,000 placed instances | 87,048 cells after synthesis, 98,432 placed (r12's 97,811 and the 621 buffers of the skew stages; fill, taps and decap excluded) | r13 |
 | Macros | L + 9 | 11 (3,089.9 um2) | r13 |
 | Utilization | 54% at the floorplan | 54.35% at the floorplan | r13 |
-| SLVT share | at most 28% of instances | SLVT_SHARE | check_shares on r13 |
+| SLVT share | at most 28% of instances | 10.38% | check_shares on r13 |
 | Insertion delay at SS | clk_core and clk_fab at most 350 ps, port flops 300 to 350 ps | clk_core up to 339.9 ps (port flops 315.2 to 328.4), clk_fab 316.4 to 325.8 ps, clk_link port flops 308.4 to 340.5 ps | check_clocks on r13 (skew_route database), sign-off's SPEF |
 | Unscheduled skew | 80 ps in each domain | clk_core 30.7, clk_fab 9.4, clk_link 32.1 ps at SS | check_clocks on r13 (skew_route database) |
 | Skew schedule | within 20 ps of the schedule, offsets within 120 ps and under 350 ps | every group within 14.2 ps at SS (worst fifo_read 14.2, lane_bank_read 12.9); doc/clock_schedule.rst gives r12's | check_clocks on r13 (skew_route database) |
-| Hold-buffer share | under 8% of cell area | HOLD_SHARE | check_shares on r13 |
+| Hold-buffer share | under 8% of cell area | 3.23% (5,904 buffers named hold<N>, 430.4 um2) | check_shares on r13 |
 | Static IR drop | 2% per rail | VDD 0.95% (6.67 mV), VSS 0.92% (6.43 mV) | r13 |
 | DRC and LVS | clean | 0 router violations, 0 DRC violations (25,341 markers of rules that stock blocks break too are not judged), LVS trace 0 opens, 0 shorts | r12 |
 | Power on the workload | | 71.1 mW at TT: 43.6 mW from the cells' and memories' Liberty (12.6 mW of it the memories') and 27.5 mW from the stated 2.5 mW of each of the 11 memories | r12 |
@@ -30,14 +30,14 @@ Release 1.0.1 corrects the hand-off of release 1.0. The block now tolerates 50 p
 | Line and branch coverage | 90% | 99.2% lines, 99.0% branches | r12 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20 in control | r12 |
 
-Slack per clock on sign-off's extracted parasitics (`make report-slack`, r12), WNS in ps, TNS 0 everywhere unless given:
+Slack per clock on sign-off's extracted parasitics with the clock pin skew (`make report-slack`, r13), WNS in ps, TNS 0 everywhere:
 
 | Mode | Corner | clk_core setup / hold | clk_fab setup / hold | clk_link setup / hold | bounded paths setup |
 |---|---|---|---|---|---|
-| func | SS | +36.2 / +24.7 | +403.7 / +33.8 | +437.6 / +18.8 | +449.9 |
-| func | FF | +516.7 / +3.4 | +773.3 / +10.0 | +680.1 / +8.5 | +818.7 |
+| func | SS | +36.2 / +27.1 | +354.6 / +33.9 | +410.8 / +30.8 | +450.1 |
+| func | FF | +516.0 / +8.2 | +723.8 / +10.1 | +674.0 / +10.0 | +818.8 |
 
-In shift mode clk_scan has setup +5,933.9 ps and hold +18.4 ps at SS, and +6,306.8 and +3.4 ps at FF.
+In shift mode clk_scan has setup +6,323.9 ps and hold +30.8 ps at SS, and +6,442.5 and +9.8 ps at FF. Sign-off's own shift-mode hold at FF is +8.8 ps, because it picks another port-budget reference register (runs/r13_pin_skew.rst). `make views` and `make check-views` on r13's final database passed: 18 slacks within 5 ps of report_slack and the 24 model clock tree figures within 0.1 ps of a timer run under the models' conditions.
 
 ## What is closed and what is open
 
@@ -46,7 +46,7 @@ Closed: the specification, interface and design review (doc/), the reference mod
 Open, or not done:
 
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst.
-- Release 1.0.1 was not rebuilt from an empty build folder. r13 starts from r12's clean rebuild, whose stages through eco have the same stamps, and a clean rebuild of 1.0.1 was started and stopped at global routing for lack of time in the session. The release bars (`signoff run --release`) were not run on r13.
+- Release 1.0.1 was not rebuilt from an empty build folder. r13 starts from r12's clean rebuild, whose stages through eco have the same stamps, and a clean rebuild of 1.0.1 was started and stopped at global routing for lack of time in the session. The release bars (`signoff run --release`) were not run on r13, for lack of time in the session.
 - Sign-off and the project's own timing sessions pick different port-budget reference registers in shift mode. r13's report_slack and the views' read-back gave +4.2 ps where sign-off gave -13.1 ps on scan_in[15] before the skew_hold stage, so skew_hold names that one endpoint.
 - With the source latency range, shift-mode port paths lose up to 50 ps, which is pessimistic: the chip times its ports against each pin's own arrival.
 - The kit has one set of RC rules, so sign-off and the views use one extraction at every corner, and FF timing uses the same RC as SS (`queenfish_hre_nominal_rc.spef`).
