@@ -6,7 +6,7 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 **Status: SIGNOFF PASS, signed off (release 1.0.1, r13).** `make signoff THREADS=10 SIGNOFF_FLAGS=--record` on r13 gave SIGNOFF PASS for `queenfish_hre` (29 checks passed in both modes at SS, TT and FF, with 50 ps of skew between the clock pins; frozen, antenna, rebuilt, levels and record had nothing to judge). The project's own checks of r13 are listed in runs/r13_pin_skew.rst. signoff/pending is empty. The outline is the frozen 141.858 x 210.870 um die.
 
-Release 1.0.1 corrects the hand-off of release 1.0. The block now tolerates 50 ps of skew between its clock pins in both modes (specification, Clock pin skew), the timing models carry clock tree figures taken as their arcs are, the views hold one SPEF named for the kit's single RC corner, and the integration notes give the figures of r13. Its figures come from r13, which starts from r12's routed database and adds the stages skew_func, skew_shift, skew_route and skew_hold (runs/r13_pin_skew.rst). Release 1.0.1 is commit RELEASE_COMMIT. Release 1.0 was the flow and RTL of commit f13dfc4 with the documents of commit 030fa8a (r12).
+Release 1.0.1 corrects the hand-off of release 1.0. The block now tolerates 50 ps of skew between its clock pins in both modes (specification, Clock pin skew), the timing models carry clock tree figures taken as their arcs are, the views hold one SPEF named for the kit's single RC corner, and the integration notes give the figures of r13. Its figures come from r13, which starts from r12's routed database and adds the stages skew_func, skew_shift, skew_route and skew_hold (runs/r13_pin_skew.rst). Release 1.0.1 is the flow of commit ec2343e with the documents of the commit that records r13's final figures. Release 1.0 was the flow and RTL of commit f13dfc4 with the documents of commit 030fa8a (r12).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
