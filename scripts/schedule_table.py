@@ -259,7 +259,7 @@ def main():
         f"from the output of scripts/check_clocks.tcl on {run}'s routed database, read {parasitics_text}. "
         "You regenerate it from the next run's final database and sign-off parasitics as follows::")
     lines += [
-        "   make check-clocks CLOCK_DATABASE=build/flow/skew_route.odb \\",
+        "   make check-clocks CLOCK_DATABASE=build/flow/skew_hold.odb \\",
         "       CLOCK_SPEF_DIR=build/signoff/queenfish_hre/parasitics | tee clocks.log",
         "   python3 scripts/schedule_table.py --run RUN --clocks clocks.log",
         "",

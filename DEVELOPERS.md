@@ -7,7 +7,7 @@ Every result goes to `build/`, which is never committed. Make it a link to a fol
     mkdir -p /var/cache/queenfish/build
     ln -sfn /var/cache/queenfish/build build
 
-For a release run, link `build/` to a new, empty folder in a clean checkout and run `make signoff SIGNOFF_FLAGS="--release --record"`, then `make views` and `make check-views`.
+For a release run, link `build/` to a new, empty folder in a clean checkout and run `make signoff THREADS=10 SIGNOFF_FLAGS=--record`, which writes runs/signoff.csv, then `signoff run signoff/queenfish_hre.toml --release -j 10 --out build/signoff/release`, whose record check compares that file with the run, then `make views` and `make check-views`.
 
 ## Stages and restarts
 
@@ -17,7 +17,7 @@ Runs repeat exactly at one thread count. Give the same `THREADS` to every stage 
 
 ## Runs
 
-Every run that decides something gets a record in `runs/` (reStructuredText: the tool's own lines, the diagnosis, the fix, the figures before and after, and what was not checked), a row in `runs/README.rst`, and its layout picture (`make gds` writes `build/flow/reports/skew_route.png`, the picture of the last stage). The figures in README.md and the documents name the run that made them.
+Every run that decides something gets a record in `runs/` (reStructuredText: the tool's own lines, the diagnosis, the fix, the figures before and after, and what was not checked), a row in `runs/README.rst`, and its layout picture (`make gds` writes `build/flow/reports/skew_hold.png`, the picture of the last stage). The figures in README.md and the documents name the run that made them.
 
 ## Sign-off
 
