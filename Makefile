@@ -353,3 +353,4 @@ check-selftests:
 	scripts/check_scan_shift.sh --selftest $(SCAN_DATABASE)
 	python3 scripts/check_shares.py --selftest --floorplan $(FLOORPLAN_DATABASE) --final $(HOLD_DATABASE)
 	scripts/check_xprop.sh --selftest
+include eco/eco.mk

@@ -876,11 +876,11 @@ Register map
      - [15:8]
      - version
      - RO
-     - 0x01
+     - 0x02
      - Register map version.
 
 The reset values of whole registers are EXTENT 0x0808_0808, GATHER 0x0000_0001,
-TREE 0x0000_0001 and INFO 0x0000_0102, and 0 for the other registers.
+TREE 0x0000_0001 and INFO 0x0000_0202, and 0 for the other registers.
 
 Flags
 -----
@@ -892,15 +892,45 @@ set.
 
 A core-side flag can be read in the clk_fab cycle after its event. A link-side
 flag (rx_overrun, rx_occupied, rx_in_reset and PORTFLAGS) is held in clk_link
-and reaches the register within 4 clk_fab cycles of its event. Its clear goes to
-clk_link through two flops, and the cleared value comes back through two more,
-so a read whose address phase is sampled up to 4 clk_fab cycles after the
-clearing write took effect can still return 1. You must leave at least 8 clk_fab
-cycles between two writes that clear link-side bits.
+and reaches the register within 4 clk_fab cycles of its event.
+
+A write that clears link-side bits takes effect at the end of its data phase,
+like every other write. From then on the clear of each bit is in flight: it
+crosses to clk_link, acts there at one clk_link edge within 4 clk_link cycles,
+and is acknowledged back to clk_fab. While a clear of a bit is in flight, the bit
+reads 0. A clear is in flight for at most 7 clk_fab cycles, so a read whose
+address phase is sampled 8 or more clk_fab cycles after the write took effect
+returns the flag itself.
+
+At the clk_link edge where the clear acts, an event of that bit wins and the flag
+stays set. An event before that edge is cleared with the flag, and an event at it
+or after it is kept and is seen by the first read after the clear's flight ends,
+or within 4 clk_fab cycles of the event if that is later. So a read sampled after
+a clearing write took effect returns 0 for each bit that the write cleared,
+unless that bit's event came after the write took effect, and no event after the
+clear acted is lost.
+
+Writes that clear link-side bits may follow each other at any spacing, the same
+bit included, and every clear acts. A write that clears a bit while a clear of
+that bit is in flight starts a second clear as soon as the first ends, so the bit
+reads 0 for up to 16 clk_fab cycles after the later write took effect. Further
+writes in that time join the second clear.
+
+INFO.version tells the two behaviours apart. With version 0x01 (release 1.0.1) a
+read up to 4 clk_fab cycles after the clearing write took effect can still return
+1, since the bit is not masked while its clear travels. Software for that version
+must leave at least 8 clk_fab cycles between two writes that clear link-side bits,
+and must not take a read-back of 1 in that time as a new event.
 
 ``rst_fab_n`` clears every flag, the link-side flags included. ``rst_link_n``
 clears the link-side flags except rx_in_reset, which only ``rst_fab_n`` or a
 write of 1 clears, so that a word dropped in a core or link reset stays visible.
+
+``rst_fab_n`` also ends every clear in flight. Hold it low for at least 4 rising
+clk_fab edges, or a clear written in the first cycles after it can be in flight
+one cycle longer than stated above. ``rst_link_n`` alone does not end a clear: a
+clear in flight during a link reset acts and is acknowledged as at any other
+time, and ``rst_core_n`` has no effect on clears.
 
 Stopping a run
 ==============
@@ -1119,7 +1149,12 @@ resource, with the outcome or the statement that the order is free.
    * - Run is cleared while no ID is open.
      - No stop starts.
    * - A clearing write meets a new event of the same flag.
-     - The event wins and the flag stays set.
+     - The event wins at the clk_link edge where the clear acts, and the flag
+       stays set.
+   * - Two writes clear the same link-side bit, at any spacing.
+     - Both clears act, the second after the first has been acknowledged.
+   * - A read of a link-side bit whose clear is in flight.
+     - Returns 0.
    * - A stop meets a result in the result queue (the output register or the
        two registers behind it) or a word in the holding register.
      - The result is delivered and the word is sent.

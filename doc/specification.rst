@@ -482,14 +482,53 @@ first stages in the same way at their domain's period.
        data held stable while the request is open.
    * - link-side flags
      - link to fab
-     - Sticky flops read through ``hre_sync``. A W1C clear goes back as a
-       toggle through ``hre_sync``.
+     - Sticky flops read through ``hre_sync``.
+   * - link-side flag clears
+     - fab to link and back
+     - Toggle request per bit through ``hre_sync``, and the link side's copy
+       of it returned as the acknowledge through ``hre_sync`` and one more
+       flop.
    * - resets
      - each way
      - A further ``hre_reset_sync`` in the receiving domain, fed by the
        sending domain's synchronized reset level.
 
 Each first stage of a synchronizer feeds only its second stage.
+
+Link-side flag clears
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 19 link-side bits has a request toggle, an acknowledge and a waiting
+flag in clk_fab. A clear is in flight while request and acknowledge differ. A
+clearing write flips the request if no clear of that bit is in flight, and
+otherwise sets the waiting flag. clk_link synchronizes the request, clears the
+flag at the edge after the synchronized request changes (an event in that cycle
+still sets it), and copies the request into its own register, which is the
+acknowledge. The acknowledge comes back through ``hre_sync`` and one more flop.
+When a flight ends with the waiting flag set, the request flips again in the next
+cycle and the waiting flag falls. The read value of each bit is the synchronized
+flag, masked to 0 while its clear is in flight or waiting.
+
+The extra flop covers the one clk_fab cycle by which the acknowledge can arrive
+ahead of the cleared flag, since both cross through separate synchronizers from
+the same clk_link edge. With a clear taking effect at clk_fab edge 0, the request
+reaches the second synchronizer stage by 6 ns at the latest (one clk_link period
+to the first edge, one more if the first stage resolves late, one through the
+second stage), so the flag clears by 8 ns, within 4 clk_link cycles. The
+acknowledge then reaches the first clk_fab stage by edge 5 (12.5 ns), the second
+by edge 6 and the extra flop by edge 7, so a read sampled at edge 8 or later
+sees the flag. A second clear adds at most one cycle to flip the request and
+another 7 cycles of flight, hence the 16 cycles that the interface gives.
+
+The acknowledge and the link-side edge detector are reset only by the fab reset
+carried into clk_link, never by the link reset, so a link reset cannot start or
+lose a clear. The fab reset clears the request and the waiting flag, and the fab
+reset carried into clk_link clears the link side's copy, which brings the
+acknowledge back to 0. The acknowledge flop itself has no reset, so that it always
+follows the link side. A stale acknowledge after a short fab reset only masks a
+bit to 0, which is every flag's reset value, but a clear written then waits until
+the acknowledge has returned. Held for at least 4 rising clk_fab edges,
+``rst_fab_n`` leaves no stale acknowledge by the first transfer after it.
 
 Clocks
 ======

@@ -5,16 +5,19 @@ cd "$(dirname "$0")/.."
 
 selftest=0
 seed=1
+design=design.json
+work=build/xprop
 while [ $# -gt 0 ]; do
   case "$1" in
     --selftest) selftest=1 ;;
     --seed) seed="$2"; shift ;;
-    *) echo "usage: scripts/check_xprop.sh [--selftest] [--seed N]"; echo "FAIL"; exit 2 ;;
+    --design) design="$2"; shift ;;
+    --work) work="$2"; shift ;;
+    *) echo "usage: scripts/check_xprop.sh [--selftest] [--seed N] [--design FILE] [--work DIR]"; echo "FAIL"; exit 2 ;;
   esac
   shift
 done
 
-work=build/xprop
 fail() {
   echo "FAIL: $*"
   exit 1
@@ -23,8 +26,8 @@ fail() {
 # Check the tools and sources
 command -v iverilog > /dev/null || fail "iverilog is not on PATH"
 command -v vvp > /dev/null || fail "vvp is not on PATH"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the file list from design.json"
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list from $design"
 for file in $rtl rtl/macros/fakeregfile_128x64.v tests/xprop/hre_xprop_tb.sv tests/xprop/ICGx1_ASAP7_75t_R.v; do
   [ -f "$file" ] || fail "$file is missing"
 done
