@@ -250,3 +250,70 @@ notes. The layout changed only by the hold repair that H2 needs.
      - Every figure in the integration notes names the release run it came
        from.
      - Review of doc/integration.rst against runs/r13_pin_skew.rst.
+
+Review of the release 1.1 change
+================================
+
+The change to the link-side flag clears was reviewed from the changed interface
+and specification and the RTL patch alone, by working cases cycle by cycle in
+both clocks and by simulating the patched register block with synchronizer
+models that add the constrained crossing delay (up to 2.0 ns) and a late
+resolution window. The single clear was found sound: it acts within 8.0 ns, is
+in flight for at most 7 clk_fab cycles, and the extra acknowledge flop is both
+needed and enough (without it, 580 of 800 cases read a stale 1). Clears during
+a link reset and clears of different bits were also found sound.
+
+.. list-table:: Findings on the release 1.1 change
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - A clear written while a clear of the same bit is in flight waits for
+       the acknowledge, so it acts up to 23 ns after its write (two writes 2
+       cycles apart). An overrun event 8.8 ns after the second write was
+       cleared by it, and every read returned 0. Release 1.0.1 sent a toggle
+       on every write and kept that event.
+     - high
+     - Not changed in the RTL. A toggle on every write with a 3-bit count of
+       unacknowledged clears per bit fixes it, but adds about 38 flops and
+       150 gates, beyond the ECO's 400-cell budget. The interface now states
+       the held clear's bounds (13 clk_link cycles to act, 15 clk_fab cycles
+       of reading 0) and that an event before the clear acts is cleared.
+     - test=ahb spacing sweep (events around both clears, accepting either
+       outcome inside the stated window)
+   * - E2
+     - After ``rst_fab_n`` held low over 4 rising edges, the acknowledge was
+       still 1 at the first transfer, the first clear waited two cycles, and
+       a read 8 cycles after the write returned 0 while the flag was set.
+     - medium
+     - The interface asks for at least 6 rising edges and states what a
+       shorter pulse does. The specification derives the ninth edge at which
+       the acknowledge returns.
+     - test=reset_fab (pulses of 6 rising edges, clears 1 to 3 cycles before
+       the pin falls)
+   * - E3
+     - The first reads after a 4-edge ``rst_fab_n`` returned a link-side flag
+       set before the reset (as in release 1.0.1).
+     - medium
+     - Covered by the 6-edge rule of E2.
+     - test=reset_fab (the two quiet-time reads return 0)
+   * - E4
+     - The interface said that version 0x01 can return a stale 1 up to 4
+       cycles after the write, and release 1.0.1 returned it up to 6 cycles
+       after.
+     - low
+     - Text corrected to 6 cycles.
+     - ``make eco-bench-frozen``, the patched bench on the release 1.0.1 RTL
+   * - E5
+     - The 16-cycle bound for a second clear was counted from the first
+       write, and a write during the second clear's flight does not join it
+       but is held again.
+     - low
+     - Text corrected: bounds counted from the held write, and later writes
+       held in the same way.
+     - test=ahb spacing sweep

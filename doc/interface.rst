@@ -911,13 +911,16 @@ unless that bit's event came after the write took effect, and no event after the
 clear acted is lost.
 
 Writes that clear link-side bits may follow each other at any spacing, the same
-bit included, and every clear acts. A write that clears a bit while a clear of
-that bit is in flight starts a second clear as soon as the first ends, so the bit
-reads 0 for up to 16 clk_fab cycles after the later write took effect. Further
-writes in that time join the second clear.
+bit included, and every clear acts. The bounds above hold for a write made while
+no clear of that bit is in flight. A write that clears a bit while a clear of that
+bit is in flight is held until the first clear is acknowledged, and its own clear
+starts in the next cycle. It then acts up to 13 clk_link cycles after the write
+took effect, an event of that bit before that edge is cleared with it, and the
+bit reads 0 for up to 15 clk_fab cycles after the write took effect. A write
+during the second clear's flight is held in the same way.
 
 INFO.version tells the two behaviours apart. With version 0x01 (release 1.0.1) a
-read up to 4 clk_fab cycles after the clearing write took effect can still return
+read up to 6 clk_fab cycles after the clearing write took effect can still return
 1, since the bit is not masked while its clear travels. Software for that version
 must leave at least 8 clk_fab cycles between two writes that clear link-side bits,
 and must not take a read-back of 1 in that time as a new event.
@@ -926,9 +929,10 @@ and must not take a read-back of 1 in that time as a new event.
 clears the link-side flags except rx_in_reset, which only ``rst_fab_n`` or a
 write of 1 clears, so that a word dropped in a core or link reset stays visible.
 
-``rst_fab_n`` also ends every clear in flight. Hold it low for at least 4 rising
-clk_fab edges, or a clear written in the first cycles after it can be in flight
-one cycle longer than stated above. ``rst_link_n`` alone does not end a clear: a
+``rst_fab_n`` also ends every clear in flight. Hold it low for at least 6 rising
+clk_fab edges. After a shorter pulse a clear written in the first cycles after it
+can be held for up to 5 cycles, and a read in those cycles can still return a
+link-side flag set before the reset. ``rst_link_n`` alone does not end a clear: a
 clear in flight during a link reset acts and is acknowledged as at any other
 time, and ``rst_core_n`` has no effect on clears.
 

@@ -517,8 +517,14 @@ to the first edge, one more if the first stage resolves late, one through the
 second stage), so the flag clears by 8 ns, within 4 clk_link cycles. The
 acknowledge then reaches the first clk_fab stage by edge 5 (12.5 ns), the second
 by edge 6 and the extra flop by edge 7, so a read sampled at edge 8 or later
-sees the flag. A second clear adds at most one cycle to flip the request and
-another 7 cycles of flight, hence the 16 cycles that the interface gives.
+sees the flag. A clear written while another is in flight waits for it. The
+worst case is a write at edge 1 of a flight that itself began in the cycle after
+an acknowledge: the flight ends by edge 7, the request flips at edge 8 and acts
+by 28 ns, 25.5 ns or 13 clk_link cycles after the write, and a read at edge 16,
+15 cycles after the write, sees the flag. An event between the write and that
+edge is cleared with it. A toggle on every write with a count of unacknowledged
+clears per bit would act within 4 clk_link cycles of every write, but it costs
+about 38 flops and 150 gates more than the ECO's budget of 400 cells allows.
 
 The acknowledge and the link-side edge detector are reset only by the fab reset
 carried into clk_link, never by the link reset, so a link reset cannot start or
@@ -527,8 +533,9 @@ reset carried into clk_link clears the link side's copy, which brings the
 acknowledge back to 0. The acknowledge flop itself has no reset, so that it always
 follows the link side. A stale acknowledge after a short fab reset only masks a
 bit to 0, which is every flag's reset value, but a clear written then waits until
-the acknowledge has returned. Held for at least 4 rising clk_fab edges,
-``rst_fab_n`` leaves no stale acknowledge by the first transfer after it.
+the acknowledge has returned. The acknowledge returns to 0 by the ninth clk_fab
+edge after the first edge that samples ``rst_fab_n`` low, so a pin held low for at
+least 6 rising edges leaves no stale acknowledge by the first transfer after it.
 
 Clocks
 ======

@@ -1,0 +1,106 @@
+include = "signoff/queenfish_hre.limits.toml"
+name = "queenfish_hre_1_1"
+design = "build/eco/design.json"
+
+# Release 1.1 is an ECO on the signed-off release 1.0.1 database
+[files]
+synth = "build/eco/synth/results/1_synth.v"
+odb = "build/eco/final/final.odb"
+gds = "build/eco/final/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/func_pin_skew.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/shift_pin_skew.sdc"]
+
+# Scan flops and chains are put in by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains by location after global placement"
+
+# The floorplan check must catch a macro turned off its allowed orientations
+[[fault]]
+name = "macro_rotated"
+build = "printf 'read_db build/flow/stitch.odb\\nforeach inst [[ord::get_db_block] getInsts] { if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED; $inst setOrient R180; break } }\\nwrite_db build/flow/stitch.odb\\n' | openroad -no_init -exit"
+command = "python3 scripts/check_floorplan.py build/flow/stitch.odb"
+says = "FAIL"
+needs = ["build/flow/stitch.odb", "build/flow/scan.odb"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["link[*].u_fifo.committed_gray", "link[*].u_fifo.read_gray"]
+reason = "Send FIFO pointers cross in Gray code through two-flop synchronizers, the write pointer published a whole site at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_child.write_toggle", "u_child.read_toggle"]
+reason = "Child buffer presence and release, one toggle flag an entry, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_combine.request_toggle", "u_combine.acknowledge"]
+reason = "Toggle handshake of the combine's holding register toward the link ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.link_flags", "u_regs.port_flags", "u_regs.in_reset_flag", "u_regs.link_clear_toggle", "u_regs.link_clear_seen"]
+reason = "Sticky status flags of the link domain, their clear request toggles and the acknowledge of each request, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_combine.holding_targets", "u_combine.reduction_data", "u_combine.reduction_broadcast", "u_combine.reduction_rid"]
+reason = "Holding register of a reduction word, stable from the request toggle until the acknowledge returns; the link ports load it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_child.broadcast"]
+reason = "Broadcast flag of a child entry, written with the entry and read by the combine only after the entry's write toggle is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["u_intake.copy_gather_rid"]
+reason = "Gathered reduction ID, loaded only when run rises; the interface specification requires the send FIFOs to be empty then"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_link_n"]
+modes = ["func"]
+reason = "Asynchronous reset pins, each into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.reset_n_synced", "u_reset_fab.reset_n_synced", "u_reset_link.reset_n_synced"]
+modes = ["func"]
+reason = "Each domain's synchronized reset, resynchronized into the other domains that share its two-clock structures"
+
+# AHB-Lite inputs that the register slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]"]
+reason = "Every transfer is a single word to a register, so burst type, protection and locking change no response, and SEQ and NONSEQ are served alike (only HTRANS[1] is read)"
+
+# Placement, pins, outline and clock tree of release 1.0.1 stay as they are
+[frozen]
+start = "build/final/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "to be filled in from the ECO's report"
+
+# The ECO's own targets
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
