@@ -251,7 +251,7 @@ check-floorplan: $(FLOW_BUILD)/stitch.odb
 # Verification
 # ---------------------------------------------------------------------------
 
-.PHONY: bench unit refmodel docs ci ci-signoff
+.PHONY: bench unit refmodel docs ci ci-signoff ci-eco
 
 SIGNOFF_CONFIG := signoff/queenfish_hre.toml
 
@@ -278,7 +278,13 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 
-ci: refmodel ci-signoff ci-flow
+# The release 1.1 ECO's sources, bench, coverage and mutants
+ECO_CONFIG := signoff/queenfish_hre_1_1.toml
+
+ci-eco: eco-sources
+	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_eco
+
+ci: refmodel ci-signoff ci-eco ci-flow
 
 # The whole sign-off on the routed design, then the project's own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
