@@ -133,9 +133,18 @@ Queenfish-HRE runs
      - 0
      - 0 router, 0 DRC
      - 13,326
+   * - r15 (release 1.1 ECO trial)
+     - 7a508f1 with the ECO scripts of this record
+     - netlist patch, placement and detailed routing of the release 1.1 patch on a copy of the 1.0.1 rebuild's droute database
+     - not timed
+     - 
+     - not repaired
+     - 
+     - 0 router
+     - 
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
 with its picture), r09_route.rst (r09), r10_eco.rst (r10, r11), r12_closure.rst
 and r12_views.rst (r12, with its picture), r13_pin_skew.rst (r13, with its
-picture). r05 is the CI flow of its commit.
+picture), r15_eco_trial.rst (r15). r05 is the CI flow of its commit.

@@ -93,8 +93,8 @@ reason = "Every transfer is a single word to a register, so burst type, protecti
 [frozen]
 start = "build/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled in from the ECO's report"
+except = ["u_regs.clear_acknowledged*", "u_regs.clear_waiting*", "u_regs.u_clear_acknowledge_sync.*"]
+reason = "The 76 new clk_fab flops of the clear acknowledge, its synchronizer and the waiting flags join the clk_fab tree as new sinks. The gates of the old cones that the patch sweeps are not yet listed, because their names come from the ECO's own run (build/eco/reports/patch_removed.txt)."
 
 # The ECO's own targets
 [[goal]]
