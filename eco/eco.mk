@@ -156,6 +156,7 @@ $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.stamp
 	$(call eco_step,route,route)
 
 # Extracted parasitics of an ECO database, with the frozen flow's script
+.PRECIOUS: $(ECO_BUILD)/extract_%.stamp $(ECO_BUILD)/results/%.spef
 $(ECO_BUILD)/extract_%.stamp: FORCE flow/extract.tcl $(ECO_COMMON) $(ECO_BUILD)/%.odb
 	$(stamp)
 
@@ -185,7 +186,7 @@ $(ECO_BUILD)/repair.odb: $(ECO_BUILD)/repair.stamp
 # Timing, GDS and picture of the patched database
 # ---------------------------------------------------------------------------
 
-.PHONY: eco-timing eco-gds eco
+.PHONY: eco-timing eco-gds eco-all
 
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_VIEWS := func_ss func_ff shift_ss shift_ff
@@ -241,11 +242,24 @@ $(ECO_BUILD)/reports/eco.png: $(ECO_BUILD)/reports/marks.txt eco/picture.py
 		-rd image_file=$@
 
 # The whole ECO, with its reports gathered in one file
-ECO_REPORTS := cones patch place route repair_func repair_shift
+# The frozen flow's Makefile already has a stage target named eco, so the
+# whole chain goes by eco-all.
+ECO_REPORTS := cones patch place route repair_func repair_shift verify
 
-eco: eco-gds $(ECO_BUILD)/reports/eco.png $(ECO_TIMING)
+eco-all: eco-gds $(ECO_BUILD)/reports/eco.png $(ECO_TIMING) $(ECO_BUILD)/reports/verify.txt
 	cat $(foreach name,$(ECO_REPORTS),$(ECO_BUILD)/reports/$(name).txt) $(ECO_TIMING) > $(ECO_BUILD)/reports/eco.txt
 	@echo "wrote $(ECO_BUILD)/reports/eco.txt"
+
+# Check the repaired database against both syntheses, endpoint by endpoint
+$(ECO_BUILD)/repair.net: $(ECO_BUILD)/repair.odb eco/dump_netlist.tcl
+	ECO_DATABASE=$< ECO_DUMP=$@ openroad -no_init -exit eco/dump_netlist.tcl
+
+$(ECO_BUILD)/reports/verify.txt: $(ECO_BUILD)/repair.net eco/cone_patch.py
+	export FLOW_HOME=$(FLOW_HOME) && source $(ECO_BUILD)/objects/vars.sh && python3 eco/cone_patch.py --verify \
+		--frozen $(FLOW_BUILD)/results/1_synth.v --patched $(ECO_SYNTH)/results/1_synth.v \
+		--database $< --liberty $$SLOW_LIB_FILES --scope $(ECO_SCOPE) \
+		--work $(ECO_BUILD)/proofs --report $@.new
+	mv $@.new $@
 
 # ---------------------------------------------------------------------------
 # Sign-off of the ECO
@@ -254,7 +268,7 @@ eco: eco-gds $(ECO_BUILD)/reports/eco.png $(ECO_TIMING)
 .PHONY: signoff-eco
 
 # The ECO's whole sign-off run, then the project's own checks on its database
-signoff-eco: eco
+signoff-eco: eco-all
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/queenfish_hre_1_1; \
 	status=$$?; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(ECO_FINAL)/final.odb || status=1; \

@@ -94,16 +94,21 @@ foreach net $frozen_nets {
     $net setDoNotTouch 0
 }
 
-# Legalize the new cells alone
-# A start cell that repair sized up no longer fits its place, so it is let
-# go for legalization and reported as moved.
+# Size back every start cell that repair sized
+# A free load can still be sized as the driver of its own net, and a larger
+# cell would have to leave its place. The buffers that repair added stay.
+set reverted {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    if {![dict exists $before $name]} continue
+    set master [lindex [dict get $before $name] 1]
+    if {$master ne [[$inst getMaster] getName] && ![dict exists $patch_cells $name]} {
+        lappend reverted "$name [[$inst getMaster] getName] -> $master"
+        $inst swapMaster [[ord::get_db] findMaster $master]
     }
 }
+
+# Legalize the new cells alone
 detailed_placement
 check_placement -verbose
 
@@ -116,8 +121,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $before $name]} {
         lassign [dict get $before $name] location master
         if {$master ne [[$inst getMaster] getName]} {
-            set moved [expr {$location eq [$inst getLocation] ? "" : ", moved"}]
-            lappend resized "$name $master -> [[$inst getMaster] getName]$moved"
+            lappend resized "$name $master -> [[$inst getMaster] getName]"
         } elseif {$location eq [$inst getLocation]} {
             continue
         }
@@ -140,8 +144,12 @@ dict for {master names} $added {
     incr total [llength $names]
 }
 puts $report [format "  %-28s %4d" total $total]
-puts $report "Cells resized or moved: [llength $resized]"
+puts $report "Cells resized: [llength $resized]"
 foreach line $resized {
+    puts $report "  $line"
+}
+puts $report "Start cells sized back: [llength $reverted]"
+foreach line $reverted {
     puts $report "  $line"
 }
 close $report

@@ -29,7 +29,7 @@ if {$mode eq "func"} {
 source constraints/clock_schedule.tcl
 set block [ord::get_db_block]
 
-set report [open $build/reports/timing_${mode}_$corner.txt w]
+set report [open $build/reports/timing_${input}_${mode}_$corner.txt w]
 puts $report "Mode $mode, corner [string toupper $corner], on $input.spef"
 puts $report ""
 
@@ -40,7 +40,10 @@ foreach {check delay} {setup max hold min} {
     set total 0.0
     set failing 0
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
-        set worst [format %.1f [get_property $path slack]]
+        set slack [get_property $path slack]
+        if {$worst eq "-" || $slack < $worst} {
+            set worst [format %.1f $slack]
+        }
     }
     foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
         set total [expr {$total + [get_property $path slack]}]
@@ -86,7 +89,7 @@ if {[llength $new_arrivals]} {
 }
 if {[llength $patch_pins]} {
     foreach {check delay} {setup max hold min} {
-        foreach path [find_timing_paths -path_delay $delay -to $patch_pins -group_path_count 1] {
+        foreach path [lrange [find_timing_paths -path_delay $delay -to $patch_pins -sort_by_slack -group_path_count 1] 0 0] {
             puts $report [format "worst %s slack into the new flops %.1f ps, at %s" $check [get_property $path slack] \
                 [get_full_name [get_property $path endpoint]]]
         }
@@ -100,7 +103,10 @@ puts $report [format "%-9s %7s %7s %7s %7s %7s" clock sinks min mean max spread]
 foreach clock [get_clocks *] {
     set arrivals {}
     foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "name == CLK"] {
-        lappend arrivals [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+            lappend arrivals $arrival
+        }
     }
     if {![llength $arrivals]} continue
     set low [tcl::mathfunc::min {*}$arrivals]
@@ -125,4 +131,4 @@ if {$mode eq "func"} {
     }
 }
 close $report
-puts [read [set file [open $build/reports/timing_${mode}_$corner.txt]]][close $file]
+puts [read [set file [open $build/reports/timing_${input}_${mode}_$corner.txt]]][close $file]

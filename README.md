@@ -6,7 +6,7 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 **Status: SIGNOFF PASS, signed off (release 1.0.1, r13).** `make signoff THREADS=10 SIGNOFF_FLAGS=--record` on r13 gave SIGNOFF PASS for `queenfish_hre` (29 checks passed in both modes at SS, TT and FF, with 50 ps of skew between the clock pins; frozen, antenna, rebuilt, levels and record had nothing to judge). The project's own checks of r13 are listed in runs/r13_pin_skew.rst. signoff/pending is empty. The outline is the frozen 141.858 x 210.870 um die.
 
-Release 1.1 is in progress and not signed off. It is a functional ECO on the 1.0.1 database that lets writes clear link-side flags at any spacing, masks each flag while its clear is in flight, and reads INFO.version 0x02 (interface, section Flags). The RTL and bench change is eco/release_1_1.patch, which `make eco-sources` applies to a copy in build/eco/src. The patched bench passes all twelve runs on the patched RTL and fails ahb, reset_core, reset_link and reset_fab on the 1.0.1 RTL (`make eco-bench-frozen`). signoff/queenfish_hre_1_1.toml is its sign-off configuration, with a [frozen] table and the goals cells_added at most 400 and cells_moved 0. The ECO scripts under eco/ (`make eco`) synthesize the patched RTL, copy the changed register cones into the routed database, place, stitch, route and repair them. They have run only on a copy of a 1.0.1 rebuild's droute database, before its ECO stages, and not on the signed-off database (r15, runs/r15_eco_trial.rst). In that trial the patch added 325 cells (76 scan flops) and removed 113, the repairs added 77 buffers, so 402 against the goal of 400, and one start cell was resized and moved. The ECO has not been signed off.
+Release 1.1 is in progress and not signed off. It is a functional ECO on the 1.0.1 database that lets writes clear link-side flags at any spacing, masks each flag while its clear is in flight, and reads INFO.version 0x02 (interface, section Flags). The RTL and bench change is eco/release_1_1.patch, which `make eco-sources` applies to a copy in build/eco/src. The patched bench passes all twelve runs on the patched RTL and fails ahb, reset_core, reset_link and reset_fab on the 1.0.1 RTL (`make eco-bench-frozen`). signoff/queenfish_hre_1_1.toml is its sign-off configuration, with a [frozen] table and the goals cells_added at most 400 and cells_moved 0. The ECO scripts under eco/ (`make eco-all`) synthesize the patched RTL, copy the changed register cones into the routed database, place, stitch, route and repair them. They have run only on a copy of a 1.0.1 rebuild's droute database, before its ECO stages, and not on the signed-off database (r15, runs/r15_eco_trial.rst). In that trial the patch added 325 cells (76 scan flops) and removed 113, the repairs added 77 buffers, so 402 against the goal of 400, and one start cell was resized and moved. The ECO has not been signed off.
 
 Release 1.0.1 corrects the hand-off of release 1.0. The block now tolerates 50 ps of skew between its clock pins in both modes (specification, Clock pin skew), the timing models carry clock tree figures taken as their arcs are, the views hold one SPEF named for the kit's single RC corner, and the integration notes give the figures of r13. Its figures come from r13, which starts from r12's routed database and adds the stages skew_func, skew_shift, skew_route and skew_hold (runs/r13_pin_skew.rst). Release 1.0.1 is the flow of commit ec2343e with the documents of the commit that records r13's final figures. Release 1.0 was the flow and RTL of commit f13dfc4 with the documents of commit 030fa8a (r12).
 
@@ -48,7 +48,7 @@ Closed: the specification, interface and design review (doc/), the reference mod
 Open, or not done:
 
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst.
-- Release 1.0.1 has not yet been rebuilt to sign-off from an empty build folder. r13 starts from r12's clean rebuild, whose stages through eco have the same stamps. A second clean rebuild (r14, commit b6676bf, 10 threads) reached the skew_shift stage before the session ended, and its stages so far repeat r13 (skew_func inserted the same 187 hold buffers). The release bars (`signoff run --release`) have not been run on release 1.0.1.
+- Release 1.0.1 was rebuilt from an empty build folder in a clean clone of commit b6676bf at 10 threads (r14): `make signoff THREADS=10 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable), every project script passed, and runs/signoff.csv came out unchanged from r13's. The release bars (`signoff run --release`) have not been run on it, for lack of time in the session.
 - Release 1.1 is not signed off. Its ECO has not run on the signed-off 1.0.1 database, `make signoff` does not yet build it, and `make signoff-eco` (the ECO, its sign-off run and the project's checks on it) has not been run.
 - In release 1.1, a clear written while a clear of the same bit is in flight is held until the first is acknowledged, so it acts up to 13 clk_link cycles after its write and clears an event that comes in that time (design review, finding E1). A toggle on every write with a count per bit fixes it, but exceeds the ECO's 400-cell budget.
 - The mutant draws of the release 1.1 configuration passed (28 of 30, 20 of 20 in control) but drew none of the changed lines. The draw of signoff/queenfish_hre_1_1_regs.toml, which keeps the datapath and port modules out, reached the changed logic once (caught) and found one survivor there, now caught by the ahb run. Its seeds 2 and 3 fail the 85% bar on survivors in the combine and intake, which release 1.1 does not change and which are not yet answered by tests. The modules with unpacked array ports cannot be kept out, because the mutated netlist then does not build (a fault of the command).
@@ -80,7 +80,7 @@ You need the installed tools: `signoff` (the project's sign-off; only its SIGNOF
 | `make report-slack` | Worst and total negative slack per clock, mode and corner on sign-off's parasitics |
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-frozen` | Release 1.1: the patched sources in build/eco/src, the patched bench on them, and the patched bench on the 1.0.1 RTL, where it must fail |
-| `make eco`, `make signoff-eco` | Release 1.1: the ECO on the final 1.0.1 database in build/eco/final, then its sign-off run and the project's checks on it (not yet run end to end) |
+| `make eco-all`, `make signoff-eco` | Release 1.1: the ECO on the final 1.0.1 database in build/eco/final, then its sign-off run and the project's checks on it (not yet run end to end) |
 | `make check-scan-shift check-clocks check-shares check-xprop` | The project's own scan shift, clock tree, share and four-state checks |
 | `make docs` | Builds every document with docutils |
 
