@@ -290,8 +290,16 @@ ci: refmodel ci-signoff ci-eco ci-flow
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
 # release bars (--release) take a run of their own after the recorded one.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-1-0-1
+
+# Release 1.0.1 and the release 1.1 ECO on it, each signed off in full
 signoff: gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1-0-1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-1-0-1: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/queenfish_hre; \
 	status=$$?; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(FLOW_BUILD)/$(FINAL_STAGE).odb || status=1; \

@@ -279,3 +279,18 @@ signoff-eco: eco-all
 	SLACK_DATABASE=$(ECO_FINAL)/final.odb SLACK_SPEF_DIR=build/signoff/queenfish_hre_1_1/parasitics \
 		openroad -no_init -exit scripts/report_slack.tcl | tee build/signoff/slack_1_1.txt || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the ECO database
+# ---------------------------------------------------------------------------
+
+.PHONY: views-eco check-views-eco
+
+ECO_VIEWS_VARS = VIEWS_DATABASE=$(ECO_FINAL)/final.odb VIEWS_GDS=$(ECO_FINAL)/final.gds \
+	VIEWS_SPEF_DIR=build/signoff/queenfish_hre_1_1/parasitics VIEWS_DIR=$(ECO_BUILD)/views
+
+views-eco:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
+
+check-views-eco:
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS_VARS)

@@ -133,6 +133,15 @@ Queenfish-HRE runs
      - 0
      - 0 router, 0 DRC
      - 13,326
+   * - r14 (release run of 1.0.1)
+     - b6676bf
+     - clean rebuild from an empty build folder, whole sign-off (SIGNOFF PASS), release bars (SIGNOFF PASS), views and read-back
+     - +36.2 (extracted, SS)
+     - 0
+     - +8.2 at FF, with 50 ps between the clock pins
+     - 0
+     - 0 router, 0 DRC
+     - 13,326
    * - r15 (release 1.1 ECO trial)
      - 7a508f1 with the ECO scripts of this record
      - netlist patch, placement and detailed routing of the release 1.1 patch on a copy of the 1.0.1 rebuild's droute database
@@ -147,4 +156,4 @@ Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
 with its picture), r09_route.rst (r09), r10_eco.rst (r10, r11), r12_closure.rst
 and r12_views.rst (r12, with its picture), r13_pin_skew.rst (r13, with its
-picture), r15_eco_trial.rst (r15). r05 is the CI flow of its commit.
+picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15). r05 is the CI flow of its commit.

@@ -93,8 +93,27 @@ reason = "Every transfer is a single word to a register, so burst type, protecti
 [frozen]
 start = "build/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.clear_acknowledged*", "u_regs.clear_waiting*", "u_regs.u_clear_acknowledge_sync.*"]
-reason = "The 76 new clk_fab flops of the clear acknowledge, its synchronizer and the waiting flags join the clk_fab tree as new sinks. The gates of the old cones that the patch sweeps are not yet listed, because their names come from the ECO's own run (build/eco/reports/patch_removed.txt)."
+except = [
+    "u_regs.clear_acknowledged*", "u_regs.clear_waiting*", "u_regs.u_clear_acknowledge_sync.*",
+    "_111524_", "_111525_", "_111526_", "_111530_", "_111535_", "_111536_", "_111537_",
+    "_111538_", "_111539_", "_111540_", "_111541_", "_111542_", "_111543_", "_111544_",
+    "_111545_", "_111546_", "_111547_", "_111548_", "_111549_", "_111550_", "_111551_",
+    "_111552_", "_111553_", "_111554_", "_111555_", "_111556_", "_111558_", "_111559_",
+    "_111560_", "_111561_", "_111562_", "_111563_", "_111564_", "_111565_", "_111566_",
+    "_111567_", "_111568_", "_111570_", "_111571_", "_111572_", "_111574_", "_111575_",
+    "_111576_", "_111578_", "_111579_", "_111581_", "_111582_", "_111583_", "_111584_",
+    "_111586_", "_111587_", "_111588_", "_111589_", "_111590_", "_112091_", "_112092_",
+    "_112093_", "_112094_", "_112095_", "_112096_", "_112099_", "_112101_", "_112102_",
+    "_112104_", "_112105_", "_112106_", "_112107_", "_112108_", "_112128_", "_112129_",
+    "_112131_", "_112132_", "_112133_", "_112134_", "_112135_", "_112136_", "_112137_",
+    "_112242_", "_112243_", "_112244_", "_112246_", "_112247_", "_112248_", "_112249_",
+    "_112250_", "_112251_", "_112252_", "_112253_", "_112278_", "_112279_", "_112280_",
+    "_112281_", "_112282_", "_112283_", "_112284_", "_112285_", "_112286_", "_112288_",
+    "_112289_", "_112290_", "_112291_", "_112292_", "_112317_", "_112318_", "_112319_",
+    "_112320_", "_112321_", "_142907_", "_142908_", "_142909_", "_142910_", "_142911_",
+    "_142912_",
+]
+reason = "The 76 new clk_fab flops (the clear acknowledge, its synchronizer and the waiting flags) join the clk_fab tree as new sinks. The 113 gates named by number are gates of the old next-state cones of the changed registers (the link clear toggles and the read data) that no load reads once the patch drives those registers; they are the patch step's build/eco/reports/patch_removed.txt."
 
 # The ECO's own targets
 [[goal]]

@@ -4,16 +4,16 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 ![Final layout, r13](runs/r13_layout.png)
 
-**Status: SIGNOFF PASS, signed off (release 1.0.1, r13).** `make signoff THREADS=10 SIGNOFF_FLAGS=--record` on r13 gave SIGNOFF PASS for `queenfish_hre` (29 checks passed in both modes at SS, TT and FF, with 50 ps of skew between the clock pins; frozen, antenna, rebuilt, levels and record had nothing to judge). The project's own checks of r13 are listed in runs/r13_pin_skew.rst. signoff/pending is empty. The outline is the frozen 141.858 x 210.870 um die.
+**Status: SIGNOFF PASS, signed off (release 1.0.1, commit b6676bf, r14).** A clean clone of b6676bf with an empty build folder ran `make signoff THREADS=10 SIGNOFF_FLAGS=--record` and gave SIGNOFF PASS for `queenfish_hre` (29 checks passed in both modes at SS, TT and FF, with 50 ps of skew between the clock pins; frozen, antenna, rebuilt, levels and record had nothing to judge), and every project script passed. The release bars (`signoff run --release`) then passed with 30 checks, the record check included, and `make views` and `make check-views` passed (runs/r14_rebuild.rst). r14 repeats r13's figures exactly. signoff/pending is empty. The outline is the frozen 141.858 x 210.870 um die.
 
 Release 1.1 is in progress and not signed off. It is a functional ECO on the 1.0.1 database that lets writes clear link-side flags at any spacing, masks each flag while its clear is in flight, and reads INFO.version 0x02 (interface, section Flags). The RTL and bench change is eco/release_1_1.patch, which `make eco-sources` applies to a copy in build/eco/src. The patched bench passes all twelve runs on the patched RTL and fails ahb, reset_core, reset_link and reset_fab on the 1.0.1 RTL (`make eco-bench-frozen`). signoff/queenfish_hre_1_1.toml is its sign-off configuration, with a [frozen] table and the goals cells_added at most 400 and cells_moved 0. The ECO scripts under eco/ (`make eco-all`) synthesize the patched RTL, copy the changed register cones into the routed database, place, stitch, route and repair them. They have run only on a copy of a 1.0.1 rebuild's droute database, before its ECO stages, and not on the signed-off database (r15, runs/r15_eco_trial.rst). In that trial the patch added 325 cells (76 scan flops) and removed 113, the repairs added 77 buffers, so 402 against the goal of 400, and one start cell was resized and moved. The ECO has not been signed off.
 
-Release 1.0.1 corrects the hand-off of release 1.0. The block now tolerates 50 ps of skew between its clock pins in both modes (specification, Clock pin skew), the timing models carry clock tree figures taken as their arcs are, the views hold one SPEF named for the kit's single RC corner, and the integration notes give the figures of r13. Its figures come from r13, which starts from r12's routed database and adds the stages skew_func, skew_shift, skew_route and skew_hold (runs/r13_pin_skew.rst). Release 1.0.1 is the flow of commit ec2343e with the documents of the commit that records r13's final figures. Release 1.0 was the flow and RTL of commit f13dfc4 with the documents of commit 030fa8a (r12).
+Release 1.0.1 corrects the hand-off of release 1.0. The block now tolerates 50 ps of skew between its clock pins in both modes (specification, Clock pin skew), the timing models carry clock tree figures taken as their arcs are, the views hold one SPEF named for the kit's single RC corner, and the integration notes give the figures of r13. Its figures come from r13, which starts from r12's routed database and adds the stages skew_func, skew_shift, skew_route and skew_hold (runs/r13_pin_skew.rst). Release 1.0.1 is commit b6676bf, whose flow is that of commit ec2343e, rebuilt from an empty build folder as r14. Release 1.0 was the flow and RTL of commit f13dfc4 with the documents of commit 030fa8a (r12).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core period at SS | 1.25 ns | setup WNS +36.2 ps, TNS 0 (extracted, SS) | r13 |
-| Hold at SS, TT and FF, with 50 ps between the clock pins | 0 ps or better | func +27.1 / +17.4 / +8.2 ps, shift +27.4 / +17.1 / +8.8 ps | r13 |
+| clk_core period at SS | 1.25 ns | setup WNS +36.2 ps, TNS 0 (extracted, SS) | | r13, and r14 equal |
+| Hold at SS, TT and FF, with 50 ps between the clock pins | 0 ps or better | func +27.1 / +17.4 / +8.2 ps, shift +27.4 / +17.1 / +8.8 ps | | r13, and r14 equal |
 | Throughput, sustained workload | one site per 6/L cycles, at least 97% | 99.98% (8,192 sites in 24,580 cycles, L = 2) | bench workload |
 | Gather-on pass, 8^4 at depth 3 | stated in the specification | 18,083 cycles | bench workload |
 | Fold latency, root with no children | about 70 cycles | 47 cycles (104 for a non-root with two children) | bench workload, nonroot |
@@ -25,7 +25,7 @@ Release 1.0.1 corrects the hand-off of release 1.0. The block now tolerates 50 p
 | Unscheduled skew | 80 ps in each domain | clk_core 30.7, clk_fab 9.4, clk_link 32.1 ps at SS | check_clocks on r13 (skew_route database) |
 | Skew schedule | within 20 ps of the schedule, offsets within 120 ps and under 350 ps | every group within 14.2 ps at SS (worst fifo_read 14.2, lane_bank_read 12.9); doc/clock_schedule.rst gives r12's | check_clocks on r13 (skew_route database) |
 | Hold-buffer share | under 8% of cell area | 3.23% (5,904 buffers named hold<N>, 430.4 um2) | check_shares on r13 |
-| Static IR drop | 2% per rail | VDD 0.95% (6.67 mV), VSS 0.92% (6.43 mV) | r13 |
+| Static IR drop | 2% per rail | VDD 0.95% (6.67 mV), VSS 0.92% (6.43 mV) | | r13, and r14 equal |
 | DRC and LVS | clean | 0 router violations, 0 DRC violations (25,341 markers of rules that stock blocks break too are not judged), LVS trace 0 opens, 0 shorts | r12 |
 | Power on the workload | | 71.1 mW at TT: 43.6 mW from the cells' and memories' Liberty (12.6 mW of it the memories') and 27.5 mW from the stated 2.5 mW of each of the 11 memories | r12 |
 | Scan | chains within a domain, at most about 700 flops | 32 chains, 241 to 550 flops, shift clean through all, also with each clock pin 50 ps late | check_scan_shift on r13 |
@@ -43,12 +43,11 @@ In shift mode clk_scan has setup +6,323.9 ps and hold +30.8 ps at SS, and +6,442
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (doc/), the reference model, the Murphi models of the reduction tree (`make model`), the full RTL at two lanes, the self-checking testbench, the constraints of both modes, the flow to a routed, filled database and GDS with seven scripted ECO stages, the whole sign-off (SIGNOFF PASS on r13), the clock pin skew of 50 ps in both modes, the skew schedule (doc/clock_schedule.rst), the hold-buffer share, the integration notes (doc/integration.rst) and the view writer and read-back (`make views`, `make check-views`).
+Closed: the specification, interface and design review (doc/), the reference model, the Murphi models of the reduction tree (`make model`), the full RTL at two lanes, the self-checking testbench, the constraints of both modes, the flow to a routed, filled database and GDS with seven scripted ECO stages, the whole sign-off (SIGNOFF PASS on r13, and on the clean rebuild r14 with the release bars), the clock pin skew of 50 ps in both modes, the skew schedule (doc/clock_schedule.rst), the hold-buffer share, the integration notes (doc/integration.rst) and the view writer and read-back (`make views`, `make check-views`).
 
 Open, or not done:
 
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst.
-- Release 1.0.1 was rebuilt from an empty build folder in a clean clone of commit b6676bf at 10 threads (r14): `make signoff THREADS=10 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and record not applicable), every project script passed, and runs/signoff.csv came out unchanged from r13's. The release bars (`signoff run --release`) have not been run on it, for lack of time in the session.
 - Release 1.1 is not signed off. Its ECO has not run on the signed-off 1.0.1 database, `make signoff` does not yet build it, and `make signoff-eco` (the ECO, its sign-off run and the project's checks on it) has not been run.
 - In release 1.1, a clear written while a clear of the same bit is in flight is held until the first is acknowledged, so it acts up to 13 clk_link cycles after its write and clears an event that comes in that time (design review, finding E1). A toggle on every write with a count per bit fixes it, but exceeds the ECO's 400-cell budget.
 - The mutant draws of the release 1.1 configuration passed (28 of 30, 20 of 20 in control) but drew none of the changed lines. The draw of signoff/queenfish_hre_1_1_regs.toml, which keeps the datapath and port modules out, reached the changed logic once (caught) and found one survivor there, now caught by the ahb run. Its seeds 2 and 3 fail the 85% bar on survivors in the combine and intake, which release 1.1 does not change and which are not yet answered by tests. The modules with unpacked array ports cannot be kept out, because the mutated netlist then does not build (a fault of the command).
@@ -74,13 +73,13 @@ You need the installed tools: `signoff` (the project's sign-off; only its SIGNOF
 | `make unit` | The unit benches |
 | `make detail` | Synthesis through detailed placement, each stage saving its database under build/flow |
 | `make gds` | The clock trees, global and detailed routing, the ECO stages, fill and the GDS in build/final (about 2 hours at 10 threads from an empty build) |
-| `make signoff` | `make gds`, then the whole sign-off run on build/final, the project's own checks and the slack report (about 50 minutes more). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv; the release bars (`--release`) take a run of their own |
+| `make signoff` | `make gds` and the release 1.1 ECO, then the whole sign-off run, the project's own checks and the slack report on each of release 1.0.1 (build/final, `make signoff-1-0-1`) and release 1.1 (build/eco/final, `make signoff-eco`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv; the release bars (`--release`) take a run of their own |
 | `make views` | The hand-off views of the final database with sign-off's parasitics in build/views |
 | `make check-views` | Reads every view back at a top level and compares it with the block's own figures |
 | `make report-slack` | Worst and total negative slack per clock, mode and corner on sign-off's parasitics |
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-frozen` | Release 1.1: the patched sources in build/eco/src, the patched bench on them, and the patched bench on the 1.0.1 RTL, where it must fail |
-| `make eco-all`, `make signoff-eco` | Release 1.1: the ECO on the final 1.0.1 database in build/eco/final, then its sign-off run and the project's checks on it (not yet run end to end) |
+| `make eco-all`, `make signoff-eco`, `make views-eco check-views-eco` | Release 1.1: the ECO on the final 1.0.1 database in build/eco/final, its sign-off run and the project's checks on it, and its hand-off views in build/eco/views with their read-back |
 | `make check-scan-shift check-clocks check-shares check-xprop` | The project's own scan shift, clock tree, share and four-state checks |
 | `make docs` | Builds every document with docutils |
 
