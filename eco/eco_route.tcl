@@ -18,29 +18,24 @@ proc read_net_list {args} {
 }
 
 # Route the given nets again and fill the rows
-# The incremental global router only sees edits made in its own session, so
-# each net is taken off its driver and put back to mark it. Its old wires
-# are removed and detailed routing then builds the net afresh. A second pass
-# reroutes the nets of any violation left, as the skew_route stage does.
+# The cells and nets of an ECO step come from an earlier session, so the
+# incremental global router, which sees only edits of its own session, gives
+# the new nets no guides, and detailed routing then leaves them open. A whole
+# global route (about 10 s here) gives every net fresh guides. Detailed
+# routing keeps the wires that a net already has, so only the nets whose wires
+# are removed here and the nets that never had any are routed.
 proc route_nets {names step} {
     global build
     set block [ord::get_db_block]
-    global_route -start_incremental
     set nets {}
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set iterms [$net getITerms]
-        if {[llength $iterms]} {
-            set iterm [lindex $iterms 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
         lappend nets $net
     }
     set destroyed [destroy_wires $nets]
     puts "rerouting [llength $nets] nets, $destroyed of them had wires"
-    global_route -end_incremental -congestion_report_file $build/reports/${step}_congestion.rpt
+    global_route -congestion_report_file $build/reports/${step}_congestion.rpt
     detailed_route -output_drc $build/reports/${step}_drc.rpt -verbose 1
 
     set markers 0
@@ -61,5 +56,24 @@ proc route_nets {names step} {
 
     filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
     check_placement -verbose
+
+    # Stop on any net of two or more pins that is left without wires
+    set open [open_nets]
+    if {[llength $open]} {
+        error "[llength $open] nets have no wires after routing, for example [lrange $open 0 4]"
+    }
     return [list [llength $nets] $markers]
+}
+
+# Signal nets with two or more pins and no wires
+proc open_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
 }
