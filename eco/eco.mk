@@ -268,15 +268,17 @@ $(ECO_BUILD)/reports/verify.txt: $(ECO_BUILD)/repair.net eco/cone_patch.py
 .PHONY: signoff-eco
 
 # The ECO's whole sign-off run, then the project's own checks on its database
+# The project's scripts read the flow settings beside the database, so they
+# take repair.odb, of which final.odb is a copy.
 signoff-eco: eco-all
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/queenfish_hre_1_1; \
 	status=$$?; \
-	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(ECO_FINAL)/final.odb || status=1; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(ECO_FINAL)/final.odb \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(ECO_BUILD)/repair.odb || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(ECO_BUILD)/repair.odb \
 		CLOCK_SPEF_DIR=build/signoff/queenfish_hre_1_1/parasitics || status=1; \
-	$(MAKE) --no-print-directory check-shares HOLD_DATABASE=$(ECO_FINAL)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-shares HOLD_DATABASE=$(ECO_BUILD)/repair.odb || status=1; \
 	scripts/check_xprop.sh --design $(ECO_BUILD)/design.json --work $(ECO_BUILD)/xprop || status=1; \
-	SLACK_DATABASE=$(ECO_FINAL)/final.odb SLACK_SPEF_DIR=build/signoff/queenfish_hre_1_1/parasitics \
+	SLACK_DATABASE=$(ECO_BUILD)/repair.odb SLACK_SPEF_DIR=build/signoff/queenfish_hre_1_1/parasitics \
 		openroad -no_init -exit scripts/report_slack.tcl | tee build/signoff/slack_1_1.txt || status=1; \
 	exit $$status
 
@@ -286,7 +288,9 @@ signoff-eco: eco-all
 
 .PHONY: views-eco check-views-eco
 
-ECO_VIEWS_VARS = VIEWS_DATABASE=$(ECO_FINAL)/final.odb VIEWS_GDS=$(ECO_FINAL)/final.gds \
+# The view scripts read the flow settings beside the database, so they take
+# repair.odb, of which final.odb is a copy
+ECO_VIEWS_VARS = VIEWS_DATABASE=$(ECO_BUILD)/repair.odb VIEWS_GDS=$(ECO_FINAL)/final.gds \
 	VIEWS_SPEF_DIR=build/signoff/queenfish_hre_1_1/parasitics VIEWS_DIR=$(ECO_BUILD)/views
 
 views-eco:

@@ -151,9 +151,18 @@ Queenfish-HRE runs
      - 
      - 0 router
      - 
+   * - r16 (release 1.1 ECO)
+     - ae78e74
+     - ECO on r14's database, whole sign-off (SIGNOFF PASS), release bars (SIGNOFF PASS), views and read-back
+     - +36.2 (extracted, SS)
+     - 0
+     - +5.2 in shift mode at FF, with 50 ps between the clock pins
+     - 0
+     - 0 router, 0 DRC
+     - 13,364.8
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
 with its picture), r09_route.rst (r09), r10_eco.rst (r10, r11), r12_closure.rst
 and r12_views.rst (r12, with its picture), r13_pin_skew.rst (r13, with its
-picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15). r05 is the CI flow of its commit.
+picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15), r16_eco.rst (r16, with its picture). r05 is the CI flow of its commit.

@@ -6,7 +6,23 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 **Status: SIGNOFF PASS, signed off (release 1.0.1, commit b6676bf, r14).** A clean clone of b6676bf with an empty build folder ran `make signoff THREADS=10 SIGNOFF_FLAGS=--record` and gave SIGNOFF PASS for `queenfish_hre` (29 checks passed in both modes at SS, TT and FF, with 50 ps of skew between the clock pins; frozen, antenna, rebuilt, levels and record had nothing to judge), and every project script passed. The release bars (`signoff run --release`) then passed with 30 checks, the record check included, and `make views` and `make check-views` passed (runs/r14_rebuild.rst). r14 repeats r13's figures exactly. signoff/pending is empty. The outline is the frozen 141.858 x 210.870 um die.
 
-Release 1.1 is in progress and not signed off. It is a functional ECO on the 1.0.1 database that lets writes clear link-side flags at any spacing, masks each flag while its clear is in flight, and reads INFO.version 0x02 (interface, section Flags). The RTL and bench change is eco/release_1_1.patch, which `make eco-sources` applies to a copy in build/eco/src. The patched bench passes all twelve runs on the patched RTL and fails ahb, reset_core, reset_link and reset_fab on the 1.0.1 RTL (`make eco-bench-frozen`). signoff/queenfish_hre_1_1.toml is its sign-off configuration, with a [frozen] table and the goals cells_added at most 400 and cells_moved 0. The ECO scripts under eco/ (`make eco-all`) synthesize the patched RTL, copy the changed register cones into the routed database, place, stitch, route and repair them. They have run only on a copy of a 1.0.1 rebuild's droute database, before its ECO stages, and not on the signed-off database (r15, runs/r15_eco_trial.rst). In that trial the patch added 325 cells (76 scan flops) and removed 113, the repairs added 77 buffers, so 402 against the goal of 400, and one start cell was resized and moved. The ECO has not been signed off.
+**Release 1.1: SIGNOFF PASS (r16), release bars SIGNOFF PASS.** Release 1.1 is a functional ECO on the signed-off 1.0.1 database. Writes may clear link-side flags at any spacing, each flag reads 0 while its clear is in flight, and INFO.version reads 0x02 (interface, section Flags). The RTL and bench change is eco/release_1_1.patch, which `make eco-sources` applies to a copy in build/eco/src, and the ECO scripts are in eco/. The ECO synthesizes the patched RTL, copies the changed registers' cones into the routed database, places the new cells with every start cell locked, stitches the 76 new flops into scan chain 31, reroutes the changed nets and repairs what the change disturbed. On r14's database (r16, runs/r16_eco.rst) it added 335 cells and removed 113, resized and moved none, and rerouted 758 nets (sign-off's frozen check, against the goals of at most 400 added and none moved). `make signoff-eco` gave SIGNOFF PASS for `queenfish_hre_1_1` (30 passed, with the frozen check and the goals), and every project script passed on it (scan shift, check_clocks, check_shares, four-state reset, slack report). The patched bench passes all twelve runs on the patched RTL and fails ahb, reset_core, reset_link and reset_fab on the 1.0.1 RTL (`make eco-bench-frozen`). Release 1.1 is the ECO of commit ae78e74 with the documents and script fixes of the commit that records r16.
+
+| Release 1.1 target | Specification | Measured (r16, sign-off on the ECO database) |
+|---|---|---|
+| Frozen design | no start cell moved, at most 400 cells added | 335 added, 113 removed, 0 resized, 0 moved, 758 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged apart from the listed exceptions |
+| clk_core period at SS | 1.25 ns | setup WNS +36.2 ps, TNS 0 |
+| Hold at SS, TT and FF, with 50 ps between the clock pins | 0 ps or better | func +24.1 / +12.5 / +5.6 ps, shift +24.1 / +12.5 / +5.2 ps |
+| Hold-buffer share | under 8% of cell area | 3.22% (check_shares) |
+| SLVT share | at most 28% of instances | 10.35% (check_shares) |
+| Static IR drop | 2% per rail | 0.95% |
+| DRC and LVS | clean | 0 router violations, DRC and LVS trace passed |
+| Scan | full scan, shift clean | 32 chains, 14,280 flops, shift clean, also with each clock pin 50 ps late |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20 in control |
+| Line and branch coverage | 90% | 99.2% lines, 99.0% branches |
+| Insertion delay and skew at SS | clk_core and clk_fab at most 350 ps, port flops 300 to 350 ps, skew 80 ps, schedule within 20 ps | clk_core up to 340.1 ps, clk_fab up to 334.6 ps, port flops 315.4 to 328.6 (clk_core) and 318.9 to 332.8 ps (clk_fab), skew 30.7 / 15.6 / 32.1 ps, every scheduled group within 15.4 ps (check_clocks) |
+
+`signoff run signoff/queenfish_hre_1_1.toml --release` then passed (31 passed, the record check included), and `make views-eco check-views-eco` wrote the ECO's views and read them back (PASS).
 
 Release 1.0.1 corrects the hand-off of release 1.0. The block now tolerates 50 ps of skew between its clock pins in both modes (specification, Clock pin skew), the timing models carry clock tree figures taken as their arcs are, the views hold one SPEF named for the kit's single RC corner, and the integration notes give the figures of r13. Its figures come from r13, which starts from r12's routed database and adds the stages skew_func, skew_shift, skew_route and skew_hold (runs/r13_pin_skew.rst). Release 1.0.1 is commit b6676bf, whose flow is that of commit ec2343e, rebuilt from an empty build folder as r14. Release 1.0 was the flow and RTL of commit f13dfc4 with the documents of commit 030fa8a (r12).
 
@@ -43,14 +59,13 @@ In shift mode clk_scan has setup +6,323.9 ps and hold +30.8 ps at SS, and +6,442
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (doc/), the reference model, the Murphi models of the reduction tree (`make model`), the full RTL at two lanes, the self-checking testbench, the constraints of both modes, the flow to a routed, filled database and GDS with seven scripted ECO stages, the whole sign-off (SIGNOFF PASS on r13, and on the clean rebuild r14 with the release bars), the clock pin skew of 50 ps in both modes, the skew schedule (doc/clock_schedule.rst), the hold-buffer share, the integration notes (doc/integration.rst) and the view writer and read-back (`make views`, `make check-views`).
+Closed: the specification, interface and design review (doc/), the reference model, the Murphi models of the reduction tree (`make model`), the full RTL at two lanes, the self-checking testbench, the constraints of both modes, the flow to a routed, filled database and GDS with seven scripted ECO stages, the whole sign-off (SIGNOFF PASS on r13, and on the clean rebuild r14 with the release bars), the release 1.1 ECO (SIGNOFF PASS on r16), the clock pin skew of 50 ps in both modes, the skew schedule (doc/clock_schedule.rst), the hold-buffer share, the integration notes (doc/integration.rst) and the view writer and read-back (`make views`, `make check-views`).
 
 Open, or not done:
 
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst.
-- Release 1.1 is not signed off. Its ECO has not run on the signed-off 1.0.1 database, `make signoff` does not yet build it, and `make signoff-eco` (the ECO, its sign-off run and the project's checks on it) has not been run.
 - In release 1.1, a clear written while a clear of the same bit is in flight is held until the first is acknowledged, so it acts up to 13 clk_link cycles after its write and clears an event that comes in that time (design review, finding E1). A toggle on every write with a count per bit fixes it, but exceeds the ECO's 400-cell budget.
-- The mutant draws of the release 1.1 configuration passed (28 of 30, 20 of 20 in control) but drew none of the changed lines. The draw of signoff/queenfish_hre_1_1_regs.toml, which keeps the datapath and port modules out, reached the changed logic once (caught) and found one survivor there, now caught by the ahb run. Its seeds 2 and 3 fail the 85% bar on survivors in the combine and intake, which release 1.1 does not change and which are not yet answered by tests. The modules with unpacked array ports cannot be kept out, because the mutated netlist then does not build (a fault of the command).
+- The mutant draws of the release 1.1 configuration passed (28 of 30, 20 of 20 in control) but drew none of the changed lines. signoff/queenfish_hre_1_1_regs.toml keeps the unchanged modules without array ports out of the draw. It reached the changed logic at seed 2 (caught) and found a survivor there, now caught by the ahb run. With the bench checks added for the combine and intake, its seeds 2 and 3 catch 28 of 30 and 19 of 20 in control. Of their survivors, five are equivalent by reasoning backed by a planted run (the command left them undecided) and one, the read-toggle synchronizer of the child buffer on the inverted clk_link, shows only in timing that the interface leaves open (runs/r16_eco.rst). hre_combine alone can now be kept out of a draw (26 of 30 with four hre_gather and child-buffer survivors, not answered). Keeping hre_gather out still makes the mutated netlist fail to build (tool: an array output port, fifo_data).
 - Sign-off and the project's own timing sessions pick different port-budget reference registers in shift mode. r13's report_slack and the views' read-back gave +4.2 ps where sign-off gave -13.1 ps on scan_in[15] before the skew_hold stage, so skew_hold names that one endpoint.
 - With the source latency range, shift-mode port paths lose up to 50 ps, which is pessimistic: the chip times its ports against each pin's own arrival.
 - The kit has one set of RC rules, so sign-off and the views use one extraction at every corner, and FF timing uses the same RC as SS (`queenfish_hre_nominal_rc.spef`).
