@@ -279,13 +279,14 @@ a link reset and clears of different bits were also found sound.
        cleared by it, and every read returned 0. Release 1.0.1 sent a toggle
        on every write and kept that event.
      - high
-     - Not changed in the RTL. A toggle on every write with a 3-bit count of
-       unacknowledged clears per bit fixes it, but adds about 38 flops and
-       150 gates, beyond the ECO's 400-cell budget. The interface now states
-       the held clear's bounds (13 clk_link cycles to act, 15 clk_fab cycles
-       of reading 0) and that an event before the clear acts is cleared.
-     - test=ahb spacing sweep (events around both clears, accepting either
-       outcome inside the stated window)
+     - Not changed in release 1.1, whose 400-cell budget it exceeded. Closed
+       in release 1.1.1: every flag is held in clk_fab and a clear acts at the
+       edge at which its write takes effect, while each link-side event
+       crosses as a step of a two-bit Gray count (specification, Link-side
+       events). An event counted less than 7.5 ns before that edge is kept.
+     - release 1.1.1 bench: test=ahb clear sweep and the directed E1 case
+       (the overrun 8.8 ns after the second write reads 1), which fail on the
+       release 1.1 RTL (``make eco-1-1-1-bench-frozen``)
    * - E2
      - After ``rst_fab_n`` held low over 4 rising edges, the acknowledge was
        still 1 at the first transfer, the first clear waited two cycles, and
@@ -317,3 +318,87 @@ a link reset and clears of different bits were also found sound.
      - Text corrected: bounds counted from the held write, and later writes
        held in the same way.
      - test=ahb spacing sweep
+
+Review of the release 1.1.1 change
+==================================
+
+The change to the link-side flags was reviewed from the changed interface and
+specification and the RTL patch alone, by working cases cycle by cycle in both
+clocks and by simulating the register block with synchronizer models that add
+a crossing delay of up to 2.0 ns, either fixed or drawn for each transition, and
+a late resolution of the first stage. The random runs made 8.8 million bit
+checks over 478,000 clearing writes at every spacing, 16.9 million events (an
+event on every channel on every clk_link cycle included) and 3,420 resets, with
+no miss. Three planted faults (a clear that wins over an arrival, a one-bit
+count, an arrival a cycle late) were each caught. The counting edges of
+rx_overrun and rx_in_reset (S + 2) and of rx_occupied (S + 4 + n) held over
+73,000 drops, and the 10 ns visibility bound was found to be the shortest
+whole number of cycles that the clear window allows. A core or link reset alone
+was found not to reach the counts. The review read the RTL before the
+synchronizer and the last sample were made to hold their values inverted, and
+its cases give the same results on the final RTL.
+
+.. list-table:: Findings on the release 1.1.1 change
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - With both crossings at 2.0 ns and a late first stage, the carried fab
+       reset returned a count to 0 four clk_link cycles after E2, not three,
+       and the step reached the last sample at E9. After a pulse over 6
+       rising edges, clk_fab had left reset at E8, and FLAGS.rx_overrun and
+       PORTFLAGS[0] were set with no event (46 of 1,102 resets). At power-up
+       the flags read as unknown.
+     - medium
+     - The interface asks for 7 rising edges, one more than release 1.1, and
+       the specification derives it (Link-side events). No logic was added.
+     - test=reset_fab and the unit bench, with every pulse of 7 edges, and
+       the bench's own check of each pulse it drives
+   * - F2
+     - The crossing has no hold check. With the first stage clocked 80 ps
+       after the count flop, an event counted 7.47 ns before W was taken at
+       the clk_fab edge just before it and cleared, against the stated kept
+       bound of 7.5 ns.
+     - low
+     - The kept bound is 7.4 ns, which leaves 100 ps for the two clock trees.
+     - test=ahb clear sweep, against the 7.4 ns bound
+   * - F3
+     - The interface said that each word either reset drops is counted as an
+       rx_in_reset event. A word already in a port's storage, or in the child
+       buffer's write stage, when the reset arrives is lost with no flag (467
+       of 1,164 lost words in one run).
+     - low
+     - Text corrected: only words that arrive during the reset are counted,
+       and the others are lost with their IDs aborted or closed. The link
+       port and child buffer are those of release 1.0.1.
+     - test=reset_link and test=reset_core (words sent only while the reset
+       holds the port)
+   * - F4
+     - With a sender that broke the 8-cycle spacing, an rx_occupied event was
+       counted at S + 20, outside the stated S + 4 to S + 11, since the
+       port's own earlier word also goes first.
+     - low
+     - Text corrected: one edge later for each word taken first, the port's
+       own included, at most seven while the spacing is kept.
+     - test=ahb clear sweep (the occupied mode sends at the stated spacing)
+   * - F5
+     - The first ECO run added 566 patch cells, 109 of them inverters between
+       flops, and 57 hold buffers, 623 against the goal of 600.
+     - low
+     - The synchronizer and the last sample hold their values inverted, so
+       that each flop loads from the QN of the one before it (the scan flops
+       have no Q). The patch fell to 481 cells.
+     - the ECO run of release 1.1.1 (runs/r18_eco.rst), goal cells_added
+   * - F6
+     - The interface left open what happens to an event counted in the first
+       12 ns after ``rst_fab_n`` rises, what each reset does to clears in
+       flight, and whether a fall within an edge's setup time counts toward
+       the pulse.
+     - low
+     - Each is stated in the interface (Flags).
+     - test=reset_fab

@@ -876,65 +876,115 @@ Register map
      - [15:8]
      - version
      - RO
-     - 0x02
+     - 0x03
      - Register map version.
 
 The reset values of whole registers are EXTENT 0x0808_0808, GATHER 0x0000_0001,
-TREE 0x0000_0001 and INFO 0x0000_0202, and 0 for the other registers.
+TREE 0x0000_0001 and INFO 0x0000_0302, and 0 for the other registers.
 
 Flags
 -----
 
 A flag is set by its event and cleared by writing 1 to it. FLAGS bits 0 and 1 are
-set together with the matching PORTFLAGS bit and are cleared separately. When a
-flag's event meets the write that clears it, the event wins and the flag stays
-set.
+set together with the matching PORTFLAGS bit and are cleared separately. Every
+flag is held in clk_fab. When a flag's event reaches the register in the cycle of
+the write that clears it, the event wins and the flag stays set.
 
 A core-side flag can be read in the clk_fab cycle after its event. A link-side
-flag (rx_overrun, rx_occupied, rx_in_reset and PORTFLAGS) is held in clk_link
-and reaches the register within 4 clk_fab cycles of its event.
+event (rx_overrun, rx_occupied, rx_in_reset and PORTFLAGS) is counted at a clk_link
+edge and crosses to clk_fab on its own. The counting edge follows the edge that
+samples the dropped word on ``link_rx_valid`` as the table gives.
 
-A write that clears link-side bits takes effect at the end of its data phase,
-like every other write. From then on the clear of each bit is in flight: it
-crosses to clk_link, acts there at one clk_link edge within 4 clk_link cycles,
-and is acknowledged back to clk_fab. While a clear of a bit is in flight, the bit
-reads 0. A clear is in flight for at most 7 clk_fab cycles, so a read whose
-address phase is sampled 8 or more clk_fab cycles after the write took effect
-returns the flag itself.
+.. list-table:: Counting edge of a link-side event
+   :header-rows: 1
+   :widths: 40 60
 
-At the clk_link edge where the clear acts, an event of that bit wins and the flag
-stays set. An event before that edge is cleared with the flag, and an event at it
-or after it is kept and is seen by the first read after the clear's flight ends,
-or within 4 clk_fab cycles of the event if that is later. So a read sampled after
-a clearing write took effect returns 0 for each bit that the write cleared,
-unless that bit's event came after the write took effect, and no event after the
-clear acted is lost.
+   * - Event
+     - Counted at
+   * - rx_overrun, rx_in_reset
+     - the second clk_link edge after the sample edge
+   * - rx_occupied
+     - the fourth clk_link edge after the sample edge, and one edge later for
+       each word that the child buffer's arbiter takes first, the port's own
+       included (at most seven while every sender keeps the 8-cycle spacing)
 
-Writes that clear link-side bits may follow each other at any spacing, the same
-bit included, and every clear acts. The bounds above hold for a write made while
-no clear of that bit is in flight. A write that clears a bit while a clear of that
-bit is in flight is held until the first clear is acknowledged, and its own clear
-starts in the next cycle. It then acts up to 13 clk_link cycles after the write
-took effect, an event of that bit before that edge is cleared with it, and the
-bit reads 0 for up to 15 clk_fab cycles after the write took effect. A write
-during the second clear's flight is held in the same way.
+A read whose address phase is sampled 10 ns (4 clk_fab cycles) or more after the
+counting edge returns the flag. This visibility bound is the same as in release
+1.0.1.
 
-INFO.version tells the two behaviours apart. With version 0x01 (release 1.0.1) a
-read up to 6 clk_fab cycles after the clearing write took effect can still return
-1, since the bit is not masked while its clear travels. Software for that version
-must leave at least 8 clk_fab cycles between two writes that clear link-side bits,
-and must not take a read-back of 1 in that time as a new event.
+A write that clears flags takes effect at the end of its data phase, like every
+other write, and each bit that it clears is 0 from that edge on. The edge is
+called W below. For a link-side bit, the event's counting edge decides whether
+the write clears it.
 
-``rst_fab_n`` clears every flag, the link-side flags included. ``rst_link_n``
-clears the link-side flags except rx_in_reset, which only ``rst_fab_n`` or a
-write of 1 clears, so that a word dropped in a core or link reset stays visible.
+.. list-table:: A clearing write and the events of its bit
+   :header-rows: 1
+   :widths: 40 60
 
-``rst_fab_n`` also ends every clear in flight. Hold it low for at least 6 rising
-clk_fab edges. After a shorter pulse a clear written in the first cycles after it
-can be held for up to 5 cycles, and a read in those cycles can still return a
-link-side flag set before the reset. ``rst_link_n`` alone does not end a clear: a
-clear in flight during a link reset acts and is acknowledged as at any other
-time, and ``rst_core_n`` has no effect on clears.
+   * - Counting edge
+     - Outcome
+   * - more than 10 ns (4 clk_fab cycles) before W
+     - cleared by the write
+   * - 10 ns to 7.4 ns before W
+     - cleared or kept
+   * - less than 7.4 ns before W, at W or after it
+     - kept, and read as 1 from 10 ns after its counting edge until a later
+       write clears it
+
+So a read sampled after W returns 0 for each bit that the write cleared, unless
+an event of that bit counted 10 ns or less before W has reached the register,
+and no event is lost. This holds at any event rate, up to an event of every bit
+on every clk_link cycle, and at any spacing of clearing writes, the same bit
+included. No write waits for another.
+
+``rst_fab_n`` clears every flag and discards every link-side event counted before
+the pin rises. An event counted 6 clk_link cycles (12 ns) or more after the pin
+rises is flagged as at any other time, and one counted between the rise and then
+may be flagged or discarded. Hold ``rst_fab_n`` low for at least 7 rising clk_fab
+edges, one more than in release 1.1, counting only the edges that sample the pin
+low (a fall within an edge's setup time may miss that edge). After a shorter pulse
+a link-side bit can be set, or read as unknown at power-up, in the first clk_fab
+cycles after the reset without an event.
+
+``rst_link_n`` alone and ``rst_core_n`` alone change no link-side flag and discard
+no link-side event. Each receive word that arrives while either reset holds the
+logic behind its port is counted as an rx_in_reset event, so rx_in_reset stays set
+until ``rst_fab_n`` or a write of 1 clears it. Words already held in a port's
+storage or in the child buffer's write stage when a reset arrives are lost without
+a flag, and the IDs that they belong to are aborted or closed (Resets).
+``rst_core_n`` clears the core-side flags and ABORTED. Since a clear acts in clk_fab
+at the edge at which its write takes effect, no clear is ever in flight, and no
+reset can hold or lose one.
+
+Earlier versions
+~~~~~~~~~~~~~~~~
+
+INFO.version tells the releases apart. Software that reads version 0x01 or 0x02
+must allow for the behaviour below.
+
+.. list-table:: Link-side flags in earlier versions
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Version
+     - Behaviour
+   * - 0x02 (release 1.1)
+     - The flags are held in clk_link, and each clear crosses to clk_link, acts
+       at one clk_link edge within 4 clk_link cycles of the write and is
+       acknowledged back. While the clear is in flight (at most 7 clk_fab
+       cycles) the bit reads 0. A write that clears a bit whose clear is in
+       flight is held until the acknowledge returns, and then acts up to 13
+       clk_link cycles after the write took effect and reads 0 for up to 15
+       clk_fab cycles. An event before the clk_link edge at which a clear acts
+       is cleared with the flag, even when it came after the write took
+       effect. ``rst_link_n`` clears the link-side flags except rx_in_reset,
+       and ``rst_fab_n`` must be held low for at least 6 rising clk_fab edges.
+   * - 0x01 (release 1.0.1)
+     - As 0x02, but the bit is not masked while its clear travels, so a read up
+       to 6 clk_fab cycles after the clearing write took effect can still
+       return 1. Leave at least 8 clk_fab cycles between two writes that clear
+       link-side bits, and do not take a read-back of 1 in that time as a new
+       event.
 
 Stopping a run
 ==============
@@ -1023,11 +1073,12 @@ after the pin falls and leaves it two cycles after the pin rises.
    * - ``rst_link_n``
      - Link ports, the link sides of the send FIFOs, the child buffer and the
        holding register, and through the link reset carried into clk_core
-       their core sides and the gather's word count. Link-side flags except
-       ``rx_in_reset``.
+       their core sides and the gather's word count. No flag.
      - ``link_tx_valid`` is low. Queued halo words, stored child words and a
        pending reduction word are lost, and framing restarts. Receive words
-       are dropped with ``rx_in_reset``. The gather abandons the site it is
+       are dropped with ``rx_in_reset``. Words already held in a port's
+       receive storage are lost without a flag, as stored child words are,
+       and the abort of every open ID below shows the loss. The gather abandons the site it is
        writing and drops gathered sites with ``gather_dropped``. Every open ID
        is aborted and closed, so later sites are discarded with
        ``site_closed`` until run is cleared and set again.
@@ -1152,13 +1203,11 @@ resource, with the outcome or the statement that the order is free.
      - Waits in the skid buffer and is issued in the next run.
    * - Run is cleared while no ID is open.
      - No stop starts.
-   * - A clearing write meets a new event of the same flag.
-     - The event wins at the clk_link edge where the clear acts, and the flag
-       stays set.
+   * - A clearing write meets an event of the same flag that reaches the
+       register in the same clk_fab cycle.
+     - The event wins and the flag stays set.
    * - Two writes clear the same link-side bit, at any spacing.
-     - Both clears act, the second after the first has been acknowledged.
-   * - A read of a link-side bit whose clear is in flight.
-     - Returns 0.
+     - Each acts at the edge at which it takes effect (Flags).
    * - A stop meets a result in the result queue (the output register or the
        two registers behind it) or a word in the holding register.
      - The result is delivered and the word is sent.

@@ -480,14 +480,10 @@ first stages in the same way at their domain's period.
      - core to link
      - Toggle request and toggle acknowledge through ``hre_sync``, with the
        data held stable while the request is open.
-   * - link-side flags
+   * - link-side events
      - link to fab
-     - Sticky flops read through ``hre_sync``.
-   * - link-side flag clears
-     - fab to link and back
-     - Toggle request per bit through ``hre_sync``, and the link side's copy
-       of it returned as the acknowledge through ``hre_sync`` and one more
-       flop.
+     - A two-bit Gray count per event channel through ``hre_sync``, compared
+       in clk_fab with its last sample.
    * - resets
      - each way
      - A further ``hre_reset_sync`` in the receiving domain, fed by the
@@ -495,47 +491,78 @@ first stages in the same way at their domain's period.
 
 Each first stage of a synchronizer feeds only its second stage.
 
-Link-side flag clears
-~~~~~~~~~~~~~~~~~~~~~
+Link-side events
+~~~~~~~~~~~~~~~~
 
-Each of the 19 link-side bits has a request toggle, an acknowledge and a waiting
-flag in clk_fab. A clear is in flight while request and acknowledge differ. A
-clearing write flips the request if no clear of that bit is in flight, and
-otherwise sets the waiting flag. clk_link synchronizes the request, clears the
-flag at the edge after the synchronized request changes (an event in that cycle
-still sets it), and copies the request into its own register, which is the
-acknowledge. The acknowledge comes back through ``hre_sync`` and one more flop.
-When a flight ends with the waiting flag set, the request flips again in the next
-cycle and the waiting flag falls. The read value of each bit is the synchronized
-flag, masked to 0 while its clear is in flight or waiting.
+Every flag is held in clk_fab, so a clearing write acts at the clk_fab edge at
+which it takes effect, and no clear crosses a clock. The 16 PORTFLAGS bits and
+rx_in_reset are 17 event channels. Each channel has a two-bit Gray count in
+clk_link (``event_gray_low`` and ``event_gray_high``), reset only by the fab reset
+carried into clk_link, which steps once for each event. The 34 count bits cross
+through one ``hre_sync``, and clk_fab keeps the last sample of each
+(``event_gray_seen``). A channel has an arrival in a cycle where its synchronized
+count differs from the last sample. An arrival sets the channel's flag, and the
+arrivals of the eight rx_overrun and of the eight rx_occupied channels set
+FLAGS bits 0 and 1. Each flag's next value is its arrival, or the flag where the
+write does not clear it, so an arrival wins over a clear in the same cycle. The
+read value is the flag or the arrival, which saves a cycle of visibility.
 
-The extra flop covers the one clk_fab cycle by which the acknowledge can arrive
-ahead of the cleared flag, since both cross through separate synchronizers from
-the same clk_link edge. With a clear taking effect at clk_fab edge 0, the request
-reaches the second synchronizer stage by 6 ns at the latest (one clk_link period
-to the first edge, one more if the first stage resolves late, one through the
-second stage), so the flag clears by 8 ns, within 4 clk_link cycles. The
-acknowledge then reaches the first clk_fab stage by edge 5 (12.5 ns), the second
-by edge 6 and the extra flop by edge 7, so a read sampled at edge 8 or later
-sees the flag. A clear written while another is in flight waits for it. The
-worst case is a write at edge 1 of a flight that itself began in the cycle after
-an acknowledge: the flight ends by edge 7, the request flips at edge 8 and acts
-by 28 ns, 25.5 ns or 13 clk_link cycles after the write, and a read at edge 16,
-15 cycles after the write, sees the flag. An event between the write and that
-edge is cleared with it. A toggle on every write with a count of unacknowledged
-clears per bit would act within 4 clk_link cycles of every write, but it costs
-about 38 flops and 150 gates more than the ECO's budget of 400 cells allows.
+A channel has at most one event a clk_link cycle. Each bit of its count then
+toggles at most every second clk_link cycle (4 ns), and between two toggles of
+one bit the other toggles once. With the crossing bounded to 2.0 ns, toggles of
+one bit stay at least 2.0 ns apart at the first stage, and four steps take longer
+than a clk_fab period, so the sample always differs after a step and never
+differs without one. A sample may take both bits of two adjacent steps at once
+(10 coming from 00, say), which is harmless, since an arrival is any difference
+from the last sample.
 
-The acknowledge and the link-side edge detector are reset only by the fab reset
-carried into clk_link, never by the link reset, so a link reset cannot start or
-lose a clear. The fab reset clears the request and the waiting flag, and the fab
-reset carried into clk_link clears the link side's copy, which brings the
-acknowledge back to 0. The acknowledge flop itself has no reset, so that it always
-follows the link side. A stale acknowledge after a short fab reset only masks a
-bit to 0, which is every flag's reset value, but a clear written then waits until
-the acknowledge has returned. The acknowledge returns to 0 by the ninth clk_fab
-edge after the first edge that samples ``rst_fab_n`` low, so a pin held low for at
-least 6 rising edges leaves no stale acknowledge by the first transfer after it.
+Visibility. With a count step at clk_link edge C, the first synchronizer stage
+samples it at the first clk_fab edge after C, or at the second if that stage
+resolves late, so by C + 5 ns. The second stage follows at the next edge, the
+arrival is in the cycle after, and the flag is set at the edge after that, at
+most 10 ns after C. A read sampled at that edge sees the arrival through the
+read value. Release 1.0.1 sampled its clk_link flag through the same
+synchronizer and had the same bound.
+
+Window. A write that takes effect at edge W clears a channel's flag only if the
+flag was set at an edge before W. The flag is set 3 edges after the first-stage
+sample, and that sample is at the first or second edge after C. So an event
+counted more than 10 ns before W is always cleared, and one counted less than
+7.5 ns before W arrives in the cycle ending at W or later and is kept. The
+crossing has no hold check, so a first stage whose clock comes later than that
+of the count flop can take a step from a clk_link edge just after its own edge.
+The interface therefore states the kept bound as 7.4 ns, which leaves 100 ps for
+the difference between the two clock trees and the path (the port flops of both
+lie within 308 to 341 ps at SS).
+
+Reset. The synchronizer and the last sample have no reset, and the last
+sample follows the synchronizer in reset too. An event in flight when
+``rst_fab_n`` falls arrives in reset and is discarded. Edges are numbered from
+E1, the first clk_fab edge that samples the pin low. The fab reset level leaves
+its synchronizer at E2. Its carried copy can take up to 4 clk_link cycles to
+return each count to 0 (2.0 ns of crossing delay, one late resolution, two
+stages and the count's own edge), so the counts are 0 by E2 + 8.0 ns. That step
+can change both bits at once, so it must reach the last sample while clk_fab is
+still in reset. With 2.0 ns of crossing delay and a late resolution it is taken
+by the first stage at E7, reaches the second at E8 and the last sample at E9.
+clk_fab leaves reset at the second edge after the last edge that samples the
+pin low, E(N + 2) for N such edges, and the first flag update outside reset is
+at E(N + 3). The last sample must be settled at E(N + 2), so N is at least 7. A
+shorter pulse can set a flag after the reset with no event, and at power-up
+leave the flags unknown in a four-state simulation. A link reset and a core
+reset do not reach the counts, so the words that they drop are counted as
+rx_in_reset events and no event in flight is lost.
+
+The scheme uses 155 flops (34 count bits, 68 synchronizer stages, 34 last
+samples and 19 flags) and replaces the clear handshake of release 1.1. The
+synchronizer holds its first stage inverted (``INVERTED_STAGES``) and the last
+sample is held inverted, so that each of these flops loads straight from the
+QN of the flop before it. The ASAP7 scan flops have no Q output, and this saves
+the 102 inverters that the chain would otherwise need. A
+bundled transfer of all 19 bits with one request and acknowledge would use about
+60 flops, but an event that comes while a transfer is in flight waits for the
+acknowledge and for its own transfer, and its visibility bound grows to about
+26 ns.
 
 Clocks
 ======
