@@ -94,7 +94,7 @@ reason = "Every transfer is a single word to a register, so burst type, protecti
 start = "build/eco/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "u_regs.event_gray*", "u_regs.u_event_sync.*", "u_regs.link_event_flags*",
+    "u_regs.event_gray*", "u_regs.u_event_sync.*", "u_regs.link_event_flags*", "clkbuf_eco_*",
     "u_regs.port_flags*", "u_regs.link_flags*", "u_regs.in_reset_flag*",
     "u_regs.link_clear_toggle*", "u_regs.link_clear_seen*", "u_regs.u_link_flag_sync.*",
     "u_regs.u_link_clear_sync.*", "u_regs.u_clear_acknowledge_sync.*",
@@ -230,7 +230,7 @@ except = [
     "hold9154", "hold9155", "hold9156", "hold9158", "wire2590", "wire2591", "wire2592",
     "wire9885",
 ]
-reason = "The 155 new flops (the event counts in clk_link, their synchronizer, the last samples and the flags in clk_fab) join the clk_link and clk_fab trees as new sinks. The removed cells are the 209 flops of the release 1.1 flags and clear handshake, and the 568 gates and hold buffers of their cones that nothing reads once the patch drives the read data from the new flags; they are the patch step's build/eco_1_1_1/reports/patch_removed.txt."
+reason = "The 155 new flops (the event counts in clk_link, their synchronizer, the last samples and the flags in clk_fab) join the clk_link and clk_fab trees as new sinks, on leaf buffers of their own (clkbuf_eco_*), each a sibling of the leaf that its nearest peer hangs on and fed from the same parent net. The removed cells are the 209 flops of the release 1.1 flags and clear handshake and the 568 cells that nothing reads once they are gone: the gates, inverters and hold buffers of their cones, and 7 clock tree leaf buffers (5 of clk_fab, 2 of clk_link) whose every sink was one of those flops. They are the patch step's build/eco_1_1_1/reports/patch_removed.txt."
 
 # The ECO's own targets
 [[goal]]

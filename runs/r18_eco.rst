@@ -1,0 +1,115 @@
+===========================
+r18: the release 1.1.1 ECO
+===========================
+
+r18 ran the release 1.1.1 ECO (``make eco-1-1-1-all``) on the signed-off
+release 1.1 database of r16, in a checkout whose build folder is r16's. The
+start database was a copy of r16's ``build/eco/repair.odb``, named on the
+command line (``ECO_1_1_1_START``) so that no stage of releases 1.0.1 and 1.1
+could run again. The ECO steps ran at 5 threads, the last stage and the
+sign-off at 10 and 12.
+
+Netlist patch
+=============
+
+The patched RTL (releases 1.1 and 1.1.1 applied in turn) was synthesized with
+the frozen flow's synthesis: 86,372 cells against 87,039 for release 1.1.
+The frozen side of the comparison is the release 1.1 database's own netlist
+(``eco/dump_verilog.py``). Outside the register block that database keeps the
+gates of release 1.0.1, which the release 1.1 synthesis does not match gate
+for gate, and the first attempt stopped on it::
+
+   database endpoints unlike the frozen synthesis  8989
+   the database does not match the frozen netlist, so its nets cannot be matched
+
+With the database's own netlist (``build/eco_1_1_1/reports/cones.txt``)::
+
+   endpoints (register inputs and outputs)         frozen 30888, patched 30780, database 30888
+   database endpoints unlike the frozen synthesis  0
+   patched endpoints of another structure          8449
+     of another function in simulation             0 (0 outside u_regs.)
+   changed endpoints                               16
+   new endpoints                                   310
+   removed endpoints                               418
+
+The 16 changed registers are bits of ``rdata``. The 155 new ones are the 34
+count bits, the 68 synchronizer stages, the 34 last samples and the 19 flags.
+The 209 removed ones are the release 1.1 flags, clear toggles, acknowledges,
+waiting flags and their synchronizers.
+
+The placement step then stopped with ``invalid command name "NULL"``: the
+cone patch listed removed flops among the clock peers of the new flops.
+eco/cone_patch.py now leaves removed registers out of the peers. On release
+1.1's inputs it writes a byte-identical patch, so release 1.1 still builds as
+before.
+
+Cell count
+==========
+
+The first full attempt added 566 patch cells, 109 of them inverters between
+flops, and its func-mode repair added 57 buffers, 623 against the goal of 600.
+The scan flops have only QN, so every flop that loads from another flop's
+output needs an inverter unless it stores the inverse. The synchronizer now
+holds its first stage inverted (``hre_sync``, ``INVERTED_STAGES``) and the last
+sample is held inverted, with the same function at the outputs. The patch fell
+to 481 cells.
+
+.. list-table:: Cells of the ECO
+   :header-rows: 1
+
+   * - Step
+     - Added
+     - Removed
+     - Nets routed again
+   * - netlist patch (155 SDFHx1 scan flops, 35 inverters, 291 other gates)
+     - 481
+     - 777
+     - 775 (690 changed at placement)
+   * - func-mode repair (26 BUFx2, 3 BUFx4f, 1 BUFx6f, 1 BUFx3, 1 BUFx2 L)
+     - 32
+     - 0
+     - 142, with the shift-mode repair
+   * - shift-mode repair
+     - 1
+     - 0
+     -
+   * - hold stage (13 clock leaf buffers, 9 hold buffers)
+     - 22
+     - 0
+     - 50
+
+The 777 removed cells are the 209 flops and 568 cells that nothing read once
+they were gone: 243 cells of the release 1.1 patch, 253 gates of the 1.0.1
+synthesis, 62 hold buffers and 3 repair buffers of release 1.0.1 on the
+removed paths, and 7 clock leaf buffers (5 of clk_fab, 2 of clk_link) whose
+every sink was a removed flop. The new flops joined scan chains 27, 29
+and 30 (clk_link, 2, 3 and 29 new) and 31 (clk_fab, 121 new), which now hold
+551, 552, 502 and 305 flops. Every new cell lies within 7.5 um of the mean of
+its connections (1.5 um on average), with every start cell locked.
+
+First sign-off
+==============
+
+``signoff run signoff/queenfish_hre_1_1_1.toml`` on the repaired database
+failed two checks::
+
+   fail hold/func/FF: -0.003444 ns (at least 0), u_reset_fab.reset_n_synced$_DFF_P_/QN to u_regs.core_flags[2]$_SDFF_PP0_/D; 2 of 28931 endpoints miss
+   fail slew/func/TT: 116.41 ps (at most 60), u_regs.u_event_sync.stage1[16]$_DFF_P_/CLK; 73 of 14226 pins over
+
+The hold path runs through the shared gate that forms the clk_core flags'
+reset from the core and fab resets. The patch took loads off it, so it got
+faster, and the repair step does not touch start nets. The slew came from the
+placement step, which hangs each new flop on the clock net of its nearest
+peer: 73 new flops landed on one clk_fab leaf (clknet_leaf_19_clk_fab). Every
+other check passed, the frozen check and the goals included (514 cells added,
+777 removed, 0 resized, 0 moved).
+
+A stage of its own (``eco/hold.tcl``, ``build/eco_1_1_1/hold.odb``) now gives
+the new flops of each leaf a leaf buffer of their own, a sibling of the old
+leaf fed from the same parent net (13 buffers, BUFx8 as the leaves), and puts
+one BUFx2 in front of each endpoint within 5 ps of a hold miss at FF in func
+mode, timed with the fast corner alone as sign-off times it (9 endpoints: the
+two flags and seven scan inputs next to new flops, whose clock the new leaves
+move). It routes their 50 nets after a whole global route.
+
+@FINAL@

@@ -6,6 +6,12 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 **Status: SIGNOFF PASS, signed off (release 1.0.1, commit b6676bf, r14).** A clean clone of b6676bf with an empty build folder ran `make signoff THREADS=10 SIGNOFF_FLAGS=--record` and gave SIGNOFF PASS for `queenfish_hre` (29 checks passed in both modes at SS, TT and FF, with 50 ps of skew between the clock pins; frozen, antenna, rebuilt, levels and record had nothing to judge), and every project script passed. The release bars (`signoff run --release`) then passed with 30 checks, the record check included, and `make views` and `make check-views` passed (runs/r14_rebuild.rst). r14 repeats r13's figures exactly. signoff/pending is empty. The outline is the frozen 141.858 x 210.870 um die.
 
+**Release 1.1.1: @STATUS111@ (r18).** Release 1.1.1 is a second functional ECO, on the release 1.1 database. Every link-side flag is now held in clk_fab, so a clearing write acts at the clk_fab edge at which it takes effect, and each link-side event crosses as one step of a two-bit Gray count per channel. A write never clears an event counted less than 7.4 ns before it, always clears one counted more than 10 ns before it, and no event is lost at any event rate or write spacing. INFO.version reads 0x03, and `rst_fab_n` must be held low for at least 7 rising clk_fab edges (interface, section Flags). This closes finding E1 of the design review. The RTL and bench change is eco/release_1_1_1.patch, applied after the release 1.1 patch by `make eco-1-1-1-sources`, and the ECO chain is eco/release_1_1_1.mk. The patched bench passes all twelve runs on the 1.1.1 RTL and fails ahb, reset_core and reset_link on the RTL of releases 1.1 and 1.0.1 (`make eco-1-1-1-bench-frozen`), the E1 case among the failures.
+
+| Release 1.1.1 target | Specification | Measured (r18, sign-off on the ECO database) |
+|---|---|---|
+@TABLE111@
+
 **Release 1.1: SIGNOFF PASS (r16), release bars SIGNOFF PASS.** Release 1.1 is a functional ECO on the signed-off 1.0.1 database. Writes may clear link-side flags at any spacing, each flag reads 0 while its clear is in flight, and INFO.version reads 0x02 (interface, section Flags). The RTL and bench change is eco/release_1_1.patch, which `make eco-sources` applies to a copy in build/eco/src, and the ECO scripts are in eco/. The ECO synthesizes the patched RTL, copies the changed registers' cones into the routed database, places the new cells with every start cell locked, stitches the 76 new flops into scan chain 31, reroutes the changed nets and repairs what the change disturbed. On r14's database (r16, runs/r16_eco.rst) it added 335 cells and removed 113, resized and moved none, and rerouted 758 nets (sign-off's frozen check, against the goals of at most 400 added and none moved). `make signoff-eco` gave SIGNOFF PASS for `queenfish_hre_1_1` (30 passed, with the frozen check and the goals), and every project script passed on it (scan shift, check_clocks, check_shares, four-state reset, slack report). The patched bench passes all twelve runs on the patched RTL and fails ahb, reset_core, reset_link and reset_fab on the 1.0.1 RTL (`make eco-bench-frozen`). Release 1.1 is the ECO of commit ae78e74 with the documents and script fixes of the commit that records r16.
 
 | Release 1.1 target | Specification | Measured (r16, sign-off on the ECO database) |
@@ -64,7 +70,10 @@ Closed: the specification, interface and design review (doc/), the reference mod
 Open, or not done:
 
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst.
-- In release 1.1, a clear written while a clear of the same bit is in flight is held until the first is acknowledged, so it acts up to 13 clk_link cycles after its write and clears an event that comes in that time (design review, finding E1). A toggle on every write with a count per bit fixes it, but exceeds the ECO's 400-cell budget.
+- Release 1.1 keeps its fault E1: a clear written while a clear of the same bit is in flight acts up to 13 clk_link cycles after its write and clears an event that comes in that time. Release 1.1.1 fixes it.
+- `make signoff` has not yet run from an empty build folder with release 1.1.1 in it. The clean run r17 of the commit before (releases 1.0.1 and 1.1, at 10 threads) had reached the @R17STAGE@ stage when the session ended, and its finished stages match r14's (runs/r17_clean_run.rst).
+- The mutant draws of release 1.1.1 (28 of 30 and 19 of 20 in control at seeds 2 and 3 of signoff/queenfish_hre_1_1_1_regs.toml, 28 of 30 and 20 of 20 in the whole draw) drew no line of the new flag logic. Six mutants of it were planted by hand (runs/r18_eco.rst): four are caught, one is equivalent (the Gray count stepping the other way round), and one survives: without the arrival term in the read value a flag is read one clk_fab cycle later, which breaks the 10 ns bound only when a first synchronizer stage resolves late, and RTL simulation never does that.
+- Keeping hre_gather out of a mutant draw still makes the mutated netlist fail to build (tool: an array output port, fifo_data), and keeping hre_intake and hre_child_buf with hre_combine fails too (tool: an assignment pattern with too many elements). Tried again with signoff 1.6d.
 - The mutant draws of the release 1.1 configuration passed (28 of 30, 20 of 20 in control) but drew none of the changed lines. signoff/queenfish_hre_1_1_regs.toml keeps the unchanged modules without array ports out of the draw. It reached the changed logic at seed 2 (caught) and found a survivor there, now caught by the ahb run. With the bench checks added for the combine and intake, its seeds 2 and 3 catch 28 of 30 and 19 of 20 in control. Of their survivors, five are equivalent by reasoning backed by a planted run (the command left them undecided) and one, the read-toggle synchronizer of the child buffer on the inverted clk_link, shows only in timing that the interface leaves open (runs/r16_eco.rst). hre_combine alone can now be kept out of a draw (26 of 30 with four hre_gather and child-buffer survivors, not answered). Keeping hre_gather out still makes the mutated netlist fail to build (tool: an array output port, fifo_data).
 - Sign-off and the project's own timing sessions pick different port-budget reference registers in shift mode. r13's report_slack and the views' read-back gave +4.2 ps where sign-off gave -13.1 ps on scan_in[15] before the skew_hold stage, so skew_hold names that one endpoint.
 - With the source latency range, shift-mode port paths lose up to 50 ps, which is pessimistic: the chip times its ports against each pin's own arrival.
@@ -83,18 +92,20 @@ You need the installed tools: `signoff` (the project's sign-off; only its SIGNOF
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: reference model, sign-off checks lock, design, bench, coverage and mutants, then the flow through global placement with its checks |
+| `make ci` | The test command: reference model, sign-off checks lock, design, bench, coverage and mutants of release 1.0.1 and of release 1.1.1, then the flow through global placement with its checks |
 | `make bench` | The twelve testbench runs |
 | `make unit` | The unit benches |
 | `make detail` | Synthesis through detailed placement, each stage saving its database under build/flow |
 | `make gds` | The clock trees, global and detailed routing, the ECO stages, fill and the GDS in build/final (about 2 hours at 10 threads from an empty build) |
-| `make signoff` | `make gds` and the release 1.1 ECO, then the whole sign-off run, the project's own checks and the slack report on each of release 1.0.1 (build/final, `make signoff-1-0-1`) and release 1.1 (build/eco/final, `make signoff-eco`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv; the release bars (`--release`) take a run of their own |
+| `make signoff` | `make gds` and the release 1.1 and 1.1.1 ECOs, then the whole sign-off run, the project's own checks and the slack report on each of release 1.0.1 (build/final, `make signoff-1-0-1`), release 1.1 (build/eco/final, `make signoff-eco`) and release 1.1.1 (build/eco_1_1_1/final, `make signoff-1-1-1`). `SIGNOFF_FLAGS=--record` writes runs/signoff.csv; the release bars (`--release`) take a run of their own |
 | `make views` | The hand-off views of the final database with sign-off's parasitics in build/views |
 | `make check-views` | Reads every view back at a top level and compares it with the block's own figures |
 | `make report-slack` | Worst and total negative slack per clock, mode and corner on sign-off's parasitics |
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-frozen` | Release 1.1: the patched sources in build/eco/src, the patched bench on them, and the patched bench on the 1.0.1 RTL, where it must fail |
 | `make eco-all`, `make signoff-eco`, `make views-eco check-views-eco` | Release 1.1: the ECO on the final 1.0.1 database in build/eco/final, its sign-off run and the project's checks on it, and its hand-off views in build/eco/views with their read-back |
+| `make eco-1-1-1-sources`, `make eco-1-1-1-bench`, `make eco-1-1-1-bench-frozen` | Release 1.1.1: the sources with both patches in build/eco_1_1_1/src, the patched bench on them, and the patched bench on the RTL of releases 1.0.1 and 1.1, where it must fail |
+| `make eco-1-1-1-all`, `make signoff-1-1-1`, `make views-1-1-1 check-views-1-1-1` | Release 1.1.1: the ECO on the release 1.1 database in build/eco_1_1_1/final, its sign-off run and the project's checks on it, and its hand-off views with their read-back |
 | `make check-scan-shift check-clocks check-shares check-xprop` | The project's own scan shift, clock tree, share and four-state checks |
 | `make docs` | Builds every document with docutils |
 
