@@ -13,13 +13,15 @@ suppress_message STA 1111
 foreach lib $::env(FAST_LIB_FILES) {
     read_liberty $lib
 }
-read_db $build/repair.odb
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "repair"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "hold"}]
+read_db $build/$input.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
-read_spef $build/results/repair.spef
+read_spef $build/results/$input.spef
 read_constraints
 read_sdc constraints/func_pin_skew.sdc
 report_checks -path_delay min -format end -group_path_count 5
@@ -44,10 +46,12 @@ set leaves {}
 foreach name [split [string trim [read $file]] \n] {
     set inst [$block findInst $name]
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    set net_name [[[$inst findITerm CLK] getNet] getName]
+    if {[string match clknet_eco_* $net_name]} continue
+    dict lappend leaves $net_name $inst
 }
 close $file
-set index 0
+set index [llength [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clkbuf_eco_*]]
 dict for {net_name flops} $leaves {
     set net [$block findNet $net_name]
     set driver ""
@@ -91,22 +95,27 @@ dict for {net_name flops} $leaves {
 # hold.
 set margin 5.0
 set endpoints {}
+set shortfalls {}
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     lappend endpoints $pin
+    lappend shortfalls [expr {$margin - [get_property $path slack]}]
     puts [format "endpoint %-60s hold slack %6.1f ps" $name [get_property $path slack]]
 }
 
-# Put one buffer in front of each, beside its flop
+# Put buffers in front of each, beside its flop, one for every 8 ps short
+# A BUFx2 gives 9 to 12 ps at FF with one load.
 set index 0
-foreach pin $endpoints {
+foreach pin $endpoints shortfall $shortfalls {
     set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set box [$flop getBBox]
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -location $location \
-        -buffer_name hold_eco_$index -net_name hold_eco_net_$index
-    incr index
+    for {set count 0} {$count < max(1, int(ceil($shortfall / 8.0)))} {incr count} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -location $location \
+            -buffer_name ${output}_eco_$index -net_name ${output}_eco_net_$index
+        incr index
+    }
 }
 connect_supplies
 detailed_placement
@@ -129,9 +138,9 @@ foreach inst [$block getInsts] {
 foreach net_name [dict keys $leaves] {
     dict set nets $net_name 1
 }
-lassign [route_nets [dict keys $nets] hold] rerouted markers
+lassign [route_nets [dict keys $nets] $output] rerouted markers
 
-set report [open $build/reports/hold.txt w]
+set report [open $build/reports/$output.txt w]
 puts $report "Cells added (clock leaf and hold buffers): [llength $added]"
 foreach name $added {
     puts $report "  $name"
@@ -139,8 +148,8 @@ foreach name $added {
 puts $report "Nets rerouted: $rerouted"
 puts $report "Router violations left: $markers"
 close $report
-puts [read [set file [open $build/reports/hold.txt]]][close $file]
-set file [open $build/reports/hold_cells.txt w]
+puts [read [set file [open $build/reports/$output.txt]]][close $file]
+set file [open $build/reports/${output}_cells.txt w]
 puts $file [join $added \n]
 close $file
 if {$markers} {
@@ -148,5 +157,5 @@ if {$markers} {
 }
 
 connect_supplies
-write_db $build/hold.odb
-write_def $build/results/hold.def
+write_db $build/$output.odb
+write_def $build/results/$output.def

@@ -210,6 +210,14 @@ $(ECO_1_1_1_BUILD)/hold.stamp: FORCE eco/hold.tcl eco/eco_route.tcl flow/route_r
 $(ECO_1_1_1_BUILD)/hold.odb: $(ECO_1_1_1_BUILD)/hold.stamp | $(ECO_1_1_1_BUILD)/results/repair.spef
 	$(call eco_1_1_1_step,hold,hold)
 
+# The same again on the first hold stage's own extraction, which times the
+# new clock leaves that the first stage could only take as ideal wires
+$(ECO_1_1_1_BUILD)/hold_extracted.stamp: FORCE eco/hold.tcl eco/eco_route.tcl flow/route_retry.tcl $(ECO_1_1_1_COMMON) $(SDC_FILES) $(PIN_SKEW) $(ECO_1_1_1_BUILD)/hold.odb $(ECO_1_1_1_BUILD)/extract_hold.stamp
+	$(stamp)
+
+$(ECO_1_1_1_BUILD)/hold_extracted.odb: $(ECO_1_1_1_BUILD)/hold_extracted.stamp | $(ECO_1_1_1_BUILD)/results/hold.spef
+	$(call eco_1_1_1_step,hold,hold_extracted,ECO_INPUT=hold ECO_OUTPUT=hold_extracted)
+
 # ---------------------------------------------------------------------------
 # Timing, GDS and picture of the patched database
 # ---------------------------------------------------------------------------
@@ -224,29 +232,29 @@ ECO_1_1_1_VIEWS := func_ss func_ff shift_ss shift_ff
 $(ECO_1_1_1_BUILD)/reports/timing_start_%.txt: $(ECO_1_1_1_BUILD)/results/start.spef eco/timing.tcl $(SDC_FILES) $(PIN_SKEW) $(CLOCK_SCHEDULE)
 	$(call eco_1_1_1_step,timing,timing_start_$*,ECO_INPUT=start ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)))
 
-$(ECO_1_1_1_BUILD)/reports/timing_final_%.txt: $(ECO_1_1_1_BUILD)/results/hold.spef eco/timing.tcl $(SDC_FILES) $(PIN_SKEW) $(CLOCK_SCHEDULE)
-	$(call eco_1_1_1_step,timing,timing_final_$*,ECO_INPUT=hold ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)))
+$(ECO_1_1_1_BUILD)/reports/timing_hold_extracted_%.txt: $(ECO_1_1_1_BUILD)/results/hold_extracted.spef eco/timing.tcl $(SDC_FILES) $(PIN_SKEW) $(CLOCK_SCHEDULE)
+	$(call eco_1_1_1_step,timing,timing_hold_extracted_$*,ECO_INPUT=hold_extracted ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)))
 
-ECO_1_1_1_TIMING := $(foreach view,$(ECO_1_1_1_VIEWS),$(ECO_1_1_1_BUILD)/reports/timing_start_$(view).txt $(ECO_1_1_1_BUILD)/reports/timing_final_$(view).txt)
+ECO_1_1_1_TIMING := $(foreach view,$(ECO_1_1_1_VIEWS),$(ECO_1_1_1_BUILD)/reports/timing_start_$(view).txt $(ECO_1_1_1_BUILD)/reports/timing_hold_extracted_$(view).txt)
 
 eco-1-1-1-timing: $(ECO_1_1_1_TIMING)
 
-$(ECO_1_1_1_FINAL)/final.odb: $(ECO_1_1_1_BUILD)/hold.odb
+$(ECO_1_1_1_FINAL)/final.odb: $(ECO_1_1_1_BUILD)/hold_extracted.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # GDS from the ECO's DEF, with the frozen flow's recipe
-$(ECO_1_1_1_BUILD)/results/hold.lyt: $(ECO_1_1_1_BUILD)/hold.odb
+$(ECO_1_1_1_BUILD)/results/hold_extracted.lyt: $(ECO_1_1_1_BUILD)/hold_extracted.odb
 	export FLOW_HOME=$(FLOW_HOME) && source $(ECO_1_1_1_BUILD)/objects/vars.sh && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $$PLATFORM_DIR/KLayout/asap7.lyt --output $@ \
 		--lef-files $$(eval echo $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS) \
 		--reference-dir $(ECO_1_1_1_BUILD)/results
 
-$(ECO_1_1_1_FINAL)/final.gds: $(ECO_1_1_1_BUILD)/results/hold.lyt
+$(ECO_1_1_1_FINAL)/final.gds: $(ECO_1_1_1_BUILD)/results/hold_extracted.lyt
 	@mkdir -p $(dir $@) $(ECO_1_1_1_BUILD)/logs
 	export FLOW_HOME=$(FLOW_HOME) && source $(ECO_1_1_1_BUILD)/objects/vars.sh && GDS_ALLOW_EMPTY="$$GDS_ALLOW_EMPTY" klayout -zz \
 		-rd design_name=queenfish_hre \
-		-rd in_def=$(ECO_1_1_1_BUILD)/results/hold.def \
+		-rd in_def=$(ECO_1_1_1_BUILD)/results/hold_extracted.def \
 		-rd in_files="$$(eval echo $$GDS_FILES)" \
 		-rd seal_file= \
 		-rd out_file=$@ \
@@ -257,14 +265,14 @@ $(ECO_1_1_1_FINAL)/final.gds: $(ECO_1_1_1_BUILD)/results/hold.lyt
 eco-1-1-1-gds: $(ECO_1_1_1_FINAL)/final.odb $(ECO_1_1_1_FINAL)/final.gds
 
 # Layout picture with the added and removed cells marked
-$(ECO_1_1_1_BUILD)/reports/marks.txt: $(ECO_1_1_1_BUILD)/hold.odb eco/marks.tcl
+$(ECO_1_1_1_BUILD)/reports/marks.txt: $(ECO_1_1_1_BUILD)/hold_extracted.odb eco/marks.tcl
 	ECO_DATABASE=$< ECO_MARKS=$@ ECO_REMOVED=$(ECO_1_1_1_BUILD)/reports/patch_removed.txt \
-		ECO_CELL_LISTS="$(ECO_1_1_1_BUILD)/reports/patch_cells.txt $(ECO_1_1_1_BUILD)/reports/repair_func_cells.txt $(ECO_1_1_1_BUILD)/reports/repair_shift_cells.txt $(ECO_1_1_1_BUILD)/reports/hold_cells.txt" \
+		ECO_CELL_LISTS="$(ECO_1_1_1_BUILD)/reports/patch_cells.txt $(ECO_1_1_1_BUILD)/reports/repair_func_cells.txt $(ECO_1_1_1_BUILD)/reports/repair_shift_cells.txt $(ECO_1_1_1_BUILD)/reports/hold_cells.txt $(ECO_1_1_1_BUILD)/reports/hold_extracted_cells.txt" \
 		openroad -no_init -exit eco/marks.tcl
 
 $(ECO_1_1_1_BUILD)/reports/eco.png: $(ECO_1_1_1_BUILD)/reports/marks.txt eco/picture.py
 	export FLOW_HOME=$(FLOW_HOME) && source $(ECO_1_1_1_BUILD)/objects/vars.sh && klayout -zz -r eco/picture.py \
-		-rd def_file=$(ECO_1_1_1_BUILD)/results/hold.def \
+		-rd def_file=$(ECO_1_1_1_BUILD)/results/hold_extracted.def \
 		-rd lefs="$$(eval echo $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS)" \
 		-rd marks_file=$< \
 		-rd image_file=$@
@@ -272,14 +280,14 @@ $(ECO_1_1_1_BUILD)/reports/eco.png: $(ECO_1_1_1_BUILD)/reports/marks.txt eco/pic
 # The whole ECO, with its reports gathered in one file
 # The frozen flow's Makefile already has a stage target named eco, so the
 # whole chain goes by eco-1-1-1-all.
-ECO_1_1_1_REPORTS := cones patch place route repair_func repair_shift hold verify
+ECO_1_1_1_REPORTS := cones patch place route repair_func repair_shift hold hold_extracted verify
 
 eco-1-1-1-all: eco-1-1-1-gds $(ECO_1_1_1_BUILD)/reports/eco.png $(ECO_1_1_1_TIMING) $(ECO_1_1_1_BUILD)/reports/verify.txt
 	cat $(foreach name,$(ECO_1_1_1_REPORTS),$(ECO_1_1_1_BUILD)/reports/$(name).txt) $(ECO_1_1_1_TIMING) > $(ECO_1_1_1_BUILD)/reports/eco.txt
 	@echo "wrote $(ECO_1_1_1_BUILD)/reports/eco.txt"
 
 # Check the repaired database against both syntheses, endpoint by endpoint
-$(ECO_1_1_1_BUILD)/hold.net: $(ECO_1_1_1_BUILD)/hold.odb eco/dump_netlist.tcl
+$(ECO_1_1_1_BUILD)/hold.net: $(ECO_1_1_1_BUILD)/hold_extracted.odb eco/dump_netlist.tcl
 	ECO_DATABASE=$< ECO_DUMP=$@ openroad -no_init -exit eco/dump_netlist.tcl
 
 $(ECO_1_1_1_BUILD)/reports/verify.txt: $(ECO_1_1_1_BUILD)/hold.net eco/cone_patch.py
@@ -297,16 +305,16 @@ $(ECO_1_1_1_BUILD)/reports/verify.txt: $(ECO_1_1_1_BUILD)/hold.net eco/cone_patc
 
 # The ECO's whole sign-off run, then the project's own checks on its database
 # The project's scripts read the flow settings beside the database, so they
-# take hold.odb, of which final.odb is a copy.
+# take hold_extracted.odb, of which final.odb is a copy.
 signoff-1-1-1: eco-1-1-1-all
 	signoff run $(ECO_1_1_1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/queenfish_hre_1_1_1; \
 	status=$$?; \
-	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(ECO_1_1_1_BUILD)/hold.odb || status=1; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(ECO_1_1_1_BUILD)/hold.odb \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(ECO_1_1_1_BUILD)/hold_extracted.odb || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(ECO_1_1_1_BUILD)/hold_extracted.odb \
 		CLOCK_SPEF_DIR=build/signoff/queenfish_hre_1_1_1/parasitics || status=1; \
-	$(MAKE) --no-print-directory check-shares HOLD_DATABASE=$(ECO_1_1_1_BUILD)/hold.odb || status=1; \
+	$(MAKE) --no-print-directory check-shares HOLD_DATABASE=$(ECO_1_1_1_BUILD)/hold_extracted.odb || status=1; \
 	scripts/check_xprop.sh --design $(ECO_1_1_1_BUILD)/design.json --work $(ECO_1_1_1_BUILD)/xprop || status=1; \
-	SLACK_DATABASE=$(ECO_1_1_1_BUILD)/hold.odb SLACK_SPEF_DIR=build/signoff/queenfish_hre_1_1_1/parasitics \
+	SLACK_DATABASE=$(ECO_1_1_1_BUILD)/hold_extracted.odb SLACK_SPEF_DIR=build/signoff/queenfish_hre_1_1_1/parasitics \
 		openroad -no_init -exit scripts/report_slack.tcl | tee build/signoff/slack_1_1_1.txt || status=1; \
 	exit $$status
 
@@ -317,8 +325,8 @@ signoff-1-1-1: eco-1-1-1-all
 .PHONY: views-1-1-1 check-views-1-1-1
 
 # The view scripts read the flow settings beside the database, so they take
-# hold.odb, of which final.odb is a copy
-ECO_1_1_1_VIEWS_VARS = VIEWS_DATABASE=$(ECO_1_1_1_BUILD)/hold.odb VIEWS_GDS=$(ECO_1_1_1_FINAL)/final.gds \
+# hold_extracted.odb, of which final.odb is a copy
+ECO_1_1_1_VIEWS_VARS = VIEWS_DATABASE=$(ECO_1_1_1_BUILD)/hold_extracted.odb VIEWS_GDS=$(ECO_1_1_1_FINAL)/final.gds \
 	VIEWS_SPEF_DIR=build/signoff/queenfish_hre_1_1_1/parasitics VIEWS_DIR=$(ECO_1_1_1_BUILD)/views
 
 views-1-1-1:

@@ -107,9 +107,22 @@ other check passed, the frozen check and the goals included (514 cells added,
 A stage of its own (``eco/hold.tcl``, ``build/eco_1_1_1/hold.odb``) now gives
 the new flops of each leaf a leaf buffer of their own, a sibling of the old
 leaf fed from the same parent net (13 buffers, BUFx8 as the leaves), and puts
-one BUFx2 in front of each endpoint within 5 ps of a hold miss at FF in func
-mode, timed with the fast corner alone as sign-off times it (9 endpoints: the
-two flags and seven scan inputs next to new flops, whose clock the new leaves
-move). It routes their 50 nets after a whole global route.
+BUFx2 cells in front of each endpoint within 5 ps of a hold miss at FF in func
+mode, timed with the fast corner alone as sign-off times it. It routes their
+nets after a whole global route. The new leaf nets have no parasitics in that
+session, so the first pass timed them as ideal wires and buffered 9 endpoints
+(the two flags and seven scan inputs), one buffer each. The second sign-off,
+stopped after its slack check, missed hold on five scan and synchronizer
+inputs of new flops (-21.7 ps at FF on ``u_regs.event_gray_seen_n[13]/SI``),
+since the real leaves clock the new flops later than ideal wires do. A second
+pass of the same script on the first pass's own extraction
+(``build/eco_1_1_1/hold_extracted.odb``) buffers the endpoints that are still
+short, one BUFx2 for every 8 ps. The first pass of this run was made before
+the script took its input and output names from the environment and its
+buffer count from the shortfall, and its stamp was written again by hand in
+this build so that it did not run twice. A rebuild runs the final script in
+both passes, and its first pass puts two buffers where this run put one (any
+endpoint more than 3 ps short), so its cell count can differ by a few from
+this run's.
 
 @FINAL@

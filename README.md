@@ -6,7 +6,7 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 **Status: SIGNOFF PASS, signed off (release 1.0.1, commit b6676bf, r14).** A clean clone of b6676bf with an empty build folder ran `make signoff THREADS=10 SIGNOFF_FLAGS=--record` and gave SIGNOFF PASS for `queenfish_hre` (29 checks passed in both modes at SS, TT and FF, with 50 ps of skew between the clock pins; frozen, antenna, rebuilt, levels and record had nothing to judge), and every project script passed. The release bars (`signoff run --release`) then passed with 30 checks, the record check included, and `make views` and `make check-views` passed (runs/r14_rebuild.rst). r14 repeats r13's figures exactly. signoff/pending is empty. The outline is the frozen 141.858 x 210.870 um die.
 
-**Release 1.1.1: @STATUS111@ (r18).** Release 1.1.1 is a second functional ECO, on the release 1.1 database. Every link-side flag is now held in clk_fab, so a clearing write acts at the clk_fab edge at which it takes effect, and each link-side event crosses as one step of a two-bit Gray count per channel. A write never clears an event counted less than 7.4 ns before it, always clears one counted more than 10 ns before it, and no event is lost at any event rate or write spacing. INFO.version reads 0x03, and `rst_fab_n` must be held low for at least 7 rising clk_fab edges (interface, section Flags). This closes finding E1 of the design review. The RTL and bench change is eco/release_1_1_1.patch, applied after the release 1.1 patch by `make eco-1-1-1-sources`, and the ECO chain is eco/release_1_1_1.mk. The patched bench passes all twelve runs on the 1.1.1 RTL and fails ahb, reset_core and reset_link on the RTL of releases 1.1 and 1.0.1 (`make eco-1-1-1-bench-frozen`), the E1 case among the failures.
+**Release 1.1.1: @STATUS111@ (r18).** Release 1.1.1 is a second functional ECO, on the release 1.1 database. Every link-side flag is now held in clk_fab, so a clearing write acts at the clk_fab edge at which it takes effect, and each link-side event crosses as one step of a two-bit Gray count per channel. A write never clears an event counted less than 7.4 ns before it, always clears one counted more than 10 ns before it, and no event is lost at any event rate or write spacing. INFO.version reads 0x03, and `rst_fab_n` must be held low for at least 7 rising clk_fab edges (interface, section Flags). This closes finding E1 of the design review. The RTL and bench change is eco/release_1_1_1.patch, applied after the release 1.1 patch by `make eco-1-1-1-sources`, and the ECO chain is eco/release_1_1_1.mk. It starts from the release 1.1 database, copies the changed cones of the register block into it, sweeps the 209 flops of the release 1.1 flags and handshake with the 568 cells that fed only them, places the new cells with every start cell locked, repairs what the change disturbed, and ends with a stage that gives the new flops clock leaf buffers of their own and repairs the last hold endpoints at FF, twice, the second time on the first pass's extraction. The patched bench passes all twelve runs on the 1.1.1 RTL and fails ahb, reset_core and reset_link on the RTL of releases 1.1 and 1.0.1 (`make eco-1-1-1-bench-frozen`), the E1 case among the failures.
 
 | Release 1.1.1 target | Specification | Measured (r18, sign-off on the ECO database) |
 |---|---|---|
