@@ -160,9 +160,27 @@ Queenfish-HRE runs
      - 0
      - 0 router, 0 DRC
      - 13,364.8
+   * - r17 (clean run of 045b170)
+     - 045b170
+     - synthesis through trim from an empty build folder at 10 threads, stopped in the schedule stage after 4 h 37 min; every finished stage matches r14
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - r18 (release 1.1.1 ECO)
+     - this record's commit
+     - ECO on r16's database; first sign-off FAIL (hold -3.4 ps at FF, clock slew 116.4 ps), second FAIL (hold -21.7 ps at FF), final hold pass unfinished
+     - +36.2 (extracted, SS)
+     - 0
+     - -21.7 at FF after the first hold pass
+     - 0
+     - 0 router, 0 DRC
+     - 13,332.5
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
 with its picture), r09_route.rst (r09), r10_eco.rst (r10, r11), r12_closure.rst
 and r12_views.rst (r12, with its picture), r13_pin_skew.rst (r13, with its
-picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15), r16_eco.rst (r16, with its picture). r05 is the CI flow of its commit.
+picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15), r16_eco.rst (r16, with its picture), r17_clean_run.rst (r17), r18_eco.rst (r18, with its picture). r05 is the CI flow of its commit.

@@ -125,4 +125,168 @@ both passes, and its first pass puts two buffers where this run put one (any
 endpoint more than 3 ps short), so its cell count can differ by a few from
 this run's.
 
-@FINAL@
+Where the run stopped
+=====================
+
+The second pass was still in detailed routing when the session ended, so
+release 1.1.1 has no sign-off verdict on its final database. The figures
+measured so far:
+
+.. list-table:: Sign-off slack, ps (hold with 50 ps between the clock pins)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup 1.1 (r16)
+     - Setup 1.1.1
+     - Hold 1.1 (r16)
+     - Hold 1.1.1, first sign-off
+     - Hold 1.1.1, after the first hold pass
+   * - func
+     - SS
+     - +36.2
+     - +36.2
+     - +24.1
+     - +24.2
+     - -11.2
+   * - func
+     - TT
+     - +390.8
+     - +390.8
+     - +12.5
+     - +11.1
+     - -17.3
+   * - func
+     - FF
+     - +516.0
+     - +516.1
+     - +5.6
+     - -3.4
+     - -21.7
+   * - shift
+     - SS
+     - +6,323.6
+     - +6,325.8
+     - +24.1
+     - +24.2
+     - -11.2
+   * - shift
+     - TT
+     - +6,397.2
+     - +6,398.4
+     - +12.5
+     - +11.1
+     - -17.3
+   * - shift
+     - FF
+     - +6,443.0
+     - +6,444.0
+     - +5.2
+     - +4.6
+     - -21.7
+
+The second pass's own estimate, with its buffers placed and before routing,
+leaves every functional endpoint at FF at least 3.2 ps clear. Setup into the
+new flops has 765 ps at FF and their clock arrives at 189.9 to 220.0 ps there.
+
+Power on the sign-off workload at TT (mW), from the first sign-off of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 1.0.1 (r14's database)
+     - 1.1 (r16)
+     - 1.1.1 (r18, first sign-off)
+   * - total (power_mw)
+     - 71.09
+     - 71.16
+     - 71.11
+   * - clock
+     - 10.12
+     - 10.13
+     - 10.11
+   * - sequential
+     - 13.55
+     - 13.59
+     - 13.57
+   * - combinational
+     - 7.36
+     - 7.37
+     - 7.37
+   * - macro
+     - 40.05
+     - 40.06
+     - 40.06
+   * - leakage
+     - 1.61
+     - 1.61
+     - 1.61
+   * - internal
+     - 32.68
+     - 32.73
+     - 32.69
+   * - switching
+     - 9.29
+     - 9.31
+     - 9.30
+
+Every other check of the first sign-off passed: lock, size, structure,
+design, bench, equiv, coverage, frozen (514 added, 777 removed, 0 resized, 0
+moved, 1,720 nets rerouted), placement, grid, LVS, crossings, power, macros,
+parasitics, electrical, corners, IR drop (0.95%), rtl, gatesim, routing, DRC,
+mutants (28 of 30, 20 of 20), exceptions, constrained, sdc, goals
+(cells_added 514 of 600, cells_moved 0) and faults. On the first hold pass's
+database the scan shift check traced and shifted all 32 chains (14,226
+flops) clean, also with each clock pin 50 ps late, check_shares gave a
+hold-buffer share of 3.21% and an SLVT share of 10.38%, the four-state reset
+run passed, and ``verify.txt`` matched all 30,780 endpoints (30,620 in
+structure, 160 by proof).
+
+Bench and mutants
+=================
+
+The release 1.1.1 bench passes all twelve runs on the 1.1.1 RTL (22 s) and
+fails ahb, reset_core and reset_link on the RTL of releases 1.1 and 1.0.1
+(``make eco-1-1-1-bench-frozen`` passed). Its flag sweep makes 1,956 trials
+and 728,121 bit reads; on release 1.1 it finds 3,448 kept events cleared, and
+the E1 case reads 0 all 31 times.
+
+The mutant draws drew no line of the new flag logic, so six mutants of it were
+planted by hand and run through ahb and the three reset runs:
+
+.. list-table:: Planted mutants of the flag logic
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - arrival from the low count bits only
+     - caught (ahb, reset_core, reset_link)
+   * - clear wins over an arrival in the same cycle
+     - caught (ahb, reset_core, reset_link)
+   * - flags kept through the fab reset
+     - caught (reset_fab)
+   * - FLAGS.rx_overrun set by rx_occupied arrivals
+     - caught (all four)
+   * - Gray count stepping the other way round
+     - equivalent: still one bit a step
+   * - read value without the arrival term
+     - survives: a flag is then read one clk_fab cycle later, which breaks
+       the 10 ns bound only when a first synchronizer stage resolves late,
+       and RTL simulation never does
+
+Picture
+=======
+
+r18_eco_layout.png shows the first hold pass's database with the added cells
+in red and the removed ones in blue. The removed logic sat under the AHB pins
+at the north edge, and the new flops and leaf buffers lie beside it and along
+the path to the link ports' register copies.
+
+What was not run
+================
+
+The sign-off of the final database, the project's checks on it, the release
+bars and ``make views-1-1-1 check-views-1-1-1``. The hold figures after the
+second pass rest on that session's estimate.
+

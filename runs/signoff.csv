@@ -37,22 +37,3 @@ queenfish_hre_1_1,site_rate_pct,99.9837
 queenfish_hre_1_1,synth_cells,87039
 queenfish_hre_1_1,timed_endpoints,46058
 queenfish_hre_1_1,wire_length_um,703298
-queenfish_hre_1_1_1,bench_cycles,24580
-queenfish_hre_1_1_1,bench_fold_cycles,47
-queenfish_hre_1_1_1,bench_gather_cycles,18083
-queenfish_hre_1_1_1,bench_lanes,2
-queenfish_hre_1_1_1,bench_sites,8192
-queenfish_hre_1_1_1,cell_area_um2,13332.5
-queenfish_hre_1_1_1,core_area_um2,28408.5
-queenfish_hre_1_1_1,die_area_um2,29913.6
-queenfish_hre_1_1_1,excepted_endpoints,16282
-queenfish_hre_1_1_1,exceptions,13
-queenfish_hre_1_1_1,hold_slack_ns,-0.003444
-queenfish_hre_1_1_1,max_delays_ns,5.75
-queenfish_hre_1_1_1,period_ns,1.25
-queenfish_hre_1_1_1,power_mw,71.1103
-queenfish_hre_1_1_1,setup_slack_ns,0.036183
-queenfish_hre_1_1_1,site_rate_pct,99.9837
-queenfish_hre_1_1_1,synth_cells,86372
-queenfish_hre_1_1_1,timed_endpoints,45896
-queenfish_hre_1_1_1,wire_length_um,703219

@@ -6,11 +6,22 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 **Status: SIGNOFF PASS, signed off (release 1.0.1, commit b6676bf, r14).** A clean clone of b6676bf with an empty build folder ran `make signoff THREADS=10 SIGNOFF_FLAGS=--record` and gave SIGNOFF PASS for `queenfish_hre` (29 checks passed in both modes at SS, TT and FF, with 50 ps of skew between the clock pins; frozen, antenna, rebuilt, levels and record had nothing to judge), and every project script passed. The release bars (`signoff run --release`) then passed with 30 checks, the record check included, and `make views` and `make check-views` passed (runs/r14_rebuild.rst). r14 repeats r13's figures exactly. signoff/pending is empty. The outline is the frozen 141.858 x 210.870 um die.
 
-**Release 1.1.1: @STATUS111@ (r18).** Release 1.1.1 is a second functional ECO, on the release 1.1 database. Every link-side flag is now held in clk_fab, so a clearing write acts at the clk_fab edge at which it takes effect, and each link-side event crosses as one step of a two-bit Gray count per channel. A write never clears an event counted less than 7.4 ns before it, always clears one counted more than 10 ns before it, and no event is lost at any event rate or write spacing. INFO.version reads 0x03, and `rst_fab_n` must be held low for at least 7 rising clk_fab edges (interface, section Flags). This closes finding E1 of the design review. The RTL and bench change is eco/release_1_1_1.patch, applied after the release 1.1 patch by `make eco-1-1-1-sources`, and the ECO chain is eco/release_1_1_1.mk. It starts from the release 1.1 database, copies the changed cones of the register block into it, sweeps the 209 flops of the release 1.1 flags and handshake with the 568 cells that fed only them, places the new cells with every start cell locked, repairs what the change disturbed, and ends with a stage that gives the new flops clock leaf buffers of their own and repairs the last hold endpoints at FF, twice, the second time on the first pass's extraction. The patched bench passes all twelve runs on the 1.1.1 RTL and fails ahb, reset_core and reset_link on the RTL of releases 1.1 and 1.0.1 (`make eco-1-1-1-bench-frozen`), the E1 case among the failures.
+**Release 1.1.1: not signed off yet (r18).** Release 1.1.1 is a second functional ECO, on the release 1.1 database. Every link-side flag is now held in clk_fab, so a clearing write acts at the clk_fab edge at which it takes effect, and each link-side event crosses as one step of a two-bit Gray count per channel. A write never clears an event counted less than 7.4 ns before it, always clears one counted more than 10 ns before it, and no event is lost at any event rate or write spacing. INFO.version reads 0x03, and `rst_fab_n` must be held low for at least 7 rising clk_fab edges (interface, section Flags). This closes finding E1 of the design review. The RTL and bench change is eco/release_1_1_1.patch, applied after the release 1.1 patch by `make eco-1-1-1-sources`, and the ECO chain is eco/release_1_1_1.mk. It starts from the release 1.1 database, copies the changed cones of the register block into it, sweeps the 209 flops of the release 1.1 flags and handshake with the 568 cells that fed only them, places the new cells with every start cell locked, repairs what the change disturbed, and ends with a stage that gives the new flops clock leaf buffers of their own and repairs the last hold endpoints at FF, twice, the second time on the first pass's extraction. The patched bench passes all twelve runs on the 1.1.1 RTL and fails ahb, reset_core and reset_link on the RTL of releases 1.1 and 1.0.1 (`make eco-1-1-1-bench-frozen`), the E1 case among the failures.
 
 | Release 1.1.1 target | Specification | Measured (r18, sign-off on the ECO database) |
 |---|---|---|
-@TABLE111@
+| Frozen design | no start cell moved, at most 600 cells added | first sign-off: 514 added, 777 removed, 0 resized, 0 moved, 1,720 nets rerouted, every kept kind unchanged apart from the listed exceptions (PASS); the last stage adds 13 clock leaf and 9 hold buffers and then the second pass's buffers |
+| clk_core period at SS | 1.25 ns | setup WNS +36.2 ps, TNS 0 (both sign-off runs) |
+| Hold at SS, TT and FF, with 50 ps between the clock pins | 0 ps or better | first sign-off: func FF -3.4 ps (two clk_core flags), all else met; second sign-off, after the first hold pass: -11.2 / -17.3 / -21.7 ps in both modes on scan inputs of new flops; the second pass on its own extraction was still routing when the session ended |
+| Clock slew at the sinks | 60 ps | first sign-off: 116.4 ps on 73 new flops on one clk_fab leaf; the new flops now have leaf buffers of their own, not yet signed off |
+| Hold-buffer share | under 8% of cell area | 3.21% (check_shares, first hold pass) |
+| SLVT share | at most 28% of instances | 10.38% (check_shares, first hold pass) |
+| Static IR drop | 2% per rail | 0.95% |
+| DRC and LVS | clean | 0 router violations, DRC and LVS trace passed (both sign-off runs) |
+| Scan | full scan, shift clean | 32 chains, 14,226 flops, shift clean, also with each clock pin 50 ps late (first hold pass) |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20 in control |
+| Line and branch coverage | 90% | 99.2% lines, 99.0% branches |
+| Power on the workload, TT | | 71.11 mW (1.1: 71.16, 1.0.1: 71.09) |
 
 **Release 1.1: SIGNOFF PASS (r16), release bars SIGNOFF PASS.** Release 1.1 is a functional ECO on the signed-off 1.0.1 database. Writes may clear link-side flags at any spacing, each flag reads 0 while its clear is in flight, and INFO.version reads 0x02 (interface, section Flags). The RTL and bench change is eco/release_1_1.patch, which `make eco-sources` applies to a copy in build/eco/src, and the ECO scripts are in eco/. The ECO synthesizes the patched RTL, copies the changed registers' cones into the routed database, places the new cells with every start cell locked, stitches the 76 new flops into scan chain 31, reroutes the changed nets and repairs what the change disturbed. On r14's database (r16, runs/r16_eco.rst) it added 335 cells and removed 113, resized and moved none, and rerouted 758 nets (sign-off's frozen check, against the goals of at most 400 added and none moved). `make signoff-eco` gave SIGNOFF PASS for `queenfish_hre_1_1` (30 passed, with the frozen check and the goals), and every project script passed on it (scan shift, check_clocks, check_shares, four-state reset, slack report). The patched bench passes all twelve runs on the patched RTL and fails ahb, reset_core, reset_link and reset_fab on the 1.0.1 RTL (`make eco-bench-frozen`). Release 1.1 is the ECO of commit ae78e74 with the documents and script fixes of the commit that records r16.
 
@@ -69,9 +80,10 @@ Closed: the specification, interface and design review (doc/), the reference mod
 
 Open, or not done:
 
+- Release 1.1.1 is not signed off. Its last stage (eco/hold.tcl, second pass on the first pass's extraction) had not finished routing when the session ended, so neither the final sign-off nor `make views-1-1-1 check-views-1-1-1` ran. signoff/pending lists the two checks that the earlier runs failed (runs/r18_eco.rst). The next step is `make signoff-1-1-1` in the r18 build, then the clean run.
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst.
 - Release 1.1 keeps its fault E1: a clear written while a clear of the same bit is in flight acts up to 13 clk_link cycles after its write and clears an event that comes in that time. Release 1.1.1 fixes it.
-- `make signoff` has not yet run from an empty build folder with release 1.1.1 in it. The clean run r17 of the commit before (releases 1.0.1 and 1.1, at 10 threads) had reached the @R17STAGE@ stage when the session ended, and its finished stages match r14's (runs/r17_clean_run.rst).
+- `make signoff` has not yet run from an empty build folder with release 1.1.1 in it. The clean run r17 of the commit before (releases 1.0.1 and 1.1, at 10 threads) had reached the schedule stage when it was stopped after 4 h 37 min, and its finished stages match r14's (runs/r17_clean_run.rst).
 - The mutant draws of release 1.1.1 (28 of 30 and 19 of 20 in control at seeds 2 and 3 of signoff/queenfish_hre_1_1_1_regs.toml, 28 of 30 and 20 of 20 in the whole draw) drew no line of the new flag logic. Six mutants of it were planted by hand (runs/r18_eco.rst): four are caught, one is equivalent (the Gray count stepping the other way round), and one survives: without the arrival term in the read value a flag is read one clk_fab cycle later, which breaks the 10 ns bound only when a first synchronizer stage resolves late, and RTL simulation never does that.
 - Keeping hre_gather out of a mutant draw still makes the mutated netlist fail to build (tool: an array output port, fifo_data), and keeping hre_intake and hre_child_buf with hre_combine fails too (tool: an assignment pattern with too many elements). Tried again with signoff 1.6d.
 - The mutant draws of the release 1.1 configuration passed (28 of 30, 20 of 20 in control) but drew none of the changed lines. signoff/queenfish_hre_1_1_regs.toml keeps the unchanged modules without array ports out of the draw. It reached the changed logic at seed 2 (caught) and found a survivor there, now caught by the ahb run. With the bench checks added for the combine and intake, its seeds 2 and 3 catch 28 of 30 and 19 of 20 in control. Of their survivors, five are equivalent by reasoning backed by a planted run (the command left them undecided) and one, the read-toggle synchronizer of the child buffer on the inverted clk_link, shows only in timing that the interface leaves open (runs/r16_eco.rst). hre_combine alone can now be kept out of a draw (26 of 30 with four hre_gather and child-buffer survivors, not answered). Keeping hre_gather out still makes the mutated netlist fail to build (tool: an array output port, fifo_data).
