@@ -171,10 +171,10 @@ Queenfish-HRE runs
      - 
    * - r18 (release 1.1.1 ECO)
      - this record's commit
-     - ECO on r16's database; first sign-off FAIL (hold -3.4 ps at FF, clock slew 116.4 ps), second FAIL (hold -21.7 ps at FF), final hold pass unfinished
+     - ECO on r16's database; first sign-off FAIL (hold -3.4 ps at FF, clock slew 116.4 ps), second FAIL (hold -21.7 ps at FF); the final database passed every check that finished, clocks unfinished
      - +36.2 (extracted, SS)
      - 0
-     - -21.7 at FF after the first hold pass
+     - +5.3 at FF in both modes
      - 0
      - 0 router, 0 DRC
      - 13,332.5

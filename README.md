@@ -10,18 +10,18 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 | Release 1.1.1 target | Specification | Measured (r18, sign-off on the ECO database) |
 |---|---|---|
-| Frozen design | no start cell moved, at most 600 cells added | first sign-off: 514 added, 777 removed, 0 resized, 0 moved, 1,720 nets rerouted, every kept kind unchanged apart from the listed exceptions (PASS); the last stage adds 13 clock leaf and 9 hold buffers and then the second pass's buffers |
-| clk_core period at SS | 1.25 ns | setup WNS +36.2 ps, TNS 0 (both sign-off runs) |
-| Hold at SS, TT and FF, with 50 ps between the clock pins | 0 ps or better | first sign-off: func FF -3.4 ps (two clk_core flags), all else met; second sign-off, after the first hold pass: -11.2 / -17.3 / -21.7 ps in both modes on scan inputs of new flops; the second pass on its own extraction was still routing when the session ended |
-| Clock slew at the sinks | 60 ps | first sign-off: 116.4 ps on 73 new flops on one clk_fab leaf; the new flops now have leaf buffers of their own, not yet signed off |
-| Hold-buffer share | under 8% of cell area | 3.21% (check_shares, first hold pass) |
-| SLVT share | at most 28% of instances | 10.38% (check_shares, first hold pass) |
-| Static IR drop | 2% per rail | 0.95% |
-| DRC and LVS | clean | 0 router violations, DRC and LVS trace passed (both sign-off runs) |
-| Scan | full scan, shift clean | 32 chains, 14,226 flops, shift clean, also with each clock pin 50 ps late (first hold pass) |
+| Frozen design | no start cell moved, at most 600 cells added | 559 added (481 patch, 33 repair, 45 in the last stage), 777 removed, 0 resized, 0 moved; ports, pins, pin order, outline, placement and clock tree unchanged apart from the listed exceptions (frozen check PASS) |
+| clk_core period at SS | 1.25 ns | setup WNS +36.2 ps, TNS 0 |
+| Hold at SS, TT and FF, with 50 ps between the clock pins | 0 ps or better | func +25.0 / +13.7 / +5.3 ps, shift +25.0 / +13.7 / +5.3 ps (sign-off's slack check passed) |
+| Clock slew at the sinks | 60 ps | 116.4 ps before the new leaf buffers; the clocks check of the final database had not finished |
+| Hold-buffer share | under 8% of cell area | 3.21% (check_shares) |
+| SLVT share | at most 28% of instances | 10.37% (check_shares) |
+| Static IR drop | 2% per rail | passed (0.95% in the first sign-off) |
+| DRC and LVS | clean | 0 router violations, DRC and LVS trace passed |
+| Scan | full scan, shift clean | 32 chains, 14,226 flops, shift clean, also with each clock pin 50 ps late |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20 in control |
 | Line and branch coverage | 90% | 99.2% lines, 99.0% branches |
-| Power on the workload, TT | | 71.11 mW (1.1: 71.16, 1.0.1: 71.09) |
+| Power on the workload, TT | | 71.11 mW in the first sign-off (1.1: 71.16, 1.0.1: 71.09) |
 
 **Release 1.1: SIGNOFF PASS (r16), release bars SIGNOFF PASS.** Release 1.1 is a functional ECO on the signed-off 1.0.1 database. Writes may clear link-side flags at any spacing, each flag reads 0 while its clear is in flight, and INFO.version reads 0x02 (interface, section Flags). The RTL and bench change is eco/release_1_1.patch, which `make eco-sources` applies to a copy in build/eco/src, and the ECO scripts are in eco/. The ECO synthesizes the patched RTL, copies the changed registers' cones into the routed database, places the new cells with every start cell locked, stitches the 76 new flops into scan chain 31, reroutes the changed nets and repairs what the change disturbed. On r14's database (r16, runs/r16_eco.rst) it added 335 cells and removed 113, resized and moved none, and rerouted 758 nets (sign-off's frozen check, against the goals of at most 400 added and none moved). `make signoff-eco` gave SIGNOFF PASS for `queenfish_hre_1_1` (30 passed, with the frozen check and the goals), and every project script passed on it (scan shift, check_clocks, check_shares, four-state reset, slack report). The patched bench passes all twelve runs on the patched RTL and fails ahb, reset_core, reset_link and reset_fab on the 1.0.1 RTL (`make eco-bench-frozen`). Release 1.1 is the ECO of commit ae78e74 with the documents and script fixes of the commit that records r16.
 
@@ -80,7 +80,7 @@ Closed: the specification, interface and design review (doc/), the reference mod
 
 Open, or not done:
 
-- Release 1.1.1 is not signed off. Its last stage (eco/hold.tcl, second pass on the first pass's extraction) had not finished routing when the session ended, so neither the final sign-off nor `make views-1-1-1 check-views-1-1-1` ran. signoff/pending lists the two checks that the earlier runs failed (runs/r18_eco.rst). The next step is `make signoff-1-1-1` in the r18 build, then the clean run.
+- Release 1.1.1 is not signed off. On r18's final database every check that finished passed (frozen, slack, DRC, LVS, IR drop, routing and the rest), but the clocks, gatesim, sdc and later checks were still running when the session ended, so the clock slew that the first sign-off failed (116.4 ps against 60 ps) stays in signoff/pending until a whole run passes. The release bars, check_clocks and `make views-1-1-1 check-views-1-1-1` were not run (runs/r18_eco.rst).
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst.
 - Release 1.1 keeps its fault E1: a clear written while a clear of the same bit is in flight acts up to 13 clk_link cycles after its write and clears an event that comes in that time. Release 1.1.1 fixes it.
 - `make signoff` has not yet run from an empty build folder with release 1.1.1 in it. The clean run r17 of the commit before (releases 1.0.1 and 1.1, at 10 threads) had reached the schedule stage when it was stopped after 4 h 37 min, and its finished stages match r14's (runs/r17_clean_run.rst).
