@@ -251,7 +251,7 @@ check-floorplan: $(FLOW_BUILD)/stitch.odb
 # Verification
 # ---------------------------------------------------------------------------
 
-.PHONY: bench unit refmodel docs ci ci-signoff ci-eco ci-eco-1-1-1
+.PHONY: bench unit refmodel docs ci ci-signoff
 
 SIGNOFF_CONFIG := signoff/queenfish_hre.toml
 
@@ -278,35 +278,15 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 
-# The release 1.1 ECO's sources, bench, coverage and mutants
-ECO_CONFIG := signoff/queenfish_hre_1_1.toml
-
-ci-eco: eco-sources
-	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_eco
-
-# The release 1.1.1 ECO's sources, bench, coverage and mutants, which take the
-# place of release 1.1's in CI to keep its time
-ci-eco-1-1-1: eco-1-1-1-sources
-	signoff run $(ECO_1_1_1_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_eco_1_1_1
-
-ci: refmodel ci-signoff ci-eco-1-1-1 ci-flow
+ci: refmodel ci-signoff ci-flow
 
 # The whole sign-off on the routed design, then the project's own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
 # release bars (--release) take a run of their own after the recorded one.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1-0-1
+.PHONY: signoff
 
-# Release 1.0.1, the release 1.1 ECO on it and the release 1.1.1 ECO on that,
-# each signed off in full
 signoff: gds
-	status=0; \
-	$(MAKE) --no-print-directory signoff-1-0-1 || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-1-1-1 || status=1; \
-	exit $$status
-
-signoff-1-0-1: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/queenfish_hre; \
 	status=$$?; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_DATABASE=$(FLOW_BUILD)/$(FINAL_STAGE).odb || status=1; \
@@ -374,5 +354,3 @@ check-selftests:
 	scripts/check_scan_shift.sh --selftest $(SCAN_DATABASE)
 	python3 scripts/check_shares.py --selftest --floorplan $(FLOORPLAN_DATABASE) --final $(HOLD_DATABASE)
 	scripts/check_xprop.sh --selftest
-include eco/eco.mk
-include eco/release_1_1_1.mk

@@ -47,14 +47,13 @@ module hre_regs
 
   // Link-side flags
   input  logic        link_clock,
-  input  logic        link_reset,
   input  logic        fab_reset_in_link,
   input  logic [7:0]  rx_overrun,
   input  logic [7:0]  rx_occupied,
   input  logic [7:0]  rx_lost_in_reset
 );
 
-  localparam logic [7:0] VERSION = 8'h01;
+  localparam logic [7:0] VERSION = 8'h03;
 
   // Register offsets, word index
   localparam logic [9:0] WORD_CTRL = 10'h000;
@@ -101,59 +100,66 @@ module hre_regs
     end
   end
 
-  // Link-side sticky flags
-  logic [15:0] port_flags;
-  logic [1:0]  link_flags;
-  logic        in_reset_flag;
-  logic [18:0] link_clear_toggle;
-  logic [18:0] link_clear_synced;
-  logic [18:0] link_clear_seen;
-  logic [18:0] link_clear;
+  // Count link-side events, a two-bit Gray count per channel
+  // The counts stay out of the link reset, so that words dropped in a link
+  // or core reset are counted as rx_in_reset events.
+  logic [16:0] link_events;
+  logic [16:0] event_gray_low;
+  logic [16:0] event_gray_high;
+  logic [16:0] event_step;
 
-  hre_sync #(.WIDTH(19)) u_link_clear_sync (
-    .clock (link_clock),
-    .in    (link_clear_toggle),
-    .out   (link_clear_synced)
-  );
-
-  assign link_clear = link_clear_synced ^ link_clear_seen;
-
-  // Keep the clear edge detector out of the link reset, so that a link reset never clears rx_in_reset
-  always_ff @(posedge link_clock) begin
-    if (fab_reset_in_link) begin
-      link_clear_seen <= '0;
-    end else begin
-      link_clear_seen <= link_clear_synced;
-    end
-  end
-
-  always_ff @(posedge link_clock) begin
-    if (link_reset || fab_reset_in_link) begin
-      port_flags <= '0;
-      link_flags <= '0;
-    end else begin
-      port_flags <= (port_flags & ~link_clear[18:3]) | {rx_occupied, rx_overrun};
-      link_flags[0] <= (link_flags[0] & ~link_clear[0]) | (|rx_overrun);
-      link_flags[1] <= (link_flags[1] & ~link_clear[1]) | (|rx_occupied);
-    end
-  end
+  assign link_events = {|rx_lost_in_reset, rx_occupied, rx_overrun};
+  assign event_step = event_gray_high ^ event_gray_low;
 
   always_ff @(posedge link_clock) begin
     if (fab_reset_in_link) begin
-      in_reset_flag <= 1'b0;
+      event_gray_low <= '0;
+      event_gray_high <= '0;
     end else begin
-      in_reset_flag <= (in_reset_flag & ~link_clear[2]) | (|rx_lost_in_reset);
+      event_gray_low <= event_gray_low ^ (link_events & ~event_step);
+      event_gray_high <= event_gray_high ^ (link_events & event_step);
     end
   end
 
-  // Bring link flags to the fab clock
-  logic [18:0] link_flags_fab;
+  // Bring the counts to the fab clock
+  logic [33:0] event_gray_synced;
+  logic [33:0] event_gray_seen_n;
+  logic [33:0] event_gray_changed;
+  logic [16:0] event_arrived;
 
-  hre_sync #(.WIDTH(19)) u_link_flag_sync (
+  hre_sync #(.WIDTH(34), .INVERTED_STAGES(1'b1)) u_event_sync (
     .clock (clock),
-    .in    ({port_flags, in_reset_flag, link_flags}),
-    .out   (link_flags_fab)
+    .in    ({event_gray_high, event_gray_low}),
+    .out   (event_gray_synced)
   );
+
+  // Keep the last sample out of the fab reset, so that a count returning to 0 in reset is no event
+  // The sample is held inverted to load from the second stage's QN without an inverter.
+  always_ff @(posedge clock) begin
+    event_gray_seen_n <= ~event_gray_synced;
+  end
+
+  assign event_gray_changed = ~(event_gray_synced ^ event_gray_seen_n);
+  assign event_arrived = event_gray_changed[33:17] | event_gray_changed[16:0];
+
+  // Link-side flags, held in the fab clock
+  // Bits 18:3 are PORTFLAGS, bit 2 rx_in_reset, bits 1:0 rx_occupied and rx_overrun.
+  logic [18:0] link_arrived;
+  logic [18:0] link_clear;
+  logic [18:0] link_event_flags;
+  logic [18:0] link_flags_read;
+
+  assign link_arrived = {event_arrived[15:0], event_arrived[16], |event_arrived[15:8], |event_arrived[7:0]};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      link_event_flags <= '0;
+    end else begin
+      link_event_flags <= (link_event_flags & ~link_clear) | link_arrived;
+    end
+  end
+
+  assign link_flags_read = link_event_flags | link_arrived;
 
   // Decode the address phase
   logic       transfer;
@@ -185,7 +191,7 @@ module hre_regs
   logic [31:0] read_value;
   logic [31:0] flags_value;
 
-  assign flags_value = {25'd0, core_flags[3], link_flags_fab[2], core_flags[2:0], link_flags_fab[1:0]};
+  assign flags_value = {25'd0, core_flags[3], link_flags_read[2], core_flags[2:0], link_flags_read[1:0]};
 
   always_comb begin
     read_value = '0;
@@ -197,7 +203,7 @@ module hre_regs
       WORD_TREE: read_value = {16'd0, tree_children, 1'b0, tree_parent, 3'd0, tree_root};
       WORD_FLAGS: read_value = flags_value;
       WORD_ABORTED: read_value = {16'd0, aborted_flags};
-      WORD_PORTFLAGS: read_value = {16'd0, link_flags_fab[18:3]};
+      WORD_PORTFLAGS: read_value = {16'd0, link_flags_read[18:3]};
       WORD_OPEN: read_value = {16'd0, open_ids};
       WORD_INFO: read_value = {16'd0, VERSION, 4'd0, 4'(LANES)};
       default: read_value = word_idcfg ? {28'd0, id_config[word_id]} : 32'd0;
@@ -357,21 +363,18 @@ module hre_regs
     end
   end
 
+  // Clear link-side flags at the edge where the write takes effect
+  assign link_clear[2:0] = (write_commit && write_flags) ? {wdata[5], wdata[1:0]} : 3'd0;
+  assign link_clear[18:3] = (write_commit && write_portflags) ? wdata[15:0] : 16'd0;
+
   // Clear flags on a one write
   always_ff @(posedge clock) begin
     if (reset) begin
       core_flags_clear <= '0;
       aborted_clear <= '0;
-      link_clear_toggle <= '0;
     end else begin
       core_flags_clear <= (write_commit && write_flags) ? {wdata[6], wdata[4:2]} : 4'd0;
       aborted_clear <= (write_commit && write_aborted) ? wdata[15:0] : 16'd0;
-      if (write_commit && write_flags) begin
-        link_clear_toggle[2:0] <= link_clear_toggle[2:0] ^ {wdata[5], wdata[1:0]};
-      end
-      if (write_commit && write_portflags) begin
-        link_clear_toggle[18:3] <= link_clear_toggle[18:3] ^ wdata[15:0];
-      end
     end
   end
 

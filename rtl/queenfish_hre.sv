@@ -249,7 +249,6 @@ module queenfish_hre
     .gather_dropped    (gather_dropped),
     .aborted           (abort),
     .link_clock        (clk_link),
-    .link_reset        (link_reset),
     .fab_reset_in_link (fab_reset_in_link),
     .rx_overrun        (rx_overrun),
     .rx_occupied       (rx_occupied),

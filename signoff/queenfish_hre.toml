@@ -51,8 +51,8 @@ reason = "Toggle handshake of the combine's holding register toward the link por
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.link_flags", "u_regs.port_flags", "u_regs.in_reset_flag", "u_regs.link_clear_toggle"]
-reason = "Sticky status flags of the link domain and their clear toggles, each bit through its own two-flop synchronizer"
+from = ["u_regs.event_gray_low", "u_regs.event_gray_high"]
+reason = "Two-bit Gray count of each link-side event channel, stepping at most once a clk_link cycle, each bit through its own two-flop synchronizer and compared in clk_fab with its last sample"
 
 [[crossing]]
 scheme = "qualified"

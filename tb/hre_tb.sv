@@ -161,6 +161,8 @@ module hre_tb;
       period_ns = 1.25;
     end
     link_period_ns = period_ns * 1.6;
+    core_edge_time = -0.5 * period_ns;
+    link_edge_time = period_ns * 0.37 - 0.5 * link_period_ns;
     fork
       forever begin
         #(period_ns / 2.0);
@@ -182,6 +184,12 @@ module hre_tb;
   longint core_cycle = 0;
   longint fab_cycle = 0;
   longint link_cycle = 0;
+
+  // Last rising edges, for the reset pins and the receive word plans
+  real core_edge_time = 0.0;
+  real link_edge_time = 0.0;
+
+  always @(posedge clk_core) core_edge_time = $realtime;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
   always @(posedge clk_fab) fab_cycle <= fab_cycle + 1;
@@ -333,7 +341,7 @@ module hre_tb;
   longint      run_volume = 4096;
   bit          model_running = 1'b0;
   int          lanes = 2;
-  logic [31:0] info_value = 32'h0000_0102;
+  logic [31:0] info_value = 32'h0000_0202;
 
   // ------------------------------------------------------------------
   // Reference model of the sums
@@ -505,9 +513,9 @@ module hre_tb;
     model_ended[rid] = 1'b1;
     model_pending[rid]++;
     reductions_done++;
+    if (burst_recording) burst_ended.push_back(rid);
     if (run_root) begin
       result_expect[rid].push_back(bits);
-      if (burst_recording) burst_ended.push_back(rid);
       for (int link = 0; link < link_count; link++) begin
         if (run_children[link]) broadcast_expect[link][rid].push_back(bits);
       end
@@ -771,6 +779,8 @@ module hre_tb;
   longint      tx_capture_count [LINKS];
   longint      broadcasts_seen [LINKS];
   longint      partials_seen = 0;
+  bit          partial_capture = 1'b0;
+  int          partial_capture_rids [$];
   int          parent_delay = 40;
   bit          parent_hold = 1'b0;
   halo_t       parent_held [$];
@@ -879,6 +889,7 @@ module hre_tb;
     if (data !== expected) begin
       fail($sformatf("partial for rid %0d is %h, expected %h", rid, data, expected));
     end
+    if (partial_capture) partial_capture_rids.push_back(int'(rid));
     answer = random_double();
     if (parent_hold) begin
       parent_held.push_back('{data: answer, rid: rid});
@@ -983,6 +994,15 @@ module hre_tb;
     end
   end
 
+  // Top byte of a receive word, naming what it is sent for
+  localparam logic [7:0] WORD_OCCUPIED = 8'hA5;
+  localparam logic [7:0] WORD_FLOOD = 8'h5A;
+  localparam logic [7:0] WORD_IN_RESET = 8'hC3;
+  localparam logic [7:0] WORD_BURST = 8'h3C;
+
+  // Ports that receive a rid 9 word on every cycle their queue leaves free
+  logic [7:0] flood_ports = '0;
+
   // Drive receive words, idle ports carry junk
   always @(posedge clk_link) begin
     logic [7:0]   valid;
@@ -1004,6 +1024,10 @@ module hre_tb;
         tag[5*link +: 5] = word.tag;
         rx_last_sent[link] = link_cycle;
         rx_sent++;
+      end else if (flood_ports[link]) begin
+        valid[link] = 1'b1;
+        data[64*link +: 64] = {WORD_FLOOD, 24'($urandom), 32'($urandom)};
+        tag[5*link +: 5] = {1'b0, 4'd9};
       end
     end
     link_rx_valid <= valid;
@@ -1012,11 +1036,29 @@ module hre_tb;
   end
 
   // Plan one partial from each child for the next reduction of rid
-  function automatic void children_send(int rid, longint earliest, bit tiny = 1'b0);
+  // With cancel set, the second child's partial is s - x, where x is the first child's partial and s is
+  // k units in the last place of x with the sign of x, k from 2^cancel to 2^(cancel+1) - 1. Both are exact,
+  // so a lane sum of +0 becomes exactly s after the two adds.
+  function automatic void children_send(int rid, longint earliest, bit tiny = 1'b0, int cancel = -1);
     logic [63:0] value;
+    logic [63:0] first;
+    longint      units;
+    real         step;
+    real         rest;
+    int          planned;
+    planned = 0;
     for (int link = 0; link < link_count; link++) begin
       if (run_children[link]) begin
         value = tiny ? tiny_double() : random_double();
+        if (planned == 0) first = value;
+        if (planned == 1 && cancel >= 0) begin
+          units = (longint'(1) << cancel) | (longint'({$urandom, $urandom}) & ((longint'(1) << cancel) - 1));
+          step = $bitstoreal({1'b0, 11'(int'(first[62:52]) - 52), 52'b0});
+          rest = real'(units) * step;
+          if (first[63]) rest = -rest;
+          value = $realtobits(rest - $bitstoreal(first));
+        end
+        planned++;
         child_expect[rid][link].push_back(value);
         if (child_can_send[link][rid]) begin
           rx_push(link, {1'b0, 4'(rid)}, value, earliest);
@@ -1058,6 +1100,7 @@ module hre_tb;
   logic [31:0] ahb_got_data [$];
   bit          ahb_got_error [$];
   int          ahb_got_waits [$];
+  real         ahb_got_time [$];
 
   function automatic void ahb_add(bit write, logic [11:0] address, logic [31:0] data = '0,
                                   logic [2:0] size = 3'd2, logic [1:0] trans = 2'd2, bit select = 1'b1);
@@ -1102,10 +1145,12 @@ module hre_tb;
     ahb_got_data.delete();
     ahb_got_error.delete();
     ahb_got_waits.delete();
+    ahb_got_time.delete();
     for (int index = 0; index < total; index++) begin
       ahb_got_data.push_back('0);
       ahb_got_error.push_back(1'b0);
       ahb_got_waits.push_back(-1);
+      ahb_got_time.push_back(-1.0);
     end
     address_index = 0;
     data_index = -1;
@@ -1144,6 +1189,7 @@ module hre_tb;
       if (ahb_readyout) begin
         if (address_index >= total) break;
         data_index = address_index;
+        ahb_got_time[data_index] = $realtime;
         address_index++;
         ahb_drive_address(address_index);
         ahb_wdata = ahb_steps[data_index].data;
@@ -1403,9 +1449,6 @@ module hre_tb;
     end
     reg_write(REG_FLAGS, 32'h7F);
     reg_write(REG_ABORTED, 32'hFFFF);
-
-    // Space the two clears of link-side bits by 8 clk_fab cycles
-    wait_fab(8);
     reg_write(REG_PORTFLAGS, 32'hFFFF);
     expect_flags = '0;
     expect_aborted = '0;
@@ -1420,22 +1463,82 @@ module hre_tb;
   always @(rst_link_n) if (trace) note($sformatf("rst_link_n %b at clk_link %0d", rst_link_n, link_cycle));
   always @(rst_fab_n) if (trace) note($sformatf("rst_fab_n %b", rst_fab_n));
 
+  // A reset pin rises at least this far from every rising clock edge, to stay out of setup and hold
+  localparam real PIN_MARGIN_NS = 0.2;
+
+  // The interface asks for rst_fab_n low over at least this many rising clk_fab edges
+  localparam int FAB_RESET_EDGES = 7;
+
+  function automatic real edge_distance(real moment, real reference, real period);
+    real phase;
+    phase = moment - reference - $floor((moment - reference) / period) * period;
+    return (phase < period - phase) ? phase : period - phase;
+  endfunction
+
+  // Give the first moment at or after a time that is clear of every rising clock edge
+  // clk_fab rises with clk_core, so the two clocks below cover all three.
+  function automatic real safe_moment(real moment);
+    while (edge_distance(moment, core_edge_time, period_ns) < PIN_MARGIN_NS ||
+           edge_distance(moment, link_edge_time, link_period_ns) < PIN_MARGIN_NS) begin
+      moment += 0.05;
+    end
+    return moment;
+  endfunction
+
+  task automatic wait_safe();
+    real moment;
+    moment = safe_moment($realtime);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  // Check every rise of a reset pin, and every rst_fab_n pulse against its minimum
+  int fab_pulse_edges = 0;
+
+  always @(posedge clk_fab) if (!rst_fab_n) fab_pulse_edges++;
+
+  always @(negedge rst_fab_n) fab_pulse_edges = 0;
+
+  function automatic void rise_check(string pin);
+    real distance;
+    distance = edge_distance($realtime, core_edge_time, period_ns);
+    if (edge_distance($realtime, link_edge_time, link_period_ns) < distance) begin
+      distance = edge_distance($realtime, link_edge_time, link_period_ns);
+    end
+    if (distance < PIN_MARGIN_NS - 0.001) begin
+      fail($sformatf("bench: %s rose %0.3f ns from a rising clock edge, within setup or hold", pin, distance));
+    end
+  endfunction
+
+  always @(posedge rst_core_n) rise_check("rst_core_n");
+  always @(posedge rst_link_n) rise_check("rst_link_n");
+
+  always @(posedge rst_fab_n) begin
+    rise_check("rst_fab_n");
+    if (fab_pulse_edges < FAB_RESET_EDGES) begin
+      fail($sformatf("bench: rst_fab_n held low over %0d rising clk_fab edges, the interface asks for %0d",
+                     fab_pulse_edges, FAB_RESET_EDGES));
+    end
+  end
+
   // Move the pins away from the clock edges
   task automatic core_pin(bit level);
     @(posedge clk_core);
     #(period_ns * 0.3);
+    if (level) wait_safe();
     rst_core_n = level;
   endtask
 
   task automatic link_pin(bit level);
     @(posedge clk_link);
     #(link_period_ns * 0.4);
+    if (level) wait_safe();
     rst_link_n = level;
   endtask
 
   task automatic fab_pin(bit level);
     @(posedge clk_fab);
     #(period_ns * 0.3);
+    if (level) wait_safe();
     rst_fab_n = level;
   endtask
 
@@ -1472,6 +1575,7 @@ module hre_tb;
     end
     @(posedge clk_core);
     #(period_ns * 0.3);
+    wait_safe();
     rst_fab_n = 1'b1;
     rst_link_n = 1'b1;
     rst_core_n = 1'b1;
@@ -1482,11 +1586,1186 @@ module hre_tb;
       fail($sformatf("INFO %h gives a lane count the bench cannot model", info));
       lanes = 2;
     end
-    info_value = {16'h0000, 8'h01, 4'h0, 4'(lanes)};
+    info_value = {16'h0000, 8'h03, 4'h0, 4'(lanes)};
     halo_flush(1'b0);
     note($sformatf("out of reset, INFO %h, %0d lanes", info, lanes));
   endtask
 
+  // ------------------------------------------------------------------
+  // Link-side flags
+  // ------------------------------------------------------------------
+
+  localparam logic [31:0] FLAGS_LINK_SIDE = FLAG_RX_OVERRUN | FLAG_RX_OCCUPIED | FLAG_RX_IN_RESET;
+
+  // Flag numbers: PORTFLAGS bits 0 to 15, then FLAGS rx_overrun, rx_occupied and rx_in_reset
+  localparam int FLAG_OVERRUN = 16;
+  localparam int FLAG_OCCUPIED = 17;
+  localparam int FLAG_IN_RESET = 18;
+
+  // Receive words around a link or core reset
+  localparam int REGION_NORMAL = 0;
+  localparam int REGION_DROPPED = 1;
+  localparam int REGION_EITHER = 2;
+
+  localparam int PIN_CORE = 0;
+  localparam int PIN_LINK = 1;
+  localparam int PIN_FAB = 2;
+
+  // Sweep modes
+  localparam int MODE_PORT_OVERRUN = 0;
+  localparam int MODE_FLOOD = 1;
+  localparam int MODE_OCCUPIED = 2;
+  localparam int MODE_IN_RESET = 3;
+
+  localparam int OVERRUN_PORT = 3;
+  localparam int OCCUPIED_PORT = 5;
+
+  typedef struct {
+    int  index;
+    real low;
+    real high;
+    bit  certain;
+  } flag_event_t;
+
+  typedef struct {
+    real         moment;
+    logic [18:0] flags;
+    real         cut;
+    real         keep;
+  } flag_clear_t;
+
+  typedef struct {
+    real         moment;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit          judged;
+  } flag_read_t;
+
+  flag_event_t flag_events [$];
+  flag_clear_t flag_clears [$];
+  flag_read_t  flag_reads [$];
+  real         region_low [$];
+  real         region_high [$];
+  int          region_kind [$];
+  real         planned_words [$];
+
+  bit          arrival_watch = 1'b0;
+  real         arrival_time [$];
+  int          arrival_port [$];
+  logic [7:0]  arrival_kind [$];
+  int          arrival_cycle [$];
+  int          link_edge_count = 0;
+
+  // Record every receive word at the clk_link edge that samples it
+  always @(posedge clk_link) begin
+    link_edge_time = $realtime;
+    link_edge_count++;
+    if (arrival_watch) begin
+      for (int link = 0; link < link_count; link++) begin
+        if (link_rx_valid[link]) begin
+          arrival_time.push_back($realtime);
+          arrival_port.push_back(link);
+          arrival_kind.push_back(link_rx_data[64*link + 56 +: 8]);
+          arrival_cycle.push_back(link_edge_count);
+        end
+      end
+    end
+  end
+
+  function automatic real fab_period();
+    return 2.0 * period_ns;
+  endfunction
+
+  // Visibility bound and clearing window (interface, Flags)
+  // The 10 ns bounds are counted in clk_fab cycles so that they follow +period_ns. The kept bound is 7.4 ns
+  // exactly, which is no whole number of cycles, so it is given in time.
+  function automatic real visible_ns();
+    return 4.0 * fab_period();
+  endfunction
+
+  function automatic real cleared_ns();
+    return 4.0 * fab_period();
+  endfunction
+
+  function automatic real kept_ns();
+    return 7.4;
+  endfunction
+
+  function automatic real fab_reset_kept_ns();
+    return 6.0 * link_period_ns;
+  endfunction
+
+  // Give the first clk_link edge at or after a moment, or the last one at or before it
+  function automatic real link_edge_from(real moment);
+    return link_edge_time + $ceil((moment - link_edge_time) / link_period_ns - 1.0e-6) * link_period_ns;
+  endfunction
+
+  function automatic real link_edge_until(real moment);
+    return link_edge_time + $floor((moment - link_edge_time) / link_period_ns + 1.0e-6) * link_period_ns;
+  endfunction
+
+  // Queue a word to be sampled at the first clk_link edge at or after a moment, two edges ahead at the earliest
+  function automatic void rx_at(int link, logic [7:0] kind, logic [3:0] rid, real moment);
+    int edges;
+    edges = int'($ceil((moment - link_edge_from($realtime + 0.001)) / link_period_ns - 1.0e-6));
+    if (edges < 1) edges = 1;
+    rx_push(link, {1'b0, rid}, {kind, 24'($urandom), 32'($urandom)}, link_cycle + edges - 1);
+  endfunction
+
+  // Queue a word for one clk_link edge and note it for the check of the arrivals
+  function automatic void rx_at_edge(int link, logic [7:0] kind, logic [3:0] rid, real moment);
+    rx_at(link, kind, rid, moment - 0.25 * link_period_ns);
+    planned_words.push_back(moment);
+  endfunction
+
+  function automatic void arrivals_start();
+    arrival_time.delete();
+    arrival_port.delete();
+    arrival_kind.delete();
+    arrival_cycle.delete();
+    planned_words.delete();
+    region_low.delete();
+    region_high.delete();
+    region_kind.delete();
+    arrival_watch = 1'b1;
+  endfunction
+
+  function automatic void region_add(real low, real high, int kind);
+    region_low.push_back(low);
+    region_high.push_back(high);
+    region_kind.push_back(kind);
+  endfunction
+
+  function automatic int flag_index(logic [11:0] address, int position);
+    if (address == REG_PORTFLAGS) return position;
+    if (position == 0) return FLAG_OVERRUN;
+    if (position == 1) return FLAG_OCCUPIED;
+    return FLAG_IN_RESET;
+  endfunction
+
+  function automatic string register_name(logic [11:0] address);
+    if (address == REG_FLAGS) return "FLAGS";
+    return "PORTFLAGS";
+  endfunction
+
+  function automatic string bit_name(logic [11:0] address, int position);
+    if (address == REG_PORTFLAGS && position < 8) return $sformatf("PORTFLAGS.rx_overrun[%0d]", position);
+    if (address == REG_PORTFLAGS) return $sformatf("PORTFLAGS.rx_occupied[%0d]", position - 8);
+    if (position == 0) return "FLAGS.rx_overrun";
+    if (position == 1) return "FLAGS.rx_occupied";
+    return "FLAGS.rx_in_reset";
+  endfunction
+
+  // Events of the recorded words
+  function automatic void event_add(int index, real low, real high, bit certain);
+    flag_event_t item;
+    item.index = index;
+    item.low = low;
+    item.high = high;
+    item.certain = certain;
+    flag_events.push_back(item);
+  endfunction
+
+  // Raise a PORTFLAGS bit together with its FLAGS bit
+  function automatic void port_event_add(int position, real low, real high, bit certain);
+    event_add(position, low, high, certain);
+    event_add((position < 8) ? FLAG_OVERRUN : FLAG_OCCUPIED, low, high, certain);
+  endfunction
+
+  function automatic int word_region(real moment);
+    foreach (region_low[index]) begin
+      if (moment > region_low[index] - 0.01 && moment < region_high[index] + 0.01) return region_kind[index];
+    end
+    return REGION_NORMAL;
+  endfunction
+
+  function automatic bit span_normal(real low, real high);
+    foreach (region_low[index]) begin
+      if (region_high[index] > low - 0.01 && region_low[index] < high + 0.01) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // List the events that the recorded words can raise, with their counting edges (interface, Flags)
+  // A word can overrun only behind two earlier words of its port within 32 cycles while another port
+  // keeps the arbiter busy. Five words in a row on one port, with every other port sending on each cycle
+  // from four cycles before, meet at most one grant of the round robin, and the input register and two
+  // words of storage hold three, so one of the five certainly overruns.
+  function automatic void derive_events();
+    int         first;
+    int         span;
+    logic [7:0] busy [];
+    int         cycles [$];
+    real        times [$];
+    logic [7:0] kinds [$];
+    bit         overrun [$];
+    int         recent;
+    int         chosen;
+    bit         shared;
+    bit         crowded;
+    bit         flooded;
+    real        moment;
+    real        step;
+    int         region;
+    flag_events.delete();
+    if (arrival_time.size() == 0) return;
+    step = link_period_ns;
+    first = arrival_cycle[0] - 40;
+    span = arrival_cycle[arrival_cycle.size() - 1] - first + 48;
+    busy = new[span];
+    foreach (busy[index]) busy[index] = '0;
+    foreach (arrival_time[index]) busy[arrival_cycle[index] - first][arrival_port[index]] = 1'b1;
+    for (int port = 0; port < link_count; port++) begin
+      cycles.delete();
+      times.delete();
+      kinds.delete();
+      overrun.delete();
+      foreach (arrival_time[index]) begin
+        if (arrival_port[index] == port) begin
+          cycles.push_back(arrival_cycle[index]);
+          times.push_back(arrival_time[index]);
+          kinds.push_back(arrival_kind[index]);
+        end
+      end
+
+      // Classify each word
+      foreach (cycles[word]) begin
+        moment = times[word];
+        region = word_region(moment);
+        overrun.push_back(1'b0);
+        if (region == REGION_DROPPED) begin
+          event_add(FLAG_IN_RESET, moment + 2.0 * step, moment + 2.0 * step, 1'b1);
+        end else if (region == REGION_EITHER) begin
+          event_add(FLAG_IN_RESET, moment + 2.0 * step, moment + 2.0 * step, 1'b0);
+          port_event_add(port, moment + 2.0 * step, moment + 2.0 * step, 1'b0);
+          port_event_add(8 + port, moment + 4.0 * step, moment + 11.0 * step, 1'b0);
+        end else begin
+          recent = 0;
+          for (int back = word - 1; back >= 0 && cycles[back] >= cycles[word] - 32; back--) recent++;
+          shared = 1'b0;
+          crowded = 1'b0;
+          for (int cycle = cycles[word] - 32; cycle <= cycles[word] + 4; cycle++) begin
+            if ((busy[cycle - first] & ~(8'h01 << port)) != 0) begin
+              crowded = 1'b1;
+              if (cycle <= cycles[word]) shared = 1'b1;
+            end
+          end
+          overrun[word] = shared && recent >= 2;
+          if (overrun[word]) port_event_add(port, moment + 2.0 * step, moment + 2.0 * step, 1'b0);
+          if (kinds[word] == WORD_OCCUPIED && !overrun[word]) begin
+            port_event_add(8 + port, moment + 4.0 * step, moment + (crowded ? 11.0 : 4.0) * step, 1'b1);
+          end else begin
+            port_event_add(8 + port, moment + 4.0 * step, moment + 11.0 * step, 1'b0);
+          end
+        end
+      end
+
+      // Find the certain overruns
+      for (int word = 0; word + 4 < cycles.size(); word++) begin
+        if (cycles[word + 4] != cycles[word] + 4) continue;
+        if (!span_normal(times[word] - 5.0 * step, times[word + 4] + 2.0 * step)) continue;
+        flooded = 1'b1;
+        for (int cycle = cycles[word] - 4; cycle <= cycles[word] + 4; cycle++) begin
+          if ((busy[cycle - first] | (8'h01 << port)) != 8'hFF) flooded = 1'b0;
+        end
+        if (!flooded) continue;
+        chosen = word;
+        while (chosen < word + 4 && !overrun[chosen]) chosen++;
+        port_event_add(port, times[chosen] + 2.0 * step, times[word + 4] + 2.0 * step, 1'b1);
+      end
+    end
+  endfunction
+
+  // Take the clears and the reads of the last transfer list
+  function automatic void clear_add(real moment, logic [18:0] flags, real cut, real keep);
+    flag_clear_t item;
+    item.moment = moment;
+    item.flags = flags;
+    item.cut = cut;
+    item.keep = keep;
+    flag_clears.push_back(item);
+  endfunction
+
+  function automatic void flag_collect();
+    flag_read_t  item;
+    logic [31:0] data;
+    real         effect;
+    flag_clears.delete();
+    flag_reads.delete();
+    foreach (ahb_steps_done[index]) begin
+      if (!ahb_steps_done[index].select || !ahb_steps_done[index].trans[1] || ahb_got_error[index]) continue;
+      data = ahb_steps_done[index].data;
+      if (ahb_steps_done[index].write) begin
+        effect = ahb_got_time[index] + fab_period();
+        if (ahb_steps_done[index].address == REG_FLAGS) begin
+          clear_add(effect, {data[5], data[1], data[0], 16'b0}, effect - cleared_ns(), effect - kept_ns());
+        end else if (ahb_steps_done[index].address == REG_PORTFLAGS) begin
+          clear_add(effect, {3'b0, data[15:0]}, effect - cleared_ns(), effect - kept_ns());
+        end
+      end else begin
+        item.moment = ahb_got_time[index];
+        item.address = ahb_steps_done[index].address;
+        item.data = ahb_got_data[index];
+        item.judged = 1'b1;
+        flag_reads.push_back(item);
+      end
+    end
+  endfunction
+
+  // Check that the words were sampled at the planned edges
+  function automatic void arrivals_check();
+    real seen [$];
+    int  misses;
+    foreach (arrival_time[index]) if (arrival_kind[index] != WORD_FLOOD) seen.push_back(arrival_time[index]);
+    seen.sort();
+    planned_words.sort();
+    misses = 0;
+    if (seen.size() != planned_words.size()) begin
+      misses++;
+    end else begin
+      foreach (seen[index]) if (seen[index] < planned_words[index] - 0.01 || seen[index] > planned_words[index] + 0.01) misses++;
+    end
+    if (misses != 0) begin
+      fail($sformatf("bench: %s, %0d words sampled where %0d were planned, %0d at other edges", trial_name,
+                     seen.size(), planned_words.size(), misses));
+    end
+  endfunction
+
+  string trial_name = "";
+  int    reads_zero = 0;
+  int    reads_one = 0;
+  int    reads_either = 0;
+  int    miss_cleared = 0;
+  int    miss_kept = 0;
+  int    miss_raised = 0;
+  int    miss_held = 0;
+  int    miss_quiet = 0;
+
+  function automatic void misses_reset();
+    reads_zero = 0;
+    reads_one = 0;
+    reads_either = 0;
+    miss_cleared = 0;
+    miss_kept = 0;
+    miss_raised = 0;
+    miss_held = 0;
+    miss_quiet = 0;
+  endfunction
+
+  function automatic int misses();
+    return miss_cleared + miss_kept + miss_raised + miss_held + miss_quiet;
+  endfunction
+
+  function automatic string misses_text();
+    return {$sformatf("%0d bit reads (%0d must be 0, %0d must be 1, %0d either way), ",
+                      reads_zero + reads_one + reads_either, reads_zero, reads_one, reads_either),
+            $sformatf("misses: cleared %0d, kept %0d, raised %0d, held %0d, quiet %0d, %s",
+                      miss_cleared, miss_kept, miss_raised, miss_held, miss_quiet, (misses() == 0) ? "PASS" : "FAIL")};
+  endfunction
+
+  // Judge every read of one flag against the clears and the events
+  function automatic void judge_flag(logic [11:0] address, int position);
+    int    index;
+    real   low [$];
+    real   high [$];
+    bit    certain [$];
+    bit    have_last;
+    bit    last_value;
+    real   last_moment;
+    real   moment;
+    real   keep;
+    int    latest;
+    bit    value;
+    bit    possible;
+    bit    required;
+    bit    between;
+    string when;
+    index = flag_index(address, position);
+    foreach (flag_events[item]) begin
+      if (flag_events[item].index == index) begin
+        low.push_back(flag_events[item].low);
+        high.push_back(flag_events[item].high);
+        certain.push_back(flag_events[item].certain);
+      end
+    end
+    have_last = 1'b0;
+    last_value = 1'b0;
+    last_moment = 0.0;
+    foreach (flag_reads[read]) begin
+      if (!flag_reads[read].judged || flag_reads[read].address != address) continue;
+      moment = flag_reads[read].moment;
+      value = flag_reads[read].data[position];
+      latest = -1;
+      keep = -1.0e9;
+      foreach (flag_clears[clear]) begin
+        if (flag_clears[clear].flags[index] && flag_clears[clear].moment < moment) begin
+          latest = clear;
+          if (flag_clears[clear].keep > keep) keep = flag_clears[clear].keep;
+        end
+      end
+      possible = (latest < 0);
+      foreach (low[item]) begin
+        if (!possible && high[item] > flag_clears[latest].cut - 0.001 && low[item] < moment) possible = 1'b1;
+      end
+      required = 1'b0;
+      foreach (low[item]) begin
+        if (!required && certain[item] && high[item] + visible_ns() < moment + 0.001 && low[item] > keep + 0.001) begin
+          required = 1'b1;
+        end
+      end
+      when = "";
+      if ((!possible && value) || (possible && required && !value)) begin
+        if (latest < 0) when = $sformatf("at %0.2f ns, before any clear", moment);
+        else when = $sformatf("%0.2f ns after the clear at %0.2f ns", moment - flag_clears[latest].moment,
+                              flag_clears[latest].moment);
+      end
+      if (!possible) begin
+        reads_zero++;
+        if (value) begin
+          miss_cleared++;
+          fail($sformatf("%s: %s read %s returned 1, but no event is counted late enough to survive the clear",
+                         trial_name, bit_name(address, position), when));
+        end
+      end else if (required) begin
+        reads_one++;
+        if (!value) begin
+          if (latest < 0) miss_raised++;
+          else miss_kept++;
+          fail($sformatf("%s: %s read %s returned 0, but an event that every clear keeps is past its visibility bound",
+                         trial_name, bit_name(address, position), when));
+        end
+      end else begin
+        reads_either++;
+      end
+
+      // Check that the flag never falls without a clear
+      between = 1'b0;
+      foreach (flag_clears[clear]) begin
+        if (flag_clears[clear].flags[index] && flag_clears[clear].moment > last_moment &&
+            flag_clears[clear].moment < moment) between = 1'b1;
+      end
+      if (have_last && last_value && !value && !between) begin
+        if (when == "") when = $sformatf("at %0.2f ns", moment);
+        miss_held++;
+        fail($sformatf("%s: %s fell without a clear, read %s", trial_name, bit_name(address, position), when));
+      end
+      have_last = 1'b1;
+      last_value = value;
+      last_moment = moment;
+    end
+  endfunction
+
+  // Judge the link-side bits of the register read, and require the quiet bits to read 0
+  function automatic void judge_reads(logic [11:0] address, logic [31:0] quiet);
+    int positions [$];
+    if (address == REG_FLAGS) begin
+      positions = '{0, 1, 5};
+    end else begin
+      for (int position = 0; position < 16; position++) positions.push_back(position);
+    end
+    foreach (positions[index]) judge_flag(address, positions[index]);
+    foreach (flag_reads[read]) begin
+      if (flag_reads[read].judged && (flag_reads[read].data & quiet) != 0) begin
+        miss_quiet++;
+        fail($sformatf("%s: %s read %h at %0.2f ns, bits %h must be 0", trial_name, register_name(address),
+                       flag_reads[read].data, flag_reads[read].moment, quiet));
+      end
+    end
+  endfunction
+
+  // Wait for a clk_fab edge whose successor a given count of edges on falls on one of four phases
+  // clk_fab and clk_link edges repeat every 10 ns, so a write meets clk_link in four phases.
+  task automatic align_write(int edges, int phase);
+    int number;
+    forever begin
+      @(posedge clk_fab);
+      number = int'($floor(($realtime - 0.5 * period_ns) / fab_period() + 0.5));
+      if ((number + edges) % 4 == phase) break;
+    end
+  endtask
+
+  // Run reads of one register around the listed writes and check every transfer's response
+  // Each entry of gaps is the count of reads before the write of the same entry of values.
+  task automatic flag_transfers(logic [11:0] address, int gaps [$], logic [31:0] values [$], int tail,
+                                logic [11:0] write_address);
+    foreach (gaps[index]) begin
+      for (int step = 0; step < gaps[index]; step++) ahb_add(1'b0, address);
+      ahb_add(1'b1, write_address, values[index]);
+    end
+    for (int step = 0; step < tail; step++) ahb_add(1'b0, address);
+    ahb_run();
+    arrival_watch = 1'b0;
+    foreach (ahb_steps_done[index]) ahb_expect(index, 1'b0, $sformatf("%s, transfer %0d", trial_name, index));
+    flag_collect();
+  endtask
+
+  // Totals of the sweep
+  int sweep_trials = 0;
+  int sweep_reads_zero = 0;
+  int sweep_reads_one = 0;
+  int sweep_reads_either = 0;
+  int sweep_cleared = 0;
+  int sweep_kept = 0;
+  int sweep_raised = 0;
+  int sweep_held = 0;
+  int sweep_quiet = 0;
+  int sweep_bench = 0;
+
+  function automatic void sweep_add();
+    sweep_reads_zero += reads_zero;
+    sweep_reads_one += reads_one;
+    sweep_reads_either += reads_either;
+    sweep_cleared += miss_cleared;
+    sweep_kept += miss_kept;
+    sweep_raised += miss_raised;
+    sweep_held += miss_held;
+    sweep_quiet += miss_quiet;
+  endfunction
+
+  function automatic string mode_name(int mode);
+    case (mode)
+      MODE_PORT_OVERRUN: return $sformatf("overrun of port %0d, the other ports flooded", OVERRUN_PORT);
+      MODE_FLOOD: return "overrun, every port flooded up to the event";
+      MODE_OCCUPIED: return $sformatf("occupied entry of port %0d", OCCUPIED_PORT);
+      default: return "word dropped in a link reset";
+    endcase
+  endfunction
+
+  // Run one trial of the sweep, one event or a burst around two writes
+  // Spacing s samples the second write s clk_fab cycles after the first took effect.
+  task automatic sweep_trial(int mode, logic [11:0] address, int spacing, int offset, bit burst, output bit beyond);
+    real         tf;
+    real         tl;
+    real         start;
+    real         first_write;
+    real         second_write;
+    real         span_first;
+    real         span_last;
+    real         target;
+    real         first_word;
+    real         last_word;
+    real         pre_word;
+    real         earliest;
+    real         finish;
+    logic [31:0] value;
+    logic [31:0] quiet;
+    int          lead;
+    int          tail;
+    int          phase;
+    int          port;
+    int          gaps [$];
+    logic [31:0] values [$];
+    tf = fab_period();
+    tl = link_period_ns;
+    beyond = 1'b0;
+
+    // Reserve reads ahead of the first write for the words before it
+    case (mode)
+      MODE_PORT_OVERRUN: earliest = real'(-10 + (burst ? 0 : offset)) * tl - 49.0 * tl;
+      default: earliest = real'(-10 + (burst ? 0 : offset)) * tl - 18.0 * tl;
+    endcase
+    if (earliest > -18.0 * tf) earliest = -18.0 * tf;
+    lead = int'($ceil(-earliest / tf)) + 1;
+    phase = (offset + spacing + mode) % 4;
+    align_write(lead + 3, phase);
+    start = $realtime;
+    first_write = start + real'(lead + 3) * tf;
+    second_write = first_write + real'(spacing + 1) * tf;
+    span_first = link_edge_from(first_write - 10.0 * tl);
+    span_last = link_edge_until(second_write + 20.0 * tl);
+    target = span_first + real'(offset) * tl;
+    if (!burst && target > span_last + 0.01) begin
+      beyond = 1'b1;
+      return;
+    end
+    if (burst) target = span_last;
+    trial_name = $sformatf("%s, spacing %0d, %s", mode_name(mode), spacing,
+                           burst ? "an event on every clk_link edge" :
+                           $sformatf("event %0.2f ns after the first write", target - first_write));
+    trial_name = $sformatf("%s clears, %s", register_name(address), trial_name);
+    arrivals_start();
+
+    // Queue the words
+    case (mode)
+      MODE_PORT_OVERRUN: begin
+        value = 32'h1 << OVERRUN_PORT;
+        quiet = 32'hFFFF_0000;
+        first_word = (burst ? span_first : target) - 4.0 * tl;
+        last_word = target;
+        pre_word = link_edge_until((first_write - 12.0 * tf < first_word - 40.0 * tl) ? first_write - 12.0 * tf :
+                                   first_word - 40.0 * tl);
+        for (int word = 4; word >= 0; word--) rx_at_edge(OVERRUN_PORT, WORD_BURST, 4'd9, pre_word - real'(word) * tl);
+        for (real moment = first_word; moment < last_word + 0.01; moment += tl) rx_at_edge(OVERRUN_PORT, WORD_BURST, 4'd9, moment);
+        finish = last_word + 2.0 * tl;
+      end
+      MODE_FLOOD: begin
+        value = FLAG_RX_OVERRUN;
+        quiet = ~(FLAG_RX_OVERRUN | FLAG_RX_OCCUPIED);
+        last_word = target - 2.0 * tl;
+        first_word = link_edge_until((first_write - 16.0 * tf < last_word - 12.0 * tl) ? first_write - 16.0 * tf :
+                                     last_word - 12.0 * tl);
+        for (real moment = first_word; moment < last_word + 0.01; moment += tl) begin
+          for (int link = 0; link < link_count; link++) rx_at_edge(link, WORD_BURST, 4'd9, moment);
+        end
+        finish = last_word + 11.0 * tl;
+      end
+      MODE_OCCUPIED: begin
+        value = (address == REG_FLAGS) ? FLAG_RX_OCCUPIED : 32'h1 << (8 + OCCUPIED_PORT);
+        quiet = (address == REG_FLAGS) ? ~FLAG_RX_OCCUPIED : 32'hFFFF_00FF;
+        first_word = (burst ? span_first : target) - 4.0 * tl;
+        last_word = target - 4.0 * tl;
+        pre_word = link_edge_until((first_write - 16.0 * tf < first_word - 12.0 * tl) ? first_write - 16.0 * tf :
+                                   first_word - 12.0 * tl);
+        rx_at_edge(OCCUPIED_PORT, WORD_OCCUPIED, 4'd9, pre_word);
+        for (real moment = first_word; moment < last_word + 0.01; moment += tl) rx_at_edge(OCCUPIED_PORT, WORD_OCCUPIED, 4'd9, moment);
+        finish = last_word + 4.0 * tl;
+      end
+      default: begin
+        value = FLAG_RX_IN_RESET;
+        quiet = ~FLAG_RX_IN_RESET;
+        first_word = (burst ? span_first : target) - 2.0 * tl;
+        last_word = target - 2.0 * tl;
+        pre_word = link_edge_until((first_write - 16.0 * tf < first_word - 12.0 * tl) ? first_write - 16.0 * tf :
+                                   first_word - 12.0 * tl);
+        rx_at_edge((offset + 4) % 8, WORD_IN_RESET, 4'd0, pre_word);
+        port = offset % 8;
+        for (real moment = first_word; moment < last_word + 0.01; moment += tl) begin
+          rx_at_edge(port, WORD_IN_RESET, 4'd0, moment);
+          port = (port + 1) % 8;
+        end
+        region_add(start - 100.0, start + 1.0e6, REGION_DROPPED);
+        finish = last_word + 2.0 * tl;
+      end
+    endcase
+
+    // Read every clk_fab cycle around the two writes
+    finish = finish + visible_ns() + 4.0 * tf;
+    if (finish < second_write + 12.0 * tf) finish = second_write + 12.0 * tf;
+    tail = int'($ceil((finish - second_write) / tf));
+    gaps = '{lead, spacing - 1};
+    values = '{value, value};
+    flag_transfers(address, gaps, values, tail, address);
+    if (flag_clears.size() != 2 || flag_clears[0].moment < first_write - 0.01 || flag_clears[0].moment > first_write + 0.01 ||
+        flag_clears[1].moment < second_write - 0.01 || flag_clears[1].moment > second_write + 0.01) begin
+      sweep_bench++;
+      fail($sformatf("bench: %s, the writes did not take effect at the planned edges", trial_name));
+    end
+    arrivals_check();
+    derive_events();
+    judge_reads(address, quiet);
+    wait_link(4);
+  endtask
+
+  // Run every spacing and offset of one mode
+  task automatic sweep_phase(int mode, logic [11:0] address);
+    int  trials;
+    int  failed;
+    bit  beyond;
+    note($sformatf("link-side sweep: %s, %s clears", mode_name(mode), register_name(address)));
+    failed = 0;
+    for (int spacing = 1; spacing <= 10; spacing++) begin
+      misses_reset();
+      trials = 0;
+      for (int offset = 0; offset < 100; offset++) begin
+        sweep_trial(mode, address, spacing, offset, 1'b0, beyond);
+        if (beyond) break;
+        trials++;
+      end
+      sweep_trial(mode, address, spacing, 0, 1'b1, beyond);
+      trials++;
+      sweep_trials += trials;
+      sweep_add();
+      if (misses() != 0) failed++;
+      note($sformatf("  spacing %0d (writes %0d clk_fab cycles apart), %0d trials: %s", spacing, spacing + 1, trials,
+                     misses_text()));
+    end
+    note($sformatf("  %0d of 10 spacings failed", failed));
+  endtask
+
+  // Repeat case E1 with the other ports flooded
+  task automatic overrun_after_second_write();
+    real         tf;
+    real         tl;
+    real         candidate;
+    real         distance;
+    real         best;
+    real         first_write;
+    real         second_write;
+    real         target;
+    real         pre_word;
+    real         bound;
+    int          phase;
+    int          zeros;
+    int          later;
+    int          gaps [$];
+    logic [31:0] values [$];
+    tf = fab_period();
+    tl = link_period_ns;
+    note("case E1: two writes clearing rx_overrun 2 clk_fab cycles apart, an overrun 8.8 ns after the second");
+
+    // Pick the phase whose clk_link edge comes closest to 8.8 ns after the second write
+    @(posedge clk_fab);
+    best = 1.0e9;
+    phase = 0;
+    for (int edge_number = 0; edge_number < 4; edge_number++) begin
+      candidate = $realtime + real'(edge_number + 10) * tf;
+      distance = link_edge_from(candidate + 8.8 * period_ns / 1.25 - 0.05) - candidate;
+      if (distance < best) begin
+        best = distance;
+        phase = (int'($floor((candidate - 0.5 * period_ns) / tf + 0.5))) % 4;
+      end
+    end
+
+    // The second write's address phase is sampled 47 edges on
+    align_write(48, phase);
+    first_write = $realtime + 46.0 * tf;
+    second_write = first_write + 2.0 * tf;
+    target = link_edge_from(second_write + 8.8 * period_ns / 1.25 - 0.05);
+    trial_name = $sformatf("case E1, overrun counted %0.2f ns after the second write", target - second_write);
+    arrivals_start();
+    pre_word = link_edge_until(first_write - 12.0 * tf);
+    if (pre_word > target - 44.0 * tl) pre_word = link_edge_until(target - 44.0 * tl);
+    for (int word = 4; word >= 0; word--) rx_at_edge(OVERRUN_PORT, WORD_BURST, 4'd9, pre_word - real'(word) * tl);
+    for (int word = -4; word <= 0; word++) rx_at_edge(OVERRUN_PORT, WORD_BURST, 4'd9, target + real'(word) * tl);
+    gaps = '{43, 0};
+    values = '{32'h1 << OVERRUN_PORT, 32'h1 << OVERRUN_PORT};
+    misses_reset();
+    flag_transfers(REG_PORTFLAGS, gaps, values, 40, REG_PORTFLAGS);
+    if (flag_clears.size() != 2 || flag_clears[1].moment < second_write - 0.01 || flag_clears[1].moment > second_write + 0.01) begin
+      fail($sformatf("bench: %s, the writes did not take effect at the planned edges", trial_name));
+    end
+    arrivals_check();
+    derive_events();
+    judge_reads(REG_PORTFLAGS, 32'hFFFF_0000);
+
+    // Every read from the visibility bound after the last word that can overrun must return 1
+    bound = target + 2.0 * tl + visible_ns();
+    zeros = 0;
+    later = 0;
+    foreach (flag_reads[read]) begin
+      if (flag_reads[read].moment < bound) continue;
+      later++;
+      if (!flag_reads[read].data[OVERRUN_PORT]) zeros++;
+    end
+    if (zeros != 0) fail($sformatf("%s: %0d of %0d reads from %0.2f ns after the second write returned 0", trial_name,
+                                   zeros, later, bound - second_write));
+    note($sformatf("  %s: words can overrun from %0.2f to %0.2f ns after it, %0d reads from %0.2f ns on, %0d of them 0, %s",
+                   trial_name, target - second_write, target + 2.0 * tl - second_write, later, bound - second_write,
+                   zeros, misses_text()));
+    wait_link(24);
+  endtask
+
+  // Flag isolation between registers
+  // Every write is all ones. A refused or ignored transfer has no effect, so the unaligned and wrong-size
+  // PORTFLAGS writes and the IDLE, BUSY and unselected ones must leave PORTFLAGS alone too.
+  bit isolation_refused [$];
+
+  // Add a write of all ones and a read of the watched register straight after it
+  function automatic void isolation_add(logic [11:0] address, bit refused, logic [11:0] watched,
+                                        logic [2:0] size = 3'd2, logic [1:0] trans = 2'd2, bit select = 1'b1);
+    ahb_add(1'b1, address, '1, size, trans, select);
+    ahb_add(1'b0, watched);
+    isolation_refused.push_back(refused);
+    isolation_refused.push_back(1'b0);
+  endfunction
+
+  // Run the steps, then read the watched register ten more times
+  task automatic isolation_run(logic [11:0] watched, logic [31:0] expected, string what);
+    int reads;
+    int wrong;
+    for (int step = 0; step < 10; step++) begin
+      ahb_add(1'b0, watched);
+      isolation_refused.push_back(1'b0);
+    end
+    ahb_run();
+    reads = 0;
+    wrong = 0;
+    foreach (ahb_steps_done[index]) begin
+      ahb_expect(index, isolation_refused[index], $sformatf("%s, step %0d", what, index));
+      if (ahb_steps_done[index].write) continue;
+      reads++;
+      if (ahb_got_data[index] !== expected) begin
+        wrong++;
+        fail($sformatf("%s: %s read %h at step %0d, expected %h", what, register_name(watched),
+                       ahb_got_data[index], index, expected));
+      end
+    end
+    isolation_refused.delete();
+    note($sformatf("  %s: %0d reads of %h, %0d misses, %s", what, reads, expected, wrong,
+                   (wrong == 0) ? "PASS" : "FAIL"));
+  endtask
+
+  // Flood every port with rid 9 words, raising rx_overrun and rx_occupied on each
+  task automatic flood_all_ports(logic [31:0] expected);
+    logic [31:0] data;
+    @(posedge clk_fab);
+    for (int link = 0; link < link_count; link++) begin
+      rx_spacing[link] = 1;
+      for (int word = 0; word < 10; word++) rx_at(link, WORD_FLOOD, 4'd9, $realtime + real'(word + 2) * link_period_ns);
+    end
+    wait_link(60);
+    wait_fab(8);
+    reg_read(REG_PORTFLAGS, data);
+    if (data !== expected) fail($sformatf("bench: PORTFLAGS reads %h after a flood of every port, expected %h",
+                                          data, expected));
+  endtask
+
+  // Write other registers with PORTFLAGS set, then write PORTFLAGS with FLAGS set
+  task automatic clear_isolation();
+    logic [7:0]  ports;
+    logic [31:0] port_flags;
+    logic [31:0] flags;
+    note("link-side flags: writes of all ones to other registers");
+    ports = 8'hFF >> (8 - link_count);
+    port_flags = {16'b0, ports, ports};
+
+    // Write every other register that a running node leaves unchanged
+    flood_all_ports(port_flags);
+    isolation_add(REG_ABORTED, 1'b0, REG_PORTFLAGS);
+    isolation_add(REG_CTRL, 1'b0, REG_PORTFLAGS);
+    isolation_add(REG_STATUS, 1'b1, REG_PORTFLAGS);
+    isolation_add(REG_OPEN, 1'b1, REG_PORTFLAGS);
+    isolation_add(REG_INFO, 1'b1, REG_PORTFLAGS);
+    isolation_add(REG_EXTENT, 1'b1, REG_PORTFLAGS);
+    isolation_add(REG_IDCFG + 12'd12, 1'b1, REG_PORTFLAGS);
+    isolation_add(12'h0C0, 1'b1, REG_PORTFLAGS);
+    isolation_add(REG_PORTFLAGS + 12'd1, 1'b1, REG_PORTFLAGS);
+    isolation_add(REG_PORTFLAGS, 1'b1, REG_PORTFLAGS, 3'd1);
+    isolation_add(REG_PORTFLAGS, 1'b0, REG_PORTFLAGS, 3'd2, 2'd0);
+    isolation_add(REG_PORTFLAGS, 1'b0, REG_PORTFLAGS, 3'd2, 2'd1);
+    isolation_add(REG_PORTFLAGS, 1'b0, REG_PORTFLAGS, 3'd2, 2'd2, 1'b0);
+    isolation_add(REG_FLAGS, 1'b0, REG_PORTFLAGS);
+    isolation_run(REG_PORTFLAGS, port_flags, "PORTFLAGS around writes to other registers");
+
+    // Clear PORTFLAGS, which must leave FLAGS.rx_overrun and rx_occupied set
+    flood_all_ports(port_flags);
+    reg_read(REG_FLAGS, flags);
+    if ((flags & FLAGS_LINK_SIDE) !== (FLAG_RX_OVERRUN | FLAG_RX_OCCUPIED)) begin
+      fail($sformatf("bench: FLAGS reads %h after a flood of every port, expected rx_overrun and rx_occupied", flags));
+    end
+    isolation_add(REG_PORTFLAGS, 1'b0, REG_FLAGS);
+    isolation_run(REG_FLAGS, flags, "FLAGS around a PORTFLAGS clear");
+    reg_expect(REG_PORTFLAGS, 32'h0, '1, "PORTFLAGS after its clear");
+    reg_write(REG_FLAGS, 32'h7F);
+    wait_fab(10);
+    reg_expect(REG_FLAGS, 32'h0, '1, "FLAGS after the isolation checks");
+  endtask
+
+  // Sweep every kind of link-side flag
+  // Every child entry of rid 9 holds a partial, so each further word for rid 9 is dropped with rx_occupied.
+  task automatic flag_sweep();
+    logic [31:0] extent;
+    int          errors_before;
+    note("link-side flags: sweep of two clearing writes against events");
+    extent = pack_extent(2, 2, 2, 2);
+    set_extent(2, 2, 2, 2);
+    set_tree(1'b1, 0, 8'hFF);
+    set_id(9, 1'b0, 0, 1'b0);
+    run_start();
+    children_send(9, link_cycle);
+    wait_link(40);
+    clear_isolation();
+    errors_before = error_count;
+    for (int link = 0; link < link_count; link++) rx_spacing[link] = 1;
+
+    // Overruns of one port while the others keep the arbiter busy
+    flood_ports = ~(8'h01 << OVERRUN_PORT);
+    wait_link(40);
+    reg_write(REG_PORTFLAGS, 32'hFFFF);
+    sweep_phase(MODE_PORT_OVERRUN, REG_PORTFLAGS);
+    overrun_after_second_write();
+    flood_ports = '0;
+    wait_link(60);
+
+    // Overruns of every port, then occupied entries of one port
+    reg_write(REG_FLAGS, 32'h7F);
+    sweep_phase(MODE_FLOOD, REG_FLAGS);
+    wait_link(60);
+    reg_write(REG_FLAGS, 32'h7F);
+    reg_write(REG_PORTFLAGS, 32'hFFFF);
+    sweep_phase(MODE_OCCUPIED, REG_PORTFLAGS);
+    sweep_phase(MODE_OCCUPIED, REG_FLAGS);
+
+    // Use the held partials and stop
+    queue_sweep('{9}, extent);
+    wait_done("rid 9 after the sweep");
+    run_stop();
+    wait_idle("stop after the sweep");
+
+    // Words dropped in a link reset held through the whole mode
+    link_pin(1'b0);
+    wait_link(20);
+    reg_write(REG_FLAGS, 32'h7F);
+    reg_write(REG_PORTFLAGS, 32'hFFFF);
+    sweep_phase(MODE_IN_RESET, REG_FLAGS);
+    link_pin(1'b1);
+    wait_link(20);
+    for (int link = 0; link < link_count; link++) rx_spacing[link] = 8;
+
+    note($sformatf("SWEEP %0d trials, %0d bit reads (%0d must be 0, %0d must be 1, %0d either way), misses: cleared %0d, kept %0d, raised %0d, held %0d, quiet %0d, %0d errors in all, %s",
+                   sweep_trials, sweep_reads_zero + sweep_reads_one + sweep_reads_either, sweep_reads_zero,
+                   sweep_reads_one, sweep_reads_either, sweep_cleared, sweep_kept, sweep_raised, sweep_held,
+                   sweep_quiet, error_count - errors_before, (error_count == errors_before) ? "PASS" : "FAIL"));
+    reg_write(REG_FLAGS, 32'h7F);
+    reg_write(REG_PORTFLAGS, 32'hFFFF);
+    wait_fab(10);
+    check_flags('0, '0, '0, "after the sweep");
+  endtask
+
+  // Pulse one reset pin from a process of its own, so that the AHB master reads on through the reset
+  bit  pulse_request = 1'b0;
+  int  pulse_pin = PIN_CORE;
+  real pulse_fall_at = 0.0;
+  real pulse_rise_at = 0.0;
+  real pulse_fell = 0.0;
+  real pulse_rose = 0.0;
+
+  initial forever begin
+    wait (pulse_request);
+    if (pulse_fall_at > $realtime) #(pulse_fall_at - $realtime);
+    case (pulse_pin)
+      PIN_CORE: rst_core_n = 1'b0;
+      PIN_LINK: rst_link_n = 1'b0;
+      default: rst_fab_n = 1'b0;
+    endcase
+    pulse_fell = $realtime;
+    if (pulse_rise_at > $realtime) #(pulse_rise_at - $realtime);
+    case (pulse_pin)
+      PIN_CORE: rst_core_n = 1'b1;
+      PIN_LINK: rst_link_n = 1'b1;
+      default: rst_fab_n = 1'b1;
+    endcase
+    pulse_rose = $realtime;
+    pulse_request = 1'b0;
+  end
+
+  function automatic int first_read_after(real moment);
+    foreach (flag_reads[index]) if (flag_reads[index].moment > moment) return index;
+    return -1;
+  endfunction
+
+  // Open rid 9 on a root with every child link and hold a partial in each entry
+  task automatic hold_rid9_entries();
+    run_stop();
+    wait_idle("stop before holding rid 9");
+    for (int rid = 0; rid < id_count; rid++) begin
+      model_open[rid] = 1'b0;
+      model_forget(rid);
+    end
+    children_reset();
+    run_start();
+    for (int link = 0; link < link_count; link++) rx_push(link, {1'b0, 4'd9}, random_double(), link_cycle);
+    wait_link(40);
+  endtask
+
+  // Run the cases of rst_core_n or rst_link_n alone
+  task automatic reset_flag_trials(int pin);
+    int          offsets [4] = '{-2, 0, 1, 3};
+    string       pin_name;
+    string       case_name;
+    real         tf;
+    real         tl;
+    real         first_write;
+    real         second_write;
+    real         fall;
+    real         rise;
+    real         after_rise;
+    real         counted;
+    real         word_a;
+    real         word_b;
+    logic [11:0] address;
+    bit          with_word;
+    int          between;
+    int          tail;
+    int          failed;
+    int          first_after;
+    int          last_before;
+    int          gaps [$];
+    logic [31:0] values [$];
+    tf = fab_period();
+    tl = link_period_ns;
+    pin_name = (pin == PIN_CORE) ? "rst_core_n" : "rst_link_n";
+    failed = 0;
+    run_stop();
+    wait_idle($sformatf("stop before the %s flag cases", pin_name));
+    set_tree(1'b1, 0, 8'hFF);
+    for (int link = 0; link < link_count; link++) rx_spacing[link] = 1;
+    for (int variant = 0; variant < 16; variant++) begin
+      address = (variant < 8) ? REG_FLAGS : REG_PORTFLAGS;
+      with_word = (variant % 2 == 0);
+      hold_rid9_entries();
+      misses_reset();
+
+      // Plan the writes, the pulse and the words
+      align_write(7, variant % 4);
+      first_write = $realtime + 7.0 * tf;
+      fall = safe_moment(first_write + 34.0 * tf);
+      between = int'($floor((fall + real'(offsets[(variant / 2) % 4]) * tf - first_write) / tf + 0.5)) - 2;
+      second_write = first_write + real'(between + 2) * tf;
+      if (pin == PIN_CORE) rise = safe_moment(fall + 30.0 * period_ns);
+      else rise = safe_moment(fall + 16.0 * tl);
+      case_name = with_word ? "words dropped in the reset" : "no word in the reset";
+      trial_name = $sformatf("%s with the %s clear %0.2f ns from the fall, %s", pin_name, register_name(address),
+                             second_write - fall, case_name);
+      arrivals_start();
+      counted = link_edge_until(fall - 1.0);
+      rx_at_edge(OCCUPIED_PORT, WORD_OCCUPIED, 4'd9, counted - 4.0 * tl);
+      after_rise = link_edge_from(rise + 0.01);
+      if (pin == PIN_LINK) begin
+        region_add(fall, fall + 4.0 * tl, REGION_EITHER);
+        region_add(fall + 4.0 * tl, after_rise + 2.0 * tl, REGION_DROPPED);
+      end else begin
+        region_add(fall, fall + 6.0 * tl, REGION_EITHER);
+        region_add(fall + 6.0 * tl, rise, REGION_DROPPED);
+        region_add(rise, rise + 3.0 * period_ns + 3.0 * tl, REGION_EITHER);
+      end
+      if (with_word) begin
+        word_a = link_edge_from(fall + ((pin == PIN_LINK) ? 5.0 : 7.0) * tl);
+        word_b = link_edge_from(((second_write + 4.0 * tl > word_a + 8.0 * tl) ? second_write + 4.0 * tl : word_a + 8.0 * tl));
+        rx_at_edge(4, WORD_IN_RESET, 4'd0, word_a);
+        rx_at_edge(4, WORD_IN_RESET, 4'd0, word_b);
+        rx_at_edge(2, WORD_IN_RESET, 4'd0, after_rise);
+        if (pin == PIN_LINK) rx_at_edge(1, WORD_IN_RESET, 4'd0, after_rise + 3.0 * tl);
+        else rx_at_edge(1, WORD_IN_RESET, 4'd0, link_edge_from(rise + 3.0 * period_ns + 4.0 * tl));
+      end
+
+      // Pulse the pin while reading on
+      pulse_pin = pin;
+      pulse_fall_at = fall;
+      pulse_rise_at = rise;
+      pulse_request = 1'b1;
+      tail = int'($ceil((rise + 30.0 * tf - second_write) / tf));
+      gaps = '{4, between};
+      if (address == REG_FLAGS) values = '{FLAG_RX_OVERRUN | FLAG_RX_OCCUPIED, FLAG_RX_IN_RESET};
+      else values = '{32'hFFFF, 32'hFFFF};
+      flag_transfers(address, gaps, values, tail, address);
+      wait (!pulse_request);
+
+      // Check the plan, then judge
+      if (flag_clears.size() != 2 || flag_clears[1].moment < second_write - 0.01 || flag_clears[1].moment > second_write + 0.01) begin
+        fail($sformatf("bench: %s, the writes did not take effect at the planned edges", trial_name));
+      end
+      arrivals_check();
+      first_after = first_read_after(rise);
+      last_before = first_read_after(second_write - 0.01) - 1;
+      if (first_after < 0 || flag_reads[first_after].moment > rise + tf + 0.01) begin
+        fail($sformatf("bench: %s, no read at the first clk_fab edge after the rise", trial_name));
+      end
+      if (!with_word && address == REG_FLAGS && last_before >= 0 && !flag_reads[last_before].data[5]) begin
+        miss_raised++;
+        fail($sformatf("%s: rx_in_reset was not set before its clear, so the case shows nothing", trial_name));
+      end
+      derive_events();
+      judge_reads(address, (address == REG_FLAGS) ? 32'hFFFF_FF80 : 32'hFFFF_0000);
+      if (misses() != 0) failed++;
+      note($sformatf("  %s: pin low from %0.2f to %0.2f ns, %s %h in the first cycle after the rise, %s",
+                     trial_name, fall - first_write, rise - first_write, register_name(address),
+                     (first_after < 0) ? 32'hX : flag_reads[first_after].data, misses_text()));
+      wait_link(24);
+    end
+    for (int link = 0; link < link_count; link++) rx_spacing[link] = 8;
+    for (int rid = 0; rid < id_count; rid++) begin
+      model_open[rid] = 1'b0;
+      model_forget(rid);
+    end
+    children_reset();
+    note($sformatf("  %0d of 16 %s cases failed", failed, pin_name));
+
+    // Let the stored words be released, then clear what the cases left
+    wait_core(300);
+    reg_write(REG_FLAGS, 32'h7F);
+    reg_write(REG_ABORTED, 32'hFFFF);
+    reg_write(REG_PORTFLAGS, 32'hFFFF);
+    wait_fab(10);
+  endtask
+
+  // Run the cases of rst_fab_n alone
+  task automatic fab_flag_trials();
+    real         tf;
+    real         tl;
+    real         first_write;
+    real         fall;
+    real         rise;
+    real         first_edge;
+    real         flood_first;
+    real         flood_last;
+    real         finish;
+    logic [11:0] address;
+    int          delay;
+    int          offset;
+    int          tail;
+    int          failed;
+    int          trials;
+    int          gaps [$];
+    logic [31:0] values [$];
+    tf = fab_period();
+    tl = link_period_ns;
+    failed = 0;
+    trials = 0;
+    for (int link = 0; link < link_count; link++) rx_spacing[link] = 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      address = (pass == 0) ? REG_FLAGS : REG_PORTFLAGS;
+      for (offset = -6; offset <= 14; offset++) begin
+        delay = 1 + (offset + 6) % 3;
+        misses_reset();
+        align_write(23, (offset + 6) % 4);
+        first_write = $realtime + 23.0 * tf;
+        fall = safe_moment(first_write + (real'(delay) - 0.6) * tf);
+        rise = safe_moment(first_write + real'(delay + 6) * tf + 0.3 * tf);
+        flood_first = link_edge_from(first_write - 24.0 * tl);
+        flood_last = link_edge_from(rise) + real'(offset) * tl;
+        trial_name = $sformatf("rst_fab_n %0d clk_fab cycles after a %s clear, every port flooded up to %0.2f ns after the rise",
+                               delay, register_name(address), flood_last - rise);
+        arrivals_start();
+        for (real moment = flood_first; moment < flood_last + 0.01; moment += tl) begin
+          for (int link = 0; link < link_count; link++) rx_at_edge(link, WORD_BURST, 4'd9, moment);
+        end
+        pulse_pin = PIN_FAB;
+        pulse_fall_at = fall;
+        pulse_rise_at = rise;
+        pulse_request = 1'b1;
+        finish = flood_last + 11.0 * tl + visible_ns() + 4.0 * tf;
+        if (finish < rise + 16.0 * tf) finish = rise + 16.0 * tf;
+        tail = int'($ceil((finish - first_write) / tf));
+        gaps = '{20};
+        values = '{(address == REG_FLAGS) ? FLAGS_LINK_SIDE : 32'hFFFF};
+        flag_transfers(address, gaps, values, tail, address);
+        wait (!pulse_request);
+        model_stop();
+        config_extent = 32'h0808_0808;
+        config_depth = 1;
+        config_root = 1'b1;
+        config_parent = 0;
+        config_children = '0;
+        for (int rid = 0; rid < id_count; rid++) config_id[rid] = '0;
+
+        // Set aside the reads in reset and check the two in the quiet time
+        first_edge = first_write + $ceil((rise - first_write) / tf) * tf;
+        foreach (flag_reads[read]) begin
+          if (flag_reads[read].moment + tf > fall && flag_reads[read].moment < first_edge + 2.0 * tf - 0.01) begin
+            flag_reads[read].judged = 1'b0;
+          end
+          if (flag_reads[read].moment > first_edge - 0.01 && flag_reads[read].moment < first_edge + 2.0 * tf - 0.01 &&
+              flag_reads[read].data !== 32'h0) begin
+            miss_quiet++;
+            fail($sformatf("%s: transfer %0d cycles after the rise read %h, expected 0 in the quiet time", trial_name,
+                           int'((flag_reads[read].moment - first_edge) / tf) + 1, flag_reads[read].data));
+          end
+        end
+        clear_add(rise, '1, rise, rise + fab_reset_kept_ns() - 0.001);
+        arrivals_check();
+        derive_events();
+        judge_reads(address, (address == REG_FLAGS) ? 32'hFFFF_FF80 : 32'hFFFF_0000);
+        trials++;
+        if (misses() != 0) failed++;
+        note($sformatf("  %s: pin low from %0.2f to %0.2f ns after the clear took effect, %s",
+                       trial_name, fall - first_write, rise - first_write, misses_text()));
+        wait_link(40);
+      end
+    end
+    for (int link = 0; link < link_count; link++) rx_spacing[link] = 8;
+    note($sformatf("  %0d of %0d rst_fab_n cases failed", failed, trials));
+  endtask
   // ------------------------------------------------------------------
   // Runs
   // ------------------------------------------------------------------
@@ -1544,16 +2823,16 @@ module hre_tb;
   endtask
 
   // Predict the order in which a stalled burst leaves
-  // The first results are granted one at a time as they complete. The rest wait, and each grant
-  // takes the first waiting ID above the one granted last, wrapping from 15 to 0.
-  function automatic void predict_burst(int ended [$], ref int order [$]);
+  // The first words are granted one at a time as they complete, as long as places are free. The rest
+  // wait, and each grant takes the first waiting ID above the one granted last, wrapping from 15 to 0.
+  function automatic void predict_burst(int ended [$], int places, ref int order [$]);
     bit waiting [IDS];
     int last;
     int rid;
     order.delete();
     last = IDS - 1;
     foreach (ended[index]) begin
-      if (index < RESULT_PLACES) begin
+      if (index < places) begin
         order.push_back(ended[index]);
         last = ended[index];
       end else begin
@@ -1579,14 +2858,20 @@ module hre_tb;
     return text;
   endfunction
 
-  // Complete one reduction of each ID with result_ready low, then release the results
+  // Complete one reduction of each ID with its output held back, then release it
+  // A root holds back result_ready. A non-root holds back its parent port, where the partials wait behind
+  // the holding register. The interface does not say whether the partial offered on the port leaves the
+  // holding register free, so a non-root burst must give the same order with one place and with two.
   task automatic stalled_burst(int rids [$], logic [31:0] extent);
     int          predicted [$];
+    int          second [$];
+    int          left [$];
     logic [31:0] status;
     int          polls;
 
-    // Start from an empty result path
-    result_ready_percent = 0;
+    // Start from an empty output path
+    if (run_root) result_ready_percent = 0;
+    else tx_ready_percent[run_parent] = 0;
     wait_core(2);
     burst_ended.delete();
     burst_recording = 1'b1;
@@ -1604,21 +2889,33 @@ module hre_tb;
     burst_recording = 1'b0;
 
     result_capture_rids.delete();
+    partial_capture_rids.delete();
     result_capture = 1'b1;
-    result_ready_percent = 100;
+    partial_capture = 1'b1;
+    if (run_root) result_ready_percent = 100;
+    else tx_ready_percent[run_parent] = 100;
     wait_done("stalled burst");
     result_capture = 1'b0;
+    partial_capture = 1'b0;
 
     // Compare with the round robin
-    predict_burst(burst_ended, predicted);
-    note($sformatf("  completed %s, left %s", rid_list(burst_ended), rid_list(result_capture_rids)));
+    if (run_root) begin
+      predict_burst(burst_ended, RESULT_PLACES, predicted);
+      left = result_capture_rids;
+    end else begin
+      predict_burst(burst_ended, 1, predicted);
+      predict_burst(burst_ended, 2, second);
+      if (second != predicted) fail($sformatf("bench: burst %s depends on the places", rid_list(rids)));
+      left = partial_capture_rids;
+    end
+    note($sformatf("  completed %s, left %s", rid_list(burst_ended), rid_list(left)));
     if (burst_ended.size() != rids.size()) begin
       fail($sformatf("stalled burst: %0d of %0d reductions completed", burst_ended.size(), rids.size()));
     end else if (predicted.size() != rids.size()) begin
       fail($sformatf("stalled burst %s repeats an ID, so the bench cannot predict it", rid_list(rids)));
-    end else if (result_capture_rids != predicted) begin
-      fail($sformatf("stalled burst: results left as %s, round robin gives %s",
-                     rid_list(result_capture_rids), rid_list(predicted)));
+    end else if (left != predicted) begin
+      fail($sformatf("stalled burst: %s left as %s, round robin gives %s", run_root ? "results" : "partials",
+                     rid_list(left), rid_list(predicted)));
     end
   endtask
 
@@ -1704,7 +3001,7 @@ module hre_tb;
     logic [31:0] data;
     logic [31:0] extent;
     logic [11:0] unmapped [6] = '{12'h014, 12'h03C, 12'h0C0, 12'h100, 12'h800, 12'hFFC};
-    watchdog_ns = 100000.0;
+    watchdog_ns = 450000.0;
 
     // Reset values
     note("reset values");
@@ -1919,6 +3216,9 @@ module hre_tb;
     run_stop();
     wait_idle("final stop");
     check_flags('0, '0, '0, "ahb");
+
+    // Two clears of one flag at every spacing
+    flag_sweep();
   endtask
 
   task automatic test_tree();
@@ -1926,6 +3226,7 @@ module hre_tb;
     int          rounds [4] = '{2, 4, 8, 8};
     int          rids [$];
     longint      start;
+    rx_word_t    late_partial;
     watchdog_ns = 150000.0;
     extent = pack_extent(2, 2, 2, 2);
     set_extent(2, 2, 2, 2);
@@ -1981,13 +3282,45 @@ module hre_tb;
     if (subnormal_sums == 0 || normal_from_subnormal_sums == 0) begin
       fail("the tiny child partials did not give both subnormal sums and normal sums of subnormals");
     end
+    check_flags('0, '0, '0, "tree");
+
+    // Cancel the first two child partials of zero lane sums
+    // The depth grows with the ID from 2^1 to 2^46 units, so that the combine's adder normalises sums
+    // whose leading one lies in every byte of its frame below the top.
+    note("sixteen IDs with all-zero lanes whose first two child partials cancel to 2^(3r+1) units or more");
+    rids.delete();
+    for (int rid = 0; rid < 16; rid++) rids.push_back(rid);
+    start = link_cycle + 64;
+    foreach (rids[index]) children_send(rids[index], start + 8 * index, 1'b0, 3 * rids[index] + 1);
+    queue_sweep(rids, extent, 0, -1, 1'b1);
+    wait_done("tree round with cancelling child partials");
+    check_flags('0, '0, '0, "tree, cancelling child partials");
+
+    // Send a broadcast on link 7 while rid 2 waits for the partial of that child
+    // The word does not fit the link's role, so it must be released with rx_unexpected. Link 7's partial
+    // is sent 300 clk_link cycles later, after the release, and must be the one added.
+    note("rid 2 waiting for the partial of link 7 gets a broadcast on that link first, twice");
+    for (int round = 0; round < 2; round++) begin
+      start = link_cycle + 100;
+      children_send(2, start);
+      if (rx_queue[7].size() != 1) begin
+        fail($sformatf("bench: %0d words queued on link 7, expected rid 2's partial alone", rx_queue[7].size()));
+      end else begin
+        late_partial = rx_queue[7].pop_back();
+        rx_push(7, {1'b1, 4'd2}, random_double(), start + 150);
+        late_partial.earliest = start + 450;
+        rx_queue[7].push_back(late_partial);
+      end
+      queue_sweep('{2}, extent);
+      wait_done($sformatf("rid 2 with a broadcast on a child link, round %0d", round));
+    end
+    check_flags(FLAG_RX_UNEXPECTED, '0, '0, "tree, broadcast on a child link");
 
     for (int link = 0; link < link_count; link++) begin
-      if (broadcasts_seen[link] != 46) begin
-        fail($sformatf("port %0d carried %0d broadcasts, expected 46", link, broadcasts_seen[link]));
+      if (broadcasts_seen[link] != 64) begin
+        fail($sformatf("port %0d carried %0d broadcasts, expected 64", link, broadcasts_seen[link]));
       end
     end
-    check_flags('0, '0, '0, "tree");
   endtask
 
   // Follow combine_busy for one word that no open ID expects, from its send to its release
@@ -2159,6 +3492,28 @@ module hre_tb;
     end
     note($sformatf("%0d unexpected words held with combine_busy set, %0d sent again after an early release",
                    unexpected_held, unexpected_retries));
+
+    // Hold back the parent port while reductions complete
+    // The kinds are the opposite of those in the ready run's bursts, so that every ID is run with both.
+    note("stalled bursts on the parent port: round robin of the holding register");
+    run_stop();
+    wait_idle("stop before the holding register bursts");
+    extent = pack_extent(2, 2, 2, 1);
+    set_extent(2, 2, 2, 1);
+    for (int rid = 0; rid < id_count; rid++) set_id(rid, 1'(~rid & 1), 0, 1'b0);
+    run_start();
+    stalled_burst('{3, 5, 11, 7, 1, 9}, extent);
+    stalled_burst('{14, 15, 12, 13}, extent);
+    stalled_burst('{8, 10, 2, 15, 0, 6, 4}, extent);
+
+    // Reduce each ID twice in a row, each time with a new broadcast
+    note("every ID twice in a row, each reduction with a new broadcast");
+    for (int rid = 0; rid < id_count; rid++) begin
+      queue_sweep('{rid}, extent);
+      queue_sweep('{rid}, extent);
+    end
+    wait_done("non-root, every ID twice in a row");
+    check_flags('0, '0, '0, "nonroot, holding register");
   endtask
 
   task automatic test_gather();
@@ -2212,6 +3567,7 @@ module hre_tb;
   task automatic test_parity();
     logic [31:0] extent;
     int          volume;
+    int          rids [$];
     watchdog_ns = 100000.0;
     set_id(6, 1'b0, 1, 1'b0);
     set_id(9, 1'b1, 2, 1'b0);
@@ -2254,6 +3610,24 @@ module hre_tb;
     end
     wait_done("parity error");
     check_flags(FLAG_PARITY_ERROR, '0, '0, "parity error");
+
+    // Reduce every ID six times over nine sites
+    // A reduction of nine sites ends with its next slot at 3, while n starts again from 0, so each following
+    // reduction must begin at slot 0 once more.
+    note("every ID six times in a row over 3x3x1x1, reductions of odd length");
+    run_stop();
+    wait_idle("stop before the odd-length reductions");
+    extent = pack_extent(3, 3, 1, 1);
+    set_extent(3, 3, 1, 1);
+    rids.delete();
+    for (int rid = 0; rid < id_count; rid++) begin
+      set_id(rid, 1'b0, 0, 1'b0);
+      rids.push_back(rid);
+    end
+    run_start();
+    for (int round = 0; round < 6; round++) queue_sweep(rids, extent);
+    wait_done("odd-length reductions");
+    check_flags('0, '0, '0, "parity, odd-length reductions");
   endtask
 
   task automatic test_reset_core();
@@ -2294,6 +3668,7 @@ module hre_tb;
     rx_push(4, {1'b0, 4'd3}, random_double(), link_cycle + 1);
     @(posedge clk_link);
     #(link_period_ns * 0.4);
+    wait_safe();
     rst_core_n = 1'b1;
     wait_core(40);
     if (sites_accepted != accepted + 1) begin
@@ -2350,6 +3725,13 @@ module hre_tb;
     queue_sweep('{3}, extent);
     wait_done("rid 3 after the restart");
     check_flags('0, '0, '0, "reset_core");
+
+    // Core resets alone against the link-side flags
+    note("rst_core_n alone: an event in flight, a clear near the fall, words dropped in the reset");
+    reset_flag_trials(PIN_CORE);
+    run_stop();
+    wait_idle("stop after the core resets");
+    check_flags('0, '0, '0, "flags through core resets");
   endtask
 
   task automatic link_reset_pulse(int low_cycles = 5);
@@ -2385,6 +3767,7 @@ module hre_tb;
     model_link_reset();
     @(posedge clk_link);
     #(link_period_ns * 0.4);
+    wait_safe();
     rst_link_n = 1'b1;
     wait_link(20);
     reg_expect(REG_OPEN, 32'h0, '1, "OPEN after a link reset");
@@ -2403,6 +3786,7 @@ module hre_tb;
     model_link_reset();
     @(posedge clk_link);
     #(link_period_ns * 0.4);
+    wait_safe();
     rst_link_n = 1'b1;
 
     // The word is stored, so it is released as unexpected for its closed ID and not dropped in reset
@@ -2452,6 +3836,7 @@ module hre_tb;
       model_link_reset();
       wait_link(2);
       #(link_period_ns * 0.4);
+      wait_safe();
       rst_link_n = 1'b1;
       wait_link(20);
       check_flags('0, 16'hFFFF, '0, $sformatf("link reset at offset %0d", offset), FLAG_GATHER_DROPPED);
@@ -2482,6 +3867,7 @@ module hre_tb;
     model_link_reset();
     wait_link(2);
     #(link_period_ns * 0.4);
+    wait_safe();
     rst_link_n = 1'b1;
     pending_word_port = -1;
     tx_ready_percent[6] = 100;
@@ -2538,6 +3924,7 @@ module hre_tb;
     children_reset();
     wait_link(2);
     #(link_period_ns * 0.4);
+    wait_safe();
     rst_link_n = 1'b1;
     wait_link(20);
     queue_sweep('{5}, extent, 8, 8);
@@ -2579,6 +3966,13 @@ module hre_tb;
     wait_core(400);
     reg_expect(REG_STATUS, 32'h1, '1, "case M1 STATUS after the discarded reduction");
     check_flags(FLAG_SITE_CLOSED | FLAG_RX_UNEXPECTED, 16'hFFFF, '0, "case M1");
+
+    // Link resets alone against the link-side flags
+    note("rst_link_n alone: an event in flight, a clear near the fall, words dropped in the reset");
+    reset_flag_trials(PIN_LINK);
+    run_stop();
+    wait_idle("stop after the link resets");
+    check_flags('0, '0, '0, "flags through link resets");
   endtask
 
   // Release rst_fab_n after the edge at which the AHB master starts, from a process of its own.
@@ -2589,6 +3983,7 @@ module hre_tb;
     wait (fab_release);
     @(posedge clk_fab);
     #(period_ns * 0.3);
+    wait_safe();
     rst_fab_n = 1'b1;
     fab_release = 1'b0;
   end
@@ -2610,6 +4005,7 @@ module hre_tb;
     rx_push(1, {1'b0, 4'd9}, random_double(), link_cycle);
     wait_link(4);
     #(link_period_ns * 0.4);
+    wait_safe();
     rst_link_n = 1'b1;
     model_link_reset();
     wait_link(20);
@@ -2668,11 +4064,12 @@ module hre_tb;
     // Receive word in the first cycle after the pin rises is stored
     note("receive word in the first clk_link cycle after rst_fab_n rises");
     fab_pin(1'b0);
-    wait_fab(4);
+    wait_fab(FAB_RESET_EDGES);
     @(posedge clk_link);
     rx_push(5, {1'b0, 4'd2}, random_double(), link_cycle + 1);
     @(posedge clk_link);
     #(link_period_ns * 0.4);
+    wait_safe();
     rst_fab_n = 1'b1;
     wait_core(300);
     check_flags(FLAG_RX_UNEXPECTED, '0, '0, "word after rst_fab_n");
@@ -2692,6 +4089,16 @@ module hre_tb;
     end
     wait_done("reductions after the fabric reset");
     check_flags('0, '0, '0, "reset_fab");
+
+    // Fabric resets alone against the link-side flags
+    note("rst_fab_n alone: a clear just before the fall, every port flooded through the reset");
+    fab_flag_trials();
+    wait_idle("stop after the fabric resets");
+    wait_core(300);
+    reg_write(REG_FLAGS, 32'h7F);
+    reg_write(REG_PORTFLAGS, 32'hFFFF);
+    wait_fab(10);
+    check_flags('0, '0, '0, "flags through fabric resets");
   endtask
 
   logic [447:0] special_sites [128];
@@ -2789,7 +4196,6 @@ module hre_tb;
         fail($sformatf("port %0d kept the spacing with the others flooded: FLAGS %h", kept, data));
       end
       reg_write(REG_FLAGS, 32'h7F);
-      wait_fab(8);
       reg_write(REG_PORTFLAGS, 32'hFFFF);
       wait_fab(10);
     end

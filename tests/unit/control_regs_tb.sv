@@ -8,24 +8,41 @@ module control_regs_tb;
   logic clk_fab = 1'b0;
   logic clk_link = 1'b0;
   logic rst_fab_n = 1'b0;
-  logic rst_link_n = 1'b0;
   logic core_reset = 1'b1;
 
-  always #625 clk_core = !clk_core;
-  always #1250 clk_fab = !clk_fab;
+  // Make clk_fab in the clk_core process so that their rising edges coincide
+  initial forever begin
+    #625;
+    clk_core = 1'b1;
+    clk_fab = !clk_fab;
+    #625;
+    clk_core = 1'b0;
+  end
+
   always #1000 clk_link = !clk_link;
 
   // Resets as the top builds them
   logic fab_reset;
   logic fab_reset_n_synced;
-  logic link_reset;
-  logic link_reset_n_synced;
   logic fab_reset_in_link;
   logic unused_synced;
 
   hre_reset_sync u_reset_fab (.clock(clk_fab), .reset_n(rst_fab_n), .reset(fab_reset), .reset_n_synced(fab_reset_n_synced));
-  hre_reset_sync u_reset_link (.clock(clk_link), .reset_n(rst_link_n), .reset(link_reset), .reset_n_synced(link_reset_n_synced));
   hre_reset_sync u_fab_reset_in_link (.clock(clk_link), .reset_n(fab_reset_n_synced), .reset(fab_reset_in_link), .reset_n_synced(unused_synced));
+
+  // Check every rst_fab_n pulse against its minimum of rising clk_fab edges
+  localparam int FAB_RESET_EDGES = 7;
+  int fab_pulse_edges = 0;
+
+  always @(posedge clk_fab) if (!rst_fab_n) fab_pulse_edges++;
+
+  always @(negedge rst_fab_n) fab_pulse_edges = 0;
+
+  always @(posedge rst_fab_n) begin
+    if (fab_pulse_edges < FAB_RESET_EDGES) begin
+      fail($sformatf("rst_fab_n held low over %0d rising clk_fab edges, at least %0d needed", fab_pulse_edges, FAB_RESET_EDGES));
+    end
+  end
 
   // AHB-Lite signals
   logic        sel = 1'b0;
@@ -73,16 +90,16 @@ module control_regs_tb;
     .run_seen (run_seen), .intake_busy (intake_busy), .lanes_busy (lanes_busy), .combine_busy (combine_busy),
     .stopping (stopping), .id_open (id_open), .site_closed (site_closed), .parity_error (parity_error),
     .rx_unexpected (rx_unexpected), .gather_dropped (gather_dropped), .aborted (aborted),
-    .link_clock (clk_link), .link_reset (link_reset), .fab_reset_in_link (fab_reset_in_link),
+    .link_clock (clk_link), .fab_reset_in_link (fab_reset_in_link),
     .rx_overrun (rx_overrun), .rx_occupied (rx_occupied), .rx_lost_in_reset (rx_lost_in_reset)
   );
 
   int errors = 0;
 
-  task automatic fail(input string text);
+  function automatic void fail(input string text);
     errors++;
-    $display("  FAIL %s", text);
-  endtask
+    if (errors <= 40) $display("  FAIL %s", text);
+  endfunction
 
   // Transfer list and results
   typedef struct {
@@ -98,6 +115,10 @@ module control_regs_tb;
     bit          error;
     bit          error_shape;
     logic [31:0] data;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] written;
+    longint      sampled;
   } outcome_t;
 
   transfer_t queue [$];
@@ -129,6 +150,7 @@ module control_regs_tb;
   endfunction
 
   // Run the queued transfers back to back as a pipelined master
+  // Each outcome keeps the edge at which its address phase was sampled.
   task automatic run_queue(input bit aligned = 1'b0);
     transfer_t address_phase;
     transfer_t data_phase;
@@ -139,10 +161,12 @@ module control_regs_tb;
     bit        ready_now;
     bit        resp_now;
     logic [31:0] rdata_now;
+    longint    sampled;
     address_valid = 1'b0;
     data_valid = 1'b0;
     waits = 0;
     shape = 1'b0;
+    sampled = 0;
     outcome.delete();
     if (!aligned) begin
       @(posedge clk_fab);
@@ -175,7 +199,9 @@ module control_regs_tb;
       #1;
       if (ready_now) begin
         if (data_valid) begin
-          outcome.push_back('{waits: waits, error: resp_now, error_shape: shape, data: rdata_now});
+          outcome.push_back('{waits: waits, error: resp_now, error_shape: shape, data: rdata_now,
+                              write: data_phase.write, address: data_phase.address, written: data_phase.data,
+                              sampled: sampled});
         end
         data_valid = 1'b0;
         waits = 0;
@@ -184,6 +210,7 @@ module control_regs_tb;
           if (!address_phase.idle) begin
             data_phase = address_phase;
             data_valid = 1'b1;
+            sampled = $time - 1;
             wdata = address_phase.data;
           end
           address_valid = 1'b0;
@@ -250,20 +277,379 @@ module control_regs_tb;
     aborted = '0;
   endtask
 
-  task automatic pulse_link(input logic [7:0] overrun, input logic [7:0] occupied, input logic [7:0] lost);
-    @(posedge clk_link);
+  // Link-side events
+  // Channels 0 to 7 are rx_overrun, 8 to 15 rx_occupied, and 16 rx_in_reset. An event is counted at the
+  // clk_link edge that samples its input high, so the plan holds the channels of each such edge.
+  localparam longint FAB_PS = 2500;
+  localparam longint LINK_PS = 2000;
+  localparam longint VISIBLE_PS = 10_000;
+  localparam longint CLEARED_PS = 10_000;
+  localparam longint KEPT_PS = 7_400;
+  localparam longint FAB_RESET_KEPT_PS = 12_000;
+
+  logic [16:0] event_plan [longint];
+  longint      link_edge = 0;
+
+  always @(posedge clk_link) link_edge = $time;
+
+  // Drive each planned edge's inputs from the falling edge before it
+  always @(negedge clk_link) begin
+    logic [16:0] channels;
+    longint      next_edge;
+    next_edge = $time + LINK_PS / 2;
+    channels = event_plan.exists(next_edge) ? event_plan[next_edge] : '0;
+    rx_overrun = channels[7:0];
+    rx_occupied = channels[15:8];
+    rx_lost_in_reset = channels[16] ? (8'h01 << ((next_edge / LINK_PS) % 8)) : 8'h00;
+  end
+
+  function automatic longint link_edge_from(input longint moment);
+    longint edges;
+    edges = (moment - link_edge + LINK_PS - 1) / LINK_PS;
+    if (moment < link_edge) edges = -((link_edge - moment) / LINK_PS);
+    return link_edge + edges * LINK_PS;
+  endfunction
+
+  function automatic void plan_event(input longint moment, input int channel);
+    logic [16:0] channels;
+    channels = event_plan.exists(moment) ? event_plan[moment] : '0;
+    channels[channel] = 1'b1;
+    event_plan[moment] = channels;
+  endfunction
+
+  // PORTFLAGS bits are channels 0 to 15; FLAGS bits 0, 1 and 5 gather channels 0 to 7, 8 to 15 and 16
+  function automatic bit channel_raises(input int channel, input logic [11:0] address, input int position);
+    if (address == 12'h088) return channel == position;
+    if (position == 0) return channel < 8;
+    if (position == 1) return channel >= 8 && channel < 16;
+    return channel == 16;
+  endfunction
+
+  // Clears and reads of one trial, in ps
+  longint clear_moment [$];
+  logic [31:0] clear_bits [$];
+  logic [11:0] clear_address [$];
+  longint clear_cut [$];
+  longint clear_keep [$];
+  longint read_moment [$];
+  logic [31:0] read_data [$];
+  logic [11:0] read_address [$];
+  bit read_judged [$];
+
+  int trial_zero = 0;
+  int trial_one = 0;
+  int trial_either = 0;
+  int trial_misses = 0;
+
+  task automatic collect();
+    clear_moment.delete();
+    clear_bits.delete();
+    clear_address.delete();
+    clear_cut.delete();
+    clear_keep.delete();
+    read_moment.delete();
+    read_data.delete();
+    read_address.delete();
+    read_judged.delete();
+    foreach (outcome[index]) begin
+      if (outcome[index].error) begin
+        fail($sformatf("transfer %0d at %0t got ERROR", index, outcome[index].sampled));
+      end else if (outcome[index].write) begin
+        if (outcome[index].waits != 1) fail($sformatf("write at %0t took %0d wait states", outcome[index].sampled, outcome[index].waits));
+        clear_moment.push_back(outcome[index].sampled + FAB_PS);
+        clear_bits.push_back(outcome[index].written);
+        clear_address.push_back(outcome[index].address);
+        clear_cut.push_back(outcome[index].sampled + FAB_PS - CLEARED_PS);
+        clear_keep.push_back(outcome[index].sampled + FAB_PS - KEPT_PS);
+      end else begin
+        if (outcome[index].waits != 0) fail($sformatf("read at %0t took %0d wait states", outcome[index].sampled, outcome[index].waits));
+        read_moment.push_back(outcome[index].sampled);
+        read_data.push_back(outcome[index].data);
+        read_address.push_back(outcome[index].address);
+        read_judged.push_back(1'b1);
+      end
+    end
+  endtask
+
+  function automatic bit clears_bit(input int clear, input logic [11:0] address, input int position);
+    return clear_address[clear] == address && clear_bits[clear][position];
+  endfunction
+
+  // Judge every read of one bit against the planned events and the clears
+  function automatic void judge_bit(input logic [11:0] address, input int position, input string text);
+    longint events [$];
+    longint moment;
+    longint keep;
+    int     latest;
+    bit     value;
+    bit     possible;
+    bit     required;
+    bit     have_last;
+    bit     last_value;
+    longint last_moment;
+    bit     between;
+    foreach (event_plan[edge_time]) begin
+      for (int channel = 0; channel < 17; channel++) begin
+        if (event_plan[edge_time][channel] && channel_raises(channel, address, position)) begin
+          events.push_back(edge_time);
+          break;
+        end
+      end
+    end
+    have_last = 1'b0;
+    last_value = 1'b0;
+    last_moment = 0;
+    foreach (read_moment[read]) begin
+      if (!read_judged[read] || read_address[read] != address) continue;
+      moment = read_moment[read];
+      value = read_data[read][position];
+      latest = -1;
+      keep = -64'sd1_000_000_000_000;
+      foreach (clear_moment[clear]) begin
+        if (clears_bit(clear, address, position) && clear_moment[clear] < moment) begin
+          latest = clear;
+          if (clear_keep[clear] > keep) keep = clear_keep[clear];
+        end
+      end
+      possible = (latest < 0);
+      foreach (events[item]) if (!possible && events[item] >= clear_cut[latest] && events[item] < moment) possible = 1'b1;
+      required = 1'b0;
+      foreach (events[item]) if (events[item] + VISIBLE_PS <= moment && events[item] > keep) required = 1'b1;
+      if (!possible) begin
+        trial_zero++;
+        if (value) begin
+          trial_misses++;
+          fail($sformatf("%s: bit %0d of 0x%03h read 1 at %0t, but every event is cleared", text, position, address, moment));
+        end
+      end else if (required) begin
+        trial_one++;
+        if (!value) begin
+          trial_misses++;
+          fail($sformatf("%s: bit %0d of 0x%03h read 0 at %0t, but a kept event is past its visibility bound", text, position, address, moment));
+        end
+      end else begin
+        trial_either++;
+      end
+      between = 1'b0;
+      foreach (clear_moment[clear]) begin
+        if (clears_bit(clear, address, position) && clear_moment[clear] > last_moment && clear_moment[clear] < moment) between = 1'b1;
+      end
+      if (have_last && last_value && !value && !between) begin
+        trial_misses++;
+        fail($sformatf("%s: bit %0d of 0x%03h fell without a clear at %0t", text, position, address, moment));
+      end
+      have_last = 1'b1;
+      last_value = value;
+      last_moment = moment;
+    end
+  endfunction
+
+  function automatic void judge_register(input logic [11:0] address, input string text);
+    if (address == 12'h080) begin
+      judge_bit(address, 0, text);
+      judge_bit(address, 1, text);
+      judge_bit(address, 5, text);
+    end else begin
+      for (int position = 0; position < 16; position++) judge_bit(address, position, text);
+    end
+  endfunction
+
+  // Wait for a clk_fab edge whose successor a given count of edges on falls on one of four phases
+  task automatic align_phase(input int edges, input int phase);
+    do begin
+      @(posedge clk_fab);
+    end while ((($time - 625) / FAB_PS + edges) % 4 != phase);
+  endtask
+
+  // Clear one channel's bit once (spacing 0) or twice, with one event or a burst around the writes
+  localparam int LEAD = 16;
+
+  task automatic window_trial(input int channel, input logic [11:0] address, input int spacing, input int offset,
+                              input bit burst, output bit beyond);
+    longint first_write;
+    longint last_write;
+    longint span_first;
+    longint span_last;
+    longint target;
+    longint finish;
+    logic [31:0] value;
+    int     tail;
+    string  text;
+    beyond = 1'b0;
+    event_plan.delete();
+    align_phase(LEAD + 2, (offset + spacing + channel) % 4);
+    first_write = $time + (LEAD + 2) * FAB_PS;
     #1;
-    rx_overrun = overrun;
-    rx_occupied = occupied;
-    rx_lost_in_reset = lost;
-    @(posedge clk_link);
+    last_write = first_write + ((spacing > 0) ? (spacing + 1) * FAB_PS : 0);
+    span_first = link_edge_from(first_write - 10 * LINK_PS);
+    span_last = link_edge_from(last_write + 20 * LINK_PS - LINK_PS + 1);
+    target = span_first + offset * LINK_PS;
+    if (!burst && target > span_last) begin
+      beyond = 1'b1;
+      return;
+    end
+    plan_event(link_edge_from(first_write - 40_000), channel);
+    if (burst) begin
+      for (longint moment = span_first; moment <= span_last; moment += LINK_PS) plan_event(moment, channel);
+      target = span_last;
+    end else begin
+      plan_event(target, channel);
+    end
+    if (burst) text = $sformatf("channel %0d, 0x%03h, spacing %0d, every edge", channel, address, spacing);
+    else text = $sformatf("channel %0d, 0x%03h, spacing %0d, event %0d ps from the first write", channel, address,
+                          spacing, target - first_write);
+
+    // Read on every cycle around the writes
+    if (address == 12'h080) value = (channel < 8) ? 32'h01 : (channel < 16) ? 32'h02 : 32'h20;
+    else value = 32'h1 << channel;
+    for (int step = 0; step < LEAD; step++) queue.push_back(read_of(address));
+    queue.push_back(write_of(address, value));
+    if (spacing > 0) begin
+      for (int step = 1; step < spacing; step++) queue.push_back(read_of(address));
+      queue.push_back(write_of(address, value));
+    end
+    finish = target + VISIBLE_PS + 4 * FAB_PS;
+    if (finish < last_write + 12 * FAB_PS) finish = last_write + 12 * FAB_PS;
+    tail = int'((finish - last_write + FAB_PS - 1) / FAB_PS);
+    repeat (tail) queue.push_back(read_of(address));
+    run_queue(1'b1);
+    collect();
+    if (clear_moment.size() != ((spacing > 0) ? 2 : 1) || clear_moment[0] != first_write ||
+        clear_moment[clear_moment.size() - 1] != last_write) begin
+      fail($sformatf("%s: the writes did not take effect at the planned edges", text));
+    end
+    judge_register(address, text);
+
+    // Require 0 from every link-side bit that the channel does not raise
+    foreach (read_moment[read]) begin
+      for (int position = 0; position < 16; position++) begin
+        if ((address == 12'h080 && position != 0 && position != 1 && position != 5) ||
+            channel_raises(channel, address, position)) continue;
+        if (read_data[read][position]) begin
+          trial_misses++;
+          fail($sformatf("%s: bit %0d of 0x%03h read 1 at %0t without an event of its own", text, position, address,
+                         read_moment[read]));
+        end
+      end
+    end
+    event_plan.delete();
+    queue.push_back(write_of(12'h080, 32'h23));
+    queue.push_back(write_of(12'h088, 32'hFFFF));
+    run_queue();
+  endtask
+
+  // Clear every link-side bit twice, with events on every channel and edge up to a moving end
+  task automatic all_channels_trial(input logic [11:0] address, input int spacing, input int offset, output bit beyond);
+    longint first_write;
+    longint second_write;
+    longint span_first;
+    longint last_event;
+    longint finish;
+    int     tail;
+    string  text;
+    beyond = 1'b0;
+    event_plan.delete();
+    align_phase(LEAD + 2, (offset + spacing) % 4);
+    first_write = $time + (LEAD + 2) * FAB_PS;
     #1;
-    rx_overrun = '0;
-    rx_occupied = '0;
-    rx_lost_in_reset = '0;
+    second_write = first_write + (spacing + 1) * FAB_PS;
+    span_first = link_edge_from(first_write - 10 * LINK_PS);
+    last_event = span_first + offset * LINK_PS;
+    if (last_event > second_write + 20 * LINK_PS) begin
+      beyond = 1'b1;
+      return;
+    end
+    for (longint moment = link_edge_from(first_write - 30_000); moment <= last_event; moment += LINK_PS) begin
+      for (int channel = 0; channel < 17; channel++) plan_event(moment, channel);
+    end
+    text = $sformatf("every channel, 0x%03h, spacing %0d, events until %0d ps from the first write", address, spacing,
+                     last_event - first_write);
+    for (int step = 0; step < LEAD; step++) queue.push_back(read_of(address));
+    queue.push_back(write_of(address, (address == 12'h080) ? 32'h23 : 32'hFFFF));
+    for (int step = 1; step < spacing; step++) queue.push_back(read_of(address));
+    queue.push_back(write_of(address, (address == 12'h080) ? 32'h23 : 32'hFFFF));
+    finish = last_event + VISIBLE_PS + 4 * FAB_PS;
+    if (finish < second_write + 12 * FAB_PS) finish = second_write + 12 * FAB_PS;
+    tail = int'((finish - second_write + FAB_PS - 1) / FAB_PS);
+    repeat (tail) queue.push_back(read_of(address));
+    run_queue(1'b1);
+    collect();
+    judge_register(address, text);
+    event_plan.delete();
+    queue.push_back(write_of(12'h080, 32'h23));
+    queue.push_back(write_of(12'h088, 32'hFFFF));
+    run_queue();
+  endtask
+
+  // Pulse rst_fab_n over seven rising clk_fab edges with one event on two channels near the rise
+  // An event comes first, so that the reset finds the counts away from 0.
+  task automatic fab_reset_trial(input int offset, input int phase);
+    longint fall;
+    longint rise;
+    longint target;
+    longint first_edge;
+    string  text;
+    event_plan.delete();
+
+    // Move both counts away from 0
+    align_phase(0, phase);
+    plan_event(link_edge_from($time + 4 * LINK_PS), 3);
+    plan_event(link_edge_from($time + 4 * LINK_PS), 16);
+    fab_cycles(10);
+    expect_read(12'h088, 32'h0008, "PORTFLAGS before the fab reset");
+    expect_read(12'h080, 32'h21, "FLAGS before the fab reset");
+    event_plan.delete();
+
+    // Fall 0.5 ns after an edge and rise 0.625 ns after the seventh edge that samples the pin low, clear of every
+    // rising edge of clk_core and clk_link
+    @(posedge clk_fab);
+    fall = $time + 500;
+    rise = $time + FAB_RESET_EDGES * FAB_PS + 625;
+    target = link_edge_from(rise - 10 * LINK_PS) + offset * LINK_PS;
+    plan_event(target, 3);
+    plan_event(target, 16);
+    text = $sformatf("fab reset, event %0d ps from the rise", target - rise);
+    #500;
+    rst_fab_n = 1'b0;
+    repeat (3) begin
+      @(negedge clk_fab);
+      if (readyout !== 1'b1 || resp !== 1'b0) fail("readyout not high with OKAY in the fab reset");
+    end
+    repeat (24) queue.push_back(read_of(12'h080));
+    #(rise - $time);
+    rst_fab_n = 1'b1;
+    first_edge = rise + FAB_PS - 625;
+
+    // Read from the first edge after the rise, the two in the quiet time included
+    run_queue(1'b1);
+    collect();
+    if (read_moment[0] != first_edge) fail($sformatf("%s: first read at %0t, expected at %0t", text, read_moment[0], first_edge));
+    foreach (read_moment[read]) begin
+      if (read_moment[read] < first_edge + 2 * FAB_PS) begin
+        read_judged[read] = 1'b0;
+        if (read_data[read] !== 32'h0) fail($sformatf("%s: read at %0t in the quiet time gave 0x%08h", text, read_moment[read], read_data[read]));
+      end
+    end
+
+    // The rise acts as a clear of every flag, with its own window
+    clear_moment.push_back(rise);
+    clear_bits.push_back(32'hFFFF_FFFF);
+    clear_address.push_back(12'h080);
+    clear_cut.push_back(rise);
+    clear_keep.push_back(rise + FAB_RESET_KEPT_PS - 1);
+    judge_bit(12'h080, 0, text);
+    judge_bit(12'h080, 1, text);
+    judge_bit(12'h080, 5, text);
+    event_plan.delete();
+    fab_cycles(10);
+    expect_write(12'h080, 32'h23, 1'b0, "clear after a fab reset trial");
+    expect_write(12'h088, 32'hFFFF, 1'b0, "clear after a fab reset trial");
   endtask
 
   outcome_t result;
+  bit       beyond;
+  int       trials;
+  int       misses_before;
 
   initial begin
     $display("control_regs: reset");
@@ -272,11 +658,10 @@ module control_regs_tb;
       fail("readyout not high in reset");
     end
     core_reset = 1'b0;
-    rst_link_n = 1'b1;
 
-    // Release the pin and offer writes at the first two edges
-    @(posedge clk_fab);
-    #1;
+    // Release the pin clear of every clock edge and offer writes at the first two edges after it
+    repeat (4) @(posedge clk_fab);
+    #625;
     rst_fab_n = 1'b1;
     queue.push_back(write_of(12'h008, 32'h0102_0304));
     queue.push_back(write_of(12'h00C, 32'h0000_0003));
@@ -296,7 +681,7 @@ module control_regs_tb;
     expect_read(12'h000, 32'h0, "CTRL");
     expect_read(12'h008, 32'h0808_0808, "EXTENT");
     expect_read(12'h010, 32'h1, "TREE");
-    expect_read(12'h0FC, 32'h0000_0100 | 32'(hre_pkg::LANES), "INFO");
+    expect_read(12'h0FC, 32'h0000_0300 | 32'(hre_pkg::LANES), "INFO");
     expect_read(12'h040, 32'h0, "IDCFG 0");
 
     $display("control_regs: idle and back-to-back reads");
@@ -312,7 +697,7 @@ module control_regs_tb;
     if (outcome.size() != 5) begin
       fail("back-to-back read count");
     end else begin
-      if (outcome[0].data !== 32'h0808_0808 || outcome[1].data !== 32'h1 || outcome[2].data !== 32'h1 || outcome[3].data !== (32'h100 | 32'(hre_pkg::LANES)) || outcome[4].data !== 32'h0) begin
+      if (outcome[0].data !== 32'h0808_0808 || outcome[1].data !== 32'h1 || outcome[2].data !== 32'h1 || outcome[3].data !== (32'h300 | 32'(hre_pkg::LANES)) || outcome[4].data !== 32'h0) begin
         fail("back-to-back read data");
       end
       foreach (outcome[i]) begin
@@ -426,57 +811,99 @@ module control_regs_tb;
     if (outcome[1].data !== 32'h0 || outcome[3].data !== 32'h0200) begin
       fail($sformatf("core flag clear: FLAGS 0x%08h ABORTED 0x%08h", outcome[1].data, outcome[3].data));
     end
+    expect_write(12'h084, 32'h0200, 1'b0, "ABORTED clear");
 
     $display("control_regs: link flags");
-    pulse_link(8'h04, 8'h80, 8'h00);
-    fab_cycles(4);
+    @(posedge clk_fab);
+    plan_event(link_edge_from($time + 4 * LINK_PS), 2);
+    plan_event(link_edge_from($time + 4 * LINK_PS), 15);
+    fab_cycles(8);
     expect_read(12'h080, 32'h03, "FLAGS link");
     expect_read(12'h088, 32'h8004, "PORTFLAGS");
-    expect_write(12'h088, 32'h0004, 1'b0, "PORTFLAGS clear");
-    fab_cycles(6);
-    expect_read(12'h088, 32'h8000, "PORTFLAGS after clear");
-    pulse_link(8'h00, 8'h00, 8'h10);
-    fab_cycles(4);
+    queue.push_back(write_of(12'h088, 32'h0004));
+    queue.push_back(read_of(12'h088));
+    queue.push_back(read_of(12'h080));
+    run_queue();
+    if (outcome[1].data !== 32'h8000 || outcome[2].data !== 32'h03) begin
+      fail($sformatf("PORTFLAGS clear: read straight after gave PORTFLAGS 0x%08h FLAGS 0x%08h", outcome[1].data, outcome[2].data));
+    end
+    event_plan.delete();
+    @(posedge clk_fab);
+    plan_event(link_edge_from($time + 4 * LINK_PS), 16);
+    fab_cycles(8);
     expect_read(12'h080, 32'h23, "FLAGS rx_in_reset");
+    queue.push_back(write_of(12'h080, 32'h21));
+    queue.push_back(read_of(12'h080));
+    queue.push_back(write_of(12'h088, 32'h8000));
+    queue.push_back(read_of(12'h088));
+    queue.push_back(write_of(12'h080, 32'h02));
+    queue.push_back(read_of(12'h080));
+    run_queue();
+    if (outcome[1].data !== 32'h02 || outcome[3].data !== 32'h0 || outcome[5].data !== 32'h0) begin
+      fail($sformatf("link flag clears: FLAGS 0x%08h, PORTFLAGS 0x%08h, FLAGS 0x%08h", outcome[1].data, outcome[3].data, outcome[5].data));
+    end
+    event_plan.delete();
 
-    // Pulse the link reset: rx_in_reset must survive it
-    rst_link_n = 1'b0;
-    repeat (6) @(posedge clk_link);
-    rst_link_n = 1'b1;
-    repeat (6) @(posedge clk_link);
-    fab_cycles(4);
-    expect_read(12'h080, 32'h20, "FLAGS after link reset");
-    expect_write(12'h080, 32'h20, 1'b0, "FLAGS clear");
-    fab_cycles(6);
-    expect_read(12'h080, 32'h00, "FLAGS after clear");
-
-    $display("control_regs: fab reset in traffic");
-    pulse_link(8'h00, 8'h00, 8'h01);
-    expect_write(12'h000, 32'h1, 1'b0, "run");
-    fab_cycles(2);
-    #100;
-    rst_fab_n = 1'b0;
-    repeat (3) begin
-      @(negedge clk_fab);
-      if (readyout !== 1'b1 || resp !== 1'b0) begin
-        fail("readyout not high in fab reset");
+    $display("control_regs: one channel against one or two clearing writes");
+    begin
+      int           channels [3] = '{3, 12, 16};
+      logic [11:0]  registers [2] = '{12'h088, 12'h080};
+      for (int pick = 0; pick < 3; pick++) begin
+        for (int view = 0; view < 2; view++) begin
+          if (channels[pick] == 16 && view == 0) continue;
+          trials = 0;
+          misses_before = trial_misses;
+          trial_zero = 0;
+          trial_one = 0;
+          trial_either = 0;
+          for (int spacing = 0; spacing <= 10; spacing++) begin
+            for (int offset = 0; offset < 100; offset++) begin
+              window_trial(channels[pick], registers[view], spacing, offset, 1'b0, beyond);
+              if (beyond) break;
+              trials++;
+            end
+            window_trial(channels[pick], registers[view], spacing, 0, 1'b1, beyond);
+            trials++;
+          end
+          $display("  channel %0d read in 0x%03h: %0d trials, %0d reads must be 0, %0d must be 1, %0d either way, %0d misses",
+                   channels[pick], registers[view], trials, trial_zero, trial_one, trial_either, trial_misses - misses_before);
+        end
       end
     end
-    @(posedge clk_fab);
-    #1;
-    rst_fab_n = 1'b1;
-    queue.push_back(read_of(12'h000));
-    queue.push_back(read_of(12'h000));
-    queue.push_back(read_of(12'h000));
-    run_queue(1'b1);
-    if (outcome[0].data !== 32'h0 || outcome[1].data !== 32'h0) begin
-      fail("read in reset returned data");
+
+    $display("control_regs: every channel on every clk_link edge");
+    for (int view = 0; view < 2; view++) begin
+      trials = 0;
+      misses_before = trial_misses;
+      trial_zero = 0;
+      trial_one = 0;
+      trial_either = 0;
+      for (int spacing = 1; spacing <= 10; spacing++) begin
+        for (int offset = 0; offset < 100; offset++) begin
+          all_channels_trial(view == 0 ? 12'h088 : 12'h080, spacing, offset, beyond);
+          if (beyond) break;
+          trials++;
+        end
+      end
+      $display("  0x%03h: %0d trials, %0d reads must be 0, %0d must be 1, %0d either way, %0d misses",
+               view == 0 ? 12'h088 : 12'h080, trials, trial_zero, trial_one, trial_either, trial_misses - misses_before);
     end
+
+    $display("control_regs: fab reset against events");
+    trials = 0;
+    misses_before = trial_misses;
+    trial_zero = 0;
+    trial_one = 0;
+    trial_either = 0;
+    for (int offset = 0; offset <= 24; offset++) begin
+      fab_reset_trial(offset, offset % 4);
+      trials++;
+    end
+    $display("  %0d trials, %0d reads must be 0, %0d must be 1, %0d either way, %0d misses",
+             trials, trial_zero, trial_one, trial_either, trial_misses - misses_before);
     if (run !== 1'b0 || extent !== 32'h0808_0808) begin
       fail("registers not reset by the fab reset");
     end
-    fab_cycles(6);
-    expect_read(12'h080, 32'h00, "FLAGS after fab reset");
 
     if (errors == 0) begin
       $display("control_regs: PASS");
@@ -488,7 +915,7 @@ module control_regs_tb;
 
   // Stop a hung bench
   initial begin
-    #50_000_000;
+    #2_000_000_000;
     $display("control_regs: FAIL (timeout)");
     $finish;
   end
