@@ -275,10 +275,11 @@ Configuration writes are refused while run is 1, so the copy matches the
 registers for the whole run. IDs stay open from one reduction to the next until
 run is cleared or an ID is aborted.
 
-Halo words carry the gathered ID of the run in progress in their class, also
-those still queued in the send FIFOs from an earlier run. Before you set run
-with another gathered ID, the link controller must have taken every halo word
-of the previous run. The ID is a static signal toward clk_link and is not
+Halo words carry the gathered ID in their class. Until run next rises, queued
+halo words carry the gathered ID of the last run. From the rise on, words still
+queued from an earlier run carry the new run's gathered ID, or 0 when the new
+run gathers no ID. Before you set run with another gathered ID, or with none,
+the link controller must have taken every halo word of the previous run. The ID is a static signal toward clk_link and is not
 synchronized.
 
 The target count of an ID depends on its parity setting: V for the whole
@@ -296,8 +297,8 @@ full. Sites leave the skid buffer only while run as seen by the core is 1, the
 engine is not stopping and the configuration copy is complete, and not while
 the intake is stalled by a drain or by the gather. A site offered while run is
 clear or during a stop therefore waits in the skid buffer, ``site_ready`` falls
-once two sites wait there, and the waiting sites are issued in the next run. A
-site offered while ``site_ready`` is low waits and is never lost.
+once two sites wait there, and the waiting sites are issued in the next run. A site offered while ``site_ready`` is low waits and is never lost.
+``site_valid`` may fall before its site is transferred.
 
 The intake counts the sites of each ID in the order they are accepted, and the
 site whose count reaches the target is the last of that reduction. The count then
@@ -430,6 +431,15 @@ TREE sets the node's role in the global reduction tree.
 A non-root node waits for B in the child buffer's entry for its parent link. The
 order in which the result stream and the link ports deliver one reduction's
 outcome is free.
+
+Every node of the tree must end its reductions in the same order of IDs. A drain
+waits until the previous reduction of its ID has finished at this node, and the
+intake stalls meanwhile, so two nodes that end two IDs in different orders wait
+for each other forever. For example, a node that takes sites of r, r, s and a
+sibling that takes s, s, r, where each site is a whole reduction, both stall on
+their second reduction, and the parent can broadcast neither ID. This is the
+rule that MPI sets for collective operations, and a solver that runs the same
+code on every node keeps it.
 
 You must start the tree's runs from the root down, setting run on a node only
 after its parent has set run. A node discards every stored word of a closed ID,
@@ -573,9 +583,10 @@ takes at least max(3N, 4.8Nf) clk_core cycles at L = 2. The first term is the
 intake, whose three cycles a site also cover the FIFO write port (three cycles a
 boundary site), and the second is the link (three words at one a clk_link
 cycle). The gather-on rate is therefore bound only by the link where a face is
-crowded. On an 8^4 lattice at depth 3 in x-fastest order a pass takes about
-18,000 cycles, which is 68% of the gather-off rate, as derived in the
-Queenfish-HRE specification, section Gather-on rate.
+crowded. On an 8^4 lattice at depth 3 in x-fastest order this bound is about
+18,000 cycles, 68% of the gather-off rate, as derived in the Queenfish-HRE
+specification, section Gather-on rate. Such a pass must take at most 18,400
+clk_core cycles from the first to the last accepted site.
 
 Registers
 =========
@@ -905,12 +916,13 @@ samples the dropped word on ``link_rx_valid`` as the table gives.
      - the second clk_link edge after the sample edge
    * - rx_occupied
      - the fourth clk_link edge after the sample edge, and one edge later for
-       each word that the child buffer's arbiter takes first, the port's own
-       included (at most seven while every sender keeps the 8-cycle spacing)
+       each word that the arbiter takes before it, earlier words of the same
+       port included (at most seven while every sender keeps the 8-cycle
+       spacing)
 
 A read whose address phase is sampled 10 ns (4 clk_fab cycles) or more after the
-counting edge returns the flag. This visibility bound is the same as in release
-1.0.1.
+counting edge returns the flag. An earlier read may return either value. This
+visibility bound is the same as in release 1.0.1.
 
 A write that clears flags takes effect at the end of its data phase, like every
 other write, and each bit that it clears is 0 from that edge on. The edge is

@@ -108,7 +108,8 @@ L is 2 or 3. The lane count is the package parameter ``LANES`` and is set to 2.
 At L = 2 a site is taken every 3 cycles, which is 1.6 G products/s at 800 MHz.
 
 The sustained rate is measured as site_rate_pct = 600 x sites / (L x cycles)
-over the workload's gather-off phase and must reach 97. A drain pauses the
+over the workload's gather-off phase, counting the cycles from the first to the
+last accepted site of the phase, and must reach 97. A drain pauses the
 intake for six issue cycles, so a reduction over thousands of sites costs well
 under 1% of the rate.
 
@@ -417,7 +418,8 @@ The six crowded runs give 2 x 7,373 + 2 x 2,227 = 19,200 cycles, less
 of the gather-off rate. A cycle count of the intake, queue, writer and FIFOs
 over the same pass agrees (17,998 cycles from the first to the last accepted
 site). The workload's depth-3 phase reports the measured figure as
-``FIGURE gather_cycles``, to be read against this bound for its site order.
+``FIGURE gather_cycles``. The pass must take at most 18,400 clk_core cycles from
+the first to the last accepted site, about 2% above the bound.
 
 Fold latency
 ------------
@@ -1059,14 +1061,16 @@ The clock pin skew is repaired last, by the skew_func and skew_shift stages. Eac
 times its mode with the pin skew on the extracted routed database, repairs hold
 to the same 10 ps margin, and legalizes and reroutes only what it changed.
 
-A hold buffer is a buffer that ``repair_timing -hold`` inserts. The resizer
-names each one ``hold`` followed by a number, and no other step uses that name,
-so the hold buffers are found by instance name on the final database. Their
-share is their cell area over the standard-cell area, taps, fill and decap
-excluded, as ``check_shares`` reports it. The share must stay under 8%. At
-sign-off of r12 it is 2.86% (5,209 hold buffers, 379.7 um2 of 13,275.6 um2), and
-in r13, with the clock pin skew repaired, 3.23% (5,904 hold buffers, 430.4 um2
-of 13,326.5 um2).
+A hold buffer is a buffer that a stage inserts to repair hold. Two steps do
+so. ``repair_timing -hold`` names each buffer it inserts ``hold`` followed by a
+number, and the skew_hold stage names the buffers it puts in front of scan
+inputs ``hold_scan_in_`` followed by a number. No other step uses either name,
+so the hold buffers are found by instance name on the final database. The
+clock tree's delay buffers (``clk_core_delay_``, ``clk_core_trim_``,
+``memory_trim_`` and ``schedule_delay_``) move clock arrivals and are not hold
+buffers. The share is the hold buffers' cell area over the standard-cell area,
+taps, fill and decap excluded, as ``check_shares`` reports it, and it must stay
+under 8%.
 
 Verification
 ============

@@ -18,8 +18,10 @@ HOLD_SHARE_LIMIT = 8.0
 SLVT_SHARE_LIMIT = 28.0
 UTILIZATION_BAND = (53.0, 55.0)
 
-# repair_timing -hold names every buffer it inserts hold1, hold2 and so on
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Buffers that repair hold: repair_timing -hold names its own hold1, hold2 and
+# so on, and the skew_hold stage names the scan-in buffers it inserts
+# hold_scan_in_1, hold_scan_in_2 and so on
+HOLD_NAME = re.compile(r"^(hold\d+|hold_scan_in_\d+)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp)")
 DELAY_OR_BUFFER = re.compile(r"^(BUF|HB\d)")
 
@@ -87,10 +89,12 @@ def hold_share(path, before_path):
         hold = [inst for inst in block.getInsts()
                 if inst.getName() not in earlier and DELAY_OR_BUFFER.match(inst.getMaster().getName())]
     else:
-        print("method: cells named hold<N>, the names that repair_timing -hold gives the buffers it inserts")
+        print("method: cells named hold<N> (repair_timing -hold) or hold_scan_in_<N> (the skew_hold stage)")
         hold = [inst for inst in block.getInsts() if HOLD_NAME.match(inst.getName())]
 
     hold_area = sum(area(inst, units) for inst in hold)
+    scan_in = sum(1 for inst in hold if inst.getName().startswith("hold_scan_in_"))
+    print(f"  named hold<N> {len(hold) - scan_in}, named hold_scan_in_<N> {scan_in}")
     masters = {}
     for inst in hold:
         masters[inst.getMaster().getName()] = masters.get(inst.getMaster().getName(), 0) + 1
@@ -185,12 +189,13 @@ def plant(source, target, kind):
              if not inst.getMaster().isBlock() and not PHYSICAL_ONLY.match(inst.getMaster().getName())]
     cell_area = sum(area(inst, units) for inst in cells)
 
-    if kind == "hold":
-        # Add unconnected hold buffers of 9% of the cell area
+    if kind in ("hold", "hold_scan_in"):
+        # Add unconnected hold buffers of 9% of the cell area, under one of the two names
         buffer = library_masters["HB1xp67_ASAP7_75t_R"]
         size = buffer.getWidth() * buffer.getHeight() / units / units
+        prefix = "hold" if kind == "hold" else "hold_scan_in_"
         for index in range(int(0.09 * cell_area / size) + 1):
-            odb.dbInst_create(block, buffer, f"hold{900000 + index}")
+            odb.dbInst_create(block, buffer, f"{prefix}{900000 + index}")
     elif kind == "slvt":
         # Move 30% of the cells to SLVT
         for inst in cells[: int(0.3 * len(cells))]:
@@ -226,6 +231,7 @@ def main():
         os.makedirs(work)
         caught = 0
         for kind, source, check in (("hold", arguments.final, hold_share),
+                                    ("hold_scan_in", arguments.final, hold_share),
                                     ("slvt", arguments.final, slvt_share),
                                     ("utilization", arguments.floorplan, utilization)):
             copy = f"{work}/{kind}.odb"
@@ -233,7 +239,7 @@ def main():
             plant(source, copy, kind)
             failures = 0
             failed_items.clear()
-            if kind == "hold":
+            if check is hold_share:
                 check(copy, None)
             else:
                 check(copy)
@@ -244,8 +250,8 @@ def main():
                 print(f"self-test caught the {kind} share")
             else:
                 print(f"self-test missed the {kind} share")
-        print("PASS" if caught == 3 else "FAIL")
-        sys.exit(0 if caught == 3 else 1)
+        print("PASS" if caught == 4 else "FAIL")
+        sys.exit(0 if caught == 4 else 1)
 
     hold_share(arguments.final, arguments.before_hold)
     slvt_share(arguments.final)

@@ -86,3 +86,8 @@ reason = "Each domain's synchronized reset, resynchronized into the other domain
 what = "unread_input"
 names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]"]
 reason = "Every transfer is a single word to a register, so burst type, protection and locking change no response, and SEQ and NONSEQ are served alike (only HTRANS[1] is read)"
+
+# Bench figures held to the specification's ceilings
+[[goal]]
+figure = "bench_gather_cycles"
+max = 18400
