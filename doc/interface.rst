@@ -876,11 +876,11 @@ Register map
      - [15:8]
      - version
      - RO
-     - 0x03
+     - 0x04
      - Register map version.
 
 The reset values of whole registers are EXTENT 0x0808_0808, GATHER 0x0000_0001,
-TREE 0x0000_0001 and INFO 0x0000_0302, and 0 for the other registers.
+TREE 0x0000_0001 and INFO 0x0000_0402, and 0 for the other registers.
 
 Flags
 -----
@@ -890,7 +890,9 @@ set together with the matching PORTFLAGS bit and are cleared separately. Every
 flag is held in clk_fab. When a flag's event reaches the register in the cycle of
 the write that clears it, the event wins and the flag stays set.
 
-A core-side flag can be read in the clk_fab cycle after its event. A link-side
+A core-side event (rx_unexpected, site_closed, parity_error, gather_dropped and
+each ABORTED bit) is taken at a rising clk_core edge, called E below. A read whose
+address phase is sampled at E or later returns the flag. A link-side
 event (rx_overrun, rx_occupied, rx_in_reset and PORTFLAGS) is counted at a clk_link
 edge and crosses to clk_fab on its own. The counting edge follows the edge that
 samples the dropped word on ``link_rx_valid`` as the table gives.
@@ -914,10 +916,25 @@ counting edge returns the flag. This visibility bound is the same as in release
 
 A write that clears flags takes effect at the end of its data phase, like every
 other write, and each bit that it clears is 0 from that edge on. The edge is
-called W below. For a link-side bit, the event's counting edge decides whether
-the write clears it.
+called W below. For a core-side bit, the edge E of the event decides whether the
+write clears it.
 
-.. list-table:: A clearing write and the events of its bit
+.. list-table:: A clearing write and the core-side events of its bit
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event taken at
+     - Outcome
+   * - W - 2.5 ns or earlier
+     - cleared by the write
+   * - W - 1.25 ns or later
+     - kept, and read as 1 from E until a later write clears it
+
+An event taken at W - 1.25 ns or at W falls in the clk_fab cycle of the write and
+wins over the clear. For a link-side bit, the event's counting edge
+decides whether the write clears it.
+
+.. list-table:: A clearing write and the link-side events of its bit
    :header-rows: 1
    :widths: 40 60
 
@@ -952,26 +969,35 @@ logic behind its port is counted as an rx_in_reset event, so rx_in_reset stays s
 until ``rst_fab_n`` or a write of 1 clears it. Words already held in a port's
 storage or in the child buffer's write stage when a reset arrives are lost without
 a flag, and the IDs that they belong to are aborted or closed (Resets).
-``rst_core_n`` clears the core-side flags and ABORTED. Since a clear acts in clk_fab
-at the edge at which its write takes effect, no clear is ever in flight, and no
-reset can hold or lose one.
+``rst_core_n`` clears the core-side flags and ABORTED, also when the core reset
+lasts a single clk_core cycle, and each core-side event after the reset is
+flagged. ``rst_fab_n`` drops the core-side events taken while it holds the
+registers. Since a clear acts in clk_fab at the edge at which its write takes
+effect, no clear is ever in flight, and no reset can hold or lose one.
 
 Earlier versions
 ~~~~~~~~~~~~~~~~
 
-INFO.version tells the releases apart. Software that reads version 0x01 or 0x02
-must allow for the behaviour below.
+INFO.version tells the releases apart. Software that reads version 0x01, 0x02
+or 0x03 must allow for the behaviour below.
 
-.. list-table:: Link-side flags in earlier versions
+.. list-table:: Flags in earlier versions
    :header-rows: 1
    :widths: 12 88
 
    * - Version
      - Behaviour
+   * - 0x03 (release 1.1.1)
+     - The core-side flags and ABORTED are held in clk_core, and a clearing
+       write acts at the two clk_core edges W + 1.25 ns and W + 2.5 ns. It
+       clears every core-side event taken at W + 1.25 ns or earlier, those at W
+       and W + 1.25 ns included, and keeps the later ones. A read returns a
+       core-side flag only when its address phase is sampled after E. The
+       link-side flags are as described above.
    * - 0x02 (release 1.1)
-     - The flags are held in clk_link, and each clear crosses to clk_link, acts
-       at one clk_link edge within 4 clk_link cycles of the write and is
-       acknowledged back. While the clear is in flight (at most 7 clk_fab
+     - The link-side flags are held in clk_link, and each clear crosses to
+       clk_link, acts at one clk_link edge within 4 clk_link cycles of the
+       write and is acknowledged back. While the clear is in flight (at most 7 clk_fab
        cycles) the bit reads 0. A write that clears a bit whose clear is in
        flight is held until the acknowledge returns, and then acts up to 13
        clk_link cycles after the write took effect and reads 0 for up to 15
@@ -979,6 +1005,7 @@ must allow for the behaviour below.
        is cleared with the flag, even when it came after the write took
        effect. ``rst_link_n`` clears the link-side flags except rx_in_reset,
        and ``rst_fab_n`` must be held low for at least 6 rising clk_fab edges.
+       The core-side flags are as in 0x03.
    * - 0x01 (release 1.0.1)
      - As 0x02, but the bit is not masked while its clear travels, so a read up
        to 6 clk_fab cycles after the clearing write took effect can still

@@ -454,7 +454,8 @@ Clock crossings
 
 clk_core and clk_fab are one synchronous 2:1 pair, and a path between them gets
 one clk_core period (1,250 ps) in either direction. The core reads the registers
-directly and the slave reads core-side status and flags directly.
+directly, and the slave reads the core-side status directly. The core-side flags
+are held in clk_fab, as described in Core-side events.
 
 Each crossing to or from clk_link is one of the schemes below. Each is timed
 with ``set_max_delay -ignore_clock_latency`` at the shorter of the two periods
@@ -563,6 +564,41 @@ bundled transfer of all 19 bits with one request and acknowledge would use about
 60 flops, but an event that comes while a transfer is in flight waits for the
 acknowledge and for its own transfer, and its visibility bound grows to about
 26 ns.
+
+Core-side events
+~~~~~~~~~~~~~~~~
+
+The core-side flags (FLAGS rx_unexpected, site_closed, parity_error and
+gather_dropped) and the 16 ABORTED bits are held in clk_fab like the link-side
+flags. Their events come from clk_core flops in the intake, the gather and the
+combine, mostly as pulses of one clk_core cycle, and a clk_fab flop samples only
+every second clk_core edge. Each event is therefore held for a second cycle in a
+clk_core flop (``core_events_late`` and ``aborted_late``), and the flag takes the
+OR of the event and that copy. An event taken at clk_core edge E is seen at
+whichever of E and E + 1.25 ns is a clk_fab edge. A longer event is seen at one
+or two clk_fab edges, and no event is seen at none.
+
+Each flag's next value is the stretched event, or the flag where the write does
+not clear it. A write that takes effect at W therefore keeps every event seen at
+W or later, which is every event taken at W - 1.25 ns or later, and clears every
+event taken at W - 2.5 ns or earlier. The read value is the flag or the
+stretched event, so a read sampled at E or later returns the flag. The paths from
+the event flops through the OR to the flags and to the read data are clk_core to
+clk_fab paths of one clk_core period, as the status reads are.
+
+The core reset is stretched in the same way (``core_reset_late``), so that a core
+reset of a single clk_core cycle still reaches a clk_fab edge, and it clears
+these flags at every clk_fab edge that sees it. The event flops are in the core
+reset themselves, so the first event after a core reset is taken at the second
+clk_core edge after the reset's last edge or later, which is after the
+stretched reset has ended. The stretch flops need no reset of their own, because
+they follow flops that the core reset clears. The fab reset clears these flags
+as it clears the others.
+
+The scheme uses 41 flops (20 flags and 21 stretch flops). Release 1.1.1 held
+the same flags in clk_core and registered each clear in clk_fab, so a clear was
+high for a whole clk_fab cycle and acted at the two clk_core edges W + 1.25 ns
+and W + 2.5 ns. It also cleared the events taken at W and W + 1.25 ns.
 
 Clocks
 ======

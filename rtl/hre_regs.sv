@@ -53,7 +53,7 @@ module hre_regs
   input  logic [7:0]  rx_lost_in_reset
 );
 
-  localparam logic [7:0] VERSION = 8'h03;
+  localparam logic [7:0] VERSION = 8'h04;
 
   // Register offsets, word index
   localparam logic [9:0] WORD_CTRL = 10'h000;
@@ -84,21 +84,49 @@ module hre_regs
     end
   end
 
-  // Core-side sticky flags
+  // Stretch core-side events and the core reset
+  // A fab flop samples only every second core edge, so each pulse is held for two core cycles and is
+  // seen at one or two fab edges.
+  logic [3:0]  core_events;
+  logic [3:0]  core_events_late;
+  logic [3:0]  core_events_stretched;
+  logic [15:0] aborted_late;
+  logic [15:0] aborted_stretched;
+  logic        core_reset_late;
+  logic        core_reset_stretched;
+
+  assign core_events = {gather_dropped, parity_error, site_closed, rx_unexpected};
+
+  always_ff @(posedge core_clock) begin
+    core_events_late <= core_events;
+    aborted_late <= aborted;
+    core_reset_late <= core_reset;
+  end
+
+  assign core_events_stretched = core_events | core_events_late;
+  assign aborted_stretched = aborted | aborted_late;
+  assign core_reset_stretched = core_reset | core_reset_late;
+
+  // Core-side flags, held in the fab clock
   logic [3:0]  core_flags;
   logic [15:0] aborted_flags;
   logic [3:0]  core_flags_clear;
   logic [15:0] aborted_clear;
+  logic [3:0]  core_flags_read;
+  logic [15:0] aborted_read;
 
-  always_ff @(posedge core_clock) begin
-    if (core_reset || reset) begin
+  always_ff @(posedge clock) begin
+    if (reset || core_reset_stretched) begin
       core_flags <= '0;
       aborted_flags <= '0;
     end else begin
-      core_flags <= (core_flags & ~core_flags_clear) | {gather_dropped, parity_error, site_closed, rx_unexpected};
-      aborted_flags <= (aborted_flags & ~aborted_clear) | aborted;
+      core_flags <= (core_flags & ~core_flags_clear) | core_events_stretched;
+      aborted_flags <= (aborted_flags & ~aborted_clear) | aborted_stretched;
     end
   end
+
+  assign core_flags_read = core_flags | core_events_stretched;
+  assign aborted_read = aborted_flags | aborted_stretched;
 
   // Count link-side events, a two-bit Gray count per channel
   // The counts stay out of the link reset, so that words dropped in a link
@@ -191,7 +219,7 @@ module hre_regs
   logic [31:0] read_value;
   logic [31:0] flags_value;
 
-  assign flags_value = {25'd0, core_flags[3], link_flags_read[2], core_flags[2:0], link_flags_read[1:0]};
+  assign flags_value = {25'd0, core_flags_read[3], link_flags_read[2], core_flags_read[2:0], link_flags_read[1:0]};
 
   always_comb begin
     read_value = '0;
@@ -202,7 +230,7 @@ module hre_regs
       WORD_GATHER: read_value = {30'd0, depth};
       WORD_TREE: read_value = {16'd0, tree_children, 1'b0, tree_parent, 3'd0, tree_root};
       WORD_FLAGS: read_value = flags_value;
-      WORD_ABORTED: read_value = {16'd0, aborted_flags};
+      WORD_ABORTED: read_value = {16'd0, aborted_read};
       WORD_PORTFLAGS: read_value = {16'd0, link_flags_read[18:3]};
       WORD_OPEN: read_value = {16'd0, open_ids};
       WORD_INFO: read_value = {16'd0, VERSION, 4'd0, 4'(LANES)};
@@ -363,19 +391,10 @@ module hre_regs
     end
   end
 
-  // Clear link-side flags at the edge where the write takes effect
+  // Clear flags at the edge where the write takes effect
   assign link_clear[2:0] = (write_commit && write_flags) ? {wdata[5], wdata[1:0]} : 3'd0;
   assign link_clear[18:3] = (write_commit && write_portflags) ? wdata[15:0] : 16'd0;
-
-  // Clear flags on a one write
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      core_flags_clear <= '0;
-      aborted_clear <= '0;
-    end else begin
-      core_flags_clear <= (write_commit && write_flags) ? {wdata[6], wdata[4:2]} : 4'd0;
-      aborted_clear <= (write_commit && write_aborted) ? wdata[15:0] : 16'd0;
-    end
-  end
+  assign core_flags_clear = (write_commit && write_flags) ? {wdata[6], wdata[4:2]} : 4'd0;
+  assign aborted_clear = (write_commit && write_aborted) ? wdata[15:0] : 16'd0;
 
 endmodule

@@ -1586,7 +1586,7 @@ module hre_tb;
       fail($sformatf("INFO %h gives a lane count the bench cannot model", info));
       lanes = 2;
     end
-    info_value = {16'h0000, 8'h03, 4'h0, 4'(lanes)};
+    info_value = {16'h0000, 8'h04, 4'h0, 4'(lanes)};
     halo_flush(1'b0);
     note($sformatf("out of reset, INFO %h, %0d lanes", info, lanes));
   endtask

@@ -646,6 +646,129 @@ module control_regs_tb;
     expect_write(12'h088, 32'hFFFF, 1'b0, "clear after a fab reset trial");
   endtask
 
+  // Core-side events against a clearing write
+  // Input 0 to 3 is rx_unexpected, site_closed, parity_error and gather_dropped, and input 4 two ABORTED bits. An
+  // event is placed by the clk_core edge that samples its input high.
+  localparam longint CORE_PS = 1250;
+
+  function automatic logic [11:0] core_event_address(input int which);
+    return (which == 4) ? 12'h084 : 12'h080;
+  endfunction
+
+  function automatic logic [31:0] core_event_bits(input int which);
+    case (which)
+      0: return 32'h04;
+      1: return 32'h08;
+      2: return 32'h10;
+      3: return 32'h40;
+      default: return 32'h0204;
+    endcase
+  endfunction
+
+  function automatic string core_event_name(input int which);
+    case (which)
+      0: return "FLAGS.rx_unexpected";
+      1: return "FLAGS.site_closed";
+      2: return "FLAGS.parity_error";
+      3: return "FLAGS.gather_dropped";
+      default: return "ABORTED";
+    endcase
+  endfunction
+
+  task automatic drive_core_event(input int which, input bit value);
+    case (which)
+      0: rx_unexpected = value;
+      1: site_closed = value;
+      2: parity_error = value;
+      3: gather_dropped = value;
+      default: aborted = value ? 16'h0204 : 16'h0000;
+    endcase
+  endtask
+
+  // Read around one clearing write with one event at W + offset clk_core cycles
+  // The write keeps an event taken at W - 1.25 ns or later, and a read sampled at the event's edge or later sees it.
+  localparam int CORE_LEAD = 4;
+
+  task automatic core_clear_trial(input int which, input int offset, output bit kept);
+    logic [11:0] address;
+    logic [31:0] bits;
+    logic [31:0] expected;
+    longint      write_edge;
+    longint      event_edge;
+    string       text;
+    string       check;
+    address = core_event_address(which);
+    bits = core_event_bits(which);
+    @(posedge clk_fab);
+    #1;
+    write_edge = $time - 1 + (CORE_LEAD + 2) * FAB_PS;
+    event_edge = write_edge + offset * CORE_PS;
+    kept = (event_edge >= write_edge - CORE_PS);
+    text = $sformatf("%s, event %0d ps from W", core_event_name(which), event_edge - write_edge);
+    for (int step = 0; step < CORE_LEAD; step++) queue.push_back(read_of(address));
+    queue.push_back(write_of(address, bits));
+    repeat (4) queue.push_back(read_of(address));
+    fork
+      run_queue(1'b1);
+      begin
+        #(event_edge - CORE_PS + 1 - $time);
+        drive_core_event(which, 1'b1);
+        #(CORE_PS);
+        drive_core_event(which, 1'b0);
+      end
+    join
+    collect();
+    if (clear_moment.size() != 1 || clear_moment[0] != write_edge) begin
+      fail($sformatf("%s: the write did not take effect at the planned edge", text));
+    end
+    foreach (read_moment[read]) begin
+      expected = (read_moment[read] >= event_edge) ? bits : 32'h0;
+      if (read_moment[read] > write_edge && !kept) expected = 32'h0;
+      if (read_moment[read] < write_edge) check = "before the write";
+      else if (expected != 0 && read_moment[read] < event_edge + FAB_PS) check = "first read at or after the event";
+      else check = "after the clear";
+      if (read_data[read] !== expected) begin
+        trial_misses++;
+        fail($sformatf("%s: read at W %0d ps gave 0x%08h, expected 0x%08h (%s)", text, read_moment[read] - write_edge,
+                       read_data[read], expected, check));
+      end
+    end
+    expect_write(12'h080, 32'h5C, 1'b0, "clear after a core-side trial");
+    expect_write(12'h084, 32'hFFFF, 1'b0, "clear after a core-side trial");
+  endtask
+
+  // Set every core-side flag, assert core_reset for one clk_core cycle, then raise site_closed two cycles later
+  task automatic core_reset_trial(input int phase);
+    string text;
+    text = $sformatf("one-cycle core reset at phase %0d", phase);
+    @(posedge clk_core);
+    #1;
+    for (int which = 0; which < 5; which++) drive_core_event(which, 1'b1);
+    @(posedge clk_core);
+    #1;
+    for (int which = 0; which < 5; which++) drive_core_event(which, 1'b0);
+    fab_cycles(2);
+    expect_read(12'h080, 32'h5C, $sformatf("%s, FLAGS before", text));
+    expect_read(12'h084, 32'h0204, $sformatf("%s, ABORTED before", text));
+    @(posedge clk_fab);
+    repeat (phase) @(posedge clk_core);
+    #1;
+    core_reset = 1'b1;
+    @(posedge clk_core);
+    #1;
+    core_reset = 1'b0;
+    @(posedge clk_core);
+    #1;
+    site_closed = 1'b1;
+    @(posedge clk_core);
+    #1;
+    site_closed = 1'b0;
+    fab_cycles(2);
+    expect_read(12'h080, 32'h08, $sformatf("%s, FLAGS after", text));
+    expect_read(12'h084, 32'h0, $sformatf("%s, ABORTED after", text));
+    expect_write(12'h080, 32'h08, 1'b0, "clear after a core reset trial");
+  endtask
+
   outcome_t result;
   bit       beyond;
   int       trials;
@@ -681,7 +804,7 @@ module control_regs_tb;
     expect_read(12'h000, 32'h0, "CTRL");
     expect_read(12'h008, 32'h0808_0808, "EXTENT");
     expect_read(12'h010, 32'h1, "TREE");
-    expect_read(12'h0FC, 32'h0000_0300 | 32'(hre_pkg::LANES), "INFO");
+    expect_read(12'h0FC, 32'h0000_0400 | 32'(hre_pkg::LANES), "INFO");
     expect_read(12'h040, 32'h0, "IDCFG 0");
 
     $display("control_regs: idle and back-to-back reads");
@@ -697,7 +820,7 @@ module control_regs_tb;
     if (outcome.size() != 5) begin
       fail("back-to-back read count");
     end else begin
-      if (outcome[0].data !== 32'h0808_0808 || outcome[1].data !== 32'h1 || outcome[2].data !== 32'h1 || outcome[3].data !== (32'h300 | 32'(hre_pkg::LANES)) || outcome[4].data !== 32'h0) begin
+      if (outcome[0].data !== 32'h0808_0808 || outcome[1].data !== 32'h1 || outcome[2].data !== 32'h1 || outcome[3].data !== (32'h400 | 32'(hre_pkg::LANES)) || outcome[4].data !== 32'h0) begin
         fail("back-to-back read data");
       end
       foreach (outcome[i]) begin
@@ -812,6 +935,26 @@ module control_regs_tb;
       fail($sformatf("core flag clear: FLAGS 0x%08h ABORTED 0x%08h", outcome[1].data, outcome[3].data));
     end
     expect_write(12'h084, 32'h0200, 1'b0, "ABORTED clear");
+
+    $display("control_regs: core-side events around a clearing write");
+    begin
+      bit    kept;
+      string outcomes;
+      for (int which = 0; which < 5; which++) begin
+        misses_before = trial_misses;
+        outcomes = "";
+        for (int offset = -3; offset <= 2; offset++) begin
+          core_clear_trial(which, offset, kept);
+          if (kept) outcomes = {outcomes, $sformatf(" %0d kept,", offset * CORE_PS)};
+          else outcomes = {outcomes, $sformatf(" %0d cleared,", offset * CORE_PS)};
+        end
+        $display("  %s, required outcome of an event at W plus ps:%s %0d misses", core_event_name(which), outcomes, trial_misses - misses_before);
+      end
+    end
+
+    $display("control_regs: one-cycle core reset");
+    core_reset_trial(0);
+    core_reset_trial(1);
 
     $display("control_regs: link flags");
     @(posedge clk_fab);
