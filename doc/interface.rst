@@ -299,6 +299,16 @@ clear or during a stop therefore waits in the skid buffer, ``site_ready`` falls
 once two sites wait there, and the waiting sites are issued in the next run. A
 site offered while ``site_ready`` is low waits and is never lost.
 
+Each site belongs to the run under which it was transferred. Run falls at the
+clk_fab edge at which the write that clears it takes effect, or at which
+``rst_fab_n`` reaches the registers. A site transferred at that edge or earlier
+belongs to the run that ends. The core sees the fall one clk_core cycle later and
+then drops those of these sites that still wait in the skid buffer. A dropped site
+is not counted or gathered and sets no flag. A site being issued is not dropped
+but completed and counted, as described in Stopping a run. A site transferred at
+any later clk_core edge waits for the next run. The sites are dropped at every
+fall of run, also when no stop starts.
+
 The intake counts the sites of each ID in the order they are accepted, and the
 site whose count reaches the target is the last of that reduction. The count then
 returns to zero and the next site of that ID starts a new reduction. A site whose
@@ -990,29 +1000,37 @@ Stopping a run
 ==============
 
 Clearing run starts a stop, shown by ``STATUS.stopping``, if some ID is open.
-The intake issues no more sites. A site already being issued is completed and
+The intake issues no more sites and drops the stopped run's sites that still wait
+in the skid buffer (Site stream). A site already being issued is completed and
 counted, and each ID with sites counted is drained with its partials discarded.
-The combine drops all unfinished reductions, and all IDs close. A result already in
+The combine drops all unfinished reductions. A result already in
 the result queue (the result output register and the two registers behind it)
 is still delivered, and a reduction word already in the
 holding register is still sent. Sites already in the gather are still
 written to the FIFOs. No other result or reduction word comes from the stopped
-run. The busy bits stay set until all of this is done.
+run. The stop ends once the last discarding drain has finished and the lanes and
+the combine are idle, and all IDs close at that point. The busy bits stay set
+until all of this is done.
 
-Sites in the skid buffer are not discarded by a stop. They wait there, with
-``site_ready`` low once both entries are full, and are issued as the first sites
-of the next run, so the vector unit must stop offering the old run's sites
-before you clear run.
+Sites transferred after the clearing write has taken effect wait in the skid
+buffer, with ``site_ready`` low once both entries are full, and are issued as the
+first sites of the next run. The vector unit must therefore stop offering the old
+run's sites before you clear run. It need not know which of the sites it has
+transferred were issued, because none of them enters the next run.
 
 When no ID is open, for example after a core reset with run still set or after
 every ID has been aborted, clearing run starts no stop and
-``STATUS.stopping`` stays 0.
+``STATUS.stopping`` stays 0. The waiting sites of the run are dropped all the same.
 
-``STATUS.stopping`` is set within one clk_fab cycle of the write that clears run
-and stays set for at least one clk_fab cycle. A write of run = 1 straight after
-the write that clears it therefore gets ERROR when a stop has started. You can
-set run again once ``STATUS[4:1]`` reads 0, and the next run starts with all slots fresh and all
-counts at zero.
+``STATUS.stopping`` is set one clk_core cycle after the clk_fab edge at which
+the clearing write takes effect and stays set for at least two clk_core cycles,
+which is one clk_fab cycle. STATUS is read through a sample taken in clk_core, so
+a read straight after the clearing write (address phase sampled 2.5 ns after the
+write took effect) still returns run_seen = 1 and stopping = 0, and a transfer
+sampled 5 ns after it sees stopping = 1. A write of run = 1 straight after the
+write that clears it is judged at that point and therefore gets ERROR when a stop
+has started. You can set run again once ``STATUS[4:1]`` reads 0, and the next run
+starts with all slots fresh and all counts at zero.
 
 Aborts and closed IDs
 =====================
@@ -1203,6 +1221,10 @@ resource, with the outcome or the statement that the order is free.
      - Waits in the skid buffer and is issued in the next run.
    * - Run is cleared while no ID is open.
      - No stop starts.
+   * - Run falls while sites wait in the skid buffer.
+     - The sites transferred up to the clk_fab edge at which run falls are
+       dropped without a flag, except a site being issued, which is completed
+       and counted. A site transferred later waits for the next run.
    * - A clearing write meets an event of the same flag that reaches the
        register in the same clk_fab cycle.
      - The event wins and the flag stays set.

@@ -214,11 +214,18 @@ module hre_intake
   logic [1:0]   skid_count_next;
   logic         skid_write_select;
   logic         skid_read_select;
+  logic [1:0]   skid_kept;
+  logic         keep_head;
   logic         push;
   logic         pop;
 
+  // Drop the waiting sites when run falls
+  // They were transferred under the run that ends. A site still being issued stays
+  // until its last issue cycle, and a site transferred in the cycle of the fall is
+  // kept for the next run.
   assign push = site_valid & site_ready;
-  assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+  assign skid_kept = run_fall ? 2'(keep_head) : skid_count - 2'(pop);
+  assign skid_count_next = skid_kept + 2'(push);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -228,8 +235,16 @@ module hre_intake
       site_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      skid_write_select <= skid_write_select ^ push;
-      skid_read_select <= skid_read_select ^ pop;
+      if (run_fall & keep_head) begin
+        skid_write_select <= ~skid_read_select ^ push;
+      end else begin
+        skid_write_select <= skid_write_select ^ push;
+      end
+      if (run_fall & ~keep_head) begin
+        skid_read_select <= skid_write_select;
+      end else begin
+        skid_read_select <= skid_read_select ^ pop;
+      end
       site_ready <= skid_count_next != 2'd2;
     end
   end
@@ -324,6 +339,7 @@ module hre_intake
   end
 
   assign pop = discard_site | (site_busy & (issue_cycle == 2'(C - 1)));
+  assign keep_head = site_busy & ~pop;
 
   always_ff @(posedge clock) begin
     if (start_site) begin
@@ -397,13 +413,18 @@ module hre_intake
 
   logic [15:0] abort_now;
   logic [15:0] discard_now;
+  logic        stop_held;
   logic        stop_done;
 
   // Abort every open ID on a link reset
   // A word in flight toward this node can be lost, and nothing here shows its ID.
   assign abort_now = link_reset_in_core ? id_open : '0;
   assign discard_now = counted & ({IDS{stopping}} | ~id_open | abort_now);
-  assign stop_done = stopping & ~drain_any & ~drain_active & ~site_busy & (drain_holdoff == '0) & ~lanes_busy & (&combine_idle);
+
+  // End a stop only after its discarding drains
+  // discard_now raises the drain request of a counted ID one cycle later, so counted
+  // holds the stop as well as drain_any.
+  assign stop_done = stopping & stop_held & ~(|counted) & ~drain_any & ~drain_active & ~site_busy & (drain_holdoff == '0) & ~lanes_busy & (&combine_idle);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -412,6 +433,18 @@ module hre_intake
       stopping <= 1'b1;
     end else if (stop_done) begin
       stopping <= 1'b0;
+    end
+  end
+
+  // Hold a stop for two cycles at least
+  // Run falls at a clk_fab edge, so stopping rises one cycle after it. The register
+  // block reads its clk_core sample of STATUS only at clk_fab edges, which would miss
+  // a stop of one cycle and let a write of run = 1 through.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      stop_held <= 1'b0;
+    end else begin
+      stop_held <= stopping & ~stop_done;
     end
   end
 

@@ -87,6 +87,7 @@ module stream_intake_tb;
   op_t   expected_ops [$];
   site_t expected_gather [$];
   site_t held_sites [$];
+  site_t dropped_sites [$];
   site_t source [$];
 
   // Reference state per ID
@@ -187,6 +188,9 @@ module stream_intake_tb;
   int  slot_written [IDS][SLOTS];
   bit  in_drain = 1'b0;
   int  drain_ops = 0;
+  int  drop_takes = 0;
+  int  stop_cycles = 0;
+  int  stops_seen = 0;
 
   always @(negedge clock) begin
     cycle++;
@@ -220,7 +224,10 @@ module stream_intake_tb;
         first_take = cycle;
       end
       last_take = cycle;
-      if (model_run) begin
+      if (model_run && drop_takes > 0) begin
+        dropped_sites.push_back(source[0]);
+        drop_takes--;
+      end else if (model_run) begin
         model_site(source[0]);
       end else begin
         held_sites.push_back(source[0]);
@@ -237,6 +244,23 @@ module stream_intake_tb;
     if (abort != '0) begin
       aborts_seen++;
       abort_mask |= abort;
+    end
+
+    // Check the length of each stop and that its drains came first
+    if (stopping) begin
+      stop_cycles++;
+    end else if (stop_cycles != 0) begin
+      stops_seen++;
+      if (stop_cycles < 2) begin
+        fail($sformatf("stop lasted %0d cycle", stop_cycles));
+      end
+      if (expected_ops.size() != 0) begin
+        fail($sformatf("stop ended with %0d ops still expected", expected_ops.size()));
+      end
+      if (id_open != '0) begin
+        fail($sformatf("stop ended with IDs %h open", id_open));
+      end
+      stop_cycles = 0;
     end
 
     // Check lane ops against the model
@@ -327,6 +351,17 @@ module stream_intake_tb;
         model_site(held_sites[i]);
       end
       held_sites.delete();
+    end
+  endtask
+
+  // Clear run at this edge and expect the discarding drains of the stop
+  task automatic fall_now();
+    run = 1'b0;
+    model_run = 1'b0;
+    for (int r = 0; r < IDS; r++) begin
+      if (model_count[r] != 0) begin
+        push_drain(r, 1'b1);
+      end
     end
   endtask
 
@@ -526,6 +561,105 @@ module stream_intake_tb;
     wait_idle("core reset");
     if (closed_seen != 6 || id_open != '0) begin
       fail("sites taken after a core reset with run set");
+    end
+
+    // Drop the sites waiting when run falls
+    $display("phase 8: sites waiting when run falls");
+    set_run(1'b0);
+    model_run = 1'b0;
+    wait_idle("clear run after the core reset");
+    set_run(1'b1);
+    wait_cycles(10);
+    closed_seen = 0;
+    closed_expected = 0;
+
+    // Hold a gathered site at the head and one more behind it
+    $display("  two sites waiting behind a stalled gather");
+    gather_ready = 1'b0;
+    drop_takes = 2;
+    source.push_back(random_site(5));
+    source.push_back(random_site(1));
+    wait_idle("sites behind the gather");
+    wait_cycles(4);
+    if (drop_takes != 0 || site_ready) begin
+      fail("sites not waiting behind the stalled gather");
+    end
+    @(negedge clock);
+    fall_now();
+    source.push_back(random_site(2));
+    wait_cycles(4);
+    gather_ready = 1'b1;
+    wait_cycles(30);
+    if (held_sites.size() != 1 || stopping) begin
+      fail($sformatf("%0d sites held after the fall, expected 1", held_sites.size()));
+    end
+    set_run(1'b1);
+    wait_idle("site after a fall behind the gather");
+
+    // Offer a site in the very cycle of the fall, with one site waiting
+    $display("  site taken in the cycle of the fall");
+    gather_ready = 1'b0;
+    drop_takes = 1;
+    source.push_back(random_site(5));
+    wait_idle("site behind the gather");
+    wait_cycles(4);
+    @(negedge clock);
+    #0.02;
+    source.push_back(random_site(3));
+    @(negedge clock);
+    fall_now();
+    wait_cycles(4);
+    gather_ready = 1'b1;
+    wait_cycles(30);
+    if (held_sites.size() != 1 || drop_takes != 0) begin
+      fail($sformatf("%0d sites held after the fall, expected 1", held_sites.size()));
+    end
+    set_run(1'b1);
+    wait_idle("site taken in the cycle of the fall");
+
+    // Let run fall at each cycle of a site's issue, with a second site behind it
+    // A site taken before the cycle of the fall belongs to the run and is dropped unless it is
+    // being issued, in which case it is counted and discarded by the stop's drain. The second
+    // site is taken either the cycle after the first or in the cycle of the fall.
+    for (int late = 0; late < 2; late++) begin
+      for (int offset = 1; offset <= 4; offset++) begin
+        bit    second_held;
+        string second_name;
+        second_held = (late == 1) || (offset == 1);
+        second_name = (late == 1) ? "in the cycle of the fall" : "next";
+        $display("  run falls %0d cycles after a site is taken, second site %s", offset, second_name);
+        @(negedge clock);
+        #0.02;
+        source.push_back(random_site(1));
+        if (late == 0) begin
+          source.push_back(random_site(1));
+        end
+        drop_takes = (offset == 1) ? 1 : 0;
+        @(negedge clock);
+        #0.02;
+        drop_takes = (late == 0) ? 1 : 0;
+        if (late == 1) begin
+          repeat (offset - 1) @(negedge clock);
+          #0.02;
+          source.push_back(random_site(1));
+          @(negedge clock);
+        end else begin
+          repeat (offset) @(negedge clock);
+        end
+        fall_now();
+        wait_idle("site issued at the fall");
+        wait_cycles(30);
+        if (held_sites.size() != int'(second_held) || stopping || id_open != '0) begin
+          fail($sformatf("run falling %0d cycles after a site: %0d sites held, open %h", offset, held_sites.size(), id_open));
+        end
+        drop_takes = 0;
+        set_run(1'b1);
+        wait_cycles(10);
+      end
+    end
+    wait_idle("sites after the falls");
+    if (closed_seen != 0 || dropped_sites.size() != 8 || stops_seen < 10) begin
+      fail($sformatf("%0d closed sites flagged, %0d dropped, %0d stops", closed_seen, dropped_sites.size(), stops_seen));
     end
 
     $display("%0d drains in all", drains_seen);
