@@ -544,12 +544,21 @@ word a clk_link cycle, round robin over the ports, into the child buffer's entry
      - kept until that ID's child add takes it
    * - a broadcast (flag 1) on the parent link of a non-root, for an open ID
      - kept until that ID's reduction takes it
-   * - any other word (closed ID, another link, or the flag not matching the
-       link's role)
+   * - any other word (closed ID, sampled while the IDs were closed, another
+       link, or the flag not matching the link's role)
      - released within 128 clk_core cycles, ``FLAGS.rx_unexpected`` set
 
 With the 8-cycle spacing, two words of storage and the one-a-cycle arbiter keep
 all eight ports going at once without a drop.
+
+Each port notes with every word whether the IDs were closed when it was sampled.
+A word noted closed is never used, even when it is stored after run has risen
+again. For the ports the IDs close when a stop starts, at an abort and at a core
+reset. They open 4.5 ns to 10 ns after the clk_fab edge at which the write that
+sets run takes effect, so a word sampled less than 4.5 ns after that edge is
+discarded, one sampled 10 ns or more after it is kept, and one in between can be
+either. This costs no word of the new run, because runs start from the root down
+and a broadcast answers this node's own partial.
 
 Face gather
 ===========
@@ -700,8 +709,10 @@ Register map
      - combine_busy
      - RO
      - 0
-     - An ID not idle in the combine, a reduction word not yet sent on every
-       target port, or a granted result not yet transferred.
+     - An ID not idle in the combine, a reduction word not yet transferred on
+       every target port, a granted result not yet transferred, a stored word
+       not yet released, or the receive ports settling after the IDs close
+       (Aborts and closed IDs).
    * -
      -
      - [4]
@@ -997,7 +1008,8 @@ the result queue (the result output register and the two registers behind it)
 is still delivered, and a reduction word already in the
 holding register is still sent. Sites already in the gather are still
 written to the FIFOs. No other result or reduction word comes from the stopped
-run. The busy bits stay set until all of this is done.
+run. The busy bits stay set until all of this is done, so a reduction word held
+at a port by ``link_tx_ready`` keeps combine_busy set until it is transferred.
 
 Sites in the skid buffer are not discarded by a stop. They wait there, with
 ``site_ready`` low once both entries are full, and are issued as the first sites
@@ -1032,12 +1044,27 @@ A closed ID stays closed until run next rises. Its sites are discarded with
 
 Keeping aborted IDs closed protects the next reduction from stale words. A
 parent that saw no reset can still send the broadcast of an aborted reduction,
-and the child buffer cannot tell it from the next one, because the tag carries
-only the ID and the broadcast flag. To recover, you must stop all nodes of the
-tree, wait until each reports ``STATUS[4:1]`` as 0 and the links have delivered
-their last words, and then set run again on each node. A parent never
-broadcasts an ID before it has the partial of each child, so a broadcast that
-arrives before this node has sent its partial can only be stale.
+and its tag carries only the ID and the broadcast flag. The receive ports
+therefore note every word sampled while the IDs are closed, and such a word is
+discarded even when it is stored after run has risen again (Link receive).
+
+A word sampled just before the ports see a stop start can be stored some time
+later. ``STATUS.combine_busy`` therefore stays set after a stop starts until
+every such word has been stored and counts as stale. This wait ends 58 ns to
+68 ns after the clk_fab edge at which the write that clears run takes effect,
+and at most 84 ns after the one at which run was set. The scrubber then releases
+the words, and combine_busy stays set until it has. A link reset and a core
+reset empty the receive path, so after an abort the wait is short.
+
+To recover, you must stop all nodes of the tree, and then wait until each
+reports ``STATUS[4:1]`` as 0 and until the links have delivered the last words of
+the stopped run, in either order. Then set run again on each node, from the root
+down. A late word only has to be sampled before the write that sets run takes
+effect. When it is stored after ``STATUS[4:1]`` has read 0, combine_busy is set
+again until the word is released, and a write of run = 1 in that time gets
+ERROR and must be repeated. A parent never broadcasts an ID before it has the
+partial of each child, so a broadcast that arrives before this node has sent its
+partial can only be stale.
 
 A word dropped with ``FLAGS.rx_in_reset`` during a core reset is lost in the
 same way. The core reset leaves every ID closed, so that reduction is not
@@ -1195,8 +1222,9 @@ resource, with the outcome or the statement that the order is free.
      - Cannot happen, as shown below.
    * - A send FIFO or child buffer read and write of one entry.
      - Cannot happen, as shown below.
-   * - A late broadcast for a closed ID.
-     - Discarded, ``rx_unexpected`` set.
+   * - A late word sampled while the IDs are closed.
+     - Discarded, ``rx_unexpected`` set, also when it is stored after run
+       rises again.
    * - A site for a closed ID.
      - Accepted and discarded, ``site_closed`` set.
    * - A site offered while run is clear or during a stop.
@@ -1210,7 +1238,8 @@ resource, with the outcome or the statement that the order is free.
      - Each acts at the edge at which it takes effect (Flags).
    * - A stop meets a result in the result queue (the output register or the
        two registers behind it) or a word in the holding register.
-     - The result is delivered and the word is sent.
+     - The result is delivered and the word is sent. combine_busy stays set
+       until the word is transferred on every target port.
    * - A link reset meets a site being written into the FIFOs.
      - The site is abandoned. The FIFOs publish only whole sites, so the link
        does not send part of it.

@@ -476,6 +476,14 @@ first stages in the same way at their domain's period.
    * - child buffer presence
      - both
      - A write toggle and a read toggle per entry, each through ``hre_sync``.
+       The broadcast flag and the closed note of an entry are written with it
+       and read only while its presence has crossed.
+   * - receive open state
+     - both
+     - A level toward clk_link and its echo back, through ``hre_sync``. The
+       level changes only once the echo matches it, and the echo falls 25
+       clk_link cycles after the level, which covers the 18 cycles that a word
+       can take from its sample edge to the child buffer.
    * - holding register
      - core to link
      - Toggle request and toggle acknowledge through ``hre_sync``, with the

@@ -10,14 +10,19 @@ module hre_child_buf
   input  logic [7:0]   stored_valid,
   input  logic [63:0]  stored_data [8],
   input  logic [4:0]   stored_tag [8],
+  input  logic [7:0]   stored_closed,
   output logic [7:0]   stored_take,
   output logic [7:0]   occupied,
+  output logic         ids_open_link,
 
   // Core side
   input  logic         core_clock,
   input  logic         core_reset,
   output logic [127:0] present,
   output logic [127:0] broadcast,
+  output logic [127:0] closed,
+  input  logic         ids_open,
+  output logic         closing,
   input  logic         read_enable,
   input  logic [6:0]   read_address,
   output logic [63:0]  read_data,
@@ -51,6 +56,7 @@ module hre_child_buf
   logic [2:0]  word_port;
   logic [4:0]  word_tag;
   logic [63:0] word_data;
+  logic        word_closed;
 
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
@@ -69,6 +75,7 @@ module hre_child_buf
       word_port <= grant_port;
       word_tag <= stored_tag[grant_port];
       word_data <= stored_data[grant_port];
+      word_closed <= stored_closed[grant_port];
     end
   end
 
@@ -76,6 +83,7 @@ module hre_child_buf
   logic [127:0] write_toggle;
   logic [127:0] read_toggle_link;
   logic [127:0] broadcast_flag;
+  logic [127:0] closed_flag;
   logic [6:0]   word_entry;
   logic         entry_busy;
   logic         word_write;
@@ -98,6 +106,15 @@ module hre_child_buf
         broadcast_flag[word_entry] <= word_tag[4];
       end
       occupied <= word_drop ? (8'd1 << word_port) : 8'd0;
+    end
+  end
+
+  // Keep the closed note of each entry beside its broadcast flag
+  always_ff @(posedge link_clock) begin
+    if (link_reset) begin
+      closed_flag <= '0;
+    end else if (word_write) begin
+      closed_flag[word_entry] <= word_closed;
     end
   end
 
@@ -159,5 +176,58 @@ module hre_child_buf
 
   assign present = write_toggle_core ^ read_toggle;
   assign broadcast = broadcast_flag;
+  assign closed = closed_flag;
+
+  // Pass the open state of the IDs to the link side
+  // The request follows the IDs only once the link side has echoed its last value. A close then
+  // always waits out the settle time, even after a run too short for the link side to see.
+  logic open_request;
+  logic open_echo;
+  logic open_echo_core;
+
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      open_request <= 1'b0;
+    end else if (open_request == open_echo_core) begin
+      open_request <= ids_open;
+    end
+  end
+
+  hre_sync #(.WIDTH(1)) u_open_sync (
+    .clock (link_clock),
+    .in    (open_request),
+    .out   (ids_open_link)
+  );
+
+  // Echo a close once every word sampled while open has been written
+  // A word waits in its port behind at most one other, and each waits for at most seven other
+  // ports, so it is written within 18 cycles of its sample edge. The echo falls 25 cycles after
+  // the close reaches this side.
+  localparam int SETTLE = 24;
+
+  logic [4:0] settle_count;
+
+  always_ff @(posedge link_clock) begin
+    if (link_reset) begin
+      settle_count <= '0;
+      open_echo <= 1'b0;
+    end else if (ids_open_link) begin
+      settle_count <= 5'(SETTLE);
+      open_echo <= 1'b1;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 5'd1;
+    end else begin
+      open_echo <= 1'b0;
+    end
+  end
+
+  hre_sync #(.WIDTH(1)) u_echo_sync (
+    .clock (core_clock),
+    .in    (open_echo),
+    .out   (open_echo_core)
+  );
+
+  // Report a close until its echo returns
+  assign closing = (open_request && !ids_open) || (!open_request && open_echo_core);
 
 endmodule

@@ -29,6 +29,8 @@ module hre_combine
   // Child buffer
   input  logic [127:0] present,
   input  logic [127:0] broadcast,
+  input  logic [127:0] closed,
+  input  logic         closing,
   output logic         read_enable,
   output logic [6:0]   read_address,
   input  logic [63:0]  read_data,
@@ -355,14 +357,15 @@ module hre_combine
 
   // Register the presence of each ID's next word
   // The flags are one cycle old when picked. That is safe because a read blocks the next pick for
-  // three cycles, and a word only leaves early through the scrubber once its ID is dropped.
+  // three cycles, and a word that can be picked only leaves early through the scrubber once its ID
+  // is dropped.
   logic [15:0] child_waiting;
   logic [15:0] parent_waiting;
 
   always_ff @(posedge clock) begin
     for (int r = 0; r < 16; r++) begin
-      child_waiting[r] <= |(child_next[r] & present[8 * r +: 8] & ~broadcast[8 * r +: 8]);
-      parent_waiting[r] <= present[8 * r + int'(copy_parent)] && broadcast[8 * r + int'(copy_parent)];
+      child_waiting[r] <= |(child_next[r] & present[8 * r +: 8] & ~broadcast[8 * r +: 8] & ~closed[8 * r +: 8]);
+      parent_waiting[r] <= present[8 * r + int'(copy_parent)] && broadcast[8 * r + int'(copy_parent)] && !closed[8 * r + int'(copy_parent)];
     end
   end
 
@@ -438,7 +441,7 @@ module hre_combine
 
   assign scrub_rid = scrub_index[6:3];
   assign scrub_link = scrub_index[2:0];
-  assign scrub_expected = id_open[scrub_rid] && ((copy_children[scrub_link] && !broadcast[scrub_index]) || (!copy_root && (copy_parent == scrub_link) && broadcast[scrub_index]));
+  assign scrub_expected = id_open[scrub_rid] && !closed[scrub_index] && ((copy_children[scrub_link] && !broadcast[scrub_index]) || (!copy_root && (copy_parent == scrub_link) && broadcast[scrub_index]));
   assign scrub_found = present[scrub_index] && !scrub_expected && !(release_enable && (release_address == scrub_index));
   assign scrub_go = scrub_hit && !read_granted && !(release_enable && (release_address == scrub_entry));
 
@@ -849,13 +852,14 @@ module hre_combine
 
   // Find stored words that the scrubber still has to release
   // Words of a stopping run count as stale from the start of the stop, so that the engine does
-  // not read idle in the cycles between the IDs closing and the scrubber seeing them.
+  // not read idle in the cycles between the IDs closing and the scrubber seeing them. A word
+  // sampled while the IDs were closed is stale in any run.
   logic [127:0] entry_kept;
   logic         stale_present;
 
   always_comb begin
     for (int e = 0; e < 128; e++) begin
-      entry_kept[e] = id_open[e / 8] && !stop && ((copy_children[e % 8] && !broadcast[e]) || (!copy_root && (copy_parent == 3'(e % 8)) && broadcast[e]));
+      entry_kept[e] = id_open[e / 8] && !stop && !closed[e] && ((copy_children[e % 8] && !broadcast[e]) || (!copy_root && (copy_parent == 3'(e % 8)) && broadcast[e]));
     end
   end
 
@@ -896,7 +900,7 @@ module hre_combine
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= |active || fold_active || (arrival_count != 3'd0) || pipeline_busy || read_granted || read_enable || data_valid || child_pending || holding_granted || !holding_free || result_granted || staging_valid || skid_valid || result_valid || stale_present || (release_settle != '0);
+      busy <= |active || fold_active || (arrival_count != 3'd0) || pipeline_busy || read_granted || read_enable || data_valid || child_pending || holding_granted || !holding_free || result_granted || staging_valid || skid_valid || result_valid || stale_present || (release_settle != '0) || closing;
     end
   end
 

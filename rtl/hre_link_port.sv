@@ -32,9 +32,11 @@ module hre_link_port
   input  logic [4:0]  rx_tag,
 
   // Stored receive words
+  input  logic        ids_open,
   output logic        stored_valid,
   output logic [63:0] stored_data,
   output logic [4:0]  stored_tag,
+  output logic        stored_closed,
   input  logic        stored_take,
   output logic        rx_overrun,
   output logic        rx_lost_in_reset
@@ -61,8 +63,9 @@ module hre_link_port
   logic [5:0]  next_class;
 
   // Track the reduction word in the output register
+  // The holding register is told only after the transfer, so that it stays busy while the word waits.
   assign reduction_left = held_reduction & ~holding_reduction;
-  assign reduction_taken = holding_reduction & ~held_reduction;
+  assign reduction_taken = reduction_left;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -165,6 +168,8 @@ module hre_link_port
   end
 
   // Store up to two received words
+  // Each word notes whether the IDs were closed at its sample edge. A late word of a stopped run
+  // can reach the child buffer after run rises again, and the note keeps it from the new run.
   logic        rx_blocked;
   logic        arriving;
   logic        accept;
@@ -172,6 +177,7 @@ module hre_link_port
   logic [1:0]  stored_count;
   logic [63:0] entry_data [2];
   logic [4:0]  entry_tag [2];
+  logic        entry_closed [2];
 
   assign rx_blocked = reset | core_reset_in_link;
   assign arriving = rx_valid_in & ~rx_blocked;
@@ -190,16 +196,19 @@ module hre_link_port
     if (shift | (stored_count == '0)) begin
       entry_data[0] <= (stored_count == 2'd2) ? entry_data[1] : rx_data_in;
       entry_tag[0] <= (stored_count == 2'd2) ? entry_tag[1] : rx_tag_in;
+      entry_closed[0] <= (stored_count == 2'd2) ? entry_closed[1] : !ids_open;
     end
     if (accept) begin
       entry_data[1] <= rx_data_in;
       entry_tag[1] <= rx_tag_in;
+      entry_closed[1] <= !ids_open;
     end
   end
 
   assign stored_valid = stored_count != '0;
   assign stored_data = entry_data[0];
   assign stored_tag = entry_tag[0];
+  assign stored_closed = entry_closed[0];
 
   // Flag dropped words
   always_ff @(posedge clock) begin

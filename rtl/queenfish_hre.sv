@@ -183,12 +183,17 @@ module queenfish_hre
   logic [7:0]   stored_valid;
   logic [63:0]  stored_data [8];
   logic [4:0]   stored_tag [8];
+  logic [7:0]   stored_closed;
   logic [7:0]   stored_take;
   logic [7:0]   rx_overrun;
   logic [7:0]   rx_lost_in_reset;
   logic [7:0]   rx_occupied;
   logic [127:0] present;
   logic [127:0] broadcast;
+  logic [127:0] closed;
+  logic         ids_open;
+  logic         ids_open_link;
+  logic         receive_closing;
   logic         read_enable;
   logic [6:0]   read_address;
   logic [63:0]  read_data;
@@ -396,14 +401,21 @@ module queenfish_hre
       .rx_valid            (link_rx_valid[k]),
       .rx_data             (link_rx_data[64 * k +: 64]),
       .rx_tag              (link_rx_tag[5 * k +: 5]),
+      .ids_open            (ids_open_link),
       .stored_valid        (stored_valid[k]),
       .stored_data         (stored_data[k]),
       .stored_tag          (stored_tag[k]),
+      .stored_closed       (stored_closed[k]),
       .stored_take         (stored_take[k]),
       .rx_overrun          (rx_overrun[k]),
       .rx_lost_in_reset    (rx_lost_in_reset[k])
     );
   end
+
+  // Open state of the IDs for the receive ports
+  // Every ID opens and closes with the others, so bit 0 stands for all of them. A stop counts as
+  // closed, because no word received during a stop is used.
+  assign ids_open = id_open[0] & ~stop;
 
   hre_child_buf u_child (
     .link_clock      (clk_link),
@@ -412,12 +424,17 @@ module queenfish_hre
     .stored_valid    (stored_valid),
     .stored_data     (stored_data),
     .stored_tag      (stored_tag),
+    .stored_closed   (stored_closed),
     .stored_take     (stored_take),
     .occupied        (rx_occupied),
+    .ids_open_link   (ids_open_link),
     .core_clock      (clk_core),
     .core_reset      (core_side_reset),
     .present         (present),
     .broadcast       (broadcast),
+    .closed          (closed),
+    .ids_open        (ids_open),
+    .closing         (receive_closing),
     .read_enable     (read_enable),
     .read_address    (read_address),
     .read_data       (read_data),
@@ -446,6 +463,8 @@ module queenfish_hre
     .busy                (combine_busy),
     .present             (present),
     .broadcast           (broadcast),
+    .closed              (closed),
+    .closing             (receive_closing),
     .read_enable         (read_enable),
     .read_address        (read_address),
     .read_data           (read_data),

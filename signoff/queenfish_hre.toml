@@ -51,6 +51,11 @@ reason = "Toggle handshake of the combine's holding register toward the link por
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_child.open_request", "u_child.open_echo"]
+reason = "Open state of the IDs toward the receive ports and its echo back once every word sampled while open has been written, a level handshake with each level through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_regs.event_gray_low", "u_regs.event_gray_high"]
 reason = "Two-bit Gray count of each link-side event channel, stepping at most once a clk_link cycle, each bit through its own two-flop synchronizer and compared in clk_fab with its last sample"
 
@@ -63,6 +68,11 @@ reason = "Holding register of a reduction word, stable from the request toggle u
 scheme = "qualified"
 from = ["u_child.broadcast"]
 reason = "Broadcast flag of a child entry, written with the entry and read by the combine only after the entry's write toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_child.closed"]
+reason = "Closed note of a child entry, written with the entry and read by the combine only after the entry's write toggle is synchronized"
 
 [[crossing]]
 scheme = "static"

@@ -15,10 +15,15 @@ module control_child_buf_tb;
   logic [7:0]   stored_valid;
   logic [63:0]  stored_data [8];
   logic [4:0]   stored_tag [8];
+  logic [7:0]   stored_closed;
   logic [7:0]   stored_take;
   logic [7:0]   occupied;
+  logic         ids_open_link;
   logic [127:0] present;
   logic [127:0] broadcast;
+  logic [127:0] closed;
+  logic         ids_open = 1'b0;
+  logic         closing;
   logic         read_enable = 1'b0;
   logic [6:0]   read_address = '0;
   logic [63:0]  read_data;
@@ -28,9 +33,11 @@ module control_child_buf_tb;
   hre_child_buf u_child (
     .link_clock (link_clock), .link_reset (link_reset), .test_enable (1'b0),
     .stored_valid (stored_valid), .stored_data (stored_data), .stored_tag (stored_tag),
-    .stored_take (stored_take), .occupied (occupied),
+    .stored_closed (stored_closed), .stored_take (stored_take), .occupied (occupied),
+    .ids_open_link (ids_open_link),
     .core_clock (core_clock), .core_reset (core_reset),
-    .present (present), .broadcast (broadcast),
+    .present (present), .broadcast (broadcast), .closed (closed),
+    .ids_open (ids_open), .closing (closing),
     .read_enable (read_enable), .read_address (read_address), .read_data (read_data),
     .release_enable (release_enable), .release_address (release_address)
   );
@@ -46,6 +53,7 @@ module control_child_buf_tb;
   typedef struct {
     logic [63:0] data;
     logic [4:0]  tag;
+    logic        closed;
   } word_t;
 
   word_t port_queue [8][$];
@@ -58,6 +66,7 @@ module control_child_buf_tb;
       stored_valid[k] = (port_queue[k].size() > 0);
       stored_data[k] = stored_valid[k] ? port_queue[k][0].data : '0;
       stored_tag[k] = stored_valid[k] ? port_queue[k][0].tag : '0;
+      stored_closed[k] = stored_valid[k] ? port_queue[k][0].closed : 1'b0;
     end
   end
 
@@ -98,8 +107,8 @@ module control_child_buf_tb;
     return {16'hC0DE, 8'(serial), 8'(rid), 8'(link), 24'h5A5A5A};
   endfunction
 
-  task automatic send(input int port, input int rid, input bit bcast, input logic [63:0] data);
-    port_queue[port].push_back('{data: data, tag: {bcast, 4'(rid)}});
+  task automatic send(input int port, input int rid, input bit bcast, input logic [63:0] data, input bit closed_note = 1'b0);
+    port_queue[port].push_back('{data: data, tag: {bcast, 4'(rid)}, closed: closed_note});
   endtask
 
   task automatic core_cycles(input int count);
@@ -210,6 +219,80 @@ module control_child_buf_tb;
       fail("second word for a busy entry not dropped");
     end
     take_entry(9 * 8 + 6, pattern(9, 6, 1), 1'b1);
+
+    $display("control_child_buf: closed notes");
+    send(2, 10, 1'b1, pattern(10, 2, 1), 1'b1);
+    send(3, 10, 1'b0, pattern(10, 3, 1));
+    repeat (6) @(posedge link_clock);
+    core_cycles(3);
+    if (present[10 * 8 + 2] !== 1'b1 || closed[10 * 8 + 2] !== 1'b1 || broadcast[10 * 8 + 2] !== 1'b1) begin
+      fail("closed note not kept with its entry");
+    end
+    if (present[10 * 8 + 3] !== 1'b1 || closed[10 * 8 + 3] !== 1'b0) begin
+      fail("open word noted closed");
+    end
+    take_entry(10 * 8 + 2, pattern(10, 2, 1), 1'b1);
+    repeat (4) @(posedge link_clock);
+    send(2, 10, 1'b1, pattern(10, 2, 2));
+    repeat (6) @(posedge link_clock);
+    core_cycles(3);
+    if (present[10 * 8 + 2] !== 1'b1 || closed[10 * 8 + 2] !== 1'b0) begin
+      fail("closed note outlived its entry");
+    end
+    take_entry(10 * 8 + 2, pattern(10, 2, 2), 1'b1);
+    take_entry(10 * 8 + 3, pattern(10, 3, 1), 1'b1);
+
+    $display("control_child_buf: open state and its echo");
+    if (closing !== 1'b0 || ids_open_link !== 1'b0) begin
+      fail("closing before any run");
+    end
+    ids_open = 1'b1;
+    fork
+      begin
+        repeat (20) @(posedge core_clock);
+      end
+      begin
+        @(posedge core_clock iff closing);
+        fail("closing while opening");
+      end
+    join_any
+    disable fork;
+    if (ids_open_link !== 1'b1) begin
+      fail("link side does not see the IDs open");
+    end
+    core_cycles(20);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      realtime closed_at;
+      realtime settled;
+      bit      link_closed;
+      // Close after a long run, then after a run of one clk_core cycle
+      if (pulse == 1) begin
+        ids_open = 1'b1;
+        core_cycles(1);
+      end
+      ids_open = 1'b0;
+      closed_at = $realtime;
+      link_closed = 1'b0;
+      core_cycles(1);
+      while (closing === 1'b1 && $realtime - closed_at < 200_000) begin
+        if (ids_open_link === 1'b0) begin
+          link_closed = 1'b1;
+        end
+        core_cycles(1);
+      end
+      settled = $realtime - closed_at;
+      if (pulse == 1) begin
+        $display("  closing held %0.1f ns after a run of one clk_core cycle", settled / 1000.0);
+      end else begin
+        $display("  closing held %0.1f ns after a long run", settled / 1000.0);
+      end
+      if (!link_closed || ids_open_link !== 1'b0) begin
+        fail("closing fell before the link side saw the IDs closed");
+      end
+      if (settled < 50_000 || settled > 70_000) begin
+        fail($sformatf("closing held %0.1f ns, expected 50 to 70 ns", settled / 1000.0));
+      end
+    end
 
     $display("control_child_buf: link reset clears presence");
     link_reset = 1'b1;

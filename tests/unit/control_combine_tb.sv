@@ -32,6 +32,8 @@ module control_combine_tb;
   logic             busy;
   logic [127:0]     present = '0;
   logic [127:0]     broadcast = '0;
+  logic [127:0]     closed = '0;
+  logic             closing = 1'b0;
   logic             read_enable;
   logic [6:0]       read_address;
   logic [63:0]      read_data;
@@ -55,7 +57,7 @@ module control_combine_tb;
     .copy_root (copy_root), .copy_parent (copy_parent), .copy_children (copy_children),
     .id_open (id_open), .stop (stop), .abort (abort),
     .combine_can_drain (combine_can_drain), .combine_idle (combine_idle), .busy (busy),
-    .present (present), .broadcast (broadcast),
+    .present (present), .broadcast (broadcast), .closed (closed), .closing (closing),
     .read_enable (read_enable), .read_address (read_address), .read_data (read_data),
     .release_enable (release_enable), .release_address (release_address),
     .result_valid (result_valid), .result_ready (result_ready), .result_data (result_data),
@@ -98,11 +100,12 @@ module control_combine_tb;
     end
   end
 
-  task automatic put_entry(input int rid, input int link, input logic [63:0] data, input bit bcast);
+  task automatic put_entry(input int rid, input int link, input logic [63:0] data, input bit bcast, input bit closed_note = 1'b0);
     @(posedge clock);
     #1;
     entry_value[8 * rid + link] = data;
     broadcast[8 * rid + link] = bcast;
+    closed[8 * rid + link] = closed_note;
     present[8 * rid + link] = 1'b1;
   endtask
 
@@ -441,6 +444,55 @@ module control_combine_tb;
     link_reset = 1'b0;
     wait_idle(40, "link reset");
     wait_cycles(10);
+
+    $display("control_combine: words noted closed while the IDs are open");
+    sent.delete();
+    results.delete();
+    releases = 0;
+    unexpected_count = 0;
+    copy_root = 1'b1;
+    copy_children = 8'h02;
+    put_entry(12, 1, 64'h5, 1'b0, 1'b1);
+    drain(12, 1, 1'b0);
+    lane_sum = fold(partial_set);
+    wait_cycles(200);
+    if (unexpected_count != 1 || releases != 1 || present[12 * 8 + 1]) begin
+      fail($sformatf("closed child word: unexpected count %0d releases %0d", unexpected_count, releases));
+    end
+    if (sent.size() != 0 || results.size() != 0) begin
+      fail("closed child word was added");
+    end
+    child_value[1] = draw();
+    put_entry(12, 1, $realtobits(child_value[1]), 1'b0);
+    wait_idle(200, "closed child word");
+    expect_sent(0, 1, lane_sum + child_value[1], 12, 1'b1, "broadcast after a closed child word");
+    copy_root = 1'b0;
+    copy_parent = 3'd3;
+    copy_children = 8'h00;
+    put_entry(13, 3, 64'h6, 1'b1, 1'b1);
+    drain(13, 4, 1'b0);
+    lane_sum = fold(partial_set);
+    wait_cycles(200);
+    if (unexpected_count != 2 || releases != 3) begin
+      fail($sformatf("closed broadcast: unexpected count %0d releases %0d", unexpected_count, releases));
+    end
+    if (results.size() != 1 || combine_idle[13]) begin
+      fail("closed broadcast was taken");
+    end
+    put_entry(13, 3, $realtobits(lane_sum), 1'b1);
+    wait_idle(200, "closed broadcast");
+    if (results.size() != 2 || results[1].rid != 4'd13 || results[1].data !== $realtobits(lane_sum)) begin
+      fail("result after a closed broadcast");
+    end
+
+    $display("control_combine: busy while the link side settles");
+    closing = 1'b1;
+    wait_cycles(3);
+    if (!busy) begin
+      fail("not busy while closing");
+    end
+    closing = 1'b0;
+    wait_idle(3, "closing");
 
     if (errors == 0) begin
       $display("control_combine: PASS");

@@ -23,9 +23,11 @@ module stream_link_port_tb;
   logic        rx_valid = 1'b0;
   logic [63:0] rx_data = '0;
   logic [4:0]  rx_tag = '0;
+  logic        ids_open = 1'b1;
   logic        stored_valid;
   logic [63:0] stored_data;
   logic [4:0]  stored_tag;
+  logic        stored_closed;
   logic        stored_take = 1'b0;
   logic        rx_overrun;
   logic        rx_lost_in_reset;
@@ -93,6 +95,7 @@ module stream_link_port_tb;
   bit resync = 1'b0;
 
   bit pop_seen = 1'b0;
+  bit taken_due = 1'b0;
 
   always @(negedge clock) begin
     cycle++;
@@ -102,6 +105,12 @@ module stream_link_port_tb;
     #0.1;
     pop_seen = halo_pop;
     taken_seen = reduction_taken;
+
+    // Expect the taken pulse in the cycle after each reduction transfer
+    if (!reset && reduction_taken != taken_due) begin
+      fail(taken_due ? "no taken pulse after a reduction transfer" : "taken pulse without a reduction transfer");
+    end
+    taken_due = 1'b0;
     if (!reset) begin
       if (held_valid && !(tx_valid && tx_data == held_data && tx_class == held_class)) begin
         fail("word changed while not ready");
@@ -119,6 +128,7 @@ module stream_link_port_tb;
               closest_gap = cycle - last_reduction_transfer;
             end
             last_reduction_transfer = cycle;
+            taken_due = 1'b1;
             if (tx_data != 64'(reduction_expected) * 64'h1_0000_0001 + 64'(reduction_expected % 32)) begin
               fail($sformatf("reduction word %h out of order", tx_data));
             end
@@ -166,7 +176,7 @@ module stream_link_port_tb;
   end
 
   // Watch the receive side
-  logic [68:0] rx_expected [$];
+  logic [69:0] rx_expected [$];
   int overruns = 0;
   int lost = 0;
   int stored_seen = 0;
@@ -183,8 +193,8 @@ module stream_link_port_tb;
       if (rx_expected.size() == 0) begin
         fail("unexpected stored word");
       end else begin
-        if ({stored_tag, stored_data} != rx_expected[0]) begin
-          fail($sformatf("stored word %h, expected %h", {stored_tag, stored_data}, rx_expected[0]));
+        if ({stored_closed, stored_tag, stored_data} != rx_expected[0]) begin
+          fail($sformatf("stored word %h, expected %h", {stored_closed, stored_tag, stored_data}, rx_expected[0]));
         end
         void'(rx_expected.pop_front());
       end
@@ -197,7 +207,7 @@ module stream_link_port_tb;
     rx_data = data;
     rx_tag = tag;
     if (expect_kept) begin
-      rx_expected.push_back({tag, data});
+      rx_expected.push_back({!ids_open, tag, data});
     end
     @(negedge clock);
     rx_valid = 1'b0;
@@ -328,8 +338,30 @@ module stream_link_port_tb;
       fail("take in the arrival cycle lost a word");
     end
 
+    // Note the words sampled while the IDs are closed, in the cycle after the sample edge
+    $display("phase 8: closed notes");
+    ids_open = 1'b0;
+    send_rx(64'd5000, 5'd3, 1'b1);
+    @(negedge clock);
+    ids_open = 1'b1;
+    send_rx(64'd5001, 5'd3, 1'b1);
+    repeat (2) @(negedge clock);
+    stored_take = 1'b1;
+    repeat (2) @(negedge clock);
+    stored_take = 1'b0;
+    ids_open = 1'b0;
+    send_rx(64'd5002, 5'd4, 1'b1);
+    repeat (2) @(negedge clock);
+    ids_open = 1'b1;
+    stored_take = 1'b1;
+    @(negedge clock);
+    stored_take = 1'b0;
+    if (rx_expected.size() != 0) begin
+      fail("closed notes: words not stored");
+    end
+
     // Drop words in reset
-    $display("phase 8: receive in reset");
+    $display("phase 9: receive in reset");
     core_reset_in_link = 1'b1;
     send_rx(64'd4000, 5'd1, 1'b0);
     repeat (3) @(negedge clock);
