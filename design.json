@@ -4,6 +4,7 @@
     "rtl/hre_pkg.sv",
     "rtl/hre_sync.sv",
     "rtl/hre_reset_sync.sv",
+    "rtl/hre_reset_bridge.sv",
     "rtl/hre_clock_gate.sv",
     "rtl/hre_sram_128x64.sv",
     "rtl/hre_fp64_add.sv",

@@ -1048,7 +1048,16 @@ Resets
 ======
 
 Each reset can be asserted alone. A reset reaches its domain two cycles
-after the pin falls and leaves it two cycles after the pin rises.
+after the pin falls and leaves it two cycles after the pin rises. A pulse acts
+as the table says however short it is, as long as at least one rising edge of
+the pin's own clock samples it low. A pulse that no edge samples has no effect.
+
+The send FIFOs, the child buffer and the holding register each have a side in
+clk_core and a side in clk_link. ``rst_core_n`` and ``rst_link_n`` each reset
+both sides through a handshake between the two clocks, and neither side leaves
+reset before the other has been reset. The other domain's side is therefore
+reset a few cycles after the pin falls, and the link logic can stay in reset
+for some cycles after the pin rises (Quiet time after a reset).
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -1058,10 +1067,9 @@ after the pin falls and leaves it two cycles after the pin rises.
      - What is reset
      - What traffic and software see
    * - ``rst_core_n``
-     - Intake, lanes, gather, combine, the core sides of the send FIFOs, of
-       the child buffer and of the holding register. Their link sides are
-       reset through the core reset carried into clk_link. Core-side flags,
-       ABORTED and OPEN.
+     - Intake, lanes, gather, combine, core-side flags, ABORTED and OPEN.
+       Both sides of the send FIFOs, of the child buffer and of the holding
+       register.
      - ``site_ready`` and ``result_valid`` are low, and a result in the
        output register is lost. Queued halo words and stored child words are
        lost, and a partly sent halo site is completed with kind-3 words.
@@ -1071,9 +1079,8 @@ after the pin falls and leaves it two cycles after the pin rises.
        ``site_closed``. With run 0 they wait in the skid buffer. A rise of
        run while the core is in reset is not seen.
    * - ``rst_link_n``
-     - Link ports, the link sides of the send FIFOs, the child buffer and the
-       holding register, and through the link reset carried into clk_core
-       their core sides and the gather's word count. No flag.
+     - Link ports and the gather's word count. Both sides of the send FIFOs,
+       of the child buffer and of the holding register. No flag.
      - ``link_tx_valid`` is low. Queued halo words, stored child words and a
        pending reduction word are lost, and framing restarts. Receive words
        are dropped with ``rx_in_reset``. Words already held in a port's
@@ -1092,8 +1099,10 @@ after the pin falls and leaves it two cycles after the pin rises.
 Quiet time after a reset
 ------------------------
 
-Times are counted from the rise of the pin. The testbench must drive the pin so
-that it does not rise within setup or hold of a clock edge.
+Times are counted from the rise of the pin, and after a short pulse also from
+the first edge that samples the pin low. The testbench must drive the pin so
+that it does not rise within setup or hold of a clock edge. The figures allow
+each synchronizer inside the engine one late resolution.
 
 .. list-table:: Quiet times
    :header-rows: 1
@@ -1111,17 +1120,30 @@ that it does not rise within setup or hold of a clock edge.
        edge.
    * - ``rst_link_n``
      - link receive
-     - the first 3 rising clk_link edges
-     - Dropped with ``rx_in_reset``. A word sampled at the fourth edge or
-       later is stored.
+     - up to the later of two rising clk_link edges: the third after the
+       rise, and the eleventh counted from the first edge that samples the
+       pin low
+     - Dropped with ``rx_in_reset``. A word sampled at that edge or later is
+       stored. After a pulse that 8 or more edges sample low, that is the
+       third edge after the rise.
    * - ``rst_link_n``
      - link transmit
-     - until the link logic leaves reset
+     - until the link logic leaves reset, at the edge of the row above
      - ``link_tx_valid`` stays low.
+   * - ``rst_link_n``
+     - AHB-Lite, a write that sets run
+     - up to 3 clk_core cycles after the edge of the link receive row
+     - The core opens the IDs, and the link reset aborts them at once
+       (Aborts and closed IDs).
    * - ``rst_core_n``
      - link receive
-     - up to 3 clk_core cycles plus 3 clk_link cycles
-     - Dropped with ``rx_in_reset``. A word after that time is stored.
+     - up to 5 clk_link cycles after the later of two rising clk_core edges:
+       the third after the rise, and the fifteenth counted from the first
+       edge that samples the pin low
+     - Dropped with ``rx_in_reset``. A word sampled at or after the end of
+       that time is stored. After a pulse that 12 or more edges sample low,
+       the time ends 5 clk_link cycles after the third clk_core edge after
+       the rise.
    * - ``rst_core_n``
      - site stream
      - until ``site_ready`` rises, at the third rising clk_core edge at the

@@ -92,6 +92,11 @@ FIFOs and carry reduction words in both directions.
      - ``hre_regs``
      - AHB-Lite slave on clk_fab with the control, configuration, status and
        flag registers.
+   * - reset bridge
+     - ``hre_reset_bridge``
+     - Reset handshake between clk_core and clk_link that resets both sides
+       of every two-clock structure together and says when each side may
+       clear what the other side reads.
    * - wrappers
      - ``hre_sram_128x64``, ``hre_clock_gate``, ``hre_sync``,
        ``hre_reset_sync``
@@ -484,10 +489,15 @@ first stages in the same way at their domain's period.
      - link to fab
      - A two-bit Gray count per event channel through ``hre_sync``, compared
        in clk_fab with its last sample.
-   * - resets
+   * - core and link resets
      - each way
-     - A further ``hre_reset_sync`` in the receiving domain, fed by the
-       sending domain's synchronized reset level.
+     - A request held until its acknowledge returns, through ``hre_sync``,
+       and an echo of the synchronized request sent back as the acknowledge,
+       through ``hre_sync`` (Resets).
+   * - fab reset
+     - fab to link
+     - A further ``hre_reset_sync`` in clk_link, fed by the fab domain's
+       synchronized reset level.
 
 Each first stage of a synchronizer feeds only its second stage.
 
@@ -800,35 +810,112 @@ pins. Each passes through ``hre_reset_sync``, two flops that sample the pin leve
 so both assertion and release reach the logic two cycles late. Each internal
 reset is synchronous, because the ASAP7 scan flops have no asynchronous reset.
 
-A reset of one domain is carried into each other domain that shares a two-clock
-structure with it, through a further ``hre_reset_sync`` fed by the first
-domain's synchronized level.
+The fab reset is carried into clk_link for the link-side event counts through a
+further ``hre_reset_sync`` fed by the fab domain's synchronized level. The core
+and link resets meet in ``hre_reset_bridge``, described below.
 
 .. list-table:: Internal resets
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 14 62
 
    * - Reset
      - Clock
-     - Source
+     - Source and use
    * - ``core_reset``
      - clk_core
-     - ``rst_core_n``
+     - ``rst_core_n``. Intake, lanes, gather, combine and the core-side flags.
    * - ``fab_reset``
      - clk_fab
-     - ``rst_fab_n``
+     - ``rst_fab_n``. Registers and slave.
    * - ``link_reset``
      - clk_link
-     - ``rst_link_n``
+     - ``rst_link_n``. Link ports.
+   * - ``core_side_reset``
+     - clk_core
+     - Bridge. Core sides of the send FIFOs and of the child buffer.
+   * - ``link_side_reset``
+     - clk_link
+     - Bridge. Link sides of the send FIFOs, the child buffer and the holding
+       register, and the receive storage and halo choice of the link ports.
+   * - ``core_clear``
+     - clk_core
+     - Bridge. Clears the committed pointers, the release toggles and the
+       holding register's request.
+   * - ``link_clear``
+     - clk_link
+     - Bridge. Clears the read pointers, the write toggles with the broadcast
+       flags, and the holding register's acknowledge.
    * - ``link_reset_in_core``
      - clk_core
-     - ``link_reset`` carried into clk_core
-   * - ``core_reset_in_link``
-     - clk_link
-     - ``core_reset`` carried into clk_link
+     - Bridge, the link request seen in clk_core. Aborts the open IDs, flushes
+       the gather and drops the combine's per-ID state.
    * - ``fab_reset_in_link``
      - clk_link
-     - ``fab_reset`` carried into clk_link
+     - ``fab_reset`` carried into clk_link. Link-side event counts.
+
+Reset handshake
+---------------
+
+The send FIFOs, the child buffer and the holding register each have a side in
+clk_core and a side in clk_link, and each side reads pointers, toggles or an
+acknowledge that the other side writes. A side that jumps such a value while the
+other side runs makes the other side see words or presence that are not there,
+so ``hre_reset_bridge`` resets both sides together. A value that the other side
+reads only clears while the other side is in reset, and a side leaves reset only
+after the other side has been reset and its own synchronizers hold the cleared
+values. One sampled edge of either pin is therefore enough.
+
+Each of the two resets runs a four-phase handshake of its own. For the core
+reset it goes as follows, and the link reset is its mirror image.
+
+1. ``core_reset`` raises ``request_core``. The core side is in reset from
+   ``core_reset`` on.
+2. clk_link sees the request through ``hre_sync``. The link side is held in
+   reset and clears at once. ``echo_link`` follows the synchronized request one
+   cycle later, at the edge at which that clear acts, and returns through
+   ``hre_sync`` as the acknowledge.
+3. With the acknowledge seen, the core side clears. Two cycles later, and not
+   before ``core_reset`` has ended, the request falls and the core side leaves
+   reset. The two cycles let the link side's cleared values, which can resolve
+   one cycle after the acknowledge, reach the core first.
+4. The link side stays in reset until it sees the request fall and for two
+   cycles after that, so that its synchronizers hold the core side's cleared
+   values. The echo and then the acknowledge fall.
+
+A core reset that comes while the acknowledge is still high is kept in
+``again_core`` and starts the next handshake when the acknowledge falls, and
+the core side stays in reset meanwhile. The request is held while ``core_reset``
+lasts, so a long pulse leaves the core side in reset until the third clk_core
+edge after the pin rises.
+
+With one late resolution in each synchronizer, and edges numbered from the
+first that samples the pin low, the handshakes take the times below.
+
+.. list-table:: Handshake times
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Step
+     - Core reset (clk_core edges C)
+     - Link reset (clk_link edges E)
+   * - reset in its own domain
+     - after C2
+     - after E2
+   * - request raised
+     - at C3
+     - at E3
+   * - other side in reset, then cleared
+     - within 3 clk_link cycles of C3, cleared one cycle later
+     - within 3 clk_core cycles of E3, cleared one cycle later
+   * - acknowledge seen
+     - after C12 at the latest
+     - after E8 at the latest
+   * - request falls, own side leaves reset
+     - at the later of C15 and the third edge after the rise
+     - at the later of E11 and the third edge after the rise
+   * - other side leaves reset
+     - within 5 clk_link cycles
+     - within 5 clk_core cycles
 
 What each reset alone does to traffic is specified in the Queenfish-HRE
 interface, section Resets.

@@ -6,6 +6,7 @@ module hre_child_buf
   // Link side
   input  logic         link_clock,
   input  logic         link_reset,
+  input  logic         link_clear,
   input  logic         test_enable,
   input  logic [7:0]   stored_valid,
   input  logic [63:0]  stored_data [8],
@@ -16,6 +17,7 @@ module hre_child_buf
   // Core side
   input  logic         core_clock,
   input  logic         core_reset,
+  input  logic         core_clear,
   output logic [127:0] present,
   output logic [127:0] broadcast,
   input  logic         read_enable,
@@ -87,10 +89,13 @@ module hre_child_buf
   assign word_drop = word_valid && entry_busy;
 
   // Flip the write toggle at the edge that writes the macro, so presence never runs ahead of the data
+  // In reset the toggles and flags hold, and they clear only while the core side is in reset too.
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
-      write_toggle <= '0;
-      broadcast_flag <= '0;
+      if (link_clear) begin
+        write_toggle <= '0;
+        broadcast_flag <= '0;
+      end
       occupied <= '0;
     end else begin
       if (word_write) begin
@@ -138,7 +143,9 @@ module hre_child_buf
 
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
-      read_toggle <= '0;
+      if (core_clear) begin
+        read_toggle <= '0;
+      end
     end else if (release_enable) begin
       read_toggle[release_address] <= ~read_toggle[release_address];
     end
@@ -157,7 +164,8 @@ module hre_child_buf
     .out   (read_toggle_link)
   );
 
-  assign present = write_toggle_core ^ read_toggle;
+  // Show nothing present until the toggles of both sides are cleared and settled
+  assign present = (write_toggle_core ^ read_toggle) & ~{128{core_reset}};
   assign broadcast = broadcast_flag;
 
 endmodule

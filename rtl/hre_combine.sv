@@ -6,6 +6,7 @@ module hre_combine
   input  logic         clock,
   input  logic         reset,
   input  logic         link_reset_in_core,
+  input  logic         core_clear,
   input  logic         test_enable,
 
   // Lane partials
@@ -45,6 +46,7 @@ module hre_combine
   // Link side of the holding register
   input  logic         link_clock,
   input  logic         link_reset,
+  input  logic         link_clear,
   output logic [7:0]   reduction_valid,
   output logic [63:0]  reduction_data,
   output logic [3:0]   reduction_rid,
@@ -625,8 +627,10 @@ module hre_combine
   end
 
   // Move the granted word into the holding register
+  // The request clears only while the link side is in reset too, so that the link side never
+  // takes the old targets again.
   always_ff @(posedge clock) begin
-    if (reset || flush) begin
+    if (core_clear) begin
       request_toggle <= 1'b0;
       holding_targets <= '0;
     end else if (holding_issue) begin
@@ -659,7 +663,9 @@ module hre_combine
 
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
-      acknowledge <= 1'b0;
+      if (link_clear) begin
+        acknowledge <= 1'b0;
+      end
       link_loaded <= 1'b0;
       link_pending <= '0;
     end else if (link_loaded) begin

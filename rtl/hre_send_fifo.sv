@@ -5,6 +5,7 @@ module hre_send_fifo
 (
   input  logic        write_clock,
   input  logic        write_reset,
+  input  logic        write_clear,
   input  logic        test_enable,
   input  logic        write_enable,
   input  logic        write_last,
@@ -12,6 +13,7 @@ module hre_send_fifo
   output logic        room,
   input  logic        read_clock,
   input  logic        read_reset,
+  input  logic        read_clear,
   output logic        read_valid,
   output logic [63:0] read_data,
   input  logic        read_pop
@@ -21,12 +23,6 @@ module hre_send_fifo
 
   // Free words needed for a site: its own three and three more still in the write pipeline
   localparam int ROOM_WORDS = 6;
-
-  // A side stays idle this many cycles after its reset so that its synchronizers
-  // hold the other side's reset pointer before they are trusted. A pointer clears
-  // CLEAR_DELAY cycles into the reset, after the other side has seen the reset.
-  localparam int QUIET_CYCLES = 8;
-  localparam int CLEAR_DELAY = 3;
 
   typedef logic [POINTER_BITS-1:0] pointer_t;
 
@@ -45,9 +41,6 @@ module hre_send_fifo
 
   // Write side
 
-  logic [QUIET_CYCLES-1:0] write_reset_history;
-  logic     write_live;
-  logic     write_clear;
   logic     write_accept;
   pointer_t write_pointer;
   pointer_t site_end;
@@ -59,14 +52,7 @@ module hre_send_fifo
   pointer_t words_used;
   logic     write_clock_gated;
 
-  // Keep a short history of the reset
-  always_ff @(posedge write_clock) begin
-    write_reset_history <= {write_reset_history[QUIET_CYCLES-2:0], write_reset};
-  end
-
-  assign write_live = ~write_reset & ~(|write_reset_history);
-  assign write_clear = write_reset_history[CLEAR_DELAY-1];
-  assign write_accept = write_enable & write_live;
+  assign write_accept = write_enable & ~write_reset;
 
   // Advance the write pointer
   always_ff @(posedge write_clock) begin
@@ -82,7 +68,7 @@ module hre_send_fifo
   end
 
   // Commit whole sites, one word a cycle
-  // The committed pointer freezes when the reset starts and clears a few cycles later.
+  // The committed pointer freezes when the reset starts and clears only while the read side is in reset too.
   always_ff @(posedge write_clock) begin
     if (write_clear) begin
       committed <= '0;
@@ -119,7 +105,7 @@ module hre_send_fifo
     if (write_reset) begin
       room <= 1'b0;
     end else begin
-      room <= write_live & (words_used <= pointer_t'(RAM_WORDS - ROOM_WORDS));
+      room <= (words_used <= pointer_t'(RAM_WORDS - ROOM_WORDS));
     end
   end
 
@@ -133,9 +119,6 @@ module hre_send_fifo
 
   // Read side
 
-  logic [QUIET_CYCLES-1:0] read_reset_history;
-  logic     read_live;
-  logic     read_clear;
   pointer_t read_pointer;
   pointer_t committed_gray_in_read;
   pointer_t committed_in_read;
@@ -147,14 +130,6 @@ module hre_send_fifo
   logic     pop_now;
   logic     move;
   logic     read_clock_gated;
-
-  // Keep a short history of the reset
-  always_ff @(posedge read_clock) begin
-    read_reset_history <= {read_reset_history[QUIET_CYCLES-2:0], read_reset};
-  end
-
-  assign read_live = ~read_reset & ~(|read_reset_history);
-  assign read_clear = read_reset_history[CLEAR_DELAY-1];
 
   // Bring the committed pointer over
   hre_sync #(
@@ -172,7 +147,7 @@ module hre_send_fifo
   // Read ahead while three places are not all full
   // The places are the memory output and the two output registers. Pop is kept out of
   // this decision so that the link's ready only reaches load enables.
-  assign issue = read_live & (read_pointer != committed_in_read) & ~(ram_valid & read_valid & second_valid);
+  assign issue = ~read_reset & (read_pointer != committed_in_read) & ~(ram_valid & read_valid & second_valid);
 
   always_ff @(posedge read_clock) begin
     if (read_clear) begin

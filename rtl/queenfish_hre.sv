@@ -84,28 +84,10 @@ module queenfish_hre
     .reset_n_synced (link_reset_n_synced)
   );
 
-  // Carry resets into the other domains
-  logic core_reset_in_link;
-  logic link_reset_in_core;
+  // Carry the fab reset into clk_link for the link-side event counts
   logic fab_reset_in_link;
-  logic core_reset_n_in_link;
-  logic link_reset_n_in_core;
   logic fab_reset_n_in_link;
   logic unused_carried;
-
-  hre_reset_sync u_core_reset_in_link (
-    .clock          (clk_link),
-    .reset_n        (core_reset_n_synced),
-    .reset          (core_reset_in_link),
-    .reset_n_synced (core_reset_n_in_link)
-  );
-
-  hre_reset_sync u_link_reset_in_core (
-    .clock          (clk_core),
-    .reset_n        (link_reset_n_synced),
-    .reset          (link_reset_in_core),
-    .reset_n_synced (link_reset_n_in_core)
-  );
 
   hre_reset_sync u_fab_reset_in_link (
     .clock          (clk_link),
@@ -114,12 +96,24 @@ module queenfish_hre
     .reset_n_synced (fab_reset_n_in_link)
   );
 
-  // Combined resets of two-clock structures
+  // Reset both sides of the two-clock structures together
   logic core_side_reset;
+  logic core_clear;
+  logic link_reset_in_core;
   logic link_side_reset;
+  logic link_clear;
 
-  assign core_side_reset = core_reset | link_reset_in_core;
-  assign link_side_reset = link_reset | core_reset_in_link;
+  hre_reset_bridge u_reset_bridge (
+    .core_clock         (clk_core),
+    .core_reset         (core_reset),
+    .core_side_reset    (core_side_reset),
+    .core_clear         (core_clear),
+    .link_reset_in_core (link_reset_in_core),
+    .link_clock         (clk_link),
+    .link_reset         (link_reset),
+    .link_side_reset    (link_side_reset),
+    .link_clear         (link_clear)
+  );
 
   // Registers
   logic        run;
@@ -210,7 +204,7 @@ module queenfish_hre
   logic [7:0]  reduction_taken;
 
   // Outputs that no unit reads
-  assign unused_carried = ^{copy_gather_on, core_reset_n_in_link, link_reset_n_in_core, fab_reset_n_in_link};
+  assign unused_carried = ^{copy_gather_on, core_reset_n_synced, link_reset_n_synced, fab_reset_n_in_link};
 
   hre_regs u_regs (
     .clock             (clk_fab),
@@ -364,6 +358,7 @@ module queenfish_hre
     hre_send_fifo u_fifo (
       .write_clock  (clk_core),
       .write_reset  (core_side_reset),
+      .write_clear  (core_clear),
       .test_enable  (scan_en),
       .write_enable (fifo_write[k]),
       .write_last   (fifo_last[k]),
@@ -371,15 +366,17 @@ module queenfish_hre
       .room         (fifo_room[k]),
       .read_clock   (clk_link),
       .read_reset   (link_side_reset),
+      .read_clear   (link_clear),
       .read_valid   (halo_valid[k]),
       .read_data    (halo_data[k]),
       .read_pop     (halo_pop[k])
     );
 
+    // Block halo and receive words while the link sides are in reset, the child buffer's included
     hre_link_port u_port (
       .clock               (clk_link),
       .reset               (link_reset),
-      .core_reset_in_link  (core_reset_in_link),
+      .core_reset_in_link  (link_side_reset),
       .halo_valid          (halo_valid[k]),
       .halo_data           (halo_data[k]),
       .halo_pop            (halo_pop[k]),
@@ -408,6 +405,7 @@ module queenfish_hre
   hre_child_buf u_child (
     .link_clock      (clk_link),
     .link_reset      (link_side_reset),
+    .link_clear      (link_clear),
     .test_enable     (scan_en),
     .stored_valid    (stored_valid),
     .stored_data     (stored_data),
@@ -416,6 +414,7 @@ module queenfish_hre
     .occupied        (rx_occupied),
     .core_clock      (clk_core),
     .core_reset      (core_side_reset),
+    .core_clear      (core_clear),
     .present         (present),
     .broadcast       (broadcast),
     .read_enable     (read_enable),
@@ -429,6 +428,7 @@ module queenfish_hre
     .clock               (clk_core),
     .reset               (core_reset),
     .link_reset_in_core  (link_reset_in_core),
+    .core_clear          (core_clear),
     .test_enable         (scan_en),
     .partial_valid       (partial_valid),
     .partial_discard     (partial_discard),
@@ -458,6 +458,7 @@ module queenfish_hre
     .rx_unexpected       (rx_unexpected),
     .link_clock          (clk_link),
     .link_reset          (link_side_reset),
+    .link_clear          (link_clear),
     .reduction_valid     (reduction_valid),
     .reduction_data      (reduction_data),
     .reduction_rid       (reduction_rid),

@@ -26,10 +26,10 @@ module control_child_buf_tb;
   logic [6:0]   release_address = '0;
 
   hre_child_buf u_child (
-    .link_clock (link_clock), .link_reset (link_reset), .test_enable (1'b0),
+    .link_clock (link_clock), .link_reset (link_reset), .link_clear (link_reset), .test_enable (1'b0),
     .stored_valid (stored_valid), .stored_data (stored_data), .stored_tag (stored_tag),
     .stored_take (stored_take), .occupied (occupied),
-    .core_clock (core_clock), .core_reset (core_reset),
+    .core_clock (core_clock), .core_reset (core_reset), .core_clear (core_reset),
     .present (present), .broadcast (broadcast),
     .read_enable (read_enable), .read_address (read_address), .read_data (read_data),
     .release_enable (release_enable), .release_address (release_address)

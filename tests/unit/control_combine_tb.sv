@@ -49,7 +49,8 @@ module control_combine_tb;
   logic [7:0]       reduction_taken = '0;
 
   hre_combine u_combine (
-    .clock (clock), .reset (reset), .link_reset_in_core (link_reset_in_core), .test_enable (1'b0),
+    .clock (clock), .reset (reset), .link_reset_in_core (link_reset_in_core), .core_clear (reset || link_reset_in_core),
+    .test_enable (1'b0),
     .partial_valid (partial_valid), .partial_discard (partial_discard), .partial_rid (partial_rid),
     .partial_slot (partial_slot), .partial_value (partial_value),
     .copy_root (copy_root), .copy_parent (copy_parent), .copy_children (copy_children),
@@ -60,7 +61,7 @@ module control_combine_tb;
     .release_enable (release_enable), .release_address (release_address),
     .result_valid (result_valid), .result_ready (result_ready), .result_data (result_data),
     .result_rid (result_rid), .rx_unexpected (rx_unexpected),
-    .link_clock (link_clock), .link_reset (link_reset),
+    .link_clock (link_clock), .link_reset (link_reset), .link_clear (link_reset),
     .reduction_valid (reduction_valid), .reduction_data (reduction_data), .reduction_rid (reduction_rid),
     .reduction_broadcast (reduction_broadcast), .reduction_taken (reduction_taken)
   );

@@ -35,6 +35,7 @@ run_bench() {
 }
 
 run_bench control_regs $common rtl/hre_regs.sv
+run_bench control_reset_bridge $common rtl/hre_reset_bridge.sv
 run_bench control_child_buf $common $memory rtl/hre_child_buf.sv
 run_bench control_combine $common rtl/hre_clock_gate.sv tests/unit/control_icg_model.sv rtl/hre_fp64_add.sv rtl/hre_combine.sv
 

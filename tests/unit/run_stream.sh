@@ -42,7 +42,7 @@ run_bench() {
 macro="$rtl/hre_sync.sv $rtl/hre_reset_sync.sv $rtl/hre_clock_gate.sv $rtl/hre_sram_128x64.sv $rtl/macros/fakeregfile_128x64.v $root/tests/unit/ICGx1_ASAP7_75t_R.sv"
 
 run_bench stream_link_port_tb "$rtl/hre_link_port.sv"
-run_bench stream_send_fifo_tb $macro "$rtl/hre_send_fifo.sv"
+run_bench stream_send_fifo_tb $macro "$rtl/hre_reset_bridge.sv" "$rtl/hre_send_fifo.sv"
 run_bench stream_gather_tb "$rtl/hre_gather.sv"
 run_bench stream_intake_tb "$rtl/hre_intake.sv"
 

@@ -15,21 +15,25 @@ module stream_send_fifo_tb;
   logic rst_link_n = 1'b0;
   logic core_reset;
   logic link_reset;
-  logic link_reset_in_core;
-  logic core_reset_in_link;
+  logic unused_link_in_core;
   logic unused_core;
   logic unused_link;
-  logic unused_core_in_link;
-  logic unused_link_in_core;
-
-  // Carry each reset into the other domain as the top level does
-  hre_reset_sync u_reset_core (.clock(write_clock), .reset_n(rst_core_n), .reset(core_reset), .reset_n_synced(unused_core));
-  hre_reset_sync u_reset_link (.clock(read_clock), .reset_n(rst_link_n), .reset(link_reset), .reset_n_synced(unused_link));
-  hre_reset_sync u_link_reset_in_core (.clock(write_clock), .reset_n(~link_reset), .reset(link_reset_in_core), .reset_n_synced(unused_link_in_core));
-  hre_reset_sync u_core_reset_in_link (.clock(read_clock), .reset_n(~core_reset), .reset(core_reset_in_link), .reset_n_synced(unused_core_in_link));
 
   logic        write_reset;
+  logic        write_clear;
   logic        read_reset;
+  logic        read_clear;
+
+  // Reset both sides through the bridge as the top level does
+  hre_reset_sync u_reset_core (.clock(write_clock), .reset_n(rst_core_n), .reset(core_reset), .reset_n_synced(unused_core));
+  hre_reset_sync u_reset_link (.clock(read_clock), .reset_n(rst_link_n), .reset(link_reset), .reset_n_synced(unused_link));
+
+  hre_reset_bridge u_bridge (
+    .core_clock (write_clock), .core_reset (core_reset), .core_side_reset (write_reset), .core_clear (write_clear),
+    .link_reset_in_core (unused_link_in_core),
+    .link_clock (read_clock), .link_reset (link_reset), .link_side_reset (read_reset), .link_clear (read_clear)
+  );
+
   logic        write_enable = 1'b0;
   logic        write_last = 1'b0;
   logic [63:0] write_data = '0;
@@ -38,9 +42,6 @@ module stream_send_fifo_tb;
   logic [63:0] read_data;
   logic        read_pop = 1'b0;
   logic        test_enable = 1'b0;
-
-  assign write_reset = core_reset | link_reset_in_core;
-  assign read_reset = link_reset | core_reset_in_link;
 
   hre_send_fifo dut (.*);
 
@@ -222,8 +223,33 @@ module stream_send_fifo_tb;
       drain_and_check("reset");
     end
 
+    // Pulse either pin across one rising edge of its own clock, now and then twice in a row
+    for (int round = 0; round < 24; round++) begin
+      write_rate = $urandom_range(30, 100);
+      pop_rate = $urandom_range(20, 100);
+      wait_write($urandom_range(50, 400));
+      $display("phase 5.%0d: one-edge %s reset%s", round, (round % 2 == 0) ? "core" : "link",
+               (round % 4 == 3) ? ", then a second one" : "");
+      for (int pulse = 0; pulse < ((round % 4 == 3) ? 2 : 1); pulse++) begin
+        if ((round + pulse) % 2 == 0) begin
+          @(negedge write_clock);
+          rst_core_n = 1'b0;
+          @(negedge write_clock);
+          rst_core_n = 1'b1;
+        end else begin
+          @(negedge read_clock);
+          rst_link_n = 1'b0;
+          @(negedge read_clock);
+          rst_link_n = 1'b1;
+        end
+        wait_write($urandom_range(1, 12));
+      end
+      wait_write($urandom_range(100, 300));
+      drain_and_check("one-edge reset");
+    end
+
     // Reset an empty FIFO with its clocks gated, then send one site
-    $display("phase 5: link reset on an empty FIFO, then one site");
+    $display("phase 6: link reset on an empty FIFO, then one site");
     write_hold = 1'b1;
     wait_write(50);
     begin
