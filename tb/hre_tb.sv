@@ -366,6 +366,7 @@ module hre_tb;
   bit          model_fresh [IDS][MAX_LANES][SLOTS];
   int          model_pending [IDS];
   longint      model_last_site_cycle [IDS];
+  real         model_last_site_time [IDS];
   bit          model_ended [IDS];
   logic [31:0] expect_flags = '0;
   logic [15:0] expect_aborted = '0;
@@ -510,6 +511,7 @@ module hre_tb;
       bits = special_result[rid];
     end
     model_last_site_cycle[rid] = core_cycle;
+    model_last_site_time[rid] = $realtime;
     model_ended[rid] = 1'b1;
     model_pending[rid]++;
     reductions_done++;
@@ -596,6 +598,7 @@ module hre_tb;
   longint sites_accepted = 0;
   longint first_accept_cycle = -1;
   longint last_accept_cycle = -1;
+  real    last_accept_time = -1.0;
 
   always @(posedge clk_core) begin
     if (site_valid && site_ready) begin
@@ -604,6 +607,7 @@ module hre_tb;
       sites_accepted++;
       if (first_accept_cycle < 0) first_accept_cycle = core_cycle;
       last_accept_cycle = core_cycle;
+      last_accept_time = $realtime;
     end
     if (!site_valid || site_ready) begin
       if (site_queue.size() > 0 && !feed_hold && $urandom_range(99) >= feed_gap_percent) begin
@@ -617,6 +621,19 @@ module hre_tb;
         site_valid <= 1'b0;
       end
     end
+  end
+
+  // Queue one site at a set time from a process of its own, so that a transfer list can run meanwhile
+  // The driver offers it at the next clk_core edge, so a push half a cycle before edge A - 1 is accepted at A.
+  bit    site_push_request = 1'b0;
+  real   site_push_at = 0.0;
+  site_t site_push_item;
+
+  initial forever begin
+    wait (site_push_request);
+    if (site_push_at > $realtime) #(site_push_at - $realtime);
+    site_queue.push_back(site_push_item);
+    site_push_request = 1'b0;
   end
 
   function automatic site_t random_site(int rid, logic [31:0] coord);
@@ -766,6 +783,8 @@ module hre_tb;
   int          halo_stale [LINKS];
   longint      halo_words [LINKS];
   longint      void_words [LINKS];
+  bit          stray_watch = 1'b0;
+  longint      stray_words [LINKS];
   longint      last_reduction_word [LINKS];
   bit          tx_waiting [LINKS];
   logic [69:0] tx_waiting_word [LINKS];
@@ -789,6 +808,8 @@ module hre_tb;
   logic [63:0] child_pending [LINKS][IDS][$];
   int          pending_word_port = -1;
   bit          pending_word_seen = 1'b0;
+  int          fold_parent_rid = -1;
+  real         fold_parent_ns = -1.0;
 
   localparam int HALO_NORMAL = 0;
   localparam int HALO_DRAINING = 1;
@@ -877,6 +898,10 @@ module hre_tb;
       fold_cycles = core_cycle - model_last_site_cycle[rid];
       fold_watch_rid = -1;
     end
+    if (fold_parent_rid == int'(rid) && model_ended[rid]) begin
+      fold_parent_ns = $realtime - model_last_site_time[rid];
+      fold_parent_rid = -1;
+    end
     if (run_root || link != run_parent) begin
       fail($sformatf("partial for rid %0d on port %0d, which is not the parent link", rid, link));
       return;
@@ -940,7 +965,10 @@ module hre_tb;
     case (kind)
       KIND_PARTIAL: partial_word(link, data, rid);
       KIND_BROADCAST: broadcast_word(link, data, rid);
-      default: halo_word(link, kind, data, rid);
+      default: begin
+        if (stray_watch) stray_words[link]++;
+        else halo_word(link, kind, data, rid);
+      end
     endcase
   endfunction
 
@@ -1314,6 +1342,13 @@ module hre_tb;
     ahb_expect(0, 1'b0, "clear run");
   endtask
 
+  // Set run and keep receive words 20 ns clear of the write, because a word sampled that soon can be judged
+  // while the IDs still read closed
+  task automatic run_start_settled();
+    run_start();
+    wait_link(10);
+  endtask
+
   task automatic wait_idle(string what, int limit = 4000);
     logic [31:0] status;
     int          polls;
@@ -1498,6 +1533,18 @@ module hre_tb;
 
   always @(negedge rst_fab_n) fab_pulse_edges = 0;
 
+  // Count the rising edges that sample each of the other two pins low
+  int core_pulse_edges = 0;
+  int link_pulse_edges = 0;
+
+  always @(posedge clk_core) if (!rst_core_n) core_pulse_edges++;
+
+  always @(negedge rst_core_n) core_pulse_edges = 0;
+
+  always @(posedge clk_link) if (!rst_link_n) link_pulse_edges++;
+
+  always @(negedge rst_link_n) link_pulse_edges = 0;
+
   function automatic void rise_check(string pin);
     real distance;
     distance = edge_distance($realtime, core_edge_time, period_ns);
@@ -1586,7 +1633,7 @@ module hre_tb;
       fail($sformatf("INFO %h gives a lane count the bench cannot model", info));
       lanes = 2;
     end
-    info_value = {16'h0000, 8'h03, 4'h0, 4'(lanes)};
+    info_value = {16'h0000, 8'h04, 4'h0, 4'(lanes)};
     halo_flush(1'b0);
     note($sformatf("out of reset, INFO %h, %0d lanes", info, lanes));
   endtask
@@ -1715,6 +1762,15 @@ module hre_tb;
   // Queue a word for one clk_link edge and note it for the check of the arrivals
   function automatic void rx_at_edge(int link, logic [7:0] kind, logic [3:0] rid, real moment);
     rx_at(link, kind, rid, moment - 0.25 * link_period_ns);
+    planned_words.push_back(moment);
+  endfunction
+
+  // Queue a word with its own tag and data for one clk_link edge and note it for the check of the arrivals
+  function automatic void rx_word_at(int link, logic [4:0] tag, logic [63:0] data, real moment);
+    int edges;
+    edges = int'($ceil((moment - 0.25 * link_period_ns - link_edge_from($realtime + 0.001)) / link_period_ns - 1.0e-6));
+    if (edges < 1) edges = 1;
+    rx_push(link, tag, data, link_cycle + edges - 1);
     planned_words.push_back(moment);
   endfunction
 
@@ -2081,6 +2137,26 @@ module hre_tb;
       @(posedge clk_fab);
       number = int'($floor(($realtime - 0.5 * period_ns) / fab_period() + 0.5));
       if ((number + edges) % 4 == phase) break;
+    end
+  endtask
+
+  // Wait for a clk_core edge of one of eight phases against clk_link, whose edges repeat every eight cycles
+  task automatic align_core(int phase);
+    int number;
+    forever begin
+      @(posedge clk_core);
+      number = int'($floor(($realtime - 0.5 * period_ns) / period_ns + 0.5));
+      if (number % 8 == phase) break;
+    end
+  endtask
+
+  // Wait for a clk_link edge of one of five phases against clk_core
+  task automatic align_link(int phase);
+    int number;
+    forever begin
+      @(posedge clk_link);
+      number = int'($floor(($realtime - 0.37 * period_ns - 0.5 * link_period_ns) / link_period_ns + 0.5));
+      if (number % 5 == phase) break;
     end
   endtask
 
@@ -3514,6 +3590,44 @@ module hre_tb;
     end
     wait_done("non-root, every ID twice in a row");
     check_flags('0, '0, '0, "nonroot, holding register");
+
+    // Measure the fold latency to the parent send with the child partials stored well before
+    // The time runs from the clk_core edge that transfers the last site to the clk_link edge that transfers the
+    // partial, rounded up to whole clk_core cycles. Four, no and seven children are stored, parent on port 6.
+    note("fold latency to the parent send over 4x1x1x1 with four, no and seven child partials stored");
+    run_stop();
+    wait_idle("stop before the fold latency cases");
+    clear_ids();
+    extent = pack_extent(4, 1, 1, 1);
+    set_extent(4, 1, 1, 1);
+    set_id(2, 1'b0, 0, 1'b0);
+    for (int variant = 0; variant < 3; variant++) begin
+      logic [7:0] children;
+      string      name;
+      int         cycles;
+      case (variant)
+        0: begin children = 8'h0F; name = "fold_parent_cycles"; end
+        1: begin children = 8'h00; name = "fold_parent_cycles_none"; end
+        default: begin children = 8'hBF; name = "fold_parent_cycles_seven"; end
+      endcase
+      run_stop();
+      wait_idle("stop before a fold latency case");
+      set_tree(1'b0, 6, children);
+      children_reset();
+      run_start_settled();
+      children_send(2, link_cycle);
+      wait_link(120);
+      model_ended[2] = 1'b0;
+      fold_parent_ns = -1.0;
+      fold_parent_rid = 2;
+      queue_sweep('{2}, extent);
+      wait_done($sformatf("fold latency with %0d children", $countones(children)));
+      cycles = (fold_parent_ns < 0.0) ? -1 : int'($ceil(fold_parent_ns / period_ns - 1.0e-6));
+      note($sformatf("  %0d children: %0.2f ns from the last site to the partial on port 6, %0d clk_core cycles",
+                     $countones(children), fold_parent_ns, cycles));
+      $display("FIGURE %s %0d", name, cycles);
+    end
+    check_flags('0, '0, '0, "nonroot, fold latency");
   endtask
 
   task automatic test_gather();
@@ -3633,6 +3747,7 @@ module hre_tb;
   task automatic test_reset_core();
     logic [31:0] extent;
     longint      accepted;
+    int          failed;
     int          percent [LINKS] = '{100, 30, 100, 100, 100, 100, 50, 100};
     watchdog_ns = 150000.0;
     extent = pack_extent(4, 4, 4, 2);
@@ -3732,6 +3847,239 @@ module hre_tb;
     run_stop();
     wait_idle("stop after the core resets");
     check_flags('0, '0, '0, "flags through core resets");
+
+    // Core reset across one clk_core edge with every halo word sent
+    // Each of the eight phases of clk_link against clk_core is taken once. No halo word is queued, so the ports
+    // must stay silent after the reset, whether or not a clk_link edge falls while the reset is carried over.
+    // Halo words are counted for the whole reset and its 1 us watch, and a phase that sent some is followed by a
+    // core reset of 30 cycles, so that the next phase starts from empty FIFOs.
+    note("rst_core_n low across one rising clk_core edge after four gathered sites, at eight clk_link phases");
+    halo_flush(1'b0);
+    clear_ids();
+    extent = pack_extent(2, 2, 2, 2);
+    set_extent(2, 2, 2, 2);
+    set_depth(1);
+    set_tree(1'b1, 0, 8'h00);
+    set_id(2, 1'b0, 0, 1'b1);
+    failed = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      longint words;
+      real    edge_moment;
+      real    rise;
+      string  what;
+      string  ports;
+      what = $sformatf("rst_core_n across one clk_core edge, phase %0d", phase);
+      run_start();
+      queue_sweep('{2}, extent, 0, 4);
+      wait_done({what, ", four gathered sites"});
+      run_stop();
+      wait_idle({what, ", stop"});
+      wait_link(20);
+      for (int link = 0; link < link_count; link++) stray_words[link] = 0;
+      stray_watch = 1'b1;
+      align_core(phase);
+      edge_moment = $realtime + 4.0 * period_ns;
+      #(edge_moment - 0.24 * period_ns - $realtime);
+      rst_core_n = 1'b0;
+      rise = safe_moment(edge_moment + 0.24 * period_ns);
+      #(rise - $realtime);
+      rst_core_n = 1'b1;
+      if (core_pulse_edges != 1) fail($sformatf("bench: %s, the pin was low over %0d clk_core edges", what, core_pulse_edges));
+
+      // Watch the ports for 1 us after the rise
+      wait_link(500);
+      words = 0;
+      ports = "";
+      for (int link = 0; link < link_count; link++) begin
+        words += stray_words[link];
+        ports = {ports, $sformatf(" %0d", stray_words[link])};
+      end
+      if (words != 0) begin
+        failed++;
+        fail($sformatf("%s: the ports sent%s halo words with none queued, expected none", what, ports));
+        core_pin(1'b0);
+        wait_core(30);
+        core_pin(1'b1);
+        wait_link(500);
+      end else begin
+        note($sformatf("  %s: no halo word", what));
+      end
+      stray_watch = 1'b0;
+      halo_flush(1'b0);
+    end
+    note($sformatf("  %0d of 8 phases sent halo words", failed));
+    check_flags('0, '0, '0, "core resets across one edge");
+
+    // Core reset across two to four clk_core edges with child partials stored
+    // The stored words are lost without a flag, so FLAGS must read 0 after the reset, at every clk_link phase.
+    note("rst_core_n low across 2 to 4 rising clk_core edges with twelve child partials stored, at eight clk_link phases");
+    clear_ids();
+    set_tree(1'b1, 0, 8'h62);
+    for (int rid = 0; rid < 4; rid++) set_id(rid, 1'b0, 0, 1'b0);
+    failed = 0;
+    for (int edges = 2; edges <= 4; edges++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        logic [31:0] early;
+        logic [31:0] late;
+        real         edge_moment;
+        real         rise;
+        string       what;
+        what = $sformatf("rst_core_n across %0d clk_core edges, phase %0d", edges, phase);
+        run_start_settled();
+        for (int rid = 0; rid < 4; rid++) begin
+          rx_push(1, {1'b0, 4'(rid)}, random_double(), link_cycle + 2);
+          rx_push(5, {1'b0, 4'(rid)}, random_double(), link_cycle + 2);
+          rx_push(6, {1'b0, 4'(rid)}, random_double(), link_cycle + 2);
+        end
+        wait_link(80);
+        reg_expect(REG_FLAGS, 32'h0, '1, {what, ", twelve child partials stored,"});
+        align_core(phase);
+        edge_moment = $realtime + 4.0 * period_ns;
+        #(edge_moment - 0.24 * period_ns - $realtime);
+        rst_core_n = 1'b0;
+        rise = safe_moment(edge_moment + real'(edges - 1) * period_ns + 0.24 * period_ns);
+        #(rise - $realtime);
+        rst_core_n = 1'b1;
+        if (core_pulse_edges != edges) fail($sformatf("bench: %s, the pin was low over %0d clk_core edges", what, core_pulse_edges));
+        for (int rid = 0; rid < id_count; rid++) begin
+          model_open[rid] = 1'b0;
+          model_forget(rid);
+        end
+
+        // Read FLAGS 20 clk_core cycles after the rise and again 300 cycles later
+        wait_core(20);
+        reg_read(REG_FLAGS, early);
+        wait_core(300);
+        reg_read(REG_FLAGS, late);
+        if (early != 0 || late != 0) begin
+          failed++;
+          fail($sformatf("%s: FLAGS %h 20 clk_core cycles after the rise and %h 300 cycles later, expected 0 (stored words lost without a flag)",
+                         what, early, late));
+        end
+        run_stop();
+        wait_idle({what, ", stop after the case"});
+        reg_write(REG_FLAGS, 32'h7F);
+        reg_write(REG_PORTFLAGS, 32'hFFFF);
+        wait_fab(4);
+      end
+    end
+    note($sformatf("  %0d of 24 short core resets left a flag set", failed));
+    check_flags('0, '0, '0, "core resets with child partials stored");
+  endtask
+
+  // Events that a clear of a core-side bit can meet
+  localparam int EVENT_SITE_CLOSED = 0;
+  localparam int EVENT_ABORT = 1;
+
+  // Start an event at a set moment from the processes that queue sites and pulse pins
+  // A site closed event comes from a site of a closed ID accepted at the moment, an abort from rst_link_n
+  // falling at it while every ID is open.
+  task automatic core_event_start(int kind, real moment);
+    if (kind == EVENT_SITE_CLOSED) begin
+      site_push_item = random_site(4, pack_coord(0, 0, 0, 0));
+      site_push_at = moment - 1.5 * period_ns;
+      site_push_request = 1'b1;
+    end else begin
+      pulse_pin = PIN_LINK;
+      pulse_fall_at = moment;
+      pulse_rise_at = safe_moment(moment + 10.0 * link_period_ns);
+      pulse_request = 1'b1;
+    end
+  endtask
+
+  task automatic core_event_end(int kind, real moment, string what);
+    if (kind == EVENT_SITE_CLOSED) begin
+      wait_core(4);
+      if (last_accept_time < moment - 0.01 || last_accept_time > moment + 0.01) begin
+        fail($sformatf("bench: %s, the site was accepted at %0.2f ns instead of %0.2f ns", what, last_accept_time, moment));
+      end
+    end else begin
+      model_link_reset();
+      restart_run();
+    end
+  endtask
+
+  // Clear a core-side bit at the edge where its event reaches the register
+  // A first pass reads the register on every clk_fab cycle and takes the first read R that shows the event. A
+  // core-side flag can be read in the clk_fab cycle after its event, so the event reached the register no
+  // earlier than one clk_fab cycle before R. The second pass repeats the event at the same phase of all three
+  // clocks, and then one clk_core cycle later, with a clear taking effect one clk_fab cycle before R. The event
+  // must be kept both times.
+  task automatic core_clear_trial(int kind, int phase);
+    logic [11:0] address;
+    logic [31:0] mask;
+    logic [31:0] data;
+    string       what;
+    string       cause;
+    string       register_text;
+    string       event_text;
+    real         start;
+    real         moment;
+    real         offset;
+    real         read_edge;
+    real         clear_edge;
+    int          first;
+    int          leading;
+    if (kind == EVENT_SITE_CLOSED) begin
+      address = REG_FLAGS;
+      mask = FLAG_SITE_CLOSED;
+      register_text = "FLAGS";
+      event_text = "closed site accepted";
+      what = $sformatf("site_closed event, phase %0d", phase);
+      offset = 8.0 * fab_period();
+    end else begin
+      address = REG_ABORTED;
+      mask = 32'hFFFF;
+      register_text = "ABORTED";
+      event_text = "rst_link_n fell";
+      what = $sformatf("abort event, phase %0d", phase);
+      offset = 8.0 * fab_period() + 0.3 * period_ns;
+    end
+
+    // Find the first read that shows the event
+    reg_write(address, mask);
+    wait_fab(4);
+    align_write(0, phase);
+    start = $realtime;
+    core_event_start(kind, start + offset);
+    for (int step = 0; step < 24; step++) ahb_add(1'b0, address);
+    ahb_run();
+    wait (!site_push_request && !pulse_request);
+    first = -1;
+    foreach (ahb_got_data[index]) if (first < 0 && (ahb_got_data[index] & mask) != 0) first = index;
+    read_edge = (first < 0) ? 0.0 : ahb_got_time[first] - start;
+    core_event_end(kind, start + offset, what);
+    if (first < 0) begin
+      fail($sformatf("%s: no read in %0d clk_fab cycles showed the event", what, 24));
+      return;
+    end
+    leading = int'($floor(read_edge / fab_period() + 0.5)) - 4;
+
+    // Clear the bit one clk_fab cycle before that read
+    for (int delay = 0; delay < 2; delay++) begin
+      align_write(0, phase);
+      start = $realtime;
+      moment = start + offset + real'(delay) * period_ns;
+      core_event_start(kind, moment);
+      for (int step = 0; step < leading; step++) ahb_add(1'b0, address);
+      ahb_add(1'b1, address, mask);
+      for (int step = 0; step < 6; step++) ahb_add(1'b0, address);
+      ahb_run();
+      wait (!site_push_request && !pulse_request);
+      clear_edge = ahb_got_time[leading] + fab_period() - start;
+      if (clear_edge < read_edge - fab_period() - 0.01 || clear_edge > read_edge - fab_period() + 0.01) begin
+        fail($sformatf("bench: %s, the clear took effect %0.2f ns after the start instead of %0.2f ns", what, clear_edge,
+                       read_edge - fab_period()));
+      end
+      reg_read(address, data);
+      cause = $sformatf("%s %0.2f ns from the edge W of the clear (read first at W + %0.2f ns without it)",
+                        event_text, moment - start - clear_edge, read_edge - clear_edge);
+      note($sformatf("  %s: %s, %s %h afterwards", what, cause, register_text, data));
+      if ((data & mask) != mask) begin
+        fail($sformatf("%s: %s, %s reads %h, expected bits %h kept", what, cause, register_text, data, mask));
+      end
+      core_event_end(kind, moment, what);
+    end
   endtask
 
   task automatic link_reset_pulse(int low_cycles = 5);
@@ -3973,6 +4321,114 @@ module hre_tb;
     run_stop();
     wait_idle("stop after the link resets");
     check_flags('0, '0, '0, "flags through link resets");
+
+    // Late broadcast after an abort, sampled shortly before run is set again
+    // The parent answers the next partial 200 clk_link cycles after it, so a result before that is the late word.
+    note("late broadcast after an abort, sampled 5 to 7 ns before the write that sets run takes effect");
+    clear_ids();
+    extent = pack_extent(2, 1, 1, 1);
+    set_extent(2, 1, 1, 1);
+    set_tree(1'b0, 6, 8'h00);
+    set_id(3, 1'b0, 0, 1'b0);
+    for (int phase = 0; phase < 4; phase++) begin
+      string       what;
+      logic [31:0] flags;
+      what = $sformatf("late broadcast after an abort, phase %0d", phase);
+      run_start();
+      parent_hold = 1'b1;
+      queue_sweep('{3}, extent);
+      wait_done($sformatf("%s, partial of rid 3", what));
+      link_pin(1'b0);
+      wait_link(10);
+      link_pin(1'b1);
+      model_link_reset();
+      children_reset();
+      wait_link(20);
+      run_stop();
+      wait_idle({what, ", after the abort"});
+      parent_held.delete();
+      parent_hold = 1'b0;
+      parent_delay = 200;
+      late_broadcast_restart(3, 64'hC01D_0000_0000_0000, 5.0, phase, what);
+      wait_link(20);
+      queue_sweep('{3}, extent);
+      wait_done({what, ", next reduction"});
+      parent_delay = 40;
+      while (rx_queue[6].size() > 0) @(posedge clk_link);
+      wait_link(40);
+      reg_read(REG_FLAGS, flags);
+      if (!flags[2]) fail($sformatf("%s: FLAGS %h after the next reduction, expected rx_unexpected for the late word", what, flags));
+
+      // Close the IDs, so that a word kept by mistake cannot reach the next case
+      run_stop();
+      wait_idle({what, ", stop after the case"});
+      reg_write(REG_FLAGS, 32'h7F);
+      reg_write(REG_ABORTED, 32'hFFFF);
+      wait_fab(4);
+    end
+    check_flags('0, '0, '0, "late broadcasts after an abort");
+
+    // Link reset across one clk_link edge after a broadcast has been sent
+    // The reset reaches both sides of the holding register, and the broadcast already taken must not be sent again.
+    note("rst_link_n low across one rising clk_link edge, after a broadcast has been sent and taken");
+    clear_ids();
+    extent = pack_extent(1, 1, 1, 1);
+    set_extent(1, 1, 1, 1);
+    set_tree(1'b1, 0, 8'h02);
+    set_id(8, 1'b0, 0, 1'b0);
+    for (int phase = 0; phase < 5; phase++) begin
+      string  what;
+      real    edge_moment;
+      real    rise;
+      longint sent;
+      what = $sformatf("rst_link_n across one clk_link edge, phase %0d", phase);
+      run_start_settled();
+      children_reset();
+      children_send(8, link_cycle);
+      site_queue.push_back(random_site(8, pack_coord(0, 0, 0, 0)));
+      wait_done({what, ", reduction before the reset"});
+      wait_link(20);
+      sent = broadcasts_seen[1];
+      align_link(phase);
+      edge_moment = $realtime + 3.0 * link_period_ns;
+      #(edge_moment - 0.24 * period_ns - $realtime);
+      rst_link_n = 1'b0;
+      rise = safe_moment(edge_moment + 0.24 * period_ns);
+      #(rise - $realtime);
+      rst_link_n = 1'b1;
+      if (link_pulse_edges != 1) fail($sformatf("bench: %s, the pin was low over %0d clk_link edges", what, link_pulse_edges));
+      model_link_reset();
+      children_reset();
+
+      // Watch the port for 400 ns after the rise
+      wait_link(200);
+      if (broadcasts_seen[1] != sent) begin
+        fail($sformatf("%s: port 1 sent %0d broadcasts after the reset, expected none", what, broadcasts_seen[1] - sent));
+      end
+      check_flags('0, 16'hFFFF, '0, what);
+      run_stop();
+      wait_idle({what, ", stop after the case"});
+    end
+
+    // Clears of ABORTED and site_closed at the edge where an event reaches them
+    note("clear of ABORTED and of FLAGS.site_closed at the edge where their next event reaches the register");
+    clear_ids();
+    extent = pack_extent(2, 2, 2, 2);
+    set_extent(2, 2, 2, 2);
+    set_tree(1'b1, 0, 8'h00);
+    set_id(4, 1'b0, 0, 1'b0);
+    run_start();
+    for (int phase = 0; phase < 4; phase++) core_clear_trial(EVENT_ABORT, phase);
+    link_reset_pulse();
+    model_link_reset();
+    wait_link(20);
+    site_queue.push_back(random_site(4, pack_coord(0, 0, 0, 0)));
+    wait_core(20);
+    reg_expect(REG_FLAGS, FLAG_SITE_CLOSED, '1, "a site of a closed ID before the site_closed clears,");
+    for (int phase = 0; phase < 4; phase++) core_clear_trial(EVENT_SITE_CLOSED, phase);
+    run_stop();
+    wait_idle("stop after the clears of core-side bits");
+    check_flags(FLAG_SITE_CLOSED, 16'hFFFF, '0, "clears of core-side bits");
   endtask
 
   // Release rst_fab_n after the edge at which the AHB master starts, from a process of its own.
@@ -4235,6 +4691,50 @@ module hre_tb;
     check_flags('0, '0, '0, "all-zero reductions");
   endtask
 
+  // Set run with a broadcast from the parent sampled shortly before the write takes effect
+  // The broadcast comes at the last clk_link edge at least gap ns before that edge, while every ID is still
+  // closed. A refused write is repeated once STATUS[4:1] reads 0, and the word stays one of the closed IDs.
+  task automatic late_broadcast_restart(int rid, logic [63:0] value, real gap, int phase, string what);
+    real write_edge;
+    real word_edge;
+    bit  refused;
+    int  tries;
+    align_write(7, phase);
+    write_edge = $realtime + 7.0 * fab_period();
+    word_edge = link_edge_until(write_edge - gap);
+    trial_name = what;
+    arrivals_start();
+    rx_word_at(run_parent, {1'b1, 4'(rid)}, value, word_edge);
+    for (int step = 0; step < 4; step++) ahb_add(1'b0, REG_OPEN);
+    ahb_add(1'b1, REG_CTRL, 32'h1);
+    ahb_steps[4].starts_run = 1'b1;
+    ahb_run();
+    arrival_watch = 1'b0;
+    arrivals_check();
+    if (ahb_got_time[4] + fab_period() < write_edge - 0.01 || ahb_got_time[4] + fab_period() > write_edge + 0.01) begin
+      fail($sformatf("bench: %s, the write took effect at %0.2f ns instead of %0.2f ns", what,
+                     ahb_got_time[4] + fab_period(), write_edge));
+    end
+    for (int step = 0; step < 4; step++) begin
+      if (ahb_got_data[step] != 0) fail($sformatf("%s: OPEN %h before run was set, expected 0", what, ahb_got_data[step]));
+    end
+
+    // Repeat a refused write
+    refused = ahb_got_error[4];
+    tries = 1;
+    while (refused && tries < 20) begin
+      wait_idle({what, ", after a refused write of run"});
+      ahb_add(1'b1, REG_CTRL, 32'h1);
+      ahb_steps[0].starts_run = 1'b1;
+      ahb_run();
+      refused = ahb_got_error[0];
+      tries++;
+    end
+    if (refused) fail($sformatf("%s: run could not be set again", what));
+    note($sformatf("  %s: broadcast sampled %0.2f ns before the write of run took effect, run set by write %0d",
+                   what, write_edge - word_edge, tries));
+  endtask
+
   // Let the queued sites go and the folds end, then check that the IDs wait for a child partial
   task automatic wait_child_partial(string what);
     logic [31:0] status;
@@ -4399,6 +4899,214 @@ module hre_tb;
     for (int rid = 0; rid < id_count; rid++) rx_push(0, {1'b0, 4'(rid)}, late[rid], link_cycle + 8 * rid);
     wait_done("reductions with link 2's partials first");
     check_flags('0, '0, '0, "child adds after the stop");
+
+    // Sites transferred before the stop and held in the skid buffer
+    // Reduction 1 of rid 5 cannot drain while reduction 0 waits for its broadcast, so the intake stalls and the
+    // two sites of rid 9 behind it stay in the skid buffer until run is cleared. They belong to the stopped run,
+    // so the first partial of rid 9 in the next run must hold only the two sites sent after the restart.
+    note("two sites transferred before the stop and held behind a stalled drain, then a restart");
+    run_stop();
+    wait_idle("stop before the stalled-drain case");
+    clear_ids();
+    extent = pack_extent(2, 1, 1, 1);
+    set_extent(2, 1, 1, 1);
+    set_tree(1'b0, 2, 8'h00);
+    set_id(5, 1'b0, 0, 1'b0);
+    set_id(9, 1'b1, 0, 1'b0);
+    children_reset();
+    run_start();
+    parent_hold = 1'b1;
+    queue_sweep('{5}, extent);
+    wait_done("partial of rid 5, reduction 0");
+    queue_sweep('{5}, extent);
+    queue_sweep('{9}, extent);
+    wait_accepted(sites_accepted + 4);
+    wait_core(40);
+    if (site_ready) fail("site_ready high with two sites of rid 9 held behind the drain of rid 5");
+    run_stop();
+    wait_idle("stop with two sites in the skid buffer");
+    model_forget(5);
+    model_forget(9);
+    parent_held.delete();
+    parent_hold = 1'b0;
+    run_start();
+    queue_sweep('{9}, extent);
+    wait_done("rid 9 after the stop");
+    check_flags('0, '0, '0, "sites held in the skid buffer at a stop");
+
+    // Reduction word held on its port through a stop
+    // A root's broadcast and a non-root's partial are held by link_tx_ready on port 3. combine_busy must stay set
+    // until the word is transferred, also after run is cleared, so the stop lasts and run cannot be set again.
+    for (int variant = 0; variant < 2; variant++) begin
+      string what;
+      int    reads;
+      int    misses;
+      if (variant == 0) what = "root broadcast held on port 3";
+      else what = "non-root partial held on port 3";
+      note($sformatf("%s through a stop", what));
+      run_stop();
+      wait_idle($sformatf("stop before the %s", what));
+      clear_ids();
+      extent = pack_extent(1, 1, 1, 1);
+      set_extent(1, 1, 1, 1);
+      if (variant == 0) set_tree(1'b1, 0, 8'h08);
+      else set_tree(1'b0, 3, 8'h00);
+      set_id(7, 1'b0, 0, 1'b0);
+      children_reset();
+      run_start_settled();
+      tx_ready_percent[3] = 0;
+      pending_word_port = 3;
+      pending_word_seen = 1'b0;
+      parent_hold = 1'b1;
+      if (variant == 0) children_send(7, link_cycle);
+      site_queue.push_back(random_site(7, pack_coord(0, 0, 0, 0)));
+      for (int cycle = 0; cycle < 2000 && !pending_word_seen; cycle++) @(posedge clk_link);
+      if (!pending_word_seen) fail($sformatf("%s: no reduction word offered", what));
+      wait_core(100);
+      if (result_expect[7].size() != 0) fail($sformatf("%s: the result was not transferred", what));
+      reg_expect(REG_STATUS, 32'h9, '1, {what, " while running,"});
+
+      // Read STATUS from the clear for 600 clk_core cycles
+      run_stop();
+      start = core_cycle;
+      reads = 0;
+      misses = 0;
+      while (core_cycle - start < 600) begin
+        reg_read(REG_STATUS, status);
+        reads++;
+        if (!status[3]) begin
+          if (misses == 0) begin
+            fail($sformatf("%s: STATUS %h %0d clk_core cycles after run was cleared, with the word not transferred, expected combine_busy set",
+                           what, status, core_cycle - start));
+          end
+          misses++;
+        end
+      end
+      if (!link_tx_valid[3]) fail($sformatf("%s: link_tx_valid[3] fell with link_tx_ready[3] held low", what));
+      note($sformatf("  %0d of %0d STATUS reads over 600 clk_core cycles after the clear had combine_busy clear",
+                     misses, reads));
+      ahb_add(1'b1, REG_CTRL, 32'h1);
+      ahb_steps[0].starts_run = 1'b1;
+      ahb_run();
+      ahb_expect(0, 1'b1, {what, ", set run before the word is transferred"});
+
+      // Let the word go
+      tx_ready_percent[3] = 100;
+      wait_done($sformatf("%s, transfer after the stop", what));
+      pending_word_port = -1;
+      wait_idle($sformatf("stop after the %s", what));
+      parent_held.delete();
+      parent_hold = 1'b0;
+      check_flags('0, '0, '0, what);
+    end
+
+    // Clear run with every ID open and nothing counted
+    // STATUS.stopping must be read as 1 at least once after the clearing write, and a write of run = 1 straight
+    // after it must get ERROR. The same reads follow a clear with sites counted and the lanes idle.
+    note("clear run with every ID open and no site counted, then set run straight after");
+    run_stop();
+    wait_idle("stop before the idle stops");
+    clear_ids();
+    extent = pack_extent(2, 2, 2, 1);
+    set_extent(2, 2, 2, 1);
+    set_tree(1'b1, 0, 8'h00);
+    set_id(2, 1'b0, 0, 1'b0);
+    set_id(6, 1'b1, 0, 1'b0);
+    run_start();
+    wait_core(20);
+    reg_expect(REG_OPEN, 32'hFFFF, '1, "OPEN before an idle stop");
+    ahb_add(1'b1, REG_CTRL, 32'h0);
+    ahb_steps[0].stops_run = 1'b1;
+    ahb_add(1'b1, REG_CTRL, 32'h1);
+    ahb_steps[1].starts_run = 1'b1;
+    for (int step = 0; step < 6; step++) ahb_add(1'b0, REG_STATUS);
+    ahb_run();
+    ahb_expect(0, 1'b0, "clear run with every ID open and no site counted");
+    ahb_expect(1, 1'b1, "set run straight after clearing it with every ID open and no site counted");
+    note($sformatf("  STATUS after the second write %h %h %h %h %h %h", ahb_got_data[2], ahb_got_data[3],
+                   ahb_got_data[4], ahb_got_data[5], ahb_got_data[6], ahb_got_data[7]));
+    if (!ahb_got_error[1]) run_stop();
+    wait_idle("idle stop");
+    for (int variant = 0; variant < 2; variant++) begin
+      string what;
+      string seen;
+      bit    stopping_seen;
+      if (variant == 0) what = "clear run with no site counted";
+      else what = "clear run with sites counted and the lanes idle";
+      run_start();
+      if (variant == 1) begin
+        queue_sweep('{2, 6}, extent, 0, 5);
+        while (site_queue.size() > 0 || site_valid) @(posedge clk_core);
+        polls = 0;
+        do begin
+          reg_read(REG_STATUS, status);
+          polls++;
+        end while (status != 32'h3 && polls < 200);
+        if (status != 32'h3) fail($sformatf("%s: STATUS %h with five sites of two IDs counted, expected 00000003", what, status));
+      end else begin
+        wait_core(20);
+      end
+      ahb_add(1'b1, REG_CTRL, 32'h0);
+      ahb_steps[0].stops_run = 1'b1;
+      for (int step = 0; step < 8; step++) ahb_add(1'b0, REG_STATUS);
+      ahb_run();
+      ahb_expect(0, 1'b0, what);
+      seen = "";
+      stopping_seen = 1'b0;
+      for (int step = 1; step < 9; step++) begin
+        seen = {seen, $sformatf(" %h", ahb_got_data[step][7:0])};
+        if (ahb_got_data[step][4]) stopping_seen = 1'b1;
+      end
+      note($sformatf("  %s: STATUS read straight after the clear%s", what, seen));
+      if (!stopping_seen) fail($sformatf("%s: STATUS reads%s after the clear, expected stopping (bit 4) in one of them", what, seen));
+      wait_idle(what);
+    end
+    check_flags('0, '0, '0, "idle stops");
+
+    // Late broadcast after a stop, sampled shortly before run is set again
+    // The parent's broadcast for the cut reduction arrives while every ID is closed and must be discarded with
+    // rx_unexpected however late it is judged. The parent answers the next partial 200 clk_link cycles after it,
+    // and the next reduction must return that answer.
+    note("late broadcast after a stop, sampled 6.5 to 8.5 ns before the write that sets run takes effect");
+    run_stop();
+    wait_idle("stop before the late broadcasts");
+    clear_ids();
+    extent = pack_extent(2, 1, 1, 1);
+    set_extent(2, 1, 1, 1);
+    set_tree(1'b0, 4, 8'h00);
+    set_id(11, 1'b0, 0, 1'b0);
+    for (int phase = 0; phase < 4; phase++) begin
+      string       what;
+      logic [63:0] stale;
+      what = $sformatf("late broadcast after a stop, phase %0d", phase);
+      run_start();
+      parent_hold = 1'b1;
+      queue_sweep('{11}, extent);
+      wait_done($sformatf("%s, partial of rid 11", what));
+      run_stop();
+      wait_idle({what, ", stop"});
+      if (parent_held.size() != 1) fail($sformatf("bench: %s, %0d answers held", what, parent_held.size()));
+      stale = (parent_held.size() > 0) ? parent_held[0].data : random_double();
+      parent_held.delete();
+      parent_hold = 1'b0;
+      parent_delay = 200;
+      late_broadcast_restart(11, stale, 6.5, phase, what);
+      wait_link(20);
+      queue_sweep('{11}, extent);
+      wait_done({what, ", next reduction"});
+      parent_delay = 40;
+      while (rx_queue[4].size() > 0) @(posedge clk_link);
+      wait_link(40);
+      reg_read(REG_FLAGS, status);
+      if (!status[2]) fail($sformatf("%s: FLAGS %h after the next reduction, expected rx_unexpected for the late word", what, status));
+
+      // Close the IDs, so that a word kept by mistake cannot reach the next case
+      run_stop();
+      wait_idle({what, ", stop after the case"});
+      reg_write(REG_FLAGS, 32'h7F);
+      wait_fab(4);
+    end
+    check_flags('0, '0, '0, "late broadcasts after a stop");
   endtask
 
   // Give every run its own process; one process holding all of them is slow to compile

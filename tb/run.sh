@@ -20,7 +20,7 @@ mkdir -p "$build/logs"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 echo "building into $build/obj"
-verilator --binary --timing --timescale 1ns/1ps --assert -j 4 \
+verilator --binary --timing --timescale 1ns/1ps --assert -j 3 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --top-module hre_tb -Mdir "$build/obj" \
   rtl/macros/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v \
