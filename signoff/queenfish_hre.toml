@@ -86,10 +86,15 @@ modes = ["func"]
 reason = "Asynchronous reset pins, each into its own domain's reset synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_bridge.request_core", "u_reset_bridge.request_link", "u_reset_bridge.echo_core", "u_reset_bridge.echo_link"]
+reason = "Four-phase reset handshake between clk_core and clk_link: each side's reset request and the echo of the other side's request, each a level held until its answer returns, through its own two-flop synchronizer"
+
+[[crossing]]
 scheme = "reset"
-from = ["u_reset_core.reset_n_synced", "u_reset_fab.reset_n_synced", "u_reset_link.reset_n_synced"]
+from = ["u_reset_fab.reset_n_synced"]
 modes = ["func"]
-reason = "Each domain's synchronized reset, resynchronized into the other domains that share its two-clock structures"
+reason = "The synchronized fabric reset, resynchronized into clk_link for the link-side event counts"
 
 # AHB-Lite inputs that the register slave does not need
 [[allow]]
