@@ -5,7 +5,7 @@ module hre_link_port
 (
   input  logic        clock,
   input  logic        reset,
-  input  logic        core_reset_in_link,
+  input  logic        side_reset,
 
   // Halo words from the send FIFO
   input  logic        halo_valid,
@@ -93,7 +93,7 @@ module hre_link_port
   // Take no halo word once the core reset is seen, because the send FIFO is being cleared
   assign choose_reduction = reduction_allowed;
   assign choose_void = ~reduction_allowed & void_pending;
-  assign choose_halo = ~reduction_allowed & ~void_pending & halo_valid & ~core_reset_in_link;
+  assign choose_halo = ~reduction_allowed & ~void_pending & halo_valid & ~side_reset;
   assign next_valid = choose_reduction | choose_void | choose_halo;
 
   always_comb begin
@@ -151,7 +151,7 @@ module hre_link_port
       void_pending <= 1'b0;
     end else if (void_done) begin
       void_pending <= 1'b0;
-    end else if (core_reset_in_link & (site_word != '0)) begin
+    end else if (side_reset & (site_word != '0)) begin
       void_pending <= 1'b1;
     end
   end
@@ -179,13 +179,13 @@ module hre_link_port
   logic [4:0]  entry_tag [2];
   logic        entry_closed [2];
 
-  assign rx_blocked = reset | core_reset_in_link;
+  assign rx_blocked = reset | side_reset;
   assign arriving = rx_valid_in & ~rx_blocked;
   assign shift = stored_take & (stored_count != '0);
   assign accept = arriving & ((stored_count != 2'd2) | shift);
 
   always_ff @(posedge clock) begin
-    if (reset | core_reset_in_link) begin
+    if (reset | side_reset) begin
       stored_count <= '0;
     end else begin
       stored_count <= stored_count + 2'(accept) - 2'(shift);

@@ -381,7 +381,7 @@ module queenfish_hre
     hre_link_port u_port (
       .clock               (clk_link),
       .reset               (link_reset),
-      .core_reset_in_link  (link_side_reset),
+      .side_reset          (link_side_reset),
       .halo_valid          (halo_valid[k]),
       .halo_data           (halo_data[k]),
       .halo_pop            (halo_pop[k]),

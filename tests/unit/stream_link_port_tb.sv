@@ -6,7 +6,7 @@ module stream_link_port_tb;
 
   logic        clock = 1'b0;
   logic        reset = 1'b1;
-  logic        core_reset_in_link = 1'b0;
+  logic        side_reset = 1'b0;
   logic        halo_valid;
   logic [63:0] halo_data;
   logic        halo_pop;
@@ -59,7 +59,7 @@ module stream_link_port_tb;
     end
   endtask
 
-  assign halo_valid = halo_queue.size() != 0 && !core_reset_in_link;
+  assign halo_valid = halo_queue.size() != 0 && !side_reset;
   assign halo_data = halo_queue.size() != 0 ? halo_queue[0] : '0;
 
   // Reduction source: a holding register that clears on the taken pulse
@@ -269,10 +269,10 @@ module stream_link_port_tb;
     add_sites(30);
     wait (frame_word == 1);
     @(negedge clock);
-    core_reset_in_link = 1'b1;
+    side_reset = 1'b1;
     halo_queue.delete();
     repeat (6) @(negedge clock);
-    core_reset_in_link = 1'b0;
+    side_reset = 1'b0;
     resync = 1'b1;
     repeat (5) @(negedge clock);
     add_sites(5);
@@ -362,10 +362,10 @@ module stream_link_port_tb;
 
     // Drop words in reset
     $display("phase 9: receive in reset");
-    core_reset_in_link = 1'b1;
+    side_reset = 1'b1;
     send_rx(64'd4000, 5'd1, 1'b0);
     repeat (3) @(negedge clock);
-    core_reset_in_link = 1'b0;
+    side_reset = 1'b0;
     reset = 1'b1;
     send_rx(64'd4001, 5'd1, 1'b0);
     repeat (3) @(negedge clock);
