@@ -469,8 +469,9 @@ Result order
 
 Results leave in the order in which the combine grants them, one at a time. A
 result is granted as soon as its reduction completes, unless four results are
-already granted and not yet transferred (the one in the result output register
-and three behind it). Later results wait in the combine. Each time a granted
+already granted and not yet transferred (three in the result queue, which is the
+result output register and the two registers behind it, and one on its way into
+the queue). Later results wait in the combine. Each time a granted
 result is transferred, one waiting result is granted in round-robin order over
 IDs, which is the first waiting ID above the ID granted last, or the lowest
 waiting ID when there is none above it.
@@ -566,7 +567,9 @@ word a clk_link cycle, round robin over the ports, into the child buffer's entry
      - kept until that ID's reduction takes it
    * - any other word (closed ID, sampled while the IDs were closed, another
        link, or the flag not matching the link's role)
-     - released within 128 clk_core cycles, ``FLAGS.rx_unexpected`` set
+          - released within 128 clk_core cycles of reaching the child buffer, which
+       it reaches at most 18 clk_link cycles after its sample edge,
+       ``FLAGS.rx_unexpected`` set
 
 With the 8-cycle spacing, two words of storage and the one-a-cycle arbiter keep
 all eight ports going at once without a drop.
@@ -1053,11 +1056,11 @@ Clearing run starts a stop, shown by ``STATUS.stopping``, if some ID is open.
 The intake issues no more sites and drops the stopped run's sites that still wait
 in the skid buffer (Site stream). A site already being issued is completed and
 counted, and each ID with sites counted is drained with its partials discarded.
-The combine drops all unfinished reductions. A result already in
-the result queue (the result output register and the two registers behind it)
-is still delivered, and a reduction word already in the
-holding register is still sent. Sites already in the gather are still
-written to the FIFOs. No other result or reduction word comes from the stopped
+The combine drops all unfinished reductions. A result already in the result
+queue (the result output register and the two registers behind it) is still
+delivered. A fourth granted result is not yet in the queue and is discarded. A
+reduction word already in the holding register or in a port's output register
+is still sent. Sites already in the gather are still written to the FIFOs. No other result or reduction word comes from the stopped
 run. The stop ends once the last discarding drain has finished and the lanes and
 the combine are idle, and all IDs close at that point. The busy bits stay set
 until all of this is done, so a reduction word held at a port by
@@ -1156,12 +1159,14 @@ for some cycles after the pin rises (Quiet time after a reset).
        register.
      - ``site_ready`` and ``result_valid`` are low, and a result in the
        output register is lost. Queued halo words and stored child words are
-       lost, and a partly sent halo site is completed with kind-3 words.
-       Receive words are dropped with ``rx_in_reset``. All IDs stay closed
-       until run is cleared and set again, so with run still 1 the sites
-       offered after the reset are accepted and discarded with
-       ``site_closed``. With run 0 they wait in the skid buffer. A rise of
-       run while the core is in reset is not seen.
+              lost, and a partly sent halo site is completed with kind-3 words. A
+       word already in a port's output register when the reset arrives is
+       still sent as it is. Receive words are dropped with ``rx_in_reset``.
+       Sites waiting in the skid buffer are lost. ``run_seen`` follows run
+       after the reset, but no ID opens until run is cleared and set again,
+       so with run still 1 the sites offered after the reset are accepted
+       and discarded with ``site_closed``. With run 0 they wait in the skid
+       buffer. A rise of run while the core is in reset is not seen.
    * - ``rst_link_n``
      - Link ports and the gather's word count. Both sides of the send FIFOs,
        of the child buffer and of the holding register. No flag.

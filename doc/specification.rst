@@ -433,11 +433,15 @@ The combine folds the 12 lane partials in four levels of a pairwise tree (11
 adds on one adder with a latency of four cycles) and then adds each child's
 partial in link order. The six first-level adds issue one a cycle once the set
 has arrived, and each later level waits about six cycles for its operands (the
-operand register and the adder's four). The estimate from the last site to the
-parent send is about 67 clk_core cycles for a node with four children. Each
-further child adds about five cycles. The bench measures it.
+operand register and the adder's four). Each child add is a chain of ten
+cycles, because the next add needs the sum of the one before: the registered
+presence of the child's word, the grant of the buffer's read port, the read, the
+read data register, the operand register, the adder's four stages and the state
+update. The fold latency is counted from the clk_core edge that transfers the
+last site of a reduction to the clk_link edge that transfers the partial on the
+parent port.
 
-.. list-table:: Fold latency estimate
+.. list-table:: Fold latency of a non-root node
    :header-rows: 1
    :widths: 70 15
 
@@ -449,12 +453,17 @@ further child adds about five cycles. The bench measures it.
      - 5
    * - fold of 12 partials, four levels, 11 adds
      - 27
-   * - four child adds, each a buffer read and one adder latency
-     - 20
+   * - each child add
+     - 10
    * - holding register crossing and link output register
-     - 6
-   * - total
-     - about 67
+     - 12
+
+The target is at most 70 clk_core cycles for a node with four children, and 5
+more for each further child. The design takes 53 cycles with no child, 94 with
+four and 124 with seven (``FIGURE fold_parent_cycles`` of the bench's nonroot
+run), so it misses the target by the child adds, which take ten cycles each
+where the target allows five. Meeting it needs the next child's read to overlap
+the add before it and a shorter fold, and neither is in this release.
 
 Clock crossings
 ---------------
@@ -1160,7 +1169,8 @@ Targets
    * - throughput (gather off)
      - site_rate_pct at least 97 (one site per 3 cycles at L = 2)
    * - fold latency, last site to parent send
-     - about 70 clk_core cycles (estimate, measured by the bench)
+     - at most 70 clk_core cycles for a node with four children, and 5 more
+       for each further child (measured by the bench)
    * - placed slow-corner slack on the trial placement
      - within about 5% of the period
    * - size

@@ -2,7 +2,7 @@
 
 ECO_1_1_1_BUILD := build/eco_1_1_1
 ECO_1_1_1_PATCH := eco/release_1_1_1.patch
-ECO_1_1_1_CONFIG := signoff/queenfish_hre_1_1_1.toml
+ECO_1_1_1_CONFIG := eco/signoff/queenfish_hre_1_1_1.toml
 ECO_1_1_1_SRC := $(ECO_1_1_1_BUILD)/src
 
 .PHONY: eco-1-1-1-sources eco-1-1-1-bench eco-1-1-1-bench-frozen

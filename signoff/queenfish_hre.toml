@@ -106,3 +106,7 @@ reason = "Every transfer is a single word to a register, so burst type, protecti
 [[goal]]
 figure = "bench_gather_cycles"
 max = 18400
+
+[[goal]]
+figure = "bench_fold_parent_cycles"
+max = 70

@@ -2,7 +2,7 @@
 # Release 1.1.1 changes only the register block. hre_combine, hre_intake, hre_gather
 # and hre_child_buf stay in the draw: with the four kept out, the mutated netlist
 # does not build (hre_gather's array port fifo_data), while hre_combine alone builds.
-include = "signoff/queenfish_hre_1_1_1.toml"
+include = "eco/signoff/queenfish_hre_1_1_1.toml"
 
 [[mutants.keep]]
 module = "hre_sync"
