@@ -19,6 +19,7 @@ module hre_link_port
   input  logic [3:0]  reduction_rid,
   input  logic        reduction_broadcast,
   output logic        reduction_taken,
+  output logic        orphan_waiting,
 
   // Transmit pins
   output logic        tx_valid,
@@ -64,8 +65,23 @@ module hre_link_port
 
   // Track the reduction word in the output register
   // The holding register is told only after the transfer, so that it stays busy while the word waits.
+  // A word that was in the register when the holding register was reset still goes out as it is, but
+  // its transfer must not acknowledge the holding register's next word, so it is marked an orphan.
+  logic orphan;
+
   assign reduction_left = held_reduction & ~holding_reduction;
-  assign reduction_taken = reduction_left;
+  assign reduction_taken = reduction_left & ~orphan;
+  assign orphan_waiting = orphan;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      orphan <= 1'b0;
+    end else if (reduction_left) begin
+      orphan <= 1'b0;
+    end else if (side_reset & holding_reduction) begin
+      orphan <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -207,6 +207,25 @@ module queenfish_hre
   logic [3:0]  reduction_rid;
   logic        reduction_broadcast;
   logic [7:0]  reduction_taken;
+  logic [7:0]  orphan_waiting;
+
+  // Count a reduction word left in a port's output register by a core reset as busy
+  // The word still goes out, and until it has, a new run could meet it at the parent.
+  logic orphan_any;
+  logic orphan_in_core;
+  logic combine_status_busy;
+
+  always_ff @(posedge clk_link) begin
+    orphan_any <= |orphan_waiting;
+  end
+
+  hre_sync #(.WIDTH(1)) u_orphan_sync (
+    .clock (clk_core),
+    .in    (orphan_any),
+    .out   (orphan_in_core)
+  );
+
+  assign combine_status_busy = combine_busy | orphan_in_core;
 
   // Outputs that no unit reads
   assign unused_carried = ^{copy_gather_on, core_reset_n_synced, link_reset_n_synced, fab_reset_n_in_link};
@@ -239,7 +258,7 @@ module queenfish_hre
     .run_seen          (run_seen),
     .intake_busy       (engine_intake_busy),
     .lanes_busy        (lanes_busy),
-    .combine_busy      (combine_busy),
+    .combine_busy      (combine_status_busy),
     .stopping          (stopping),
     .id_open           (id_open),
     .site_closed       (site_closed),
@@ -391,6 +410,7 @@ module queenfish_hre
       .reduction_rid       (reduction_rid),
       .reduction_broadcast (reduction_broadcast),
       .reduction_taken     (reduction_taken[k]),
+      .orphan_waiting      (orphan_waiting[k]),
       .tx_valid            (link_tx_valid[k]),
       .tx_ready            (link_tx_ready[k]),
       .tx_data             (link_tx_data[64 * k +: 64]),

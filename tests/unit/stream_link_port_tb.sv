@@ -16,6 +16,7 @@ module stream_link_port_tb;
   logic [3:0]  reduction_rid = '0;
   logic        reduction_broadcast = 1'b0;
   logic        reduction_taken;
+  logic        orphan_waiting;
   logic        tx_valid;
   logic        tx_ready = 1'b0;
   logic [63:0] tx_data;
