@@ -733,10 +733,11 @@ Register map
      - combine_busy
      - RO
      - 0
-     - An ID not idle in the combine, a reduction word not yet transferred on
-       every target port, a granted result not yet transferred, a stored word
-       not yet released, or the receive ports settling after the IDs close
-       (Aborts and closed IDs).
+          - An ID not idle in the combine, a reduction word not yet transferred on
+       every target port (also one that a core reset left in a port's output
+       register), a granted result not yet transferred, a stored word not yet
+       released, or the receive ports settling after the IDs close (Aborts and
+       closed IDs).
    * -
      -
      - [4]
@@ -1005,6 +1006,15 @@ logic behind its port is counted as an rx_in_reset event, so rx_in_reset stays s
 until ``rst_fab_n`` or a write of 1 clears it. Words already held in a port's
 storage or in the child buffer's write stage when a reset arrives are lost without
 a flag, and the IDs that they belong to are aborted or closed (Resets).
+
+A core reset reaches the link side through the handshake of Resets, so the
+receive ports drop words with rx_in_reset only from the clk_link edge at which
+the link side enters reset. That edge comes up to 3 clk_link cycles after the
+third clk_core edge that samples ``rst_core_n`` low. A word sampled between the
+pin's fall and that edge can be stored and then cleared without a flag, as
+stored words are. So can a word sampled in the few clk_link cycles between two
+handshakes, when a second pulse comes while the first handshake ends. The core
+reset closes every ID, so no result depends on such a word.
 ``rst_core_n`` clears the core-side flags and ABORTED, also when the core reset
 lasts a single clk_core cycle, and each core-side event after the reset is
 flagged. ``rst_fab_n`` drops the core-side events taken while it holds the
@@ -1161,7 +1171,10 @@ for some cycles after the pin rises (Quiet time after a reset).
        output register is lost. Queued halo words and stored child words are
               lost, and a partly sent halo site is completed with kind-3 words. A
        word already in a port's output register when the reset arrives is
-       still sent as it is. Receive words are dropped with ``rx_in_reset``.
+       still sent as it is. A reduction word among them keeps
+       ``STATUS.combine_busy`` set until it has been transferred, so a write
+       of run = 1 gets ERROR until then, and the word is never taken for a
+       word of the next run. Receive words are dropped with ``rx_in_reset``.
        Sites waiting in the skid buffer are lost. ``run_seen`` follows run
        after the reset, but no ID opens until run is cleared and set again,
        so with run still 1 the sites offered after the reset are accepted
