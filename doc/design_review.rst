@@ -402,3 +402,103 @@ its cases give the same results on the final RTL.
      - low
      - Each is stated in the interface (Flags).
      - test=reset_fab
+
+Review of release 1.2
+=====================
+
+Release 1.2 repairs six faults of release 1.1.1 (D1 to D6 below), each shown by
+a case worked through its RTL. Every case is a test of the bench that fails on
+the release 1.1.1 RTL and passes on release 1.2. The repairs were then reviewed
+from the changed interface, specification and RTL by working cases edge by
+edge, with each synchronizer resolving a cycle late, and by simulating
+overlapping core and link resets (core pulses of 1, 3 and 13 edges and link
+pulses of 1, 4 and 9 edges, in both orders, 1 ns to 110 ns apart, each run
+compared after a restart with a run without reset). That review found G1 and
+G2. It found the handshake's quiet times and minimum pulse, the 18-cycle
+receive bound, the settle time after a stop, the stop length and the flag
+clears as the documents state them.
+
+.. list-table:: Findings of release 1.2
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - D1
+     - After a stop or an abort, a parent's late broadcast for a closed ID
+       sampled shortly before run is set again reached the combine after the
+       IDs had opened, and the new reduction returned it (-7.25) before the
+       parent had answered.
+     - high
+     - Each receive port notes whether the IDs were closed at a word's sample
+       edge, the child buffer keeps the note with the entry, and a noted word
+       is released with rx_unexpected. combine_busy stays set after the IDs
+       close until every word sampled before the ports saw the close has been
+       stored and judged.
+     - test=stop and test=reset_link (late broadcast after a stop and after
+       an abort)
+   * - D2
+     - A pulse of ``rst_core_n`` or ``rst_link_n`` that one edge sampled low
+       reset one side of a two-clock structure and not the other: stale halo
+       words from a send FIFO (about 250 a port), a broadcast sent twice, and
+       rx_unexpected for child words that the reset should have dropped
+       silently.
+     - high
+     - A four-phase reset handshake between clk_core and clk_link holds both
+       sides of every two-clock structure in reset, and pointers, toggles and
+       acknowledges clear only while both are in reset.
+     - test=reset_core (one-edge core pulses, stored child words) and
+       test=reset_link (one-edge link pulse after a broadcast)
+   * - D3
+     - Two sites transferred while the intake was stalled waited in the skid
+       buffer across a stop and were summed into the next run's first partial
+       of their ID.
+     - high
+     - The skid buffer drops the sites transferred up to the edge at which
+       run falls, except a site being issued.
+     - test=stop
+   * - D4
+     - A broadcast held at a port by ``link_tx_ready`` read as done in
+       STATUS, and run = 1 was accepted while it waited.
+     - medium
+     - The holding register is acknowledged only when every target port has
+       transferred the word.
+     - test=stop
+   * - D5
+     - A stop could end in its first clk_core cycle, so STATUS never showed
+       stopping and run = 1 written straight after the clear was accepted.
+     - medium
+     - A stop lasts at least two clk_core cycles and waits for its
+       discarding drains.
+     - test=stop
+   * - D6
+     - A clear of a core-side flag or ABORTED bit acted at two clk_core edges
+       and erased an event at or just after the write's edge.
+     - medium
+     - The core-side flags and ABORTED are held in clk_fab, and each event is
+       stretched over two clk_core cycles.
+     - test=reset_link and the register block's unit bench
+   * - G1
+     - A core reset left a partial in a port's output register with
+       ``link_tx_ready`` low. After the next run set, the port sent the old
+       word, and its transfer acknowledged the holding register's new word,
+       which was never sent. The parent broadcast the old value, with no
+       flag.
+     - high
+     - A word that the reset leaves in a port's output register is still
+       sent, but its transfer acknowledges nothing, and it keeps
+       combine_busy set until it has gone, so run = 1 gets ERROR meanwhile.
+     - test=reset_core (partial held at the parent port across a core reset)
+   * - G2
+     - The interface said that every word arriving during a core reset sets
+       rx_in_reset. A word sampled before the handshake reaches the link
+       side, or between two handshakes of back-to-back pulses, is stored and
+       then cleared with no flag.
+     - low
+     - Text corrected (interface, Flags): the drop with rx_in_reset starts at
+       the edge at which the link side enters reset. Every ID is closed by
+       the core reset, so no result depends on such a word.
+     - reasoning and the review's simulation

@@ -22,9 +22,11 @@ What you see at the ports and registers is specified in the Queenfish-HRE
 interface. This document describes how the engine is built and the
 budgets that it is built to.
 
-The RTL is frozen at commit bf96440, and the outline with it (see Outline). A
-later change to the RTL needs a reason from a report, a review or a failing
-test, and the run records name it.
+The outline was frozen with the RTL of commit bf96440 (see Outline). Release 1.2
+changes the RTL to repair the faults listed in the Queenfish-HRE design review,
+section Review of release 1.2, and keeps the outline. A later change to the RTL
+needs a reason from a report, a review or a failing test, and the run records
+name it.
 
 Units and data flow
 ===================
