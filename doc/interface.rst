@@ -567,7 +567,7 @@ word a clk_link cycle, round robin over the ports, into the child buffer's entry
      - kept until that ID's reduction takes it
    * - any other word (closed ID, sampled while the IDs were closed, another
        link, or the flag not matching the link's role)
-          - released within 128 clk_core cycles of reaching the child buffer, which
+     - released within 128 clk_core cycles of reaching the child buffer, which
        it reaches at most 18 clk_link cycles after its sample edge,
        ``FLAGS.rx_unexpected`` set
 
