@@ -733,7 +733,7 @@ Register map
      - combine_busy
      - RO
      - 0
-          - An ID not idle in the combine, a reduction word not yet transferred on
+     - An ID not idle in the combine, a reduction word not yet transferred on
        every target port (also one that a core reset left in a port's output
        register), a granted result not yet transferred, a stored word not yet
        released, or the receive ports settling after the IDs close (Aborts and
