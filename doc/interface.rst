@@ -1169,7 +1169,7 @@ for some cycles after the pin rises (Quiet time after a reset).
        register.
      - ``site_ready`` and ``result_valid`` are low, and a result in the
        output register is lost. Queued halo words and stored child words are
-              lost, and a partly sent halo site is completed with kind-3 words. A
+       lost, and a partly sent halo site is completed with kind-3 words. A
        word already in a port's output register when the reset arrives is
        still sent as it is. A reduction word among them keeps
        ``STATUS.combine_busy`` set until it has been transferred, so a write
