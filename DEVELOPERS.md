@@ -7,13 +7,12 @@ Every result goes to `build/`, which is never committed. Make it a link to a fol
     mkdir -p /var/cache/queenfish/build
     ln -sfn /var/cache/queenfish/build build
 
-For a release run, link `build/` to a new, empty folder in a clean checkout and run `make signoff THREADS=10 SIGNOFF_FLAGS=--record`. It builds release 1.0.1, the release 1.1 ECO on it and the release 1.1.1 ECO on that, signs off all three, and writes runs/signoff.csv. Then run the release bars on each, whose record check compares that file with the run:
+For a release run, link `build/` to a new, empty folder in a clean checkout and run `make signoff THREADS=10 SIGNOFF_FLAGS=--record`. It builds the release from its RTL, signs it off, runs the project's own checks and writes runs/signoff.csv. Then run the release bars, whose record check compares that file with the run, and write the views:
 
     signoff run signoff/queenfish_hre.toml --release -j 10 --out build/signoff/release
-    signoff run signoff/queenfish_hre_1_1.toml --release -j 10 --out build/signoff/release_1_1
-    signoff run signoff/queenfish_hre_1_1_1.toml --release -j 10 --out build/signoff/release_1_1_1
+    make views check-views THREADS=4
 
-Then run `make views check-views` for release 1.0.1, `make views-eco check-views-eco` for release 1.1 and `make views-1-1-1 check-views-1-1-1` for release 1.1.1. The whole run takes longer than a working day. A stop leaves every finished stage in the build folder, and `make signoff` with the same `THREADS` goes on from the first stage that is not done.
+The whole run takes most of a working day. A stop leaves every finished stage in the build folder, and `make signoff` with the same `THREADS` goes on from the first stage that is not done.
 
 ## Stages and restarts
 
