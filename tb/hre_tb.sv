@@ -340,6 +340,8 @@ module hre_tb;
   logic [3:0]  run_id [IDS];
   longint      run_volume = 4096;
   bit          model_running = 1'b0;
+  bit          model_stop_due = 1'b0;
+  real         model_stop_edge = 0.0;
   int          lanes = 2;
   logic [31:0] info_value = 32'h0000_0202;
 
@@ -360,6 +362,7 @@ module hre_tb;
   } halo_t;
 
   site_t       model_waiting [$];
+  real         model_waiting_since = 0.0;
   bit          model_open [IDS];
   int          model_count [IDS];
   real         model_value [IDS][MAX_LANES][SLOTS];
@@ -539,6 +542,7 @@ module hre_tb;
     logic [7:0]  mask;
     rid = int'(site.rid);
     if (!model_running) begin
+      if (model_waiting.size() == 0) model_waiting_since = $realtime;
       model_waiting.push_back(site);
       if (model_waiting.size() > 2) begin
         fail($sformatf("%0d sites accepted while run is clear, the skid buffer holds 2", model_waiting.size()));
@@ -601,6 +605,13 @@ module hre_tb;
   real    last_accept_time = -1.0;
 
   always @(posedge clk_core) begin
+    // Stop the model after the edge at which the clearing write takes effect
+    // A site transferred at that edge belongs to the run that ends, and one transferred later waits for the next
+    // run. The edge is also a clk_core edge, so the stop waits for the next one to keep the order of the two.
+    if (model_stop_due && $realtime > model_stop_edge + 0.01) begin
+      model_stop_due = 1'b0;
+      model_stop();
+    end
     if (site_valid && site_ready) begin
       if (trace) note($sformatf("site rid %0d coord %h accepted", site_offered.rid, site_offered.coord));
       model_accept(site_offered);
@@ -1129,6 +1140,7 @@ module hre_tb;
   bit          ahb_got_error [$];
   int          ahb_got_waits [$];
   real         ahb_got_time [$];
+  real         ahb_got_effect [$];
 
   function automatic void ahb_add(bit write, logic [11:0] address, logic [31:0] data = '0,
                                   logic [2:0] size = 3'd2, logic [1:0] trans = 2'd2, bit select = 1'b1);
@@ -1174,11 +1186,13 @@ module hre_tb;
     ahb_got_error.delete();
     ahb_got_waits.delete();
     ahb_got_time.delete();
+    ahb_got_effect.delete();
     for (int index = 0; index < total; index++) begin
       ahb_got_data.push_back('0);
       ahb_got_error.push_back(1'b0);
       ahb_got_waits.push_back(-1);
       ahb_got_time.push_back(-1.0);
+      ahb_got_effect.push_back(-1.0);
     end
     address_index = 0;
     data_index = -1;
@@ -1195,6 +1209,13 @@ module hre_tb;
             error_cycle = 1'b1;
           end else begin
             if (error_cycle) fail($sformatf("AHB step %0d: wait state after the ERROR first cycle", data_index));
+            if (waits == 0) begin
+              ahb_got_effect[data_index] = $realtime;
+              if (ahb_steps[data_index].stops_run) begin
+                model_stop_edge = $realtime;
+                model_stop_due = 1'b1;
+              end
+            end
             waits++;
           end
         end else begin
@@ -1203,8 +1224,10 @@ module hre_tb;
           ahb_got_data[data_index] = ahb_rdata;
           if (ahb_resp && !error_cycle) fail($sformatf("AHB step %0d: ERROR without its first cycle", data_index));
           if (!ahb_resp && error_cycle) fail($sformatf("AHB step %0d: ERROR first cycle ends with OKAY", data_index));
-          if (ahb_steps[data_index].starts_run && !ahb_resp) model_start_run();
-          if (ahb_steps[data_index].stops_run && !ahb_resp) model_stop();
+          if (ahb_steps[data_index].starts_run && !ahb_resp) begin
+            model_start_run();
+            run_set(ahb_got_effect[data_index]);
+          end
           data_index = -1;
           waits = 0;
           error_cycle = 1'b0;
@@ -1298,6 +1321,37 @@ module hre_tb;
   // Configuration and run control
   // ------------------------------------------------------------------
 
+  // The ports open 4.5 ns to 10 ns after the edge at which the write that sets run takes effect, and a word
+  // sampled before that can be discarded (interface, Link receive). The bench keeps every word out of that
+  // window and fails the run if one falls in it.
+  localparam real PORTS_OPEN_NS = 10.0;
+
+  real run_set_edge = -1.0e9;
+  real rx_recent [$];
+
+  function automatic void rx_window_check(real moment);
+    real after;
+    after = moment - run_set_edge;
+    if (after > 0.0 && after < PORTS_OPEN_NS) begin
+      fail($sformatf("bench: receive word sampled %0.2f ns after the write that set run took effect, less than %0.1f ns",
+                     after, PORTS_OPEN_NS));
+    end
+  endfunction
+
+  // Note the edge of a write that set run, and check the words sampled since
+  function automatic void run_set(real moment);
+    run_set_edge = moment;
+    foreach (rx_recent[index]) rx_window_check(rx_recent[index]);
+  endfunction
+
+  always @(posedge clk_link) begin
+    while (rx_recent.size() > 0 && rx_recent[0] < $realtime - 2.0 * fab_period()) void'(rx_recent.pop_front());
+    if (link_rx_valid != 0) begin
+      rx_window_check($realtime);
+      rx_recent.push_back($realtime);
+    end
+  end
+
   task automatic set_extent(int x, int y, int z, int t);
     reg_write(REG_EXTENT, pack_extent(x, y, z, t));
     config_extent = pack_extent(x, y, z, t);
@@ -1328,11 +1382,20 @@ module hre_tb;
     end
   endtask
 
+  // Wait until a receive word queued from then on is sampled after the ports have opened
+  // A queued word is sampled at the second clk_link edge after it at the earliest.
+  task automatic wait_ports_open();
+    real ready;
+    ready = run_set_edge + PORTS_OPEN_NS - link_period_ns;
+    if (ready > $realtime) #(ready - $realtime);
+  endtask
+
   task automatic run_start();
     ahb_add(1'b1, REG_CTRL, 32'h1);
     ahb_steps[0].starts_run = 1'b1;
     ahb_run();
     ahb_expect(0, 1'b0, "set run");
+    wait_ports_open();
   endtask
 
   task automatic run_stop();
@@ -1340,13 +1403,6 @@ module hre_tb;
     ahb_steps[0].stops_run = 1'b1;
     ahb_run();
     ahb_expect(0, 1'b0, "clear run");
-  endtask
-
-  // Set run and keep receive words 20 ns clear of the write, because a word sampled that soon can be judged
-  // while the IDs still read closed
-  task automatic run_start_settled();
-    run_start();
-    wait_link(10);
   endtask
 
   task automatic wait_idle(string what, int limit = 4000);
@@ -1745,6 +1801,10 @@ module hre_tb;
   // Give the first clk_link edge at or after a moment, or the last one at or before it
   function automatic real link_edge_from(real moment);
     return link_edge_time + $ceil((moment - link_edge_time) / link_period_ns - 1.0e-6) * link_period_ns;
+  endfunction
+
+  function automatic real core_edge_from(real moment);
+    return core_edge_time + $ceil((moment - core_edge_time) / period_ns - 1.0e-6) * period_ns;
   endfunction
 
   function automatic real link_edge_until(real moment);
@@ -2646,6 +2706,7 @@ module hre_tb;
     real         fall;
     real         rise;
     real         after_rise;
+    real         quiet_end;
     real         counted;
     real         word_a;
     real         word_b;
@@ -2687,13 +2748,16 @@ module hre_tb;
       counted = link_edge_until(fall - 1.0);
       rx_at_edge(OCCUPIED_PORT, WORD_OCCUPIED, 4'd9, counted - 4.0 * tl);
       after_rise = link_edge_from(rise + 0.01);
+      quiet_end = link_edge_from(rise + 0.01);
       if (pin == PIN_LINK) begin
         region_add(fall, fall + 4.0 * tl, REGION_EITHER);
-        region_add(fall + 4.0 * tl, after_rise + 2.0 * tl, REGION_DROPPED);
+        region_add(fall + 4.0 * tl, after_rise + tl, REGION_DROPPED);
+        quiet_end = after_rise + 2.0 * tl;
       end else begin
         region_add(fall, fall + 6.0 * tl, REGION_EITHER);
         region_add(fall + 6.0 * tl, rise, REGION_DROPPED);
-        region_add(rise, rise + 3.0 * period_ns + 3.0 * tl, REGION_EITHER);
+        quiet_end = link_edge_from(core_edge_from(rise) + 2.0 * period_ns + 5.0 * tl);
+        region_add(rise, quiet_end - 0.5 * tl, REGION_EITHER);
       end
       if (with_word) begin
         word_a = link_edge_from(fall + ((pin == PIN_LINK) ? 5.0 : 7.0) * tl);
@@ -2701,8 +2765,7 @@ module hre_tb;
         rx_at_edge(4, WORD_IN_RESET, 4'd0, word_a);
         rx_at_edge(4, WORD_IN_RESET, 4'd0, word_b);
         rx_at_edge(2, WORD_IN_RESET, 4'd0, after_rise);
-        if (pin == PIN_LINK) rx_at_edge(1, WORD_IN_RESET, 4'd0, after_rise + 3.0 * tl);
-        else rx_at_edge(1, WORD_IN_RESET, 4'd0, link_edge_from(rise + 3.0 * period_ns + 4.0 * tl));
+        rx_at_edge(1, WORD_IN_RESET, 4'd0, quiet_end);
       end
 
       // Pulse the pin while reading on
@@ -3397,6 +3460,73 @@ module hre_tb;
         fail($sformatf("port %0d carried %0d broadcasts, expected 64", link, broadcasts_seen[link]));
       end
     end
+
+    // Child partials sampled 20 ns before and 20 ns after the write that sets run
+    // The first is sampled while every ID is closed, so it must be discarded with rx_unexpected, also when it is
+    // stored after run has risen. The second must be kept. Link 1's own partial follows after the release and
+    // must be the one added. A write of run = 1 refused while the first word is held is repeated.
+    note("child partials sampled 20 ns before and 20 ns after the write that sets run, at four phases");
+    run_stop();
+    wait_idle("stop before the partials around the write of run");
+    clear_ids();
+    extent = pack_extent(2, 1, 1, 1);
+    set_extent(2, 1, 1, 1);
+    set_tree(1'b1, 0, 8'h06);
+    set_id(5, 1'b0, 0, 1'b0);
+    children_reset();
+    for (int phase = 0; phase < 4; phase++) begin
+      string       what;
+      logic [63:0] values [3];
+      real         write_edge;
+      real         early;
+      real         late;
+      int          tries;
+      what = $sformatf("child partials around the write of run, phase %0d", phase);
+      foreach (values[index]) begin
+        do values[index] = random_double();
+        while (values[index][63:56] == WORD_FLOOD);
+      end
+      child_expect[5][1].push_back(values[1]);
+      child_expect[5][2].push_back(values[2]);
+
+      // Send the early word, then set run
+      align_write(12, phase);
+      write_edge = $realtime + 12.0 * fab_period();
+      early = link_edge_until(write_edge - 20.0);
+      trial_name = what;
+      arrivals_start();
+      rx_word_at(1, {1'b0, 4'd5}, values[0], early);
+      for (int step = 0; step < 9; step++) ahb_add(1'b0, REG_OPEN);
+      ahb_add(1'b1, REG_CTRL, 32'h1);
+      ahb_steps[9].starts_run = 1'b1;
+      ahb_run();
+      tries = 1;
+      while (ahb_got_error[9] && tries < 20) begin
+        wait_idle({what, ", after a refused write of run"});
+        for (int step = 0; step < 9; step++) ahb_add(1'b0, REG_OPEN);
+        ahb_add(1'b1, REG_CTRL, 32'h1);
+        ahb_steps[9].starts_run = 1'b1;
+        ahb_run();
+        tries++;
+      end
+      if (ahb_got_error[9]) fail($sformatf("%s: run could not be set", what));
+      write_edge = ahb_got_effect[9];
+
+      // Send the late word and the sites, then link 1's partial well after the release of the early word
+      late = link_edge_from(write_edge + 20.0);
+      rx_word_at(2, {1'b0, 4'd5}, values[2], late);
+      #(late + link_period_ns - $realtime);
+      arrival_watch = 1'b0;
+      arrivals_check();
+      queue_sweep('{5}, extent);
+      rx_push(1, {1'b0, 4'd5}, values[1], link_cycle + 150);
+      wait_done({what, ", reduction"});
+      note($sformatf("  %s: words sampled %0.2f ns before and %0.2f ns after the write of run, run set by write %0d",
+                     what, write_edge - early, late - write_edge, tries));
+      check_flags(FLAG_RX_UNEXPECTED, '0, '0, what);
+      run_stop();
+      wait_idle({what, ", stop after the case"});
+    end
   endtask
 
   // Follow combine_busy for one word that no open ID expects, from its send to its release
@@ -3614,7 +3744,7 @@ module hre_tb;
       wait_idle("stop before a fold latency case");
       set_tree(1'b0, 6, children);
       children_reset();
-      run_start_settled();
+      run_start();
       children_send(2, link_cycle);
       wait_link(120);
       model_ended[2] = 1'b0;
@@ -3925,7 +4055,7 @@ module hre_tb;
         real         rise;
         string       what;
         what = $sformatf("rst_core_n across %0d clk_core edges, phase %0d", edges, phase);
-        run_start_settled();
+        run_start();
         for (int rid = 0; rid < 4; rid++) begin
           rx_push(1, {1'b0, 4'(rid)}, random_double(), link_cycle + 2);
           rx_push(5, {1'b0, 4'(rid)}, random_double(), link_cycle + 2);
@@ -3965,6 +4095,19 @@ module hre_tb;
     end
     note($sformatf("  %0d of 24 short core resets left a flag set", failed));
     check_flags('0, '0, '0, "core resets with child partials stored");
+
+    // Quiet time after a core reset across one edge and across twenty
+    note("first stored receive word after rst_core_n low across one rising clk_core edge and across twenty");
+    set_tree(1'b1, 0, 8'h04);
+    run_start();
+    for (int phase = 0; phase < 8; phase++) quiet_time_trials(PIN_CORE, 1, phase);
+    for (int phase = 0; phase < 8; phase += 3) quiet_time_trials(PIN_CORE, 20, phase);
+    run_stop();
+    wait_idle("stop after the quiet times");
+    check_flags('0, '0, '0, "quiet time after a core reset");
+
+    // Core reset that no clk_core edge samples
+    unsampled_pulses(PIN_CORE);
   endtask
 
   // Events that a clear of a core-side bit can meet
@@ -4082,6 +4225,175 @@ module hre_tb;
     end
   endtask
 
+  // Find the first clk_link edge at which a receive word is stored after a reset pulse
+  // The pin is low across exactly a given count of rising edges of its own clock, from E1. Every ID is closed, so a
+  // stored word sets rx_unexpected and a dropped one rx_in_reset. Each pulse gets one word, at later clk_link edges
+  // in turn from the first that the reset certainly holds, until two words in a row are stored. The first stored
+  // word must come no later than the end of the quiet time (interface, Quiet time after a reset).
+  task automatic quiet_time_trials(int pin, int edges, int phase);
+    logic [31:0] flags;
+    real         edge_moment;
+    real         own;
+    real         fall;
+    real         rise;
+    real         word;
+    real         limit;
+    real         later;
+    real         first;
+    int          stored;
+    string       pin_name;
+    string       what;
+    string       outcomes;
+    pin_name = (pin == PIN_CORE) ? "rst_core_n" : "rst_link_n";
+    first = -1.0;
+    stored = 0;
+    outcomes = "";
+    for (int step = 0; step < 24 && stored < 2; step++) begin
+      if (pin == PIN_CORE) begin
+        align_core(phase);
+        edge_moment = $realtime + 4.0 * period_ns;
+      end else begin
+        align_link(phase);
+        edge_moment = $realtime + 3.0 * link_period_ns;
+      end
+      own = (pin == PIN_CORE) ? period_ns : link_period_ns;
+      fall = edge_moment - 0.24 * period_ns;
+      rise = safe_moment(edge_moment + real'(edges - 1) * own + 0.24 * period_ns);
+      word = fall + real'((pin == PIN_CORE) ? CORE_RESET_WINDOW : LINK_RESET_WINDOW) * link_period_ns;
+      if (word < rise) word = rise;
+      word = link_edge_from(word) + real'(step) * link_period_ns;
+
+      // Take the end of the quiet time from the table
+      if (pin == PIN_CORE) begin
+        later = core_edge_from(rise) + 2.0 * period_ns - edge_moment;
+        if (later < 14.0 * period_ns) later = 14.0 * period_ns;
+        limit = link_edge_from(edge_moment + later + 5.0 * link_period_ns) - edge_moment;
+      end else begin
+        later = link_edge_from(rise) + 2.0 * link_period_ns - edge_moment;
+        limit = (later > 10.0 * link_period_ns) ? later : 10.0 * link_period_ns;
+      end
+
+      // Pulse the pin with one word behind it
+      what = $sformatf("%s across %0d %0s, phase %0d", pin_name, edges, (edges == 1) ? "edge" : "edges", phase);
+      trial_name = $sformatf("%s, word %0.2f ns after E1", what, word - edge_moment);
+      #(0.1 * period_ns);
+      arrivals_start();
+      rx_word_at(2, {1'b0, 4'd0}, random_double(), word);
+      #(fall - $realtime);
+      if (pin == PIN_CORE) rst_core_n = 1'b0;
+      else rst_link_n = 1'b0;
+      #(rise - $realtime);
+      if (pin == PIN_CORE) rst_core_n = 1'b1;
+      else rst_link_n = 1'b1;
+      if (pin == PIN_CORE && core_pulse_edges != edges) fail($sformatf("bench: %s, the pin was low over %0d clk_core edges", what, core_pulse_edges));
+      if (pin == PIN_LINK && link_pulse_edges != edges) fail($sformatf("bench: %s, the pin was low over %0d clk_link edges", what, link_pulse_edges));
+      for (int rid = 0; rid < id_count; rid++) begin
+        model_open[rid] = 1'b0;
+        model_forget(rid);
+      end
+      #(word + link_period_ns - $realtime);
+      arrival_watch = 1'b0;
+      arrivals_check();
+
+      // A stored word is released as unexpected
+      wait_core(250);
+      reg_read(REG_FLAGS, flags);
+      reg_write(REG_FLAGS, 32'h7F);
+      reg_write(REG_ABORTED, 32'hFFFF);
+      if (flags == FLAG_RX_UNEXPECTED) begin
+        outcomes = {outcomes, " S"};
+        if (step == 0) fail($sformatf("%s: FLAGS %h, the word was stored although the reset certainly holds the port", trial_name, flags));
+        if (first < 0.0) first = word - edge_moment;
+        stored++;
+      end else if (flags == FLAG_RX_IN_RESET) begin
+        outcomes = {outcomes, " D"};
+        if (stored > 0) fail($sformatf("%s: FLAGS %h, the word was dropped after one at an earlier edge was stored", trial_name, flags));
+        stored = 0;
+        first = -1.0;
+      end else begin
+        outcomes = {outcomes, " ?"};
+        fail($sformatf("%s: FLAGS %h, expected rx_unexpected (stored) or rx_in_reset (dropped) alone", trial_name, flags));
+      end
+    end
+    note($sformatf("  %s: words from %0.2f ns after E1 on%s, first stored %0.2f ns after E1 (%0.1f clk_link cycles), table limit %0.2f ns",
+                   what, word - edge_moment - real'(outcomes.len() / 2 - 1) * link_period_ns, outcomes, first,
+                   first / link_period_ns, limit));
+    if (first < 0.0) begin
+      fail($sformatf("%s: no word stored up to %0.2f ns after E1", what, word - edge_moment));
+    end else if (first > limit + 0.01) begin
+      fail($sformatf("%s: first word stored %0.2f ns after E1, expected at the end of the quiet time, %0.2f ns after E1 at the latest",
+                     what, first, limit));
+    end
+  endtask
+
+  // Pulse a reset pin between two rising edges of its own clock, clear of their setup and hold
+  task automatic unsampled_pulse(int pin);
+    real own;
+    real edge_moment;
+    real rise;
+    own = (pin == PIN_CORE) ? period_ns : link_period_ns;
+    if (pin == PIN_CORE) @(posedge clk_core);
+    else @(posedge clk_link);
+    edge_moment = $realtime;
+    #(PIN_MARGIN_NS + 0.1);
+    if (pin == PIN_CORE) rst_core_n = 1'b0;
+    else rst_link_n = 1'b0;
+    rise = safe_moment($realtime + 0.05);
+    if (rise > edge_moment + own - PIN_MARGIN_NS) fail("bench: no moment clear of every clock edge before the next edge");
+    #(rise - $realtime);
+    if (pin == PIN_CORE) rst_core_n = 1'b1;
+    else rst_link_n = 1'b1;
+    if (pin == PIN_CORE && core_pulse_edges != 0) fail($sformatf("bench: rst_core_n sampled low by %0d clk_core edges", core_pulse_edges));
+    if (pin == PIN_LINK && link_pulse_edges != 0) fail($sformatf("bench: rst_link_n sampled low by %0d clk_link edges", link_pulse_edges));
+  endtask
+
+  // Pulse a reset pin that no edge of its own clock samples, with every kind of traffic in flight
+  // Two IDs of a root with one child, one gathered, with halo words held back by link_tx_ready. The results,
+  // broadcasts and halo words must come out as without the pulses, and no flag or abort may be set.
+  task automatic unsampled_pulses(int pin);
+    logic [31:0] extent;
+    longint      accepted;
+    string       pin_name;
+    pin_name = (pin == PIN_CORE) ? "rst_core_n" : "rst_link_n";
+    note($sformatf("%s pulsed 16 times between two rising edges of its own clock, mid-reduction", pin_name));
+    run_stop();
+    wait_idle({pin_name, " pulses, stop before"});
+    clear_ids();
+    extent = pack_extent(2, 2, 2, 2);
+    set_extent(2, 2, 2, 2);
+    set_depth(1);
+    set_tree(1'b1, 0, 8'h02);
+    set_id(2, 1'b0, 0, 1'b1);
+    set_id(3, 1'b1, 0, 1'b0);
+    children_reset();
+    halo_flush(1'b0);
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = 40;
+    feed_gap_percent = 40;
+    run_start();
+    accepted = sites_accepted;
+    children_send(2, link_cycle);
+    children_send(3, link_cycle + 8);
+    queue_sweep('{2, 3}, extent);
+
+    // Pulse at changing phases of the other clocks
+    for (int pulse = 0; pulse < 16; pulse++) begin
+      if (pin == PIN_CORE) wait_core(3 + pulse % 5);
+      else wait_link(3 + pulse % 5);
+      unsampled_pulse(pin);
+    end
+    note($sformatf("  %0d of 32 sites accepted and %0d halo words still queued when the last pulse ended",
+                   sites_accepted - accepted, pending_halo()));
+    wait_done({pin_name, " pulses that no edge samples"});
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = 100;
+    feed_gap_percent = 0;
+    wait_link(100);
+    halo_flush(1'b1);
+    reg_expect(REG_OPEN, 32'hFFFF, '1, {pin_name, " pulses that no edge samples,"});
+    check_flags('0, '0, '0, {pin_name, " pulses that no edge samples"});
+    run_stop();
+    wait_idle({pin_name, " pulses, stop after"});
+  endtask
+
   task automatic link_reset_pulse(int low_cycles = 5);
     link_pin(1'b0);
     wait_link(low_cycles);
@@ -4126,24 +4438,31 @@ module hre_tb;
     wait_done("reduction after the dropped word");
     check_flags('0, '0, '0, "reduction after the dropped word");
 
-    // A word at the fourth edge is stored
-    note("receive word at the fourth clk_link edge after rst_link_n rises");
+    // A word at the third edge after a long pulse is stored
+    // Ten edges sample the pin low, so the quiet time ends at the third clk_link edge after the rise.
+    note("receive word at the third clk_link edge after rst_link_n rises, ten edges low");
     link_pin(1'b0);
-    wait_link(5);
-    rx_push(2, {1'b0, 4'd6}, random_double(), link_cycle + 4);
+    wait_link(9);
     model_link_reset();
     @(posedge clk_link);
     #(link_period_ns * 0.4);
     wait_safe();
     rst_link_n = 1'b1;
+    if (link_pulse_edges != 10) fail($sformatf("bench: rst_link_n low over %0d clk_link edges, expected 10", link_pulse_edges));
+    trial_name = "third edge after rst_link_n";
+    arrivals_start();
+    rx_word_at(2, {1'b0, 4'd6}, random_double(), link_edge_from($realtime) + 2.0 * link_period_ns);
+    wait_link(4);
+    arrival_watch = 1'b0;
+    arrivals_check();
 
     // The word is stored, so it is released as unexpected for its closed ID and not dropped in reset
     wait_core(300);
-    check_flags(FLAG_RX_UNEXPECTED, 16'hFFFF, '0, "fourth edge after rst_link_n");
+    check_flags(FLAG_RX_UNEXPECTED, 16'hFFFF, '0, "third edge after rst_link_n");
     restart_run();
     children_send(6, link_cycle);
     queue_sweep('{6}, extent);
-    wait_done("reduction after the fourth-edge case");
+    wait_done("reduction after the third-edge case");
 
     // Link reset on an empty, idle send FIFO
     note("link reset on an empty send FIFO, then one boundary site");
@@ -4382,7 +4701,7 @@ module hre_tb;
       real    rise;
       longint sent;
       what = $sformatf("rst_link_n across one clk_link edge, phase %0d", phase);
-      run_start_settled();
+      run_start();
       children_reset();
       children_send(8, link_cycle);
       site_queue.push_back(random_site(8, pack_coord(0, 0, 0, 0)));
@@ -4409,6 +4728,20 @@ module hre_tb;
       run_stop();
       wait_idle({what, ", stop after the case"});
     end
+
+    // Quiet time after a link reset across one edge and across ten
+    note("first stored receive word after rst_link_n low across one rising clk_link edge and across ten");
+    clear_ids();
+    set_tree(1'b1, 0, 8'h04);
+    run_start();
+    for (int phase = 0; phase < 5; phase++) quiet_time_trials(PIN_LINK, 1, phase);
+    for (int phase = 0; phase < 5; phase += 2) quiet_time_trials(PIN_LINK, 10, phase);
+    run_stop();
+    wait_idle("stop after the quiet times");
+    check_flags('0, '0, '0, "quiet time after a link reset");
+
+    // Link reset that no clk_link edge samples
+    unsampled_pulses(PIN_LINK);
 
     // Clears of ABORTED and site_closed at the edge where an event reaches them
     note("clear of ABORTED and of FLAGS.site_closed at the edge where their next event reaches the register");
@@ -4757,6 +5090,9 @@ module hre_tb;
     bit          busy_seen;
     int          rids [$];
     logic [63:0] late [IDS];
+    string       settle_reads;
+    int          settle_step;
+    int          crossing;
     watchdog_ns = 100000.0;
     extent = pack_extent(8, 4, 4, 2);
     set_extent(8, 4, 4, 2);
@@ -4823,6 +5159,34 @@ module hre_tb;
     wait_done("rids 2 and 6 after a stop while streaming");
     check_flags('0, '0, '0, "stop");
 
+    // Sites offered on every cycle across the write that clears run
+    // A site transferred at the edge W at which the write takes effect, or earlier, belongs to the stopped run and
+    // is dropped with it. One transferred later waits for the next run, whose result shows which run took it.
+    note("sites of rid 2 offered on every cycle across the write that clears run, at six clk_core offsets");
+    crossing = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      real waited;
+      run_start();
+      queue_sweep('{2}, extent, 0, 40);
+      wait_core(20 + offset);
+      run_stop();
+      wait_idle($sformatf("stop across the feed, offset %0d", offset));
+      site_queue.delete();
+      waited = (model_waiting.size() == 0) ? -1.0 : model_waiting_since - model_stop_edge;
+      if (waited > 0.5 * period_ns && waited < 1.5 * period_ns) crossing++;
+      note($sformatf("  offset %0d: %0d sites wait for the next run, the first transferred %0.2f ns after W",
+                     offset, model_waiting.size(), waited));
+      run_start();
+      if (site_valid) wait_accepted(sites_accepted + 1);
+      wait_core(4);
+      queue_sweep('{2}, extent, 0, model_target(2) - model_count[2]);
+      wait_done($sformatf("rid 2 after a stop across the feed, offset %0d", offset));
+      run_stop();
+      wait_idle($sformatf("stop after the feed case, offset %0d", offset));
+    end
+    if (crossing == 0) fail("bench: no stop across the feed had a site transferred one clk_core cycle after W");
+    check_flags('0, '0, '0, "stop across the feed");
+
     // Murphi case M2: run set again while a stale child word is stored
     note("case M2: run set again while a child partial of the stopped run is stored");
     run_stop();
@@ -4854,6 +5218,7 @@ module hre_tb;
     end
     note($sformatf("  run set again after %0d polls, %0d clk_core cycles after the stop, combine_busy %0s",
                    polls, core_cycle - start, busy_seen ? "seen" : "never seen"));
+    wait_ports_open();
     children_send(0, link_cycle);
     queue_sweep('{0}, extent);
     wait_done("case M2 reduction after the restart");
@@ -4953,7 +5318,7 @@ module hre_tb;
       else set_tree(1'b0, 3, 8'h00);
       set_id(7, 1'b0, 0, 1'b0);
       children_reset();
-      run_start_settled();
+      run_start();
       tx_ready_percent[3] = 0;
       pending_word_port = 3;
       pending_word_seen = 1'b0;
@@ -5062,6 +5427,49 @@ module hre_tb;
       wait_idle(what);
     end
     check_flags('0, '0, '0, "idle stops");
+
+    // Set run while the receive ports settle after a stop
+    // The stop ends within a few cycles, but combine_busy stays set until 58 ns after the clearing write at the
+    // earliest. A write of run = 1 that takes effect up to 50 ns after it must get ERROR and leave run clear.
+    note("set run while the receive ports settle, 50 ns after the write that clears run");
+    settle_step = int'($floor(50.0 / fab_period() + 1.0e-6)) - 1;
+    run_start();
+    wait_core(20);
+    ahb_add(1'b1, REG_CTRL, 32'h0);
+    ahb_steps[0].stops_run = 1'b1;
+    for (int step = 1; step < settle_step; step++) ahb_add(1'b0, REG_STATUS);
+    ahb_add(1'b1, REG_CTRL, 32'h1);
+    ahb_steps[settle_step].starts_run = 1'b1;
+    ahb_add(1'b0, REG_CTRL);
+    ahb_add(1'b0, REG_OPEN);
+    ahb_add(1'b0, REG_STATUS);
+    ahb_run();
+    ahb_expect(0, 1'b0, "clear run before the settle time");
+    settle_reads = "";
+    for (int step = 1; step < settle_step; step++) settle_reads = {settle_reads, $sformatf(" %h", ahb_got_data[step][7:0])};
+    note($sformatf("  STATUS after the clear%s, write of run = 1 at %0.2f ns after the clear", settle_reads,
+                   ahb_got_effect[settle_step] - ahb_got_effect[0]));
+    if (ahb_got_effect[settle_step] - ahb_got_effect[0] > 50.01) begin
+      fail($sformatf("bench: the write of run = 1 took effect %0.2f ns after the clear, planned 50 ns at most",
+                     ahb_got_effect[settle_step] - ahb_got_effect[0]));
+    end
+    status = ahb_got_data[settle_step - 1];
+    if (!status[3]) begin
+      fail($sformatf("settle time after a stop: STATUS %h in the last read before the write of run = 1, expected combine_busy set",
+                     status));
+    end else if (status[4:1] != 4'b0100) begin
+      fail($sformatf("bench: STATUS %h in the last read before the write of run = 1, so the stop has not ended", status));
+    end
+    ahb_expect(settle_step, 1'b1, "set run while the receive ports settle after a stop");
+    ahb_expect_data(settle_step + 1, 32'h0, '1, "CTRL after a refused write in the settle time");
+    ahb_expect_data(settle_step + 2, 32'h0, '1, "OPEN after a refused write in the settle time");
+    ahb_expect_data(settle_step + 3, 32'h0, 32'h1, "STATUS.run_seen after a refused write in the settle time");
+    if (!ahb_got_error[settle_step]) run_stop();
+    wait_idle("settle time after a stop");
+    run_start();
+    queue_sweep('{2, 6}, extent);
+    wait_done("reductions after a refused write in the settle time");
+    check_flags('0, '0, '0, "settle time after a stop");
 
     // Late broadcast after a stop, sampled shortly before run is set again
     // The parent's broadcast for the cut reduction arrives while every ID is closed and must be discarded with
