@@ -461,8 +461,8 @@ parent port.
      - 12
 
 The target is at most 70 clk_core cycles for a node with four children, and 5
-more for each further child. The design takes 53 cycles with no child, 94 with
-four and 124 with seven (``FIGURE fold_parent_cycles`` of the bench's nonroot
+more for each further child. The design takes 53 cycles with no child, 93 with
+four and 123 with seven (``FIGURE fold_parent_cycles`` of the bench's nonroot
 run), so it misses the target by the child adds, which take ten cycles each
 where the target allows five. Meeting it needs the next child's read to overlap
 the add before it and a shorter fold, and neither is in this release.

@@ -11,8 +11,8 @@ The ECO releases stand at commit 00f9fc8, where `make` still builds them: releas
 | Target | Specification | Release 1.2 | Run |
 |---|---|---|---|
 | Throughput, sustained workload | site_rate_pct at least 97 (one site per 3 cycles at L = 2) | 99.98% (8,192 sites in 24,580 cycles) | bench workload |
-| Gather-on pass, 8^4 at depth 3 | at most 18,400 cycles | 18,083 cycles | bench workload |
-| Fold latency to the parent send | at most 70 cycles with four children, 5 more a further child | **missed**: 94 cycles with four children (53 with none, 124 with seven); each child add takes 10 cycles | bench nonroot |
+| Gather-on pass, 8^4 at depth 3 | at most 18,400 cycles | 18,076 cycles | bench workload |
+| Fold latency to the parent send | at most 70 cycles with four children, 5 more a further child | **missed**: 93 cycles with four children (53 with none, 123 with seven); each child add takes 10 cycles | bench nonroot |
 | Line and branch coverage | 90% | 99.04% lines, 98.90% branches | sign-off coverage check |
 | Mutants | 85% of the draw, 70% in control | 28 of 30, and 20 of 20 in control | sign-off mutants check |
 | clk_core at SS, setup | 1.25 ns | -1.0 ps with ideal clocks after detailed placement (2 endpoints, lane adders); not routed yet | r19 |
@@ -30,7 +30,7 @@ Closed: the specification, interface and design review (doc/), the reference mod
 Open, or not done:
 
 - Release 1.2 is not laid out or signed off yet. `make signoff` from an empty build folder (about seven hours at 10 threads) has to give SIGNOFF PASS with every project script passing. r19 is its first run (runs/r19_release_1_2.rst).
-- The fold latency to the parent send misses its target: 94 clk_core cycles for a node with four children against at most 70, because each child add is a chain of ten cycles (specification, Fold latency). It stands in signoff/pending under the goals check, so the best verdict that release 1.2 can reach is SIGNOFF OPEN until the child adds are shortened.
+- The fold latency to the parent send misses its target: 93 clk_core cycles for a node with four children against at most 70, because each child add is a chain of ten cycles (specification, Fold latency). It stands in signoff/pending under the goals check, so the best verdict that release 1.2 can reach is SIGNOFF OPEN until the child adds are shortened.
 - The hold-buffer share now counts the skew_hold stage's hold_scan_in_<N> buffers with the hold<N> buffers of repair_timing (specification, Closure). It has not been measured on a release 1.2 database yet.
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst. The sign-off draw did not reach the release 1.2 repairs. A mutant made by hand that ignores the closed note in the combine's parent_waiting survived the bench as it stood before the tests of the repairs were added; the combine's unit bench catches it.
 - The receive path is judged in simulation without metastability. The quiet times, the 18-cycle receive bound and the settle time after a stop allow each synchronizer one late resolution by reasoning (specification, reset handshake), and the review checked them by hand.
