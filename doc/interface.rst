@@ -279,8 +279,8 @@ Halo words carry the gathered ID in their class. Until run next rises, queued
 halo words carry the gathered ID of the last run. From the rise on, words still
 queued from an earlier run carry the new run's gathered ID, or 0 when the new
 run gathers no ID. Before you set run with another gathered ID, or with none,
-the link controller must have taken every halo word of the previous run. The ID is a static signal toward clk_link and is not
-synchronized.
+the link controller must have taken every halo word of the previous run. The
+ID is a static signal toward clk_link and is not synchronized.
 
 The target count of an ID depends on its parity setting: V for the whole
 lattice, (V + 1) >> 1 for the even sites and V >> 1 for the odd sites. A site's
@@ -297,7 +297,8 @@ full. Sites leave the skid buffer only while run as seen by the core is 1, the
 engine is not stopping and the configuration copy is complete, and not while
 the intake is stalled by a drain or by the gather. A site offered while run is
 clear or during a stop therefore waits in the skid buffer, ``site_ready`` falls
-once two sites wait there, and the waiting sites are issued in the next run. A site offered while ``site_ready`` is low waits and is never lost.
+once two sites wait there, and the waiting sites are issued in the next run. A
+site offered while ``site_ready`` is low waits and is never lost.
 ``site_valid`` may fall before its site is transferred.
 
 Each site belongs to the run under which it was transferred. Run falls at the
@@ -1070,7 +1071,8 @@ The combine drops all unfinished reductions. A result already in the result
 queue (the result output register and the two registers behind it) is still
 delivered. A fourth granted result is not yet in the queue and is discarded. A
 reduction word already in the holding register or in a port's output register
-is still sent. Sites already in the gather are still written to the FIFOs. No other result or reduction word comes from the stopped
+is still sent. Sites already in the gather are still written to the FIFOs. No
+other result or reduction word comes from the stopped
 run. The stop ends once the last discarding drain has finished and the lanes and
 the combine are idle, and all IDs close at that point. The busy bits stay set
 until all of this is done, so a reduction word held at a port by
