@@ -811,6 +811,7 @@ module hre_tb;
   longint      partials_seen = 0;
   bit          partial_capture = 1'b0;
   int          partial_capture_rids [$];
+  logic [63:0] partial_capture_values [$];
   int          parent_delay = 40;
   bit          parent_hold = 1'b0;
   halo_t       parent_held [$];
@@ -925,7 +926,10 @@ module hre_tb;
     if (data !== expected) begin
       fail($sformatf("partial for rid %0d is %h, expected %h", rid, data, expected));
     end
-    if (partial_capture) partial_capture_rids.push_back(int'(rid));
+    if (partial_capture) begin
+      partial_capture_rids.push_back(int'(rid));
+      partial_capture_values.push_back(data);
+    end
     answer = random_double();
     if (parent_hold) begin
       parent_held.push_back('{data: answer, rid: rid});
@@ -3874,6 +3878,228 @@ module hre_tb;
     check_flags('0, '0, '0, "parity, odd-length reductions");
   endtask
 
+  // Give a site whose product sum is a times b, with every other word zero
+  function automatic site_t product_site(int rid, logic [31:0] a, logic [31:0] b);
+    site_t site;
+    site = '0;
+    site.a[31:0] = a;
+    site.b[31:0] = b;
+    site.rid = 4'(rid);
+    return site;
+  endfunction
+
+  localparam logic [63:0] OLD_PARTIAL = 64'h4000_0000_0000_0000;
+  localparam logic [63:0] NEW_PARTIAL = 64'h4018_0000_0000_0000;
+
+  // Send the site of 2.0 with port 0 held, and check the partial that waits there
+  task automatic hold_old_partial(string what);
+    run_start();
+    tx_ready_percent[0] = 0;
+    parent_hold = 1'b1;
+    pending_word_port = 0;
+    pending_word_seen = 1'b0;
+    partial_capture_rids.delete();
+    partial_capture_values.delete();
+    partial_capture = 1'b1;
+    site_queue.push_back(product_site(0, 32'h3F80_0000, 32'h4000_0000));
+    for (int cycle = 0; cycle < 2000 && !pending_word_seen; cycle++) @(posedge clk_link);
+    if (parent_expect[0].size() != 1 || parent_expect[0][0] !== OLD_PARTIAL) begin
+      fail($sformatf("bench: %s, the model expects %0d partials, the first not 2.0", what, parent_expect[0].size()));
+    end
+    wait_link(20);
+    old_partial_check(what, "before the reset");
+  endtask
+
+  function automatic void old_partial_check(string what, string when);
+    if (!link_tx_valid[0] || link_tx_data[63:0] !== OLD_PARTIAL || link_tx_class[5:0] !== {KIND_PARTIAL, 4'd0}) begin
+      fail($sformatf("%s: port 0 offers valid %b class %h data %h %s, expected the partial 2.0 of rid 0",
+                     what, link_tx_valid[0], link_tx_class[5:0], link_tx_data[63:0], when));
+    end
+  endfunction
+
+  // Pulse rst_core_n across the clk_core edge at a given moment, and forget what the reset loses
+  // The partial in the output register is still sent, so the model keeps expecting it.
+  task automatic core_pulse_under_partial(real edge_moment, string what);
+    pulse_pin = PIN_CORE;
+    pulse_fall_at = edge_moment - 0.24 * period_ns;
+    pulse_rise_at = safe_moment(edge_moment + 0.24 * period_ns);
+    pulse_request = 1'b1;
+    wait (!pulse_request);
+    if (core_pulse_edges != 1) fail($sformatf("bench: %s, the pin was low over %0d clk_core edges", what, core_pulse_edges));
+    for (int rid = 0; rid < id_count; rid++) begin
+      model_open[rid] = 1'b0;
+      model_forget(rid);
+    end
+    parent_expect[0].push_back(OLD_PARTIAL);
+  endtask
+
+  // Release port 0 and check that the held partial leaves once, then wait for combine_busy to fall
+  task automatic release_old_partial(string what);
+    tx_ready_percent[0] = 100;
+    wait_link(300);
+    if (partial_capture_values.size() != 1 || partial_capture_values[0] !== OLD_PARTIAL) begin
+      fail($sformatf("%s: %0d partials sent once ready rose, expected exactly one, 2.0", what, partial_capture_values.size()));
+    end
+    wait_idle({what, ", combine_busy after the partial left"}, 1000);
+  endtask
+
+  task automatic old_partial_done(string what);
+    partial_capture = 1'b0;
+    pending_word_port = -1;
+    parent_held.delete();
+    parent_hold = 1'b0;
+    halo_flush(1'b0);
+    run_stop();
+    wait_idle({what, ", stop after the case"});
+    check_flags('0, '0, '0, what);
+  endtask
+
+  // Hold a non-root's partial on its parent port through a core reset across one clk_core edge
+  // The word must leave once and unchanged after the reset, with combine_busy set until it has, and a write of
+  // run = 1 before that must get ERROR. Should the write be taken, the next run's site is sent before the word
+  // leaves, as software trusting the OKAY would do, and the parent answers the last partial it has received, so
+  // that a lost partial or a wrong result shows at the pins.
+  task automatic partial_through_core_reset(int phase);
+    logic [31:0] status;
+    logic [63:0] answer;
+    longint      start;
+    int          reads;
+    int          misses;
+    bit          cleared;
+    bit          taken;
+    string       what;
+    string       trail;
+    what = $sformatf("partial held through a one-edge core reset, phase %0d", phase);
+    note(what);
+    hold_old_partial(what);
+    align_core(phase);
+    core_pulse_under_partial($realtime + 4.0 * period_ns, what);
+
+    // Read STATUS from 20 cycles after the rise, across a clear of run and well past the settle time
+    wait_core(20);
+    start = core_cycle;
+    reads = 0;
+    misses = 0;
+    cleared = 1'b0;
+    trail = "";
+    while (core_cycle - start < 600) begin
+      if (!cleared && core_cycle - start >= 200) begin
+        run_stop();
+        cleared = 1'b1;
+      end
+      reg_read(REG_STATUS, status);
+      if (reads < 8) trail = {trail, $sformatf(" %h", status[7:0])};
+      reads++;
+      if (!status[3]) begin
+        if (misses == 0) begin
+          fail($sformatf("%s: STATUS %h %0d clk_core cycles after the rise, with the partial not transferred, expected combine_busy set",
+                         what, status, core_cycle - start + 20));
+        end
+        misses++;
+      end
+    end
+    note($sformatf("  STATUS from 20 cycles after the rise:%s ..., %0d of %0d reads with combine_busy clear", trail, misses, reads));
+
+    // Set run while the word waits
+    ahb_add(1'b1, REG_CTRL, 32'h1);
+    ahb_steps[0].starts_run = 1'b1;
+    ahb_run();
+    ahb_expect(0, 1'b1, {what, ", set run while the partial waits"});
+    taken = !ahb_got_error[0];
+    reg_expect(REG_CTRL, 32'h0, '1, {what, ", after the write of run = 1,"});
+    reg_expect(REG_STATUS, 32'h8, 32'h9, {what, ", after the write of run = 1,"});
+    reg_expect(REG_OPEN, 32'h0, '1, {what, ", after the write of run = 1,"});
+    if (taken) site_queue.push_back(product_site(0, 32'h4000_0000, 32'h4040_0000));
+    wait_core(100);
+    old_partial_check(what, "before ready rises");
+    release_old_partial(what);
+
+    // Start the next run with the site of 6.0
+    if (!taken) begin
+      run_start();
+      site_queue.push_back(product_site(0, 32'h4000_0000, 32'h4040_0000));
+    end
+    for (int cycle = 0; cycle < 2000 && partial_capture_values.size() < 2; cycle++) @(posedge clk_link);
+    if (partial_capture_values.size() < 2) begin
+      fail($sformatf("%s: no partial for the site of the next run on port 0, expected 6.0", what));
+      parent_expect[0].delete();
+    end else if (partial_capture_values[1] !== NEW_PARTIAL) begin
+      fail($sformatf("%s: partial %h for the site of the next run, expected 6.0 (%h)", what, partial_capture_values[1], NEW_PARTIAL));
+    end
+
+    // Answer from the parent and check the result
+    answer = partial_capture_values[partial_capture_values.size() - 1];
+    result_expect[0].push_back(NEW_PARTIAL);
+    rx_push(0, {1'b1, 4'd0}, answer, link_cycle + parent_delay);
+    wait_done({what, ", result of the next run"});
+    old_partial_done(what);
+  endtask
+
+  // Clear and set run back to back around the one-edge core reset, with the partial held
+  // STATUS is read on every clk_fab cycle from before the pulse, and the clear takes effect from 3.75 ns before
+  // the sampling edge to 5 ns after it, so the write of run = 1 is judged in the first cycles after the reset.
+  // Every read must show combine_busy and the write must get ERROR.
+  task automatic run_set_after_core_reset(int phase, int offset, ref int refused, ref int gaps);
+    logic [31:0] data;
+    logic [31:0] open_ids;
+    real         edge_moment;
+    real         clear_moment;
+    int          clear_index;
+    bit          gap;
+    string       what;
+    string       trail;
+    what = $sformatf("run cleared and set at a one-edge core reset, phase %0d, clear at step %0d", phase, offset);
+    hold_old_partial(what);
+
+    // Pulse the pin under a list of reads with the clear and the set among them
+    align_core(phase);
+    edge_moment = $realtime + 12.0 * period_ns;
+    clear_index = offset;
+    for (int step = 0; step < 16; step++) begin
+      if (step == clear_index) begin
+        ahb_add(1'b1, REG_CTRL, 32'h0);
+        ahb_steps[step].stops_run = 1'b1;
+      end else if (step == clear_index + 1) begin
+        ahb_add(1'b1, REG_CTRL, 32'h1);
+        ahb_steps[step].starts_run = 1'b1;
+      end else begin
+        ahb_add(1'b0, REG_STATUS);
+      end
+    end
+    fork
+      ahb_run();
+      core_pulse_under_partial(edge_moment, what);
+    join
+    clear_moment = ahb_got_effect[clear_index] - edge_moment;
+    trail = "";
+    gap = 1'b0;
+    for (int step = 0; step < 16; step++) begin
+      if (step == clear_index || step == clear_index + 1) continue;
+      trail = {trail, $sformatf(" %h", ahb_got_data[step][7:0])};
+      if (!ahb_got_data[step][3] && !gap) begin
+        fail($sformatf("%s: STATUS %h in the read sampled %0.2f ns after the sampling edge, with the partial not transferred, expected combine_busy set",
+                       what, ahb_got_data[step], ahb_got_time[step] - edge_moment));
+        gap = 1'b1;
+      end
+    end
+    if (gap) gaps++;
+    if (ahb_got_error[clear_index + 1]) refused++;
+    else fail($sformatf("%s: write of run = 1 judged %0.2f ns after the sampling edge got OKAY with the partial not transferred, expected ERROR",
+                        what, ahb_got_effect[clear_index + 1] - edge_moment));
+    note($sformatf("  %s: clear %0.2f ns from the edge, set %s, STATUS%s", what, clear_moment,
+                   ahb_got_error[clear_index + 1] ? "ERROR" : "OKAY", trail));
+    wait_core(40);
+    reg_read(REG_CTRL, data);
+    reg_read(REG_OPEN, open_ids);
+    if (data != 32'h0 || open_ids != 32'h0) begin
+      fail($sformatf("%s: CTRL %h and OPEN %h after the write of run = 1, expected 0 and 0, so the held partial will leave in the new run",
+                     what, data, open_ids));
+    end
+    old_partial_check(what, "before ready rises");
+    release_old_partial(what);
+    old_partial_done(what);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] extent;
     longint      accepted;
@@ -4108,6 +4334,28 @@ module hre_tb;
 
     // Core reset that no clk_core edge samples
     unsampled_pulses(PIN_CORE);
+
+    // Non-root partial held at its port through a one-edge core reset
+    clear_ids();
+    extent = pack_extent(1, 1, 1, 1);
+    set_extent(1, 1, 1, 1);
+    set_tree(1'b0, 0, 8'h00);
+    set_id(0, 1'b0, 0, 1'b0);
+    children_reset();
+    for (int phase = 0; phase < 8; phase += 2) partial_through_core_reset(phase);
+
+    // Clear and set run in the first cycles after the reset
+    begin
+      int refused;
+      int gaps;
+      refused = 0;
+      gaps = 0;
+      note("run cleared and set back to back around a one-edge core reset with the partial held, at eight clk_link phases");
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int offset = 2; offset <= 5; offset++) run_set_after_core_reset(phase, offset, refused, gaps);
+      end
+      note($sformatf("  %0d of 32 writes of run = 1 refused, %0d trials with a STATUS read without combine_busy", refused, gaps));
+    end
   endtask
 
   // Events that a clear of a core-side bit can meet
