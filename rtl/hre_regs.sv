@@ -298,7 +298,8 @@ module hre_regs
   assign depth_zero = (wdata[1:0] == 2'd0);
   assign parent_in_children = !wdata[0] && wdata[8 + wdata[6:4]];
   assign idcfg_bad = (wdata[2:1] == 2'd3) || (wdata[3] && write_gather_elsewhere);
-  assign run_refused = wdata[0] && !run && engine_busy;
+  // Refuse run also while the core reset holds the status samples at 0
+  assign run_refused = wdata[0] && !run && (engine_busy || core_reset_stretched);
 
   always_comb begin
     write_error = write_address_error || (write_config && run);

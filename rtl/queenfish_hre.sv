@@ -225,7 +225,17 @@ module queenfish_hre
     .out   (orphan_in_core)
   );
 
-  assign combine_status_busy = combine_busy | orphan_in_core;
+  // Hold the busy bit through the core side's reset and four cycles after it
+  // The combine's own busy bit clears with the core reset, but an orphan word is seen in clk_core
+  // only after the handshake has reached clk_link and its flag has crossed back, up to three
+  // cycles after the core side leaves reset.
+  logic [3:0] reset_tail;
+
+  always_ff @(posedge clk_core) begin
+    reset_tail <= {reset_tail[2:0], core_side_reset};
+  end
+
+  assign combine_status_busy = combine_busy | orphan_in_core | core_side_reset | (|reset_tail);
 
   // Outputs that no unit reads
   assign unused_carried = ^{copy_gather_on, core_reset_n_synced, link_reset_n_synced, fab_reset_n_in_link};
