@@ -678,7 +678,8 @@ cases are these.
   a TREE value with root 0 and the parent link in the child mask, or an IDCFG
   parity of 3.
 * An IDCFG write that would leave two IDs with gather enable set.
-* A write of run = 1 while run is 0 and ``STATUS[4:1]`` is not zero.
+* A write of run = 1 while run is 0 and ``STATUS[4:1]`` is not zero, or in
+  the two clk_core cycles in which a core reset holds the STATUS sample at 0.
 
 Writing CTRL with run unchanged is OKAY and has no effect. ``ahb_rdata`` is
 defined in the cycle that completes an OKAY read, and is 0 for a transfer ignored
@@ -737,8 +738,9 @@ Register map
      - An ID not idle in the combine, a reduction word not yet transferred on
        every target port (also one that a core reset left in a port's output
        register), a granted result not yet transferred, a stored word not yet
-       released, or the receive ports settling after the IDs close (Aborts and
-       closed IDs).
+       released, the receive ports settling after the IDs close (Aborts and
+       closed IDs), or the core side of the two-clock structures in reset and
+       the four clk_core cycles after it.
    * -
      -
      - [4]
