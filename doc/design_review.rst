@@ -491,7 +491,14 @@ clears as the documents state them.
      - A word that the reset leaves in a port's output register is still
        sent, but its transfer acknowledges nothing, and it keeps
        combine_busy set until it has gone, so run = 1 gets ERROR meanwhile.
-     - test=reset_core (partial held at the parent port across a core reset)
+       The word's flag reaches clk_core only after the handshake, so
+       combine_busy also covers the core side's reset and four cycles after
+       it, and run = 1 is refused while the core reset holds the STATUS
+       sample. A first repair without these two terms still took a write
+       of run = 1 judged 3.75 ns after a one-edge pulse.
+     - test=reset_core (partial held at the parent port across a one-edge
+       core reset at four clk_link phases, and run cleared and set around
+       the pulse at eight phases)
    * - G2
      - The interface said that every word arriving during a core reset sets
        rx_in_reset. A word sampled before the handshake reaches the link
