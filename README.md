@@ -10,7 +10,7 @@ The ECO releases stand at commit 00f9fc8, where `make` still builds them: releas
 
 | Target | Specification | Release 1.2 | Run |
 |---|---|---|---|
-| Throughput, sustained workload | site_rate_pct at least 97 (one site per 3 cycles at L = 2) | 99.98% (8,192 sites in 24,580 cycles) | bench workload |
+| Throughput, sustained workload | site_rate_pct at least 97 (one site per 3 cycles at L = 2) | 99.99% (8,192 sites in 24,577 cycles) | bench workload |
 | Gather-on pass, 8^4 at depth 3 | at most 18,400 cycles | 18,076 cycles | bench workload |
 | Fold latency to the parent send | at most 70 cycles with four children, 5 more a further child | **missed**: 93 cycles with four children (53 with none, 123 with seven); each child add takes 10 cycles | bench nonroot |
 | Line and branch coverage | 90% | 99.04% lines, 98.90% branches | sign-off coverage check |
