@@ -789,6 +789,7 @@ module hre_tb;
   // ------------------------------------------------------------------
 
   int          tx_ready_percent [LINKS];
+  int          tx_ready_words [LINKS];
   int          halo_index [LINKS];
   int          halo_state [LINKS];
   int          halo_stale [LINKS];
@@ -853,6 +854,14 @@ module hre_tb;
       halo_index[link] = 0;
       halo_state[link] = HALO_NORMAL;
       halo_stale[link] = 0;
+    end
+  endfunction
+
+  // Let each port send the word in its output register, then void the rest of its site
+  function automatic void halo_core_reset();
+    for (int link = 0; link < link_count; link++) begin
+      halo_state[link] = HALO_DRAINING;
+      halo_stale[link] = 1;
     end
   endfunction
 
@@ -987,10 +996,16 @@ module hre_tb;
     endcase
   endfunction
 
+  // Draw each port's ready, or hold it high for a set count of words and then low
   always @(posedge clk_link) begin
     logic [7:0] ready;
     for (int link = 0; link < link_count; link++) begin
-      ready[link] = ($urandom_range(99) < tx_ready_percent[link]);
+      if (tx_ready_words[link] >= 0) begin
+        if (link_tx_valid[link] && link_tx_ready[link] && tx_ready_words[link] > 0) tx_ready_words[link]--;
+        ready[link] = tx_ready_words[link] > 0;
+      end else begin
+        ready[link] = ($urandom_range(99) < tx_ready_percent[link]);
+      end
     end
     link_tx_ready <= ready;
   end
@@ -1008,12 +1023,7 @@ module hre_tb;
         last_reduction_word[link] = -100;
       end
     end
-    if (core_low_link_edges == CORE_RESET_WINDOW) begin
-      for (int link = 0; link < link_count; link++) begin
-        halo_state[link] = HALO_DRAINING;
-        halo_stale[link] = 1;
-      end
-    end
+    if (core_low_link_edges == CORE_RESET_WINDOW) halo_core_reset();
     if (link_low_edges > LINK_RESET_WINDOW) link_reset_acted = 1'b1;
     if (link_low_edges > LINK_RESET_WINDOW && link_tx_valid != 0) begin
       fail($sformatf("link_tx_valid %b while the link logic is in reset", link_tx_valid));
@@ -1653,6 +1663,7 @@ module hre_tb;
     logic [31:0] info;
     for (int link = 0; link < link_count; link++) begin
       tx_ready_percent[link] = 100;
+      tx_ready_words[link] = -1;
       rx_spacing[link] = 8;
       rx_last_sent[link] = -100;
       last_reduction_word[link] = -100;
@@ -4100,6 +4111,110 @@ module hre_tb;
     old_partial_done(what);
   endtask
 
+  // Cut a halo site short on every port with a core reset
+  // One site over 1x1x1x1 at depth 1 matches all eight faces. Each port takes one or two of its words and then
+  // holds ready low, so that the next word waits in its output register when the pin falls. That word must
+  // still leave, and the port must fill the site up to three words with kind-3 words.
+  task automatic halo_site_through_core_reset(int edges, int phase, int swap);
+    site_t       site;
+    int          taken [LINKS];
+    longint      halo_before [LINKS];
+    longint      void_before [LINKS];
+    longint      halo_sent;
+    longint      void_sent;
+    real         edge_moment;
+    real         rise;
+    string       what;
+    string       counts;
+    string       ports;
+    bit          offered;
+    ports = "even";
+    if (swap) ports = "odd";
+    if (edges == 1) what = $sformatf("halo site cut by rst_core_n across one clk_core edge, phase %0d", phase);
+    else what = $sformatf("halo site cut by rst_core_n across %0d clk_core edges", edges);
+    what = {what, ", one word on the ", ports, " ports"};
+    note(what);
+    run_start();
+
+    // Send one site and hold each port after one or two of its words
+    for (int link = 0; link < link_count; link++) begin
+      taken[link] = (link % 2 == swap) ? 1 : 2;
+      tx_ready_words[link] = taken[link];
+    end
+    site = random_site(2, pack_coord(0, 0, 0, 0));
+    site_queue.push_back(site);
+    offered = 1'b0;
+    for (int cycle = 0; cycle < 400 && !offered; cycle++) begin
+      @(posedge clk_link);
+      offered = pending_results() == 0;
+      for (int link = 0; link < link_count; link++) begin
+        if (tx_ready_words[link] != 0 || !link_tx_valid[link]) offered = 1'b0;
+      end
+    end
+    wait_link(10);
+    for (int link = 0; link < link_count; link++) begin
+      if (!link_tx_valid[link] || link_tx_class[6*link +: 6] !== {KIND_HALO, 4'd2} ||
+          link_tx_data[64*link +: 64] !== site.a[64*taken[link] +: 64]) begin
+        fail($sformatf("%s: port %0d offers valid %b class %h data %h after %0d words, expected halo word %0d %h",
+                       what, link, link_tx_valid[link], link_tx_class[6*link +: 6], link_tx_data[64*link +: 64],
+                       taken[link], taken[link], site.a[64*taken[link] +: 64]));
+      end
+      halo_before[link] = halo_words[link];
+      void_before[link] = void_words[link];
+    end
+    if (pending_results() != 0) fail($sformatf("%s: the result of the site has not left", what));
+
+    // Pulse the pin across one clk_core edge, or hold it low for many
+    if (edges == 1) begin
+      align_core(phase);
+      edge_moment = $realtime + 4.0 * period_ns;
+      #(edge_moment - 0.24 * period_ns - $realtime);
+      rst_core_n = 1'b0;
+      rise = safe_moment(edge_moment + 0.24 * period_ns);
+      #(rise - $realtime);
+      rst_core_n = 1'b1;
+    end else begin
+      core_pin(1'b0);
+      wait_core(edges - 1);
+      core_pin(1'b1);
+    end
+    if (core_pulse_edges != edges) fail($sformatf("bench: %s, the pin was low over %0d clk_core edges", what, core_pulse_edges));
+    halo_core_reset();
+    for (int rid = 0; rid < id_count; rid++) begin
+      model_open[rid] = 1'b0;
+      model_forget(rid);
+    end
+
+    // Release the ports once the reset has settled
+    wait_link(100);
+    for (int link = 0; link < link_count; link++) tx_ready_words[link] = -1;
+    wait_link(100);
+    counts = "";
+    for (int link = 0; link < link_count; link++) begin
+      halo_sent = halo_words[link] - halo_before[link];
+      void_sent = void_words[link] - void_before[link];
+      counts = {counts, $sformatf(" %0d+%0d+%0d", taken[link], halo_sent, void_sent)};
+      if (halo_sent != 1 || void_sent != 2 - taken[link]) begin
+        fail($sformatf("%s: port %0d sent %0d halo and %0d kind-3 words after %0d halo words, expected 1 and %0d",
+                       what, link, halo_sent, void_sent, taken[link], 2 - taken[link]));
+      end
+    end
+    note($sformatf("  words per port before, held and voided:%s", counts));
+    halo_flush(1'b1);
+
+    // Check that two more sites leave whole under random ready
+    restart_run();
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = $urandom_range(30, 100);
+    site_queue.push_back(random_site(2, pack_coord(0, 0, 0, 0)));
+    site_queue.push_back(random_site(2, pack_coord(0, 0, 0, 0)));
+    wait_done({what, ", two sites after the reset"});
+    halo_flush(1'b1);
+    for (int link = 0; link < link_count; link++) tx_ready_percent[link] = 100;
+    run_stop();
+    wait_idle({what, ", stop after the case"});
+    check_flags('0, '0, '0, what);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] extent;
     longint      accepted;
@@ -4356,6 +4471,16 @@ module hre_tb;
       end
       note($sformatf("  %0d of 32 writes of run = 1 refused, %0d trials with a STATUS read without combine_busy", refused, gaps));
     end
+
+    // Halo sites cut short on every port
+    note("halo site partly sent on all eight ports through rst_core_n across one edge and across 30");
+    clear_ids();
+    set_extent(1, 1, 1, 1);
+    set_tree(1'b1, 0, 8'h00);
+    set_depth(1);
+    set_id(2, 1'b0, 0, 1'b1);
+    for (int phase = 0; phase < 8; phase++) halo_site_through_core_reset(1, phase, phase % 2);
+    for (int swap = 0; swap < 2; swap++) halo_site_through_core_reset(30, 0, swap);
   endtask
 
   // Events that a clear of a core-side bit can meet
