@@ -507,6 +507,11 @@ first stages in the same way at their domain's period.
      - core to link
      - Toggle request and toggle acknowledge through ``hre_sync``, with the
        data held stable while the request is open.
+   * - orphan word
+     - link to core
+     - One level, set while a port holds a reduction word that a core reset
+       left in its output register, from a flop through ``hre_sync`` into
+       STATUS.combine_busy.
    * - link-side events
      - link to fab
      - A two-bit Gray count per event channel through ``hre_sync``, compared

@@ -56,6 +56,11 @@ reason = "Open state of the IDs toward the receive ports and its echo back once 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["orphan_any"]
+reason = "Any port holding a reduction word left by a core reset, a level that lasts until the word is transferred, through a two-flop synchronizer into the busy status"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_regs.event_gray_low", "u_regs.event_gray_high"]
 reason = "Two-bit Gray count of each link-side event channel, stepping at most once a clk_link cycle, each bit through its own two-flop synchronizer and compared in clk_fab with its last sample"
 

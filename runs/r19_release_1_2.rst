@@ -1,0 +1,75 @@
+===========================================
+r19: release 1.2, repairs and first layout
+===========================================
+
+Release 1.2 repairs six faults of release 1.1.1 (design review, D1 to D6) and
+one that the review of the repairs found (G1). The RTL of release 1.1.1 is the
+frozen RTL with both ECO patches applied, and release 1.2 starts from it. The
+block is laid out anew from the repaired RTL, with the frozen outline, pins and
+pin order, in one build folder that started empty on a new machine, at 12
+threads.
+
+Bench before and after
+======================
+
+Each fault has a test in the twelve runs of the bench. The bench of release 1.2
+was run on the release 1.1.1 RTL (commit b4a41fe, its own file list) and on the
+repaired RTL.
+
+.. list-table:: Bench runs on both RTLs (errors)
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1.1 RTL
+     - Release 1.2 RTL
+   * - ahb
+     - FAIL (3, INFO.version)
+     - PASS
+   * - reset_core
+     - FAIL (37)
+     - PASS
+   * - reset_link
+     - FAIL (35)
+     - PASS
+   * - stop
+     - FAIL (29)
+     - PASS
+   * - the other eight
+     - PASS
+     - PASS
+
+The first error of each test on the release 1.1.1 RTL::
+
+   D1  result rid 3 is c01d000000000000, expected 405e83a4f3cf1322
+   D2  rst_core_n across one clk_core edge, phase 1: the ports sent 250 250 250 250 0 244 0 244
+       halo words with none queued, expected none
+   D2  rst_core_n across 2 clk_core edges, phase 0: FLAGS 00000004 20 clk_core cycles after the
+       rise and 00000004 300 cycles later, expected 0
+   D2  rst_link_n across one clk_link edge, phase 1: port 1 sent 1 broadcasts after the reset,
+       expected none
+   D3  partial for rid 9 is 4172bca87c1f261a, expected 4107585a33afd387
+   D4  root broadcast held on port 3 while running, register 004 reads 00000001, expected 00000009
+   D5  clear run with sites counted and the lanes idle: STATUS reads 03 02 06 06 06 0e 0e 0e after
+       the clear, expected stopping (bit 4) in one of them
+   D6  site_closed event, phase 0: closed site accepted -2.50 ns from the edge W of the clear,
+       FLAGS reads 00000000, expected bits 00000008 kept
+
+G1 was found after the first repairs. Its test fails on the RTL before its
+repair (commit c585823) with::
+
+   partial held through a one-edge core reset, phase 0: STATUS 00000001 26 clk_core cycles after
+   the rise, with the partial not transferred, expected combine_busy set
+   result rid 0 is 4000000000000000, expected 4018000000000000
+
+The first repair of G1 still took a write of run = 1 judged 3.75 ns after a
+one-edge core pulse at four of eight phases (8 of 32 trials). Holding
+combine_busy through the core side's reset and refusing run while the core
+reset holds the STATUS sample closed it, and all 32 trials pass.
+
+The sign-off mutant draw then left link[6].u_port.void_pending stuck at 0 alive
+in its control draw: no test cut a halo site short with a core reset on port 6.
+A test that does so on all eight ports now fails with that fault on any port.
+
+Figures of the bench on release 1.2: 8,192 sites in 24,577 cycles (99.99%), the
+gather-on pass 18,076 cycles, and the fold to the parent send 53 cycles with no
+child, 93 with four and 123 with seven, against the target of 70 with four.
