@@ -33,6 +33,7 @@ Open, or not done:
 - The fold latency to the parent send misses its target: 93 clk_core cycles for a node with four children against at most 70, because each child add is a chain of ten cycles (specification, Fold latency). It stands in signoff/pending under the goals check, so the best verdict that release 1.2 can reach is SIGNOFF OPEN until the child adds are shortened.
 - The hold-buffer share now counts the skew_hold stage's hold_scan_in_<N> buffers with the hold<N> buffers of repair_timing (specification, Closure). It has not been measured on a release 1.2 database yet.
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst. The sign-off draw did not reach the release 1.2 repairs. A mutant made by hand that ignores the closed note in the combine's parent_waiting survived the bench as it stood before the tests of the repairs were added; the combine's unit bench catches it.
+- The Murphi models were not changed for release 1.2. Neither models the closed note of a received word, the settle time after a stop or the reset handshake, which are judged by the bench, the unit benches and the review's reasoning.
 - The receive path is judged in simulation without metastability. The quiet times, the 18-cycle receive bound and the settle time after a stop allow each synchronizer one late resolution by reasoning (specification, reset handshake), and the review checked them by hand.
 - Keeping hre_gather out of a mutant draw makes the mutated netlist fail to build (tool: an array output port, fifo_data), and keeping hre_intake and hre_child_buf with hre_combine fails too (tool: an assignment pattern with too many elements). Tried with signoff 1.6d.
 - Sign-off and the project's own timing sessions pick different port-budget reference registers in shift mode. In r13, report_slack and the views' read-back gave +4.2 ps where sign-off gave -13.1 ps on scan_in[15] before the skew_hold stage, so skew_hold names that one endpoint.
