@@ -313,6 +313,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 
     # Repair slew, then hold at both corners, on the moved clocks
+    # From the second round on, the resizer would estimate from the global
+    # routes that the first round's incremental routing left, which cover only
+    # the nets it rerouted (RSZ-0074 on r19), so it estimates from placement.
+    if {$round > 1} {
+        estimate_parasitics -placement
+    }
     repair_design
     repair_timing -hold -hold_margin 10
 
