@@ -126,7 +126,7 @@ $(FLOW_BUILD)/trim.stamp: FORCE flow/trim.tcl flow/eco_steps.tcl $(FLOW_COMMON) 
 	$(stamp)
 $(FLOW_BUILD)/schedule.stamp: FORCE flow/schedule.tcl flow/eco_steps.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES) $(CLOCK_SCHEDULE) $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/extract_trim.stamp
 	$(stamp)
-$(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl flow/eco_steps.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/schedule.odb $(FLOW_BUILD)/extract_schedule.stamp
+$(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/schedule.odb $(FLOW_BUILD)/extract_schedule.stamp
 	$(stamp)
 $(FLOW_BUILD)/skew_func.stamp: FORCE flow/skew_func.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/func_pin_skew.sdc $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/extract_eco.stamp
 	$(stamp)
