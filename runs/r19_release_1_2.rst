@@ -73,3 +73,67 @@ A test that does so on all eight ports now fails with that fault on any port.
 Figures of the bench on release 1.2: 8,192 sites in 24,577 cycles (99.99%), the
 gather-on pass 18,076 cycles, and the fold to the parent send 53 cycles with no
 child, 93 with four and 123 with seven, against the target of 70 with four.
+
+Layout
+======
+
+The layout run started from an empty build folder on a new machine and
+restarted from synthesis each time the RTL changed (G1 and its window). The
+stages of the final RTL, at 12 threads:
+
+.. list-table:: Stages of r19 on the final RTL
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Figures
+   * - synthesis
+     - 06:51
+     - 88,873 cells, 14,375.7 um2 (release 1.1.1: 86,372 and 14,174.9)
+   * - floorplan to detail
+     - 06:56
+     - 98,148 instances; clk_core +11.1 ps with ideal clocks; utilization
+       54.8% before placement (check_floorplan)
+   * - cts
+     - 07:08
+     - clk_core +21.6 ps
+   * - groute
+     - 07:19
+     - clk_core +21.1 ps, overflow 0 on every layer, 890,351 um
+   * - droute
+     - 07:45
+     - 0 violations, 726,779 um, 1,130,159 vias
+   * - trim
+     - 08:00
+     - 217 hold buffers
+   * - schedule
+     - 09:12
+     - every memory clock group within 10.6 ps of its target after two
+       rounds (fifo_read was 57.5 ps late before the first)
+
+The schedule stage first stopped in its second round::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_147099_/Y' and net
+   '_079899_' at grid (133665, 180975): found route to 1 pins, expected 10
+
+The first round's incremental routing leaves global routes for the nets it
+rerouted only, and the resizer then estimates every net from them. From the
+second round on the stage now estimates from placement. The cost is visible:
+the second round's hold repair saw 1,515 endpoints (the first saw 15 on the
+extraction) and added about 1,780 buffers, 0.8% of the cell area. The
+hold-buffer share on the schedule database is 3.81% and SLVT 9.23%. A round
+in a session of its own, timed on its own extraction, would avoid the extra
+buffers.
+
+The eco stage then lost pin access on a synchronizer flop's scan enable::
+
+   [ERROR DRT-1231] Pin link\[0\].u_fifo.u_committed_sync.stage1\[5\]$_DFF_P_/SE does not
+   have access point
+
+The skew stages already route through a retry that rips up the nets of such a
+cell and routes again, and the eco stage now does the same. It needed a
+second retry, for link[3]'s read pointer synchronizer.
+
+check_shares gives 55.09% utilization at the floorplan, outside its band of 53
+to 55%, because the frozen outline now holds about 1% more cell area. It stands
+in signoff/pending.

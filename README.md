@@ -15,11 +15,14 @@ The ECO releases stand at commit 00f9fc8, where `make` still builds them: releas
 | Fold latency to the parent send | at most 70 cycles with four children, 5 more a further child | **missed**: 93 cycles with four children (53 with none, 123 with seven); each child add takes 10 cycles | bench nonroot |
 | Line and branch coverage | 90% | 99.04% lines, 98.90% branches | sign-off coverage check |
 | Mutants | 85% of the draw, 70% in control | 28 of 30, and 20 of 20 in control | sign-off mutants check |
-| clk_core at SS, setup | 1.25 ns | -1.0 ps with ideal clocks after detailed placement (2 endpoints, lane adders); not routed yet | r19 |
-| Utilization at the floorplan | 54% | 54.8% | r19, check_floorplan |
-| Size | about 50,000 placed instances | 87,917 cells after synthesis, 97,162 after detailed placement | r19 |
+| clk_core at SS, setup | 1.25 ns | +21.1 ps at global route (estimated parasitics); not signed off | r19 |
+| Utilization at the floorplan | 54% | **outside the band**: 55.09% by check_shares (band 53 to 55%; 54.8% by check_floorplan), since the frozen outline holds about 1% more cell area | r19 |
+| Size | about 50,000 placed instances | 88,873 cells after synthesis, 98,148 after detailed placement | r19 |
 | Macros | L + 9 | 11 | r19 |
-| Hold, clock tree, skew schedule, hold-buffer and SLVT shares, IR drop, DRC, LVS, scan, power | as in the specification | not measured on release 1.2 yet | |
+| Skew schedule | routed arrivals within 20 ps | every group within 10.6 ps after the schedule stage | r19 |
+| Hold-buffer share | under 8% of cell area | 3.81% on the schedule database, all hold-repair buffers counted | r19, check_shares |
+| SLVT share | at most 28% of instances | 9.23% on the schedule database | r19, check_shares |
+| Hold, insertion delay, skew, IR drop, DRC, LVS, scan, power | as in the specification | not measured on release 1.2 yet | |
 
 The last signed-off layout, release 1.0.1 (r13, repeated by r14), met every layout target: setup WNS +36.2 ps at SS, hold +8.2 ps at FF, insertion delay up to 339.9 ps with port flops at 315.2 to 328.4 ps, skew within 32.1 ps, every scheduled group within 14.2 ps, hold-buffer share 3.23% (counting hold<N> only), SLVT 10.38%, IR drop 0.95%, DRC and LVS clean, 32 scan chains clean (runs/r13_pin_skew.rst, runs/r14_rebuild.rst).
 
@@ -31,6 +34,8 @@ Open, or not done:
 
 - Release 1.2 is not laid out or signed off yet. `make signoff` from an empty build folder (about seven hours at 10 threads) has to give SIGNOFF PASS with every project script passing. r19 is its first run (runs/r19_release_1_2.rst).
 - The fold latency to the parent send misses its target: 93 clk_core cycles for a node with four children against at most 70, because each child add is a chain of ten cycles (specification, Fold latency). It stands in signoff/pending under the goals check, so the best verdict that release 1.2 can reach is SIGNOFF OPEN until the child adds are shortened.
+- check_shares puts the utilization at release 1.2's floorplan at 55.09%, outside its band of 53 to 55%, because the frozen outline now holds about 1% more cell area. It stands in signoff/pending. check_floorplan, with its own band of 52 to 56%, gives 54.8%.
+- The schedule stage's second round estimates parasitics from placement (runs/r19_release_1_2.rst), and on r19 its hold repair added about 1,780 buffers where the first round, timed on the extraction, added 15. Running each round in a session of its own would avoid them.
 - The hold-buffer share now counts the skew_hold stage's hold_scan_in_<N> buffers with the hold<N> buffers of repair_timing (specification, Closure). It has not been measured on a release 1.2 database yet.
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst. The sign-off draw did not reach the release 1.2 repairs. A mutant made by hand that ignores the closed note in the combine's parent_waiting survived the bench as it stood before the tests of the repairs were added; the combine's unit bench catches it.
 - The Murphi models were not changed for release 1.2. Neither models the closed note of a received word, the settle time after a stop or the reset handshake, which are judged by the bench, the unit benches and the review's reasoning.
