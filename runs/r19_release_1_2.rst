@@ -137,3 +137,17 @@ second retry, for link[3]'s read pointer synchronizer.
 check_shares gives 55.09% utilization at the floorplan, outside its band of 53
 to 55%, because the frozen outline now holds about 1% more cell area. It stands
 in signoff/pending.
+
+Sign-off checks of CI on the final RTL and bench: lock, design, bench (17 of
+17), coverage (99.21% of lines, 99.09% of branches) and mutants (28 of 30, and
+20 of 20 in control) pass. The two survivors of the whole draw are those of
+earlier releases (a normalizer constant bit that no lane add reaches, and a
+clock gate's test enable that changes only the power).
+
+What was not run
+================
+
+When this record was written the layout run was in the skew stages. The gds,
+the whole sign-off, the project's own checks on the final database (scan shift,
+clocks, shares, four-state reset, slack report), the release bars and the views
+were not run on release 1.2.

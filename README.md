@@ -13,7 +13,7 @@ The ECO releases stand at commit 00f9fc8, where `make` still builds them: releas
 | Throughput, sustained workload | site_rate_pct at least 97 (one site per 3 cycles at L = 2) | 99.99% (8,192 sites in 24,577 cycles) | bench workload |
 | Gather-on pass, 8^4 at depth 3 | at most 18,400 cycles | 18,076 cycles | bench workload |
 | Fold latency to the parent send | at most 70 cycles with four children, 5 more a further child | **missed**: 93 cycles with four children (53 with none, 123 with seven); each child add takes 10 cycles | bench nonroot |
-| Line and branch coverage | 90% | 99.04% lines, 98.90% branches | sign-off coverage check |
+| Line and branch coverage | 90% | 99.21% lines, 99.09% branches | sign-off coverage check |
 | Mutants | 85% of the draw, 70% in control | 28 of 30, and 20 of 20 in control | sign-off mutants check |
 | clk_core at SS, setup | 1.25 ns | +21.1 ps at global route (estimated parasitics); not signed off | r19 |
 | Utilization at the floorplan | 54% | **outside the band**: 55.09% by check_shares (band 53 to 55%; 54.8% by check_floorplan), since the frozen outline holds about 1% more cell area | r19 |
