@@ -151,3 +151,13 @@ When this record was written the layout run was in the skew stages. The gds,
 the whole sign-off, the project's own checks on the final database (scan shift,
 clocks, shares, four-state reset, slack report), the release bars and the views
 were not run on release 1.2.
+
+A second draw, signoff/queenfish_hre_repairs.toml, keeps the unchanged lane
+datapath (hre_mul, hre_lane_acc, hre_fp64_add) out, so that its mutants fall in
+the repaired modules. It caught 29 of 30, and 20 of 20 in control, among them
+mutants of the reset handshake, the closed note in the combine and the send
+FIFO pointers. The survivor inverts the clock of link[2]'s send FIFO write
+clock gate, which moves its edges by half a clk_core period and shows in
+timing only, not in an RTL simulation. Keeping hre_gather out as well still
+stops the draw (tool: the mutated netlist's array port fifo_data does not
+build, tried again with signoff 1.6d).

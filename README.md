@@ -40,7 +40,7 @@ Open, or not done:
 - Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst. The sign-off draw did not reach the release 1.2 repairs. A mutant made by hand that ignores the closed note in the combine's parent_waiting survived the bench as it stood before the tests of the repairs were added; the combine's unit bench catches it.
 - The Murphi models were not changed for release 1.2. Neither models the closed note of a received word, the settle time after a stop or the reset handshake, which are judged by the bench, the unit benches and the review's reasoning.
 - The receive path is judged in simulation without metastability. The quiet times, the 18-cycle receive bound and the settle time after a stop allow each synchronizer one late resolution by reasoning (specification, reset handshake), and the review checked them by hand.
-- Keeping hre_gather out of a mutant draw makes the mutated netlist fail to build (tool: an array output port, fifo_data), and keeping hre_intake and hre_child_buf with hre_combine fails too (tool: an assignment pattern with too many elements). Tried with signoff 1.6d.
+- Keeping hre_gather out of a mutant draw makes the mutated netlist fail to build (tool: an array output port, fifo_data), tried again this time with signoff 1.6d. The draw aimed at the repairs (signoff/queenfish_hre_repairs.toml, lane datapath kept out) catches 29 of 30 and 20 of 20 in control. Its survivor inverts a send FIFO clock gate's clock, which shows only in timing.
 - Sign-off and the project's own timing sessions pick different port-budget reference registers in shift mode. In r13, report_slack and the views' read-back gave +4.2 ps where sign-off gave -13.1 ps on scan_in[15] before the skew_hold stage, so skew_hold names that one endpoint.
 - With the source latency range, shift-mode port paths lose up to 50 ps, which is pessimistic: the chip times its ports against each pin's own arrival.
 - The kit has one set of RC rules, so sign-off and the views use one extraction at every corner, and FF timing uses the same RC as SS (`queenfish_hre_nominal_rc.spef`).
