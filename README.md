@@ -37,7 +37,7 @@ Open, or not done:
 - check_shares puts the utilization at release 1.2's floorplan at 55.09%, outside its band of 53 to 55%, because the frozen outline now holds about 1% more cell area. It stands in signoff/pending. check_floorplan, with its own band of 52 to 56%, gives 54.8%.
 - The schedule stage's second round estimates parasitics from placement (runs/r19_release_1_2.rst), and on r19 its hold repair added about 1,780 buffers where the first round, timed on the extraction, added 15. Running each round in a session of its own would avoid them.
 - The hold-buffer share now counts the skew_hold stage's hold_scan_in_<N> buffers with the hold<N> buffers of repair_timing (specification, Closure). It has not been measured on a release 1.2 database yet.
-- Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst. The sign-off draw did not reach the release 1.2 repairs. A mutant made by hand that ignores the closed note in the combine's parent_waiting survived the bench as it stood before the tests of the repairs were added; the combine's unit bench catches it.
+- Two mutants survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). They are listed in tb/README.rst. The whole draw did not reach the release 1.2 repairs, and a draw aimed at them is described below.
 - The Murphi models were not changed for release 1.2. Neither models the closed note of a received word, the settle time after a stop or the reset handshake, which are judged by the bench, the unit benches and the review's reasoning.
 - The receive path is judged in simulation without metastability. The quiet times, the 18-cycle receive bound and the settle time after a stop allow each synchronizer one late resolution by reasoning (specification, reset handshake), and the review checked them by hand.
 - Keeping hre_gather out of a mutant draw makes the mutated netlist fail to build (tool: an array output port, fifo_data), tried again this time with signoff 1.6d. The draw aimed at the repairs (signoff/queenfish_hre_repairs.toml, lane datapath kept out) catches 29 of 30 and 20 of 20 in control. Its survivor inverts a send FIFO clock gate's clock, which shows only in timing.
