@@ -180,7 +180,7 @@ Queenfish-HRE runs
      - 13,332.5
    * - r19 (release 1.2)
      - this record's commit
-     - new layout of the repaired RTL from an empty build folder at 12 threads; through the schedule stage, the eco stage routing when the record was written; not signed off
+     - new layout of the repaired RTL from an empty build folder at 12 threads; through skew_func (schedule, eco and skew_func routed to 0 violations), in skew_shift when the record was written; not signed off
      - +21.1 (global route, estimated)
      - 0
      - 217 hold buffers in trim; shares 3.81% hold, 9.23% SLVT on the schedule database

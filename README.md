@@ -4,7 +4,7 @@ Queenfish-HRE is the halo and reduction engine of the lattice-QCD node chip. It 
 
 ![Final layout, r13](runs/r13_layout.png)
 
-**Status: release 1.2 is not signed off yet.** Release 1.2 is the RTL of this commit. It repairs six faults of release 1.1.1 in the stop, the receive path, the resets of the two-clock structures, STATUS.combine_busy, the skid buffer across a stop and the core-side flag clears, and one more that the review of the repairs found (design review, section Review of release 1.2). INFO.version reads 0x04. Each fault has a bench test that fails on the release 1.1.1 RTL and passes on release 1.2 (runs/r19_release_1_2.rst). Release 1.2 is laid out anew from its RTL by `make signoff`, with the frozen outline (141.858 x 210.870 um die), pins and pin order. Its first layout run, r19, had reached the stage named in runs/r19_release_1_2.rst when this commit was made, so no layout figure below is from release 1.2 yet.
+**Status: release 1.2 is not signed off yet.** Release 1.2 is the RTL of this commit. It repairs six faults of release 1.1.1 in the stop, the receive path, the resets of the two-clock structures, STATUS.combine_busy, the skid buffer across a stop and the core-side flag clears, and one more that the review of the repairs found (design review, section Review of release 1.2). INFO.version reads 0x04. Each fault has a bench test that fails on the release 1.1.1 RTL and passes on release 1.2 (runs/r19_release_1_2.rst). Release 1.2 is laid out anew from its RTL by `make signoff`, with the frozen outline (141.858 x 210.870 um die), pins and pin order. Its first layout run, r19, had finished the stages through skew_func and was in skew_shift when this commit was made, so it has no sign-off verdict yet, and the layout figures below are from its stages so far.
 
 The ECO releases stand at commit 00f9fc8, where `make` still builds them: release 1.0.1 (SIGNOFF PASS on the clean rebuild r14, with the release bars), the release 1.1 ECO on it (SIGNOFF PASS, r16) and the release 1.1.1 ECO on that (r18, not signed off: its clocks check had not finished). Their patches, scripts and sign-off configurations stay in eco/ and are not part of `make` or CI at this commit.
 
