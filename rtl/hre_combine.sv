@@ -97,6 +97,49 @@ module hre_combine
     return found;
   endfunction
 
+  // Return the fold add issued at one step for a set whose drain starts at slot base
+  // The first-level adds go in the order in which their words arrive, the lowest-numbered first
+  // among those ready in the same cycle. The later levels keep their own order.
+  function automatic int issue_op(input int base, input int step);
+    int ready [WORDS / 2];
+    bit taken [WORDS / 2];
+    int order [OPS];
+    int arrival;
+    int cycle;
+    int count;
+    int found;
+    for (int m = 0; m < WORDS / 2; m++) begin
+      ready[m] = 0;
+      taken[m] = 1'b0;
+      for (int operand = 0; operand < 2; operand++) begin
+        arrival = (fold_source(m, operand) % SLOTS - base + SLOTS) % SLOTS;
+        if (arrival > ready[m]) begin
+          ready[m] = arrival;
+        end
+      end
+    end
+    count = 0;
+    cycle = 0;
+    while (count < WORDS / 2) begin
+      found = -1;
+      for (int m = 0; m < WORDS / 2; m++) begin
+        if (found < 0 && !taken[m] && ready[m] <= cycle) begin
+          found = m;
+        end
+      end
+      if (found >= 0) begin
+        order[count] = found;
+        taken[found] = 1'b1;
+        count = count + 1;
+      end
+      cycle = cycle + 1;
+    end
+    for (int k = WORDS / 2; k < OPS; k++) begin
+      order[k] = k;
+    end
+    return order[step];
+  endfunction
+
   // Grant the first request at or above the mask, else the first request, one-hot
   function automatic logic [15:0] grant_id(input logic [15:0] request, input logic [15:0] mask);
     logic [15:0] upper;
@@ -172,6 +215,9 @@ module hre_combine
   logic        set_accept;
   logic        set_store;
   logic [3:0]  arrival_rid;
+  logic        store_enable;
+  logic [2:0]  store_slot;
+  logic [63:0] store_value [LANES];
 
   assign arrival_rid = partial_rid[0];
   assign arrival_first = partial_valid[0] && (arrival_count == 3'd0);
@@ -183,6 +229,9 @@ module hre_combine
   logic [3:0]           fold_rid;
   logic [OPS-1:0]       fold_select;
   logic                 fold_epoch;
+  logic [2:0]           fold_base;
+  logic [OPS-1:0]       fold_opening [SLOTS];
+  logic [OPS-1:0]       fold_follow [SLOTS];
   logic [WORDS-1:0]     word_ready;
   logic [63:0]          word [WORDS];
   logic [OPS-1:0]       op_ready;
@@ -194,16 +243,48 @@ module hre_combine
   logic                 fold_last;
   logic                 fold_drop;
   logic                 fold_start;
+  logic [WORDS-1:0]     storing;
 
+  // Find the words in the store register
+  for (genvar i = 0; i < WORDS; i++) begin : store_watch
+    assign storing[i] = store_enable && (store_slot == 3'(i % SLOTS));
+  end
+
+  // A first-level add can issue in the cycle that its later word is written, and takes that word
+  // from the store register. Later levels reuse the same locations, so they never look there.
   for (genvar m = 0; m < OPS; m++) begin : fold_table
     localparam int FIRST = fold_source(m, 0);
     localparam int SECOND = fold_source(m, 1);
+    localparam bit LEVEL_ONE = (m < WORDS / 2);
 
-    assign op_ready[m] = word_ready[FIRST] && word_ready[SECOND];
-    assign op_first[m] = word[FIRST];
-    assign op_second[m] = word[SECOND];
+    logic first_storing;
+    logic second_storing;
+
+    assign first_storing = LEVEL_ONE && storing[FIRST];
+    assign second_storing = LEVEL_ONE && storing[SECOND];
+    assign op_ready[m] = (word_ready[FIRST] || first_storing) && (word_ready[SECOND] || second_storing);
+    assign op_first[m] = first_storing ? store_value[FIRST / SLOTS] : word[FIRST];
+    assign op_second[m] = second_storing ? store_value[SECOND / SLOTS] : word[SECOND];
     assign op_destination[m] = WORD_BITS'(FIRST);
     assign op_source[m] = WORD_BITS'(SECOND);
+  end
+
+  // Step through the adds in the issue order of the set's first slot
+  for (genvar b = 0; b < SLOTS; b++) begin : issue_order
+    localparam int OPENING = issue_op(b, 0);
+
+    assign fold_opening[b] = OPS'(1) << OPENING;
+
+    for (genvar k = 0; k < OPS; k++) begin : step
+      localparam int OP = issue_op(b, k);
+      localparam int BEFORE = (k == 0) ? 0 : issue_op(b, k - 1);
+
+      if (k == 0) begin : first
+        assign fold_follow[b][OP] = 1'b0;
+      end else begin : later
+        assign fold_follow[b][OP] = fold_select[BEFORE];
+      end
+    end
   end
 
   assign fold_issue = fold_active && |(fold_select & op_ready);
@@ -220,21 +301,24 @@ module hre_combine
   logic [63:0]          fold_first_next;
   logic [63:0]          fold_second_next;
   logic [WORD_BITS-1:0] fold_destination;
+  logic [WORD_BITS-1:0] fold_second_word;
   logic [63:0]          child_first;
   logic [63:0]          operand_first;
   logic [63:0]          operand_second;
   logic [63:0]          sum;
   logic                 sum_valid;
   logic                 sum_fold_word;
+  logic                 fold_word_landing;
+  logic                 sum_running;
 
   assign sum_valid = tag_valid[4];
   assign sum_fold_word = sum_valid && tag_fold[4] && !tag_last[4] && fold_active && (tag_epoch[4] == fold_epoch);
+  assign fold_word_landing = tag_valid[3] && tag_fold[3] && !tag_last[3] && fold_active && (tag_epoch[3] == fold_epoch);
+
+  // A fold result or a child add's sum is the running value of its ID
+  assign sum_running = sum_valid && (!tag_fold[4] || tag_last[4]);
 
   // Register the accepted partials, so that the accept decision drives one flop and not the store enables
-  logic        store_enable;
-  logic [2:0]  store_slot;
-  logic [63:0] store_value [LANES];
-
   always_ff @(posedge clock) begin
     if (reset) begin
       store_enable <= 1'b0;
@@ -282,6 +366,7 @@ module hre_combine
       fold_active <= 1'b0;
       fold_start <= 1'b0;
       fold_rid <= '0;
+      fold_base <= '0;
       fold_select <= '0;
       fold_epoch <= 1'b0;
       word_ready <= '0;
@@ -303,10 +388,11 @@ module hre_combine
         if (arrival_first && arrival_accept) begin
           fold_active <= 1'b1;
           fold_rid <= arrival_rid;
-          fold_select <= OPS'(1);
+          fold_base <= partial_slot[0];
+          fold_select <= fold_opening[partial_slot[0]];
           fold_epoch <= !fold_epoch;
         end else if (fold_issue) begin
-          fold_select <= fold_select << 1;
+          fold_select <= fold_follow[fold_base];
           if (fold_last) begin
             fold_active <= 1'b0;
           end
@@ -322,16 +408,23 @@ module hre_combine
             word_ready[op_source[m]] <= 1'b0;
           end
         end
-        if (sum_fold_word) begin
-          word_ready[tag_destination[4]] <= 1'b1;
+
+        // Mark a fold sum ready one cycle before it lands, so that the next level can take it straight
+        // from the adder output. A drop in that cycle clears the mark with the others.
+        if (fold_word_landing) begin
+          word_ready[tag_destination[3]] <= 1'b1;
         end
       end
     end
   end
 
   // Decode the adder results per ID
+  // An ID's child adds end with the sum of the add that took its last word. While a later word is
+  // still on its way from the child buffer, the sum is only the running value.
   logic [15:0] fold_done;
+  logic [15:0] child_sum;
   logic [15:0] child_done;
+  logic [15:0] child_reading;
   logic [15:0] bcast_done;
   logic        data_valid;
   logic [3:0]  data_rid;
@@ -340,12 +433,16 @@ module hre_combine
   always_comb begin
     for (int r = 0; r < 16; r++) begin
       fold_done[r] = sum_valid && (tag_rid[4] == 4'(r)) && tag_fold[4] && tag_last[4] && (state[r] == STATE_FOLD);
-      child_done[r] = sum_valid && (tag_rid[4] == 4'(r)) && !tag_fold[4] && (state[r] == STATE_CHILDREN) && in_flight[r];
+      child_sum[r] = sum_valid && (tag_rid[4] == 4'(r)) && !tag_fold[4] && (state[r] == STATE_CHILDREN);
+      child_done[r] = child_sum[r] && (remaining[r] == 8'd0) && !child_reading[r];
       bcast_done[r] = data_valid && data_bcast && (data_rid == 4'(r)) && (state[r] == STATE_WAIT_BCAST) && in_flight[r];
     end
   end
 
   // Pick a child buffer entry to read
+  // An ID picks its next child word while the add before it is in the adder, from the issue of its
+  // last fold add on. The pick comes at least one cycle after that issue, and the word reaches
+  // child_data four cycles after the pick, so it is never there before the sum that it adds to.
   logic [15:0] child_request;
   logic [15:0] bcast_request;
   logic [15:0] read_request;
@@ -374,7 +471,7 @@ module hre_combine
   always_comb begin
     for (int r = 0; r < 16; r++) begin
       child_next[r] = remaining[r] & ~(remaining[r] - 8'd1);
-      child_request[r] = (state[r] == STATE_CHILDREN) && !in_flight[r] && child_waiting[r];
+      child_request[r] = ((state[r] == STATE_CHILDREN) || ((state[r] == STATE_FOLD) && !(fold_active && (fold_rid == 4'(r))))) && child_waiting[r];
       bcast_request[r] = (state[r] == STATE_WAIT_BCAST) && !in_flight[r] && parent_waiting[r];
       read_link[r] = '0;
       for (int j = 0; j < 8; j++) begin
@@ -410,6 +507,12 @@ module hre_combine
   assign read_issue = read_granted && !(|(read_hot & drop));
   assign read_rid = encode(read_hot);
   assign child_issue = child_pending && !fold_issue;
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      child_reading[r] = read_hot[r] && !read_hot_bcast && (read_granted || read_enable || data_valid || child_pending);
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset || flush) begin
@@ -507,17 +610,34 @@ module hre_combine
     fold_first_next = '0;
     fold_second_next = '0;
     fold_destination = '0;
+    fold_second_word = '0;
     for (int m = 0; m < OPS; m++) begin
       fold_first_next = fold_first_next | ({64{fold_select[m]}} & op_first[m]);
       fold_second_next = fold_second_next | ({64{fold_select[m]}} & op_second[m]);
       fold_destination = fold_destination | ({WORD_BITS{fold_select[m]}} & op_destination[m]);
+      fold_second_word = fold_second_word | ({WORD_BITS{fold_select[m]}} & op_source[m]);
     end
   end
 
+  // Bypass the sum that leaves the adder in the issue cycle
+  // A fold add takes the sum that lands in one of its locations. A child add takes the running
+  // value of its ID, the fold result or the add before it.
+  logic fold_sum_first;
+  logic fold_sum_second;
+  logic chain_sum;
+  logic first_from_sum;
+  logic second_from_sum;
+
+  assign fold_sum_first = sum_fold_word && (tag_destination[4] == fold_destination);
+  assign fold_sum_second = sum_fold_word && (tag_destination[4] == fold_second_word);
+  assign chain_sum = sum_running && (tag_rid[4] == child_rid);
+  assign first_from_sum = fold_issue ? fold_sum_first : chain_sum;
+  assign second_from_sum = fold_issue && fold_sum_second;
+
   // Load the adder operands, the fold first
   always_ff @(posedge clock) begin
-    operand_first <= fold_issue ? fold_first_next : child_first;
-    operand_second <= fold_issue ? fold_second_next : child_data;
+    operand_first <= first_from_sum ? sum : (fold_issue ? fold_first_next : child_first);
+    operand_second <= second_from_sum ? sum : (fold_issue ? fold_second_next : child_data);
   end
 
   always_ff @(posedge clock) begin
@@ -608,13 +728,16 @@ module hre_combine
   end
 
   // Share one value select between the holding register and the child add
-  // The child add's own value can be taken in any of the three cycles from its grant to its data,
-  // because the ID's value does not change while it waits, and a holding grant lasts one cycle.
+  // The child add's own value is taken in the three cycles from its grant to its data, and a holding
+  // grant lasts one cycle, so at least one of them loads it. The add before it can still be in the
+  // adder then, so its sum is loaded as it leaves and wins over the select in that cycle.
   logic [15:0] side_hot;
   logic        side_child;
+  logic        child_capture;
 
   assign side_hot = holding_granted ? holding_hot : read_hot;
   assign side_child = !holding_granted && (read_granted || read_enable || data_valid) && !read_hot_bcast;
+  assign child_capture = sum_running && child_reading[tag_rid[4]];
 
   always_comb begin
     side_value = '0;
@@ -624,7 +747,9 @@ module hre_combine
   end
 
   always_ff @(posedge clock) begin
-    if (side_child) begin
+    if (child_capture) begin
+      child_first <= sum;
+    end else if (side_child) begin
       child_first <= side_value;
     end
   end
@@ -801,10 +926,10 @@ module hre_combine
         end else begin
           if (fold_start && (fold_rid == 4'(r))) begin
             state[r] <= STATE_FOLD;
+            remaining[r] <= copy_children;
           end
 
           if (fold_done[r]) begin
-            remaining[r] <= copy_children;
             if (copy_children != 8'd0) begin
               state[r] <= STATE_CHILDREN;
             end else if (copy_root) begin
@@ -814,18 +939,17 @@ module hre_combine
             end
           end
 
+          // Hold the ID only for a broadcast read, because a child read overlaps the add before it
           if (read_granted && read_hot[r]) begin
-            in_flight[r] <= 1'b1;
-            if (!read_hot_bcast) begin
+            if (read_hot_bcast) begin
+              in_flight[r] <= 1'b1;
+            end else begin
               remaining[r] <= remaining[r] & ~child_next[r];
             end
           end
 
           if (child_done[r]) begin
-            in_flight[r] <= 1'b0;
-            if (remaining[r] == 8'd0) begin
-              state[r] <= copy_root ? STATE_FORWARD : STATE_SEND;
-            end
+            state[r] <= copy_root ? STATE_FORWARD : STATE_SEND;
           end
 
           if (bcast_done[r]) begin
@@ -848,7 +972,7 @@ module hre_combine
   // Write the per-ID values
   always_ff @(posedge clock) begin
     for (int r = 0; r < 16; r++) begin
-      if (fold_done[r] || child_done[r]) begin
+      if (fold_done[r] || child_sum[r]) begin
         value[r] <= sum;
       end else if (bcast_done[r]) begin
         value[r] <= read_data;
