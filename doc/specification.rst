@@ -433,15 +433,17 @@ Fold latency
 
 The combine folds the 12 lane partials in four levels of a pairwise tree (11
 adds on one adder with a latency of four cycles) and then adds each child's
-partial in link order. The six first-level adds issue one a cycle once the set
-has arrived, and each later level waits about six cycles for its operands (the
-operand register and the adder's four). Each child add is a chain of ten
-cycles, because the next add needs the sum of the one before: the registered
-presence of the child's word, the grant of the buffer's read port, the read, the
-read data register, the operand register, the adder's four stages and the state
-update. The fold latency is counted from the clk_core edge that transfers the
-last site of a reduction to the clk_link edge that transfers the partial on the
-parent port.
+partial in link order. A dependent add takes five cycles: the sum leaves the
+adder and goes straight back through one 2:1 mux into the operand register,
+and the adder's four stages follow. The first-level adds issue in the order in
+which their partials arrive, and a first-level add can take its later partial
+from the store register in the cycle that it is written. A fold sum is marked
+ready one cycle before it leaves the adder, so the next level issues as it
+lands. From the issue of its last fold add on, an ID reads its next child word
+from the child buffer while the add before it is still in the adder, so the
+word waits in the read data register when the sum arrives. The fold latency is
+counted from the clk_core edge that transfers the last site of a reduction to
+the clk_link edge that transfers the partial on the parent port.
 
 .. list-table:: Fold latency of a non-root node
    :header-rows: 1
@@ -454,18 +456,17 @@ parent port.
    * - multiplier, bank read and partial register of the last drain op
      - 5
    * - fold of 12 partials, four levels, 11 adds
-     - 27
+     - 22
    * - each child add
-     - 10
+     - 5
    * - holding register crossing and link output register
      - 12
 
 The target is at most 70 clk_core cycles for a node with four children, and 5
-more for each further child. The design takes 53 cycles with no child, 93 with
-four and 123 with seven (``FIGURE fold_parent_cycles`` of the bench's nonroot
-run), so it misses the target by the child adds, which take ten cycles each
-where the target allows five. Meeting it needs the next child's read to overlap
-the add before it and a shorter fold, and neither is in this release.
+more for each further child. The design takes 48 cycles with no child, 68 with
+four and 83 with seven (``FIGURE fold_parent_cycles`` of the bench's nonroot
+run). The adds and their order are those of the pairwise tree and link order
+above, so the sums are bit-identical to those of a combine without the bypass.
 
 Clock crossings
 ---------------

@@ -115,3 +115,7 @@ max = 18400
 [[goal]]
 figure = "bench_fold_parent_cycles"
 max = 70
+
+[[goal]]
+figure = "bench_fold_parent_cycles_seven"
+max = 85
