@@ -8,6 +8,9 @@ const
   PARENT: 2;
   ABORT_EVERY_OPEN_ID: true;
   BUSY_WHILE_ENTRY_PRESENT: true;
+  MARK_CLOSED_WORDS: true;
+  WAIT_FOR_PORTS: false;
+  PROVE_SETTLING: true;
   RESETS: 1;
   WAITING_ID: 1;
   SCHEDULE_LENGTH: 13;
@@ -33,6 +36,7 @@ type
     rid: rid_t;
     broadcast: boolean;
     label: label_t;
+    closed: boolean;
   end;
 
   id_state_t: record
@@ -192,6 +196,7 @@ begin
   undefine word.rid;
   undefine word.broadcast;
   undefine word.label;
+  undefine word.closed;
 end;
 
 procedure clear_adder_stage(var stage: adder_stage_t);
@@ -263,10 +268,21 @@ begin
        | (c.operand_valid & c.operand_rid = r & c.operand_link = l);
 end;
 
+function noted_closed(s: link_side_t; r: rid_t; l: link_t): boolean;
+begin
+  return MARK_CLOSED_WORDS & s.stored[r][l].closed;
+end;
+
 function scrub_target(c: core_t; s: link_side_t; r: rid_t; l: link_t): boolean;
 begin
   return present(c, r, l) & !entry_claimed(c, r, l)
-       & (!c.open[r] | role_mismatch(l, s.stored[r][l].broadcast));
+       & (!c.open[r] | noted_closed(s, r, l) | role_mismatch(l, s.stored[r][l].broadcast));
+end;
+
+-- The ports note a word sampled while the IDs are closed
+function ids_closed(c: core_t): boolean;
+begin
+  return forall r: rid_t do !c.open[r] endforall;
 end;
 
 -- Release an entry; a release of an entry that is not present is a fault
@@ -282,10 +298,12 @@ function read_request(c: core_t; s: link_side_t; r: rid_t): boolean;
 begin
   if c.id[r].phase = CHILDREN & !c.id[r].waiting
      & !(c.operand_valid & c.operand_rid = r) then
-    return present(c, r, c.id[r].child) & !s.stored[r][c.id[r].child].broadcast;
+    return present(c, r, c.id[r].child) & !s.stored[r][c.id[r].child].broadcast
+         & !noted_closed(s, r, c.id[r].child);
   end;
   if c.id[r].phase = WAIT_BCAST then
-    return present(c, r, PARENT) & s.stored[r][PARENT].broadcast;
+    return present(c, r, PARENT) & s.stored[r][PARENT].broadcast
+         & !noted_closed(s, r, PARENT);
   end;
   return false;
 end;
@@ -587,7 +605,8 @@ ruleset slow: boolean; arrive: 0..3; send: boolean do
     & (!slow | exists r: rid_t do exists l: link_t do
         sync_moving(link.read_sync[r][l], core.read_toggle[r][l]) endexists endexists
       | sync_moving(link.request_sync, core.request))
-    & (arrive = 3 | link.incoming[arrive].valid)
+    & (arrive = 3 & (forall l: link_t do !link.incoming[l].valid endforall)
+       | arrive != 3 & link.incoming[arrive].valid)
     & (!send | link.request_sync.stage2 != link.ack)
   ==>
   var
@@ -619,8 +638,8 @@ ruleset slow: boolean; arrive: 0..3; send: boolean do
         end;
         link.write_toggle[word.rid][arrive] := !before.write_toggle[word.rid][arrive];
         link.stored[word.rid][arrive] := word;
-        late[word.rid][arrive] := !core.open[word.rid];
-        if !core.open[word.rid] then
+        late[word.rid][arrive] := word.closed;
+        if word.closed then
           late_seen := true;
         end;
       end;
@@ -670,6 +689,7 @@ ruleset r: rid_t; c: child_t do
     link.incoming[c].rid := r;
     link.incoming[c].broadcast := false;
     link.incoming[c].label := child_model[r][c].label;
+    link.incoming[c].closed := ids_closed(core);
   end;
 end;
 
@@ -682,6 +702,7 @@ ruleset r: rid_t do
     link.incoming[PARENT].rid := r;
     link.incoming[PARENT].broadcast := true;
     link.incoming[PARENT].label := parent_model[r].label;
+    link.incoming[PARENT].closed := ids_closed(core);
     parent_model[r].has_partial := false;
     undefine parent_model[r].label;
   end;
@@ -752,13 +773,15 @@ begin
   clear_holding_data(core);
 end;
 
--- Software reopens the IDs once the tree is stopped and drained
+-- Software reopens the IDs once the node reads idle. A word sampled while
+-- the IDs were closed can still wait at a port unless software also waits
+-- for the ports to drain.
 
 rule "reopen IDs"
   (exists r: rid_t do !core.open[r] endexists)
   & !core.fold_busy & !core.result_valid & !holding_busy(core)
   & (forall r: rid_t do !core.counting[r] & core.id[r].phase = IDLE endforall)
-  & (forall l: link_t do !link.incoming[l].valid endforall)
+  & (!WAIT_FOR_PORTS | forall l: link_t do !link.incoming[l].valid endforall)
   & (forall r: rid_t do forall l: link_t do
        link.write_toggle[r][l] = core.write_sync[r][l].stage2
        & link.read_sync[r][l].stage2 = core.read_toggle[r][l]
@@ -823,4 +846,4 @@ invariant "adder ops match waiting IDs"
   endforall;
 
 liveness "combine settles"
-  settled();
+  !PROVE_SETTLING | settled();

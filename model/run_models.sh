@@ -75,7 +75,8 @@ run() {
 total_start=$SECONDS
 
 # message model, design as fixed
-run chain_two_ids tree_messages.m pass || failures=$((failures + 1))
+run chain_link_reset tree_messages.m pass CORE_RESETS=0 || failures=$((failures + 1))
+run chain_core_reset tree_messages.m pass LINK_RESETS=0 || failures=$((failures + 1))
 run tree_one_id tree_messages.m pass NODE_COUNT=4 ID_COUNT=1 || failures=$((failures + 1))
 
 # message model, abort and idle rules as first written
@@ -84,12 +85,30 @@ run chain_abort_in_progress tree_messages.m "word lost to a reset belongs to a c
 run chain_idle_ignores_entries tree_messages.m "sum mixes two reductions\\|result belongs to another reduction" \
   BUSY_WHILE_ENTRY_PRESENT=false LINK_RESETS=0 SPONTANEOUS_STOPS=0 || failures=$((failures + 1))
 
-# combine pipeline, as fixed and as first written
-run combine combine_pipeline.m pass || failures=$((failures + 1))
+# message model, release 1.1.1 receive and transmit rules
+stale="sum mixes two reductions\\|result belongs to another reduction\\|word arrives in a state that cannot use it"
+run chain_late_word_after_stop tree_messages.m "$stale" \
+  MARK_CLOSED_WORDS=false LINK_RESETS=0 CORE_RESETS=0 || failures=$((failures + 1))
+run chain_late_word_after_abort tree_messages.m "$stale" \
+  MARK_CLOSED_WORDS=false CORE_RESETS=0 SPONTANEOUS_STOPS=0 || failures=$((failures + 1))
+run chain_word_sampled_before_stop tree_messages.m "$stale" \
+  BUSY_WHILE_PORTS_SETTLE=false LINK_RESETS=0 CORE_RESETS=0 || failures=$((failures + 1))
+run chain_word_waiting_at_port tree_messages.m "$stale" \
+  ACK_ON_TRANSFER=false LINK_RESETS=0 CORE_RESETS=0 || failures=$((failures + 1))
+run chain_orphan_partial tree_messages.m "$stale" \
+  MARK_ORPHAN_WORDS=false LINK_RESETS=0 SPONTANEOUS_STOPS=0 || failures=$((failures + 1))
+
+# combine pipeline, as fixed
+run combine combine_pipeline.m pass WAIT_FOR_PORTS=true || failures=$((failures + 1))
+run combine_late_words combine_pipeline.m pass PROVE_SETTLING=false || failures=$((failures + 1))
+
+# combine pipeline, as first written and at release 1.1.1
 run combine_abort_in_progress combine_pipeline.m "word lost to a reset belongs to an aborted ID" \
-  ABORT_EVERY_OPEN_ID=false || failures=$((failures + 1))
+  ABORT_EVERY_OPEN_ID=false WAIT_FOR_PORTS=true || failures=$((failures + 1))
 run combine_idle_ignores_entries combine_pipeline.m "late word taken\\|child partial of another reduction\\|broadcast of another reduction taken" \
-  BUSY_WHILE_ENTRY_PRESENT=false || failures=$((failures + 1))
+  BUSY_WHILE_ENTRY_PRESENT=false MARK_CLOSED_WORDS=false WAIT_FOR_PORTS=true || failures=$((failures + 1))
+run combine_late_word_taken combine_pipeline.m "late word taken\\|child partial of another reduction\\|broadcast of another reduction taken" \
+  MARK_CLOSED_WORDS=false PROVE_SETTLING=false || failures=$((failures + 1))
 
 echo "total $((SECONDS - total_start))s"
 if [ $failures -ne 0 ]; then

@@ -4,9 +4,12 @@ const
   NODE_COUNT: 3;
   ID_COUNT: 2;
   LABEL_COUNT: 2;
-  CHANNEL_DEPTH: 1;
   ABORT_EVERY_OPEN_ID: true;
   BUSY_WHILE_ENTRY_PRESENT: true;
+  MARK_CLOSED_WORDS: true;
+  BUSY_WHILE_PORTS_SETTLE: true;
+  ACK_ON_TRANSFER: true;
+  MARK_ORPHAN_WORDS: true;
   SPONTANEOUS_STOPS: 1;
   LINK_RESETS: 1;
   CORE_RESETS: 1;
@@ -23,19 +26,26 @@ type
     label: label_t;
   end;
 
-  message_t: record
+  -- output register of a sending port
+  transmit_t: record
+    valid: boolean;
     rid: rid_t;
     word: word_t;
+    orphan: boolean;
   end;
 
-  channel_t: record
-    count: 0..CHANNEL_DEPTH;
-    slot: array [0..CHANNEL_DEPTH-1] of message_t;
+  -- storage of a receiving port, up to the child buffer write
+  receive_t: record
+    valid: boolean;
+    rid: rid_t;
+    word: word_t;
+    closed: boolean;
   end;
 
   entry_t: record
     present: boolean;
     word: word_t;
+    closed: boolean;
   end;
 
   reduction_t: record
@@ -50,6 +60,7 @@ type
     rid: rid_t;
     word: word_t;
     target: array [node_t] of boolean;
+    pending: array [node_t] of boolean;
   end;
 
   node_state_t: record
@@ -67,7 +78,8 @@ type
 
 var
   node: array [node_t] of node_state_t;
-  channel: array [node_t] of array [node_t] of channel_t;
+  transmit: array [node_t] of array [node_t] of transmit_t;
+  receive: array [node_t] of array [node_t] of receive_t;
   spare_stops: 0..SPONTANEOUS_STOPS;
   spare_link_resets: 0..LINK_RESETS;
   spare_core_resets: 0..CORE_RESETS;
@@ -150,6 +162,7 @@ procedure clear_entry(var entry: entry_t);
 begin
   entry.present := false;
   undefine entry.word;
+  entry.closed := false;
 end;
 
 procedure clear_holding(var holding: holding_t);
@@ -159,20 +172,54 @@ begin
   undefine holding.word;
   for m: node_t do
     holding.target[m] := false;
+    holding.pending[m] := false;
   end;
 end;
 
-procedure clear_channel(var channel: channel_t);
+procedure clear_transmit(var port: transmit_t);
 begin
-  channel.count := 0;
-  undefine channel.slot;
+  port.valid := false;
+  undefine port.rid;
+  undefine port.word;
+  port.orphan := false;
 end;
 
-procedure push(var channel: channel_t; rid: rid_t; word: word_t);
+procedure clear_receive(var port: receive_t);
 begin
-  channel.slot[channel.count].rid := rid;
-  channel.slot[channel.count].word := word;
-  channel.count := channel.count + 1;
+  port.valid := false;
+  undefine port.rid;
+  undefine port.word;
+  port.closed := false;
+end;
+
+-- Retire the holding register once every port has taken or sent its word
+procedure finish_holding(var holding: holding_t);
+begin
+  if forall k: node_t do !holding.target[k] & !holding.pending[k] endforall then
+    clear_holding(holding);
+  end;
+end;
+
+-- Hand the holding register's word to every free target port
+procedure load_ports(n: node_t);
+begin
+  for m: node_t do
+    if node[n].holding.target[m] & !transmit[n][m].valid then
+      transmit[n][m].valid := true;
+      transmit[n][m].rid := node[n].holding.rid;
+      transmit[n][m].word := node[n].holding.word;
+      transmit[n][m].orphan := false;
+      node[n].holding.target[m] := false;
+      node[n].holding.pending[m] := ACK_ON_TRANSFER;
+    end;
+  end;
+  finish_holding(node[n].holding);
+end;
+
+-- Every ID opens and closes with the others at the receive ports
+function ids_open(n: node_t): boolean;
+begin
+  return exists r: rid_t do node[n].open[r] endexists;
 end;
 
 function some_flag(n: node_t): boolean;
@@ -191,17 +238,24 @@ begin
          endexists;
 end;
 
+-- STATUS.combine_busy as software reads it
 function engine_idle(n: node_t): boolean;
 begin
   return !node[n].holding.busy
        & (forall r: rid_t do node[n].reduction[r].phase = IDLE endforall)
        & (!BUSY_WHILE_ENTRY_PRESENT
-          | forall r: rid_t do forall m: node_t do !node[n].entry[r][m].present endforall endforall);
+          | forall r: rid_t do forall m: node_t do !node[n].entry[r][m].present endforall endforall)
+       & (!BUSY_WHILE_PORTS_SETTLE
+          | forall m: node_t do !node[n].run -> !receive[n][m].valid | receive[n][m].closed endforall)
+       & (!MARK_ORPHAN_WORDS
+          | forall m: node_t do !(transmit[n][m].valid & transmit[n][m].orphan) endforall);
 end;
 
 function links_empty(): boolean;
 begin
-  return forall a: node_t do forall b: node_t do channel[a][b].count = 0 endforall endforall;
+  return forall a: node_t do forall b: node_t do
+           !transmit[a][b].valid & !receive[a][b].valid
+         endforall endforall;
 end;
 
 function settled(): boolean;
@@ -215,12 +269,12 @@ end;
 
 -- A word the receiving state cannot use is a protocol error, unless the
 -- design discards and flags it (closed ID, wrong role)
-function expected(n: node_t; rid: rid_t; from: node_t; word: word_t): boolean;
+function expected(n: node_t; rid: rid_t; from: node_t; word: word_t; closed: boolean): boolean;
 var
   reduction: reduction_t;
 begin
   reduction := node[n].reduction[rid];
-  if !node[n].open[rid] then
+  if !node[n].open[rid] | (MARK_CLOSED_WORDS & closed) then
     return true;
   end;
   if word.broadcast then
@@ -262,6 +316,13 @@ begin
       end;
       clear_entry(node[x].entry[r][m]);
     end;
+  end;
+  for m: node_t do
+    if receive[x][m].valid then
+      node[x].lost[receive[x][m].rid] := true;
+    end;
+    clear_receive(receive[x][m]);
+    clear_transmit(transmit[x][m]);
   end;
 
   clear_holding(node[x].holding);
@@ -322,7 +383,8 @@ begin
 
   for a: node_t do
     for b: node_t do
-      clear_channel(channel[a][b]);
+      clear_transmit(transmit[a][b]);
+      clear_receive(receive[a][b]);
     end;
   end;
 
@@ -362,6 +424,7 @@ ruleset n: node_t; r: rid_t do
     node[n].reduction[r].phase = CHILDREN
     & node[n].entry[r][child_at(n, node[n].reduction[r].child)].present
     & !node[n].entry[r][child_at(n, node[n].reduction[r].child)].word.broadcast
+    & !node[n].entry[r][child_at(n, node[n].reduction[r].child)].closed
   ==>
   var
     child: node_t;
@@ -394,6 +457,7 @@ ruleset n: node_t; r: rid_t do
     node[n].holding.word.broadcast := false;
     node[n].holding.word.label := node[n].reduction[r].label;
     node[n].holding.target[parent_of(n)] := true;
+    load_ports(n);
     node[n].reduction[r].phase := WAIT_BCAST;
   end;
 
@@ -401,6 +465,7 @@ ruleset n: node_t; r: rid_t do
     node[n].reduction[r].phase = WAIT_BCAST
     & node[n].entry[r][parent_of(n)].present
     & node[n].entry[r][parent_of(n)].word.broadcast
+    & !node[n].entry[r][parent_of(n)].closed
   ==>
   begin
     node[n].reduction[r].value := node[n].entry[r][parent_of(n)].word.label;
@@ -425,6 +490,7 @@ ruleset n: node_t; r: rid_t do
         node[n].holding.target[m] := true;
       end;
     end;
+    load_ports(n);
     return_result(n, r);
   end;
 
@@ -432,50 +498,69 @@ end;
 
 -- Links
 
+-- A port still busy with an earlier word takes the holding register's word later
+ruleset n: node_t do
+  rule "load port"
+    node[n].holding.busy
+    & exists m: node_t do node[n].holding.target[m] & !transmit[n][m].valid endexists
+  ==>
+  begin
+    load_ports(n);
+  end;
+end;
+
 ruleset n: node_t; m: node_t do
 
-  rule "send word"
-    node[n].holding.busy & node[n].holding.target[m]
-    & channel[n][m].count < CHANNEL_DEPTH
+  -- The wire takes no time, so a transfer is the receiving port's sample
+  rule "transfer word"
+    transmit[n][m].valid & !receive[m][n].valid
   ==>
   begin
-    push(channel[n][m], node[n].holding.rid, node[n].holding.word);
-    node[n].holding.target[m] := false;
-    if forall k: node_t do !node[n].holding.target[k] endforall then
-      clear_holding(node[n].holding);
+    receive[m][n].valid := true;
+    receive[m][n].rid := transmit[n][m].rid;
+    receive[m][n].word := transmit[n][m].word;
+    receive[m][n].closed := !ids_open(m);
+
+    -- An orphan left by a core reset must not acknowledge the word loaded after it
+    if ACK_ON_TRANSFER & node[n].holding.busy
+       & !(MARK_ORPHAN_WORDS & transmit[n][m].orphan) then
+      node[n].holding.target[m] := false;
+      node[n].holding.pending[m] := false;
+      finish_holding(node[n].holding);
     end;
+    clear_transmit(transmit[n][m]);
   end;
 
-  rule "receive word"
-    channel[n][m].count > 0
+  rule "store word"
+    receive[m][n].valid
   ==>
   var
-    message: message_t;
+    rid: rid_t;
+    word: word_t;
+    closed: boolean;
   begin
-    message := channel[n][m].slot[0];
-    for i := 0 to CHANNEL_DEPTH - 1 do
-      if i + 1 < CHANNEL_DEPTH then
-        channel[n][m].slot[i] := channel[n][m].slot[i + 1];
-      end;
-    end;
-    channel[n][m].count := channel[n][m].count - 1;
-    undefine channel[n][m].slot[channel[n][m].count];
+    rid := receive[m][n].rid;
+    word := receive[m][n].word;
+    closed := MARK_CLOSED_WORDS & receive[m][n].closed;
+    clear_receive(receive[m][n]);
 
-    if node[m].entry[message.rid][n].present then
+    if node[m].entry[rid][n].present then
       node[m].rx_occupied := true;
     else
-      if !expected(m, message.rid, n, message.word) then
+      if !expected(m, rid, n, word, closed) then
         error "word arrives in a state that cannot use it";
       end;
-      node[m].entry[message.rid][n].present := true;
-      node[m].entry[message.rid][n].word := message.word;
+      node[m].entry[rid][n].present := true;
+      node[m].entry[rid][n].word := word;
+      node[m].entry[rid][n].closed := closed;
     end;
   end;
 
   ruleset r: rid_t do
     rule "scrub entry"
       node[n].entry[r][m].present
-      & (!node[n].open[r] | role_mismatch(n, m, node[n].entry[r][m].word))
+      & (!node[n].open[r] | node[n].entry[r][m].closed
+         | role_mismatch(n, m, node[n].entry[r][m].word))
     ==>
     begin
       clear_entry(node[n].entry[r][m]);
@@ -497,15 +582,13 @@ ruleset a: node_t do
   begin
     b := parent_of(a);
 
-    -- Record words in flight on the link, and in either holding register
+    -- Record words at the ports of the link, and in either holding register
     -- toward an end of it, as lost at their receiver
-    for i := 0 to CHANNEL_DEPTH - 1 do
-      if i < channel[a][b].count then
-        node[b].lost[channel[a][b].slot[i].rid] := true;
-      end;
-      if i < channel[b][a].count then
-        node[a].lost[channel[b][a].slot[i].rid] := true;
-      end;
+    if transmit[a][b].valid then
+      node[b].lost[transmit[a][b].rid] := true;
+    end;
+    if transmit[b][a].valid then
+      node[a].lost[transmit[b][a].rid] := true;
     end;
     if node[a].holding.busy & node[a].holding.target[b] then
       node[b].lost[node[a].holding.rid] := true;
@@ -514,8 +597,6 @@ ruleset a: node_t do
       node[a].lost[node[b].holding.rid] := true;
     end;
 
-    clear_channel(channel[a][b]);
-    clear_channel(channel[b][a]);
     reset_link_side(a);
     reset_link_side(b);
     spare_link_resets := spare_link_resets - 1;
@@ -536,6 +617,17 @@ ruleset a: node_t do
     end;
     clear_holding(node[a].holding);
     node[a].rx_unexpected := false;
+
+    -- Drop the receive storage, and keep a word in an output register as an orphan
+    for m: node_t do
+      if receive[a][m].valid then
+        node[a].lost[receive[a][m].rid] := true;
+      end;
+      clear_receive(receive[a][m]);
+      if transmit[a][m].valid then
+        transmit[a][m].orphan := true;
+      end;
+    end;
     spare_core_resets := spare_core_resets - 1;
     disturbed := true;
   end;
@@ -565,10 +657,9 @@ begin
   end;
 end;
 
--- Software reopens every ID once the whole tree is idle and drained
+-- Software reopens every ID once every node reads idle
 rule "set run everywhere"
   (forall n: node_t do !node[n].run endforall)
-  & links_empty()
   & forall n: node_t do engine_idle(n) endforall
 ==>
 var
@@ -621,7 +712,7 @@ invariant "no flag without a reset or stop"
 
 invariant "words only on tree links"
   forall a: node_t do forall b: node_t do
-    channel[a][b].count > 0 -> linked(a, b)
+    (transmit[a][b].valid | receive[b][a].valid) -> linked(a, b)
   endforall endforall;
 
 liveness "tree settles"
