@@ -46,9 +46,22 @@ report_checks -path_delay min -through $pins -format full
 
 eco_finish skew_hold
 
+# Drop the markers of the detailed route's intermediate reports
+# The drc_report_iter_step option of the droute stage stores each report's
+# markers as a category of its own ("DRC - iter 5"), which every later stage
+# carries. In r20 one marker of the fifth pass stayed after the last pass had
+# routed clean.
+set block [ord::get_db_block]
+foreach category [$block getMarkerCategories] {
+    if {[string match "DRC - iter *" [$category getName]]} {
+        puts "dropped [$category getMarkerCount] markers of [$category getName]"
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
 # Count the router's remaining violations
 set markers 0
-foreach category [[ord::get_db_block] getMarkerCategories] {
+foreach category [$block getMarkerCategories] {
     incr markers [$category getMarkerCount]
 }
 if {$markers} {
