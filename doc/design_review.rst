@@ -509,3 +509,52 @@ clears as the documents state them.
        the edge at which the link side enters reset. Every ID is closed by
        the core reset, so no result depends on such a word.
      - reasoning and the review's simulation
+
+Fold latency change
+-------------------
+
+The combine's fold and child adds were shortened within release 1.2
+(specification, Fold latency): the adder's sum goes back through one mux into
+the operand registers, fold sums are marked ready a cycle before they land, and
+an ID reads its next child word while the add before it is in the adder. The
+adds and their order did not change, so every sum is bit-identical.
+
+The change was reviewed by working cases through the combine and by simulation
+in the combine's unit bench, which now checks every partial, broadcast and
+result bit for bit against the pairwise fold and the link-order child adds. It
+sweeps the first child word's arrival from 2 cycles before the drain to 50
+after it (106 trials), runs roots and non-roots with 0, 1, 4, 7 and 8 children,
+overlaps two or three IDs on the shared adder (36 trials), leaves closed,
+broadcast and stray words in the entries during the prefetch, and drops the
+reduction by a stop, an abort, a link reset or a core reset at every cycle
+from 2 before the drain to 95 after it, each followed by the next reduction of
+the same IDs (784 trials). Eight deliberately broken copies of the change
+(the bypass omitted or inverted for child adds, the end of the child adds not
+waiting for the last read, the prefetch allowed while the ID folds, the store
+bypass on the wrong slot, broadcast reads no longer holding the ID, the
+running sum not captured and fold readiness marked two cycles early) each
+fail the extended bench. The copy without the running-sum capture passed the
+bench's earlier cases.
+
+No fault was found. Two properties were noted and left as they are:
+
+.. list-table:: Notes on the fold latency change
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Note
+     - Property
+     - Why it stands
+   * - F1
+     - A stop or an abort does not clear the child read pipeline (only a link
+       reset does), so a child read issued for a dropped ID still puts one
+       add through the adder.
+     - Its sum is discarded, because the ID has left STATE_CHILDREN, and a
+       new fold of that ID takes more than 20 cycles to reach its last add.
+       The drop sweep crosses this window at every cycle.
+   * - F2
+     - The last fold sum is matched to its ID without the fold's epoch, so a
+       stale last sum could end a new fold of the same ID.
+     - That needs the ID's next set accepted within about 3 cycles of its
+       drop, and a dropped ID stays closed until run rises again, which
+       takes longer. The epoch term would cost one comparison.
