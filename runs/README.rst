@@ -178,18 +178,18 @@ Queenfish-HRE runs
      - 0
      - 0 router, 0 DRC
      - 13,332.5
-   * - r19 (release 1.2)
-     - this record's commit
-     - new layout of the repaired RTL from an empty build folder at 12 threads; through skew_func (schedule, eco and skew_func routed to 0 violations), in skew_shift when the record was written; not signed off
-     - +21.1 (global route, estimated)
+   * - r19 (release 1.2 before the fold latency change)
+     - 60dc706
+     - new layout of the repaired RTL from an empty build folder at 12 threads, to gds; sign-off without --record: every check passed except goals (fold latency 93 against 70, open) and record (not recorded)
+     - +34.3 (sign-off, SS)
      - 0
-     - 217 hold buffers in trim; shares 3.81% hold, 9.23% SLVT on the schedule database
+     - +1.9 (shift, FF); hold share 4.27%
      - 0
-     - 0 router
-     - 14,375.7 after synthesis
+     - 0
+     - 13,700.2 (sign-off)
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
 with its picture), r09_route.rst (r09), r10_eco.rst (r10, r11), r12_closure.rst
 and r12_views.rst (r12, with its picture), r13_pin_skew.rst (r13, with its
-picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15), r16_eco.rst (r16, with its picture), r17_clean_run.rst (r17), r18_eco.rst (r18, with its picture), r19_release_1_2.rst (r19). r05 is the CI flow of its commit.
+picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15), r16_eco.rst (r16, with its picture), r17_clean_run.rst (r17), r18_eco.rst (r18, with its picture), r19_release_1_2.rst (r19, with its picture). r05 is the CI flow of its commit.

@@ -147,14 +147,65 @@ Sign-off checks of CI on the final RTL and bench: lock, design, bench (17 of
 earlier releases (a normalizer constant bit that no lane add reaches, and a
 clock gate's test enable that changes only the power).
 
-What was not run
-================
+Finish and sign-off
+===================
 
-When this record was written the layout run was in the skew_shift stage, with
-skew_route and skew_hold to follow. The gds,
-the whole sign-off, the project's own checks on the final database (scan shift,
-clocks, shares, four-state reset, slack report), the release bars and the views
-were not run on release 1.2.
+The last stages finished in the next session, from the same build folder at
+12 threads: skew_shift added 291 hold buffers and left 42 router violations,
+which skew_route routed clean, and skew_hold added 3. The gds finished at
+11:54.
+
+By then the combine's fold latency change (r20) had been merged, and r19's RTL
+was no longer that of the project's head, so `make signoff` was not run on it.
+Sign-off ran as ``signoff run signoff/queenfish_hre.toml -j 3`` in a worktree
+at commit 60dc706 on this build folder, without ``--record``::
+
+   OPEN  goals        4 of 5 items passed
+           fail bench_fold_parent_cycles: 93 (at most 70)
+   FAIL  record       16 of 21 items passed
+   SIGNOFF FAIL queenfish_hre (not signed off): 28 passed; failed: record; open: goals
+
+.. image:: r19_layout.png
+   :width: 45%
+
+Every other check passed, among them lvs, drc, slack, clocks, ir, gatesim,
+equiv, crossings and mutants (28 of 30, and 20 of 20 in control). The record
+check fails because the run was not recorded. Sign-off's figures:
+
+.. list-table:: Sign-off figures of r19 (ps unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS / TT / FF
+     - +34.3 / +326.4 / +500.2
+   * - hold slack, func, SS / TT / FF
+     - +27.9 / +17.2 / +10.0
+   * - hold slack, shift, SS / TT / FF
+     - +27.9 / +15.7 / +1.9
+   * - clock latency, largest
+     - 323.5
+   * - clock skew
+     - 66.1
+   * - port skew
+     - 30.3
+   * - IR drop
+     - 0.92%
+   * - power at TT
+     - 71.56 mW
+   * - placed cells
+     - 102,478
+   * - DRC, router violations
+     - 0, 0
+
+check_shares on the final database gives a hold-buffer share of 4.27% (every
+hold<N> and hold_scan_in_<N> buffer) and SLVT 9.19% of instances, with the
+utilization at the floorplan 55.09% as before. The other project scripts
+(scan shift, clocks, four-state reset, slack report) were not run on r19, nor
+were the release bars and the views.
+
+Mutant draw of the repairs
+==========================
 
 A second draw, signoff/queenfish_hre_repairs.toml, keeps the unchanged lane
 datapath (hre_mul, hre_lane_acc, hre_fp64_add) out, so that its mutants fall in
