@@ -24,6 +24,14 @@ set ::clock_tree_built 1
 read_spef $build/results/skew_route.spef
 read_sdc constraints/shift.sdc
 read_sdc constraints/shift_pin_skew.sdc
+
+# Ask 25 ps more hold of the scan inputs
+# Sign-off picks the port budgets' reference register on its own extraction,
+# and its pick has come up to 25 ps later than this session's: scan_in[15]
+# missed by 13.1 ps in r13, and scan_in[16] passed by only 1.9 ps in r19.
+source /opt/signoff/sdc.tcl
+set scan_edge [at_mean_arrival clk_scan]
+set_input_delay {*}$scan_edge -min -25 [get_ports scan_in*]
 report_checks -path_delay min -format end -group_path_count 5
 
 eco_begin
@@ -31,9 +39,9 @@ eco_begin
 # Repair hold
 repair_timing -hold -hold_margin 10
 
-# Delay the one scan input that sign-off still finds short
-# Its port budget counts from a reference register that sign-off picks
-# about 25 ps later than this session does, so no margin here sees it.
+# Delay the scan input that sign-off found short in r13
+# It was placed ahead of the input margin above, and its three buffers are
+# kept so that the stage repeats r13 to r19 on that pin.
 set pins [get_pins -of_objects [get_cells {lane*0*.u_lane.u_adder.sum*59*SDFF*}] -filter "name == SI"]
 if {[llength $pins] != 1} {
     error "found [llength $pins] SI pins of lane\[0\].u_lane.u_adder.sum\[59\]"

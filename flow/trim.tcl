@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/eco_steps.tcl
+source flow/route_retry.tcl
 open_stage droute
 set ::clock_tree_built 1
 set block [ord::get_db_block]
