@@ -188,8 +188,18 @@ Queenfish-HRE runs
      - 0
      - 13,700.2 (sign-off)
 
+   * - r20 (release 1.2)
+     - 20227d2 to 9e4962f
+     - make signoff from an empty build folder at 12 threads; through schedule when recorded, not signed off
+     - +19.1 (global route, estimated)
+     - 0
+     - 225 hold buffers in trim
+     - 0
+     - 0 after droute; 51 left by trim and cleared by schedule
+     - 14,342.4 after synthesis
+
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
 with its picture), r09_route.rst (r09), r10_eco.rst (r10, r11), r12_closure.rst
 and r12_views.rst (r12, with its picture), r13_pin_skew.rst (r13, with its
-picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15), r16_eco.rst (r16, with its picture), r17_clean_run.rst (r17), r18_eco.rst (r18, with its picture), r19_release_1_2.rst (r19, with its picture). r05 is the CI flow of its commit.
+picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15), r16_eco.rst (r16, with its picture), r17_clean_run.rst (r17), r18_eco.rst (r18, with its picture), r19_release_1_2.rst (r19, with its picture), r20_release_1_2.rst (r20). r05 is the CI flow of its commit.
