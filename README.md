@@ -20,8 +20,8 @@ Bench figures are those of this commit's RTL. Layout figures are r19's sign-off,
 | Throughput, sustained workload | site_rate_pct at least 97 (one site per 3 cycles at L = 2) | 99.99% (8,192 sites in 24,577 cycles) | bench workload |
 | Gather-on pass, 8^4 at depth 3 | at most 18,400 cycles | 18,080 cycles | bench workload |
 | Fold latency to the parent send | at most 70 cycles with four children, 5 more a further child | 68 cycles with four children (48 with none, 83 with seven) | bench nonroot |
-| Line and branch coverage | 90% | 99.21% lines, 99.09% branches (r19's RTL) | sign-off coverage check |
-| Mutants | 85% of the draw, 70% in control | 28 of 30, and 20 of 20 in control (r19's RTL); the draw aimed at the repairs 29 of 30, and 19 of 20 in control, on this commit's RTL | sign-off mutants check |
+| Line and branch coverage | 90% | 99.21% lines, 99.11% branches | sign-off coverage check |
+| Mutants | 85% of the draw, 70% in control | 28 of 30, and 19 of 20 in control; the draw aimed at the repairs 29 of 30, and 19 of 20 in control | sign-off mutants check |
 | Setup at SS, clk_core 1.25 ns | slack at least 0 | +34.3 ps | r19 sign-off |
 | Hold at SS and FF | slack at least 0 | func +27.9 / +10.0 ps, shift +27.9 / +1.9 ps (SS / FF) | r19 sign-off |
 | Insertion delay | at most 350 ps | 323.5 ps (latest clock arrival) | r19 sign-off |
@@ -46,7 +46,7 @@ Open, or not done:
 - The hold-buffer share of release 1.2's final database is r19's. r20's is owed.
 - The schedule stage's second round estimates parasitics from placement, and its hold repair added about 1,780 buffers in r19 and 1,835 in r20 where the first round, timed on the extraction, added 15 and 22. Running each round in a session of its own would avoid them.
 - The ECO stages lose pin access now and then (DRT-1231). trim, schedule, eco and the skew stages route through a retry that rips up the cell's nets and routes again. r20's trim stopped on it before trim and schedule had the retry.
-- Two mutants of the whole draw survive, and neither can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it) and the inverted test enable of lane 0's bank read gate (only the power changes). The draw aimed at the repairs (signoff/queenfish_hre_repairs.toml, lane datapath kept out) leaves an inverted send FIFO clock gate clock, which shows only in timing, and a dropped ID that keeps its remaining-child mask, which is equivalent by reasoning. They are listed in tb/README.rst.
+- Three mutants of the whole draw survive, and none can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it), the inverted test enable of lane 0's bank read gate (only the power changes) and, in control, a dropped ID that keeps its remaining-child mask, which is equivalent by reasoning only. The draw aimed at the repairs (signoff/queenfish_hre_repairs.toml, lane datapath kept out) leaves the last one too, and an inverted send FIFO clock gate clock, which shows only in timing. They are listed in tb/README.rst.
 - The Murphi models check the closed note of a received word, the acknowledge on transfer and the orphan word, with release 1.1.1 variants that reproduce each fault. They leave out the reset handshake, the skid buffer, the stop length, the flag clears and the settle time after a stop, and the combine model does not follow the child prefetch (model/README.rst).
 - The receive path is judged in simulation without metastability. The quiet times, the 18-cycle receive bound and the settle time after a stop allow each synchronizer one late resolution by reasoning (specification, reset handshake), and the review checked them by hand.
 - Keeping hre_gather out of a mutant draw makes the mutated netlist fail to build (tool: an array output port, fifo_data), tried again with signoff 1.6d.
