@@ -321,6 +321,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
     }
     repair_design
+
+    # Time the hold repair on the last extraction again
+    # On placement estimates the hold repair found 1,850 endpoints on r20's
+    # trim database where its extraction has 22, and the second round of r20
+    # added 1,835 buffers and left 4,137 routing violations at the macro pins.
+    if {$round > 1} {
+        read_extraction $build/results/schedule_round.spef
+    }
     repair_timing -hold -hold_margin 10
 
     eco_finish schedule_$round
