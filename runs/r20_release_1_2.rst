@@ -64,9 +64,9 @@ Stages
    * - trim
      - 217 hold buffers
      - 225 hold buffers, 51 violations left
-   * - schedule
-     - 15 and about 1,780 hold buffers in rounds 1 and 2
-     - 22 and 1,835 hold buffers in rounds 1 and 2
+   * - schedule, first attempt
+     - 15 and about 1,780 hold buffers in rounds 1 and 2, 0 violations
+     - 22 and 1,835 hold buffers in rounds 1 and 2, 4,137 violations left
 
 The synthesis of the new RTL came out 33 um2 smaller, so the floorplan is back
 inside check_shares' band, and that row left signoff/pending.
@@ -84,8 +84,28 @@ nets of such a cell and routes again (r19). trim and schedule now do the same,
 and the run resumed from trim. The retry routed trim, but the router then kept
 51 violations (shorts and end-of-line spacing on M2 between new hold-buffer
 nets and old wires) through every later pass. The first round of schedule
-routed them clean. The second round needed two retries, on
-link[5].u_port.entry_tag[0][0] and u_intake.gather_a[186].
+routed them clean.
+
+The second round of schedule needed three retries (link[5].u_port.entry_tag[0][0],
+u_intake.gather_a[186] and link[5].u_port.entry_data[0][0]) and then left
+4,137 violations, 2,307 of them within 20 um of the left edge between
+y = 90 and 120 um, where the macros' pins are::
+
+   1503 violation type: Lef58EolKeepOut
+   1310 violation type: Short
+    754 violation type: Metal Spacing
+    265 violation type: Lef58SpacingEndOfLine
+   detailed routing left 4137 violations
+
+Its hold repair had added 1,835 buffers, where the first round added 22. Since
+r19, rounds after the first estimate parasitics from placement to avoid
+RSZ-0074, and that estimate also served the hold repair. On r20's trim
+database, a session that estimates from placement, repairs slew and then
+repairs hold finds 1,850 hold endpoints and grows the cell area by 0.8%. The
+same session with the trim extraction read again before the hold repair finds
+22 and adds 22 buffers (area +0.0%). The schedule stage now reads the last
+extraction again after repair_design, and r20 was stopped in its third round
+and restarted from schedule.
 
 droute reported one violation left although its last pass ended clean. The
 router's fifth-pass report (``-drc_report_iter_step 5``) stores its markers in
