@@ -189,11 +189,11 @@ Queenfish-HRE runs
      - 13,700.2 (sign-off)
 
    * - r20 (release 1.2)
-     - 20227d2 to 9e4962f
-     - make signoff from an empty build folder at 12 threads; through schedule when recorded, not signed off
+     - 20227d2 to e054a61
+     - make signoff from an empty build folder at 12 threads; through trim; schedule's first attempt left 4,137 violations, and the stage was restarted with its hold repair on the extraction; in schedule round 2 at the end of the session; not signed off
      - +19.1 (global route, estimated)
      - 0
-     - 225 hold buffers in trim
+     - 225 hold buffers in trim; 22 and 2 in schedule rounds 1 and 2 after the restart
      - 0
      - 0 after droute; 51 left by trim and cleared by schedule
      - 14,342.4 after synthesis

@@ -123,3 +123,25 @@ where the skew_hold session had repaired to its 10 ps margin, because sign-off
 picks the port budgets' reference register on its own extraction. skew_hold now asks 25 ps more hold of every
 scan input. Tried on r19's skew_route database, it repaired 26 scan-input
 endpoints with 57 buffers.
+
+In the restarted stage the first round added 22 hold buffers as before, and
+the second round found 2 hold endpoints and added 2 buffers. The extraction
+read again names the nets that the round's edits reconnected, which it no
+longer fits::
+
+   [WARNING STA-1651] build/flow/results/schedule_round.spef line 6331713,
+   link\[1\].u_fifo.u_write_gate.u_icg not connected to net memory_tap_6_net.
+
+So those few clock nets are timed without their extracted wires in the hold
+repair. The round's own extraction and the later stages time them again.
+
+State at the end of the session
+===============================
+
+r20 was in the second round of the restarted schedule stage when the session
+ended, and stopping ends the run. Its build folder keeps every finished stage
+through trim, and ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the
+same clone resumes from schedule. Not run on r20: schedule to skew_hold, the
+gds, the whole sign-off, the project's own checks on the final database, the
+release bars and the views.
+
