@@ -135,13 +135,25 @@ longer fits::
 So those few clock nets are timed without their extracted wires in the hold
 repair. The round's own extraction and the later stages time them again.
 
+The restarted stage finished in 35 minutes with no retry. Both rounds routed
+clean (the one marker counted is droute's fifth-pass category), and every
+memory clock group ended within 11.5 ps of its schedule::
+
+   memory clocks after round 2, extracted
+     lane_bank_write  worst error   6.6 ps
+     lane_bank_read   worst error   2.3 ps
+     fifo_write       worst error  11.5 ps
+     fifo_read        worst error  10.5 ps
+     child_write      worst error   4.8 ps
+     child_read       worst error   8.0 ps
+   schedule: 0 groups outside 20.0 ps after 2 rounds of edits
+
 State at the end of the session
 ===============================
 
-r20 was in the second round of the restarted schedule stage when the session
-ended, and stopping ends the run. Its build folder keeps every finished stage
-through trim, and ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the
-same clone resumes from schedule. Not run on r20: schedule to skew_hold, the
-gds, the whole sign-off, the project's own checks on the final database, the
-release bars and the views.
+r20 was in the eco stage when the session ended, and stopping ends the run.
+Its build folder keeps every finished stage through schedule, and
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the same clone resumes
+from eco. Not run on r20: eco to skew_hold, the gds, the whole sign-off, the
+project's own checks on the final database, the release bars and the views.
 
