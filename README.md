@@ -44,7 +44,7 @@ Open, or not done:
 
 - Release 1.2 is not signed off. r20 has to finish `make signoff` with SIGNOFF PASS and every project script passing, then the release bars (`--release`), `make views` and `make check-views`. r19's sign-off is of the RTL before the fold latency change.
 - The hold-buffer share of release 1.2's final database is r19's. r20's is owed.
-- The schedule stage's second round repaired hold on placement estimates, which added about 1,780 buffers in r19 and 1,835 in r20 where the first round, timed on the extraction, added 15 and 22. In r20 that round also left 4,137 routing violations at the macro pins. The stage now reads the last extraction again before its hold repair (22 endpoints against 1,850 on r20's trim database), and r20 was restarted from schedule with it. r19's final database keeps its extra buffers.
+- The schedule stage's second round repaired hold on placement estimates, which added about 1,780 buffers in r19 and 1,835 in r20 where the first round, timed on the extraction, added 15 and 22. In r20 that round also left 4,137 routing violations at the macro pins. The stage now reads the last extraction again before its hold repair (22 endpoints against 1,850 on r20's trim database), and r20 was restarted from schedule with it: its second round then added 2 buffers and routed clean. r19's final database keeps its extra buffers.
 - The ECO stages lose pin access now and then (DRT-1231). trim, schedule, eco and the skew stages route through a retry that rips up the cell's nets and routes again. r20's trim stopped on it before trim and schedule had the retry.
 - Three mutants of the whole draw survive, and none can be seen at the block's pins: bit 0 of a normalizer constant in lane 1's adder (a lane add never has an exponent field below 725, so only the unit bench hre_fp64_add_tb catches it), the inverted test enable of lane 0's bank read gate (only the power changes) and, in control, a dropped ID that keeps its remaining-child mask, which is equivalent by reasoning only. The draw aimed at the repairs (signoff/queenfish_hre_repairs.toml, lane datapath kept out) leaves the last one too, and an inverted send FIFO clock gate clock, which shows only in timing. They are listed in tb/README.rst.
 - The Murphi models check the closed note of a received word, the acknowledge on transfer and the orphan word, with release 1.1.1 variants that reproduce each fault. They leave out the reset handshake, the skid buffer, the stop length, the flag clears and the settle time after a stop, and the combine model does not follow the child prefetch (model/README.rst).
