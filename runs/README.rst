@@ -190,7 +190,7 @@ Queenfish-HRE runs
 
    * - r20 (release 1.2)
      - 20227d2 to e054a61
-     - make signoff from an empty build folder at 12 threads; through trim; schedule's first attempt left 4,137 violations, and the stage was restarted with its hold repair on the extraction; the restarted schedule routed clean with every group within 11.5 ps; in eco at the end of the session; not signed off
+     - make signoff from an empty build folder at 12 threads; through trim; schedule's first attempt left 4,137 violations, and the stage was restarted with its hold repair on the extraction; the restarted schedule routed clean with every group within 11.5 ps; eco added 331 hold buffers and routed clean; in skew_func at the end of the session; not signed off
      - +19.1 (global route, estimated)
      - 0
      - 225 hold buffers in trim; 22 and 2 in schedule rounds 1 and 2 after the restart

@@ -151,9 +151,12 @@ memory clock group ended within 11.5 ps of its schedule::
 State at the end of the session
 ===============================
 
-r20 was in the eco stage when the session ended, and stopping ends the run.
-Its build folder keeps every finished stage through schedule, and
+The eco stage then added 331 hold buffers for shift mode and routed clean
+with no retry (r19: 555 buffers and two retries).
+
+r20 was in the skew_func stage when the session ended, and stopping ends the
+run. Its build folder keeps every finished stage through eco, and
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the same clone resumes
-from eco. Not run on r20: eco to skew_hold, the gds, the whole sign-off, the
+from skew_func. Not run on r20: skew_func to skew_hold, the gds, the whole sign-off, the
 project's own checks on the final database, the release bars and the views.
 
