@@ -128,13 +128,13 @@ $(FLOW_BUILD)/schedule.stamp: FORCE flow/schedule.tcl flow/eco_steps.tcl flow/ex
 	$(stamp)
 $(FLOW_BUILD)/eco.stamp: FORCE flow/eco.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/schedule.odb $(FLOW_BUILD)/extract_schedule.stamp
 	$(stamp)
-$(FLOW_BUILD)/skew_func.stamp: FORCE flow/skew_func.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/func_pin_skew.sdc $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/extract_eco.stamp
+$(FLOW_BUILD)/skew_func.stamp: FORCE flow/skew_func.tcl flow/icg_liberty.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) $(CLOCK_SCHEDULE) constraints/func_pin_skew.sdc $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/extract_eco.stamp
 	$(stamp)
-$(FLOW_BUILD)/skew_shift.stamp: FORCE flow/skew_shift.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/shift_pin_skew.sdc $(FLOW_BUILD)/skew_func.odb $(FLOW_BUILD)/extract_skew_func.stamp
+$(FLOW_BUILD)/skew_shift.stamp: FORCE flow/skew_shift.tcl flow/icg_liberty.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/shift_pin_skew.sdc $(FLOW_BUILD)/skew_func.odb $(FLOW_BUILD)/extract_skew_func.stamp
 	$(stamp)
 $(FLOW_BUILD)/skew_route.stamp: FORCE flow/skew_route.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) $(FLOW_BUILD)/skew_shift.odb
 	$(stamp)
-$(FLOW_BUILD)/skew_hold.stamp: FORCE flow/skew_hold.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/shift_pin_skew.sdc $(FLOW_BUILD)/skew_route.odb $(FLOW_BUILD)/extract_skew_route.stamp
+$(FLOW_BUILD)/skew_hold.stamp: FORCE flow/skew_hold.tcl flow/icg_liberty.tcl flow/eco_steps.tcl flow/route_retry.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/shift_pin_skew.sdc $(FLOW_BUILD)/skew_route.odb $(FLOW_BUILD)/extract_skew_route.stamp
 	$(stamp)
 
 # Extracted parasitics of a routed stage, for the ECO after it

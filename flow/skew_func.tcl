@@ -3,6 +3,8 @@
 source flow/common.tcl
 source flow/eco_steps.tcl
 source flow/route_retry.tcl
+source flow/icg_liberty.tcl
+use_icg_liberty $build
 open_stage eco
 set ::clock_tree_built 1
 
@@ -20,10 +22,69 @@ foreach corner {slow fast} {
 
 eco_begin
 
+# Bring the register groups of the schedule to their arrival
+# The schedule stage corrects the memory clocks alone. A register group can
+# sit early as a whole where its clock gate hangs high in the tree, as
+# lane[0]'s pipeline gate did in r20 (288 to 314 ps against 320 ps). A delay
+# buffer in front of the gate moves every register behind it by about 22 ps
+# at SS, so one goes in where that brings the group's worst error down.
+source constraints/clock_schedule.tcl
+set tolerance 20.0
+set delay_step 22.0
+set delay_buffer BUFx2_ASAP7_75t_L
+
+proc clock_gate_of {pin} {
+    while 1 {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return $cell
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+
+set gate_arrivals {}
+foreach {group clock patterns intended reason} $clock_schedule {
+    foreach pattern $patterns {
+        foreach pin [get_pins -quiet $pattern] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_128x64"} continue
+            set gate [clock_gate_of $pin]
+            if {$gate eq ""} continue
+            dict lappend gate_arrivals [get_full_name $gate] \
+                [expr {[get_property $pin arrival_max_rise] - $intended}]
+        }
+    }
+}
+set delays 0
+dict for {gate errors} $gate_arrivals {
+    set early [tcl::mathfunc::min {*}$errors]
+    set late [tcl::mathfunc::max {*}$errors]
+    set worst [expr {max(-$early, $late)}]
+    set moved [expr {max(-($early + $delay_step), $late + $delay_step)}]
+    puts [format "%-40s %4d registers, error %+6.1f to %+6.1f ps" $gate [llength $errors] $early $late]
+    if {$worst > $tolerance && $moved < $worst} {
+        set inst [[ord::get_db_block] findInst $gate]
+        lassign [$inst getLocation] x y
+        puts "  $gate: adds a delay buffer"
+        insert_buffer -buffer_cell $delay_buffer -load_pins [list $gate/CLK] \
+            -location [list [microns $x] [microns [expr {$y - [dbu 0.27]}]]] -buffer_name register_delay_[incr delays]
+    }
+}
+
 # Repair hold
-# Only the paths between clk_core and clk_fab have a tighter requirement
-# than the flow's stages gave them, and the repair keeps setup at SS.
+# The paths between clk_core and clk_fab have a tighter requirement than the
+# flow's stages gave them, and a register group moved above holds its inputs
+# for longer. The repair keeps setup at SS.
 repair_timing -hold -hold_margin 10
+report_worst_slack -max -digits 1
 
 eco_finish skew_func
 

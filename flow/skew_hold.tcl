@@ -3,11 +3,10 @@
 source flow/common.tcl
 source flow/eco_steps.tcl
 source flow/route_retry.tcl
+source flow/icg_liberty.tcl
+use_icg_liberty $build
 
-# Read the fast corner alone
-# Sign-off times each corner in a session of its own, and with both corners
-# loaded the shift-mode port budgets of r13 missed scan_in[15] to
-# lane[0].u_lane.u_adder.sum[59] (-13.1 ps at FF in sign-off).
+# Read the fast corner alone, as sign-off does
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
@@ -25,13 +24,6 @@ read_spef $build/results/skew_route.spef
 read_sdc constraints/shift.sdc
 read_sdc constraints/shift_pin_skew.sdc
 
-# Ask 25 ps more hold of the scan inputs
-# Sign-off picks the port budgets' reference register on its own extraction,
-# and its pick has come up to 25 ps later than this session's: scan_in[15]
-# missed by 13.1 ps in r13, and scan_in[16] passed by only 1.9 ps in r19.
-source /opt/signoff/sdc.tcl
-set scan_edge [at_mean_arrival clk_scan]
-set_input_delay {*}$scan_edge -min -25 [get_ports scan_in*]
 report_checks -path_delay min -format end -group_path_count 5
 
 eco_begin
@@ -40,8 +32,9 @@ eco_begin
 repair_timing -hold -hold_margin 10
 
 # Delay the scan input that sign-off found short in r13
-# It was placed ahead of the input margin above, and its three buffers are
-# kept so that the stage repeats r13 to r19 on that pin.
+# Its register sits behind lane[0]'s pipeline gate, which this stage left
+# untimed in shift mode until it read the Liberty copies above. The three
+# buffers stay, as in r13 to r20.
 set pins [get_pins -of_objects [get_cells {lane*0*.u_lane.u_adder.sum*59*SDFF*}] -filter "name == SI"]
 if {[llength $pins] != 1} {
     error "found [llength $pins] SI pins of lane\[0\].u_lane.u_adder.sum\[59\]"

@@ -3,6 +3,8 @@
 source flow/common.tcl
 source flow/eco_steps.tcl
 source flow/route_retry.tcl
+source flow/icg_liberty.tcl
+use_icg_liberty $build
 open_stage skew_func
 set ::clock_tree_built 1
 
