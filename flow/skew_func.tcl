@@ -52,12 +52,14 @@ proc clock_gate_of {pin} {
 }
 
 set gate_arrivals {}
+set gate_cells {}
 foreach {group clock patterns intended reason} $clock_schedule {
     foreach pattern $patterns {
         foreach pin [get_pins -quiet $pattern] {
             if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_128x64"} continue
             set gate [clock_gate_of $pin]
             if {$gate eq ""} continue
+            dict set gate_cells [get_full_name $gate] $gate
             dict lappend gate_arrivals [get_full_name $gate] \
                 [expr {[get_property $pin arrival_max_rise] - $intended}]
         }
@@ -71,7 +73,7 @@ dict for {gate errors} $gate_arrivals {
     set moved [expr {max(-($early + $delay_step), $late + $delay_step)}]
     puts [format "%-40s %4d registers, error %+6.1f to %+6.1f ps" $gate [llength $errors] $early $late]
     if {$worst > $tolerance && $moved < $worst} {
-        set inst [[ord::get_db_block] findInst $gate]
+        set inst [sta::sta_to_db_inst [dict get $gate_cells $gate]]
         lassign [$inst getLocation] x y
         puts "  $gate: adds a delay buffer"
         insert_buffer -buffer_cell $delay_buffer -load_pins [list $gate/CLK] \
