@@ -49,6 +49,10 @@ source $objects
 source $::env(PLATFORM_TCL)
 suppress_message STA 1140
 suppress_message STA 1111
+
+# Time the registers behind clock gates in shift mode too
+source flow/icg_liberty.tcl
+use_icg_liberty [file dirname $database]
 foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {
     read_liberty $library
 }
