@@ -38,6 +38,10 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 source $objects
 
+# Time the registers behind clock gates in shift mode too
+source [file join [file dirname [file normalize [info script]]] .. flow icg_liberty.tcl]
+use_icg_liberty [file dirname $database]
+
 if {![info exists ::env(CHECK_SESSION)]} {
     set names [list $design.gds $design.lef ${design}_slow.lib ${design}_fast.lib $design.v \
         $spef_view ${design}_func.sdc ${design}_shift.sdc]

@@ -37,6 +37,10 @@ if {![info exists ::env(FLOW_HOME)]} {
     set ::env(FLOW_HOME) /opt/orfs/flow
 }
 source $objects
+
+# Time the registers behind clock gates in shift mode too
+source [file join [file dirname [file normalize [info script]]] .. flow icg_liberty.tcl]
+use_icg_liberty [file dirname $database]
 set top_layer $::env(MAX_ROUTING_LAYER)
 set spef_view ${design}_nominal_rc.spef
 set spef [file join $views $spef_view]
