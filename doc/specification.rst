@@ -812,7 +812,11 @@ or 12 ps late. The schedule stage then judges every memory clock on the
 extraction of the rerouted database. While a pin is more than 15 ps off, it
 corrects every pin more than 10 ps off (a delay buffer in or out, or the tap
 buffer sized a step), reroutes, extracts again and repeats, for up to three
-rounds, and names any group that it leaves outside 20 ps.
+rounds, and names any group that it leaves outside 20 ps. Most registers of the
+register groups hang on the lanes' pipeline clock gates. The skew_func stage puts a delay buffer
+(about 22 ps at SS) in front of a gate whose scheduled registers lie more than
+20 ps off, where that brings the worst of them nearer, and repairs hold after
+the move.
 
 Every memory clock is 20 ps early, which is inside the 120 ps allowed and keeps
 every sink below the 350 ps cap. A larger offset was
@@ -1210,13 +1214,21 @@ The clock pin skew is repaired last, by the skew_func and skew_shift stages. Eac
 times its mode with the pin skew on the extracted routed database, repairs hold
 to the same 10 ps margin, and legalizes and reroutes only what it changed.
 
+The kit's ICG cells carry the condition (ENA) + (!ENA * SE) on the arc from
+CLK to GCLK, and OpenSTA passes no rising edge through such a gate while SE is
+held at 1. In shift mode every register behind a clock gate would then go
+untimed. The skew stages and the slack report therefore read copies of the
+sequential libraries without that condition, written to build/flow/liberty. The
+earlier stages read the kit's libraries, so their shift-mode hold repair leaves
+those registers to the skew stages.
+
 A hold buffer is a buffer that a stage inserts to repair hold. Two steps do
 so. ``repair_timing -hold`` names each buffer it inserts ``hold`` followed by a
 number, and the skew_hold stage names the buffers it puts in front of scan
 inputs ``hold_scan_in_`` followed by a number. No other step uses either name,
 so the hold buffers are found by instance name on the final database. The
 clock tree's delay buffers (``clk_core_delay_``, ``clk_core_trim_``,
-``memory_trim_`` and ``schedule_delay_``) move clock arrivals and are not hold
+``memory_trim_``, ``schedule_delay_`` and ``register_delay_``) move clock arrivals and are not hold
 buffers. The share is the hold buffers' cell area over the standard-cell area,
 taps, fill and decap excluded, as ``check_shares`` reports it, and it must stay
 under 8%.

@@ -189,14 +189,14 @@ Queenfish-HRE runs
      - 13,700.2 (sign-off)
 
    * - r20 (release 1.2)
-     - 20227d2 to e054a61
-     - make signoff from an empty build folder at 12 threads; through trim; schedule's first attempt left 4,137 violations, and the stage was restarted with its hold repair on the extraction; the restarted schedule routed clean with every group within 11.5 ps; eco added 331 hold buffers and routed clean; in skew_func at the end of the session; not signed off
-     - +19.1 (global route, estimated)
+     - 20227d2 to bce0666
+     - make signoff from an empty build folder at 12 threads; schedule restarted once with its hold repair on the extraction; first sign-off failed on shift-mode hold into lane[0] (-17.4 ps at FF, registers behind clock gates untimed in the flow) and check_clocks on lane_loop (31.8 ps early); skew stages rerun from skew_func with the Liberty copies and a delay buffer before lane[0]'s pipeline gate; SIGNOFF PASS, every project script passing
+     - +15.0 (sign-off, SS)
      - 0
-     - 225 hold buffers in trim; 22 and 2 in schedule rounds 1 and 2 after the restart
+     - +5.3 func FF, +8.8 shift FF (sign-off); 6,075 hold buffers, 3.27%
      - 0
-     - 0 after droute; 51 left by trim and cleared by schedule
-     - 14,342.4 after synthesis
+     - 0 (sign-off DRC and routing)
+     - 13,558.2 at sign-off
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
