@@ -25,7 +25,7 @@ Bench figures are those of this commit's RTL. Layout figures are r20's sign-off 
 | Unscheduled skew | 80 ps | 32.1 ps (sign-off), 30.0 ps over 9,584 clk_core sinks (check_clocks) | r20 |
 | Port register skew | within the port budgets | 16.9 ps | r20 sign-off |
 | Skew schedule | routed arrivals within 20 ps | every group within 19.0 ps (lane_loop the worst) | r20, check_clocks (doc/clock_schedule.rst) |
-| Static IR drop | 2% per rail | 0.91% VDD, 1.00% VSS | r20 sign-off |
+| Static IR drop | 2% per rail, of which the block keeps 1% | 0.91% VDD, 1.00% VSS (7.006 mV, 0.006 mV over the block's 1%) | r20 sign-off |
 | DRC, LVS | clean | clean | r20 sign-off |
 | Utilization at the floorplan | 54% | 54.97% (band 53 to 55%) | r20, check_shares |
 | Size | about 50,000 placed instances | 88,655 cells after synthesis, 100,541 placed cells | r20 sign-off |
@@ -41,6 +41,7 @@ Closed: the specification, interface and design review (doc/), the reference mod
 Open, or not done:
 
 - r20 is one `make signoff` from an empty build folder that crossed three sessions and was changed twice on the way: its schedule stage and its skew stages were rerun after fixes to their scripts. The stamps rerun every stage whose inputs changed, so the final database is what that commit builds at 12 threads, but no single uninterrupted run of it has been made.
+- The VSS drop of r20 is 7.006 mV, 0.006 mV over the block's 1% share of the 2% (specification, Power grid), at a memory clock tap buffer near the middle of the block. Sign-off judges the whole 2% and passes, and the integration notes report the miss of the share to the top level. No repair was tried.
 - r20's schedule stage was restarted once. Its second round had repaired hold on placement estimates (1,835 buffers, 4,137 routing violations at the macro pins). The stage now reads the last extraction again before that repair, and after the restart the round added 2 buffers and routed clean. r19's final database keeps about 1,780 such buffers.
 - The skew stages were rerun once in r20, from skew_func, after its first sign-off (runs/r20_release_1_2.rst). The final database is that of the rerun.
 - The ECO stages lose pin access now and then (DRT-1231). trim, schedule, eco and the skew stages route through a retry that rips up the cell's nets and routes again. r20's trim stopped on it before trim and schedule had the retry.
