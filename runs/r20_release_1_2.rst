@@ -291,6 +291,11 @@ The hold buffers are those named hold<N> (6,072) and the three named
 hold_scan_in_<N> of the skew_hold stage. The share answers the hold-buffer
 target on release 1.2's final database.
 
+Static IR drop is 0.91% on VDD and 1.00% on VSS (7.006 mV at memory_tap_4,
+60.561, 106.38 um). Sign-off passes it against the whole 2%, but the VSS
+figure is 0.006 mV over the block's 1% share (specification, Power grid), so
+the integration notes report that miss to the top level. No repair was tried.
+
 lane_loop passes by 1.0 ps. The lane[0] registers now span 310 to 339 ps,
 so a further move of the gate would not bring them closer. The spread behind
 one gate (about 25 ps) is what is left, and the clock stage would have to
