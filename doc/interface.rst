@@ -678,8 +678,8 @@ cases are these.
   a TREE value with root 0 and the parent link in the child mask, or an IDCFG
   parity of 3.
 * An IDCFG write that would leave two IDs with gather enable set.
-* A write of run = 1 while run is 0 and ``STATUS[4:1]`` is not zero, or in
-  the two clk_core cycles in which a core reset holds the STATUS sample at 0.
+* A write of run = 1 while run is 0 and ``STATUS[4:1]`` is not zero, or
+  while a core reset holds the STATUS sample at 0 (Resets).
 
 Writing CTRL with run unchanged is OKAY and has no effect. ``ahb_rdata`` is
 defined in the cycle that completes an OKAY read, and is 0 for a transfer ignored
@@ -1092,10 +1092,11 @@ every ID has been aborted, clearing run starts no stop and
 
 ``STATUS.stopping`` is set one clk_core cycle after the clk_fab edge at which
 the clearing write takes effect and stays set for at least two clk_core cycles,
-which is one clk_fab cycle. STATUS is read through a sample taken in clk_core, so
-a read straight after the clearing write (address phase sampled 2.5 ns after the
-write took effect) still returns run_seen = 1 and stopping = 0, and a transfer
-sampled 5 ns after it sees stopping = 1. A write of run = 1 straight after the
+which is one clk_fab cycle. STATUS is read through a sample taken in clk_core,
+and a core reset holds the sample at 0 (Resets). A read straight after the
+clearing write (address phase sampled 2.5 ns after the write took effect) still
+returns run_seen = 1 and stopping = 0, and a transfer sampled 5 ns after it sees
+stopping = 1. A write of run = 1 straight after the
 write that clears it is judged at that point and therefore gets ERROR when a stop
 has started. You can set run again once ``STATUS[4:1]`` reads 0, and the next run
 starts with all slots fresh and all counts at zero.
@@ -1175,7 +1176,10 @@ for some cycles after the pin rises (Quiet time after a reset).
        output register is lost. Queued halo words and stored child words are
        lost, and a partly sent halo site is completed with kind-3 words. A
        word already in a port's output register when the reset arrives is
-       still sent as it is. A reduction word among them keeps
+       still sent as it is. STATUS reads 0 while the core reset holds its
+       sample, from the third rising clk_core edge after the pin falls,
+       counted from the first that samples it low, to the third after it
+       rises. After that, a reduction word among them keeps
        ``STATUS.combine_busy`` set until it has been transferred, so a write
        of run = 1 gets ERROR until then, and the word is never taken for a
        word of the next run. Receive words are dropped with ``rx_in_reset``.
