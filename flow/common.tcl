@@ -63,6 +63,22 @@ proc microns {dbu} {
     return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Place a memory tap on the way from its tree driver to its clock gate
+# Stacked beside their drivers, up to seven taps and the root buffers shared
+# one row end next to a macro, and that row's rails set the block's worst
+# supply drop (r20). Each tap goes 10 um, or half the span if that is
+# shorter, from the driver toward its gate, one row above the line.
+proc tap_location {driver_x driver_y gate_x gate_y} {
+    set span [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]
+    set fraction 0.0
+    if {$span > 0} {
+        set fraction [expr {min(0.5, [dbu 10.0] / double($span))}]
+    }
+    set x [expr {round($driver_x + $fraction * ($gate_x - $driver_x))}]
+    set y [expr {round($driver_y + $fraction * ($gate_y - $driver_y)) + [dbu 0.27]}]
+    return [list $x $y]
+}
+
 # Connect every supply pin, those of cells added since too
 proc connect_supplies {} {
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -88,9 +88,9 @@ foreach clock {clk_core clk_fab clk_link} {
 
 # Hang each memory gate on the tree at its scheduled arrival
 # Each memory clock gate is sized up to drive its 25 fF macro pin and hangs
-# behind a tap buffer of its own. The tap sits beside the driver of the tree
+# behind a tap buffer of its own. The tap sits near the driver of the tree
 # net that it joins, so the subtree behind that net sees only the tap's pin,
-# and the wire to the gate is on the tap's output. The net is chosen for the
+# and most of the wire to the gate is on the tap's output. The net is chosen for the
 # arrival plus the tap, wire and gate delay nearest the schedule. The delay is
 # first taken as 60 ps plus 0.15 ps per um from the driver to the gate, then
 # as measured for the net taken, over four passes, and each gate keeps its
@@ -194,13 +194,13 @@ foreach pass {1 2 3 4} {
         set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
         if {![dict exists $taps $pin]} {
             dict set taps $pin [add_clock_buffer memory_tap_[dict size $taps] $tap_buffer $net [list $clock_input] \
-                $x [expr {$y + [dbu 0.27]}]]
+                {*}[tap_location $x $y $gate_x $gate_y]]
         } else {
             set tap [dict get $taps $pin]
             set tap_input [$tap findITerm A]
             $tap_input disconnect
             $tap_input connect $net
-            $tap setLocation $x [expr {$y + [dbu 0.27]}]
+            $tap setLocation {*}[tap_location $x $y $gate_x $gate_y]
         }
         dict set memory_gates $pin [list $gate $clock $clock_input $arrival $distance]
     }

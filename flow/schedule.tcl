@@ -190,7 +190,7 @@ proc place_in_row {inst x y} {
 # Move a late pin's tap to an earlier net of its tree
 # The delay behind the tap's input is kept, and the wire from the new driver
 # to the gate adds 0.15 ps/um over the old one, as at the clock stage. The
-# tap sits beside the new driver, and the net that it leaves is rerouted.
+# tap sits near the new driver, and the net that it leaves is rerouted.
 set wire_delay 0.15
 proc retap {name tap target} {
     global wire_delay
@@ -232,7 +232,7 @@ proc retap {name tap target} {
     set new_net [[$inst findITerm Y] getNet]
     $input disconnect
     $input connect $new_net
-    place_in_row $tap $x [expr {$y + [dbu 0.27]}]
+    place_in_row $tap {*}[tap_location $x $y $gate_x $gate_y]
     if {[$old_net getWire] ne "NULL"} {
         odb::dbWire_destroy [$old_net getWire]
     }
