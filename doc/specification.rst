@@ -813,10 +813,17 @@ extraction of the rerouted database. While a pin is more than 15 ps off, it
 corrects every pin more than 10 ps off (a delay buffer in or out, or the tap
 buffer sized a step), reroutes, extracts again and repeats, for up to three
 rounds, and names any group that it leaves outside 20 ps. Most registers of the
-register groups hang on the lanes' pipeline clock gates. The skew_func stage puts a delay buffer
-(about 22 ps at SS) in front of a gate whose scheduled registers lie more than
-20 ps off, where that brings the worst of them nearer, and repairs hold after
-the move.
+register groups hang on the lanes' pipeline clock gates. The skew_func stage puts
+a delay buffer in front of a gate whose scheduled registers lie more than 20 ps
+off, where a shift of about 22 ps brings the worst of them nearer. Of the SLVT,
+RVT and LVT BUFx2 it keeps the one that leaves the smallest worst error on the
+timed arrivals, and it repairs hold after the move.
+
+Each memory clock gate hangs behind a tap buffer of its own. The tap is placed
+10 um from the driver of the tree net that it joins toward the gate, or half
+way where the gate is nearer. Placed beside the driver, up to seven taps and
+the clk_core root buffers shared one row end next to a memory, and that row's
+rails gave the block's worst supply drop (r20).
 
 Every memory clock is 20 ps early, which is inside the 120 ps allowed and keeps
 every sink below the 350 ps cap. A larger offset was
