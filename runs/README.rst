@@ -197,9 +197,18 @@ Queenfish-HRE runs
      - 0
      - 0 (sign-off DRC and routing)
      - 13,558.2 at sign-off
+   * - r21 (release 1.2)
+     - 222a65d to 874e22d
+     - one uninterrupted make signoff from an empty build folder at 12 threads, memory taps placed toward their gates; SIGNOFF PASS, every project script passing; IR drop 0.68% VDD, 0.65% VSS
+     - +12.4 (sign-off, SS)
+     - 0
+     - +7.3 func FF, +10.0 shift FF (sign-off); 6,061 hold buffers, 3.26%
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 13,555.9 at sign-off
 
 Records: r01_trial_synthesis.rst (r01, r02), r03_placement.rst (r03, r04),
 r06_clock_tree.rst (r06), r07_route.rst (r07), r08_trial_route.rst (r08,
 with its picture), r09_route.rst (r09), r10_eco.rst (r10, r11), r12_closure.rst
 and r12_views.rst (r12, with its picture), r13_pin_skew.rst (r13, with its
-picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15), r16_eco.rst (r16, with its picture), r17_clean_run.rst (r17), r18_eco.rst (r18, with its picture), r19_release_1_2.rst (r19, with its picture), r20_release_1_2.rst (r20). r05 is the CI flow of its commit.
+picture), r14_rebuild.rst (r14), r15_eco_trial.rst (r15), r16_eco.rst (r16, with its picture), r17_clean_run.rst (r17), r18_eco.rst (r18, with its picture), r19_release_1_2.rst (r19, with its picture), r20_release_1_2.rst (r20), r21_release_1_2.rst (r21, with its picture). r05 is the CI flow of its commit.
