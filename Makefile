@@ -4,7 +4,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
+# The flow's scripts and the CI checks read it from the environment
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # ---------------------------------------------------------------------------
 # Implementation flow: synthesis through GDS
